@@ -179,8 +179,8 @@ ingest issues a count-only pass for ``n`` with ``bcast_count`` = 1 over the
 whole window. It takes no credit, and the slices answer it with dead counts
 alone and send no match word, not even a last word. Outer record ``n`` is
 therefore not retired by it, and its real pass follows. When the counts free
-nothing, the oldest entry is evicted, its lost pairs are counted in
-``OVERFLOWS`` and the sticky overflow flag is set. In as-of mode an insertion
+nothing, the oldest entry is evicted, ``OVERFLOWS`` counts it and the
+sticky overflow flag is set. In as-of mode an insertion
 into a full window evicts the oldest entry without a count-only pass, because
 that entry can never be nearest again. The unit never stops on a full window.
 

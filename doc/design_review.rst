@@ -1,0 +1,164 @@
+..
+   ===========================================================================
+   design_review.rst - findings of the plan review and their fixes
+   ===========================================================================
+
+###############################
+Flegetonte-MJU Design Review
+###############################
+
+The table below is the result of a review of the plan by readers who had no
+part in it and who worked concrete cases through it step by step. DR-1 to
+DR-9 come from the first reading and DR-10 to DR-14 from a second one, and
+every case held for the plan as it then stood.
+
+The test column names the top-level bench runs (``+test=NAME``) and the
+directed cases of tests/cases that each run replays. Every entry in it is
+planned until the bench has run it.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Test or run (planned)
+   * - DR-1
+     - Every step reserved 4 x ``LANES`` match words in each slice and got
+       its credit back about 8 cycles after issue. A 32-word buffer then
+       held the sustained workload to a compare rate of 1.0 against 3.96.
+     - serious
+     - A step reserves only what it can add in a slice (one word a lane for
+       a band step, none for an as-of step, one word a pass for the last
+       word). Unused credit returns from the order stage, and the buffers
+       are sized from that loop (Flegetonte-MJU Specification, section 2.5).
+     - ``workload`` (``compare_rate``), ``stall`` (band join with
+       ``pair_ready`` low for 1,000 cycles), credit counters back at their
+       reset values when idle
+   * - DR-2
+     - Band mode, 40 live entries, lower bound rising by one a pass. Three
+       passes issued from one head report 1, 2 and 3 dead entries, and
+       adding them moved the head by 6 when only 3 were dead, so the next
+       outer record lost pairs.
+     - serious
+     - The dead entries of a pass are a prefix from its base, and the head
+       becomes the larger of the head and the base plus the sum of the
+       counts.
+     - ``cases`` (dr2_rising_lower) against the reference model, with an
+       assertion that no evicted entry is at or above the lower bound
+   * - DR-3
+     - Band mode, ``BEFORE`` = ``AFTER`` = 0, seven inner records with one
+       key at positions 3 to 9. Merging by key with ties broken by slice
+       emitted b f c g d a e instead of a to g.
+     - serious
+     - Every match word carries its offset from the pass base, and the top
+       merges by offset. In as-of mode the largest offset wins.
+     - ``cases`` (dr3_band_runs, dr3_asof_runs, dr3_band_wide), runs of 2 to
+       9 equal keys at every start position
+   * - DR-4
+     - 16 live records at ``LANES`` = 4. Every step reads all 16 banks and
+       the tail's bank is the head's, so an insertion waited for an empty
+       cycle and the compare rate fell to about 2.1.
+     - serious
+     - Each bank has a one-entry write register, and a step that reads the
+       waiting position takes the record from it.
+     - ``workload`` and ``cases`` (dr4_asof_15_live, dr4_asof_16_live,
+       dr4_asof_32_live), each at a compare rate of at least 3.96
+   * - DR-5
+     - A band join with ``BEFORE`` = 0 and ``AFTER`` = 5,000 over inner keys
+       0 to 9,999, a plain as-of join, and an outer key jump from 1,000 to
+       100,000 above 32 live records each filled the window and stopped with
+       both ready outputs low.
+     - serious
+     - Inner records below the lower bound are discarded at the buffer head.
+       A full window in band mode gets a count-only pass, and the oldest
+       entry is evicted with an overflow count and flag when nothing else
+       goes. In as-of mode the oldest entry is evicted directly.
+     - ``full`` under the watchdog (dr5_band_after_5000,
+       dr5_asof_plain_full, dr5_outer_jump), each ending with
+       ``pair_last`` and the status that the model predicts
+   * - DR-6
+     - A 10 um spine had about 440 usable tracks against about 510 top
+       wires, because the partitions block M1 to M6 and the top's M7 is
+       vertical.
+     - serious
+     - The spine is 12 um, ``orec_`` runs in a 6 um north channel, the
+       ``match_`` pins sit at the spine end of the slice edges, and the die
+       is about 378 x 198 um (Flegetonte-MJU Specification, section 5.3).
+     - global route of the top over the partition abstracts, with the
+       spine's overflow and usage recorded
+   * - DR-7
+     - Outer keys 10, 20, 15 with ``last`` on 15. The dropped record took
+       its end of stream with it, no end beat followed, and the next join's
+       records were dropped as out of order. The inner case hung a pass.
+     - serious
+     - A dropped record's ``last`` still ends the stream, and the order
+       check restarts at every end of stream.
+     - ``order`` (dr7_outer_last_dropped, dr7_inner_last_dropped,
+       dr7_both_last_dropped), each ending with ``pair_last`` and a drop
+       count of 1
+   * - DR-8
+     - A slice 86 um tall around 84 um banks left 1 um for halo and margin,
+       against the 2 um halos of the grid and tap scripts.
+     - minor
+     - Slices are 90 um tall.
+     - floorplan check in CI and ``signoff run --early`` on mju_slice
+   * - DR-9
+     - With a synchronous reset, ``outer_ready`` and ``inner_ready`` were
+       still 1 in the first cycle of the ingest's reset, so a record could
+       enter a skid register that was being cleared.
+     - minor
+     - Every ready and valid output takes its reset one stage earlier in
+       the reset pipeline.
+     - ``reset`` and ``reset2``, with an assertion that no handshake
+       completes while the logic behind the port is in reset
+   * - DR-10
+     - Plain as-of join with one new inner record for each outer record.
+       The lower bound is 0, so nothing was evicted until the window was
+       full, and the pass of record k took k / 16 steps, about 128 cycles a
+       record on average.
+     - serious
+     - An as-of pass starts at the larger of the head and tail - B, and the
+       head moves there.
+     - ``asof`` (asof_long_run) with an assertion that an as-of pass is one
+       step, and ``workload``
+   * - DR-11
+     - Band mode, full window, outer record n waiting for an insertion. The
+       count-only pass for n ended with a last word from every slice, so
+       the top retired n before its real pass ran.
+     - serious
+     - A count-only pass is marked by ``bcast_count``, takes no credit and
+       returns dead counts only, with no match word.
+     - ``full`` (count_only_pass)
+   * - DR-12
+     - 1,600 live records. While pass n reads all 16 banks for 100 cycles,
+       17 insertions for n + 1 arrive, and the 17th meets a full write
+       register with no way to stall, because ``ins_`` has no ready.
+     - serious
+     - The ingest mirrors every write register from the steps and
+       insertions that it issues and holds an insertion while its bank's
+       register is full.
+     - ``full`` (long_pass_inserts), with an assertion that no insertion
+       meets a full register that is not drained in that cycle
+   * - DR-13
+     - An as-of join followed by a band join. A mode copy at the top,
+       sampled at the new join, turned the last as-of words into band
+       pairs. A dropped last outer record in as-of mode gave an extra
+       no-match beat.
+     - serious
+     - ``orec_`` carries the mode and a present bit, which the top keeps
+       for each sequence number. An entry without a record gives only the
+       end beat.
+     - ``cases`` (mode_change, back_to_back_modes)
+   * - DR-14
+     - The top's IR-drop run counted 2 of the 22 SRAMs (10 mW), or 6 when
+       it looked inside the ingest, and never the 16 window banks (80 mW).
+       A mesh that just met 2% under that load could exceed 3% in total.
+     - serious
+     - The top's IR analysis loads each partition's M6 pins with the
+       partition's full power, its cell power plus 5 mW for each SRAM
+       (Flegetonte-MJU Specification, section 6).
+     - static IR-drop check of the top in its sign-off run, with the
+       partition loads shown in its report
