@@ -8,6 +8,8 @@ import os
 import random
 import sys
 
+sys.dont_write_bytecode = True
+
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "model"))
 
@@ -221,6 +223,12 @@ def back_to_back_modes(builder):
     builder.join(ASOF, 5, 0, [10, 20, 20, 40], [7, 10, 13, 18, 20, 24, 41])
     builder.join(BAND, 0, 10, [0, 100], [0, 5, 10, 11, 100, 110])
     builder.join(ASOF, MASK64, 0, [0, 100], [1, 5, 10, 11, 100, 110])
+
+
+@case("inner_ends_first", "inner stream ends before the outer stream, in both modes")
+def inner_ends_first(builder):
+    builder.join(BAND, 2, 2, [1, 5, 9, 50, 60], [3, 4, 8])
+    builder.join(ASOF, 20, 0, [1, 5, 9, 20, 28, 29], [3, 4, 8])
 
 
 def random_keys(rng, count, span, disorder):
