@@ -2,6 +2,7 @@
 # mju_model.py - untimed reference model of the merge join unit
 # =============================================================================
 
+import argparse
 from bisect import bisect_left, bisect_right
 from collections import namedtuple
 
@@ -264,3 +265,25 @@ def sustained_asof(outer_keys, inner_keys, before, lanes=LANES, settle=None):
         raise ValueError("workload too short to settle")
     rate = steady_slots / (lanes * steady_cycles)
     return Sustained(in_range, live, insertions, cycles, slots, rate)
+
+
+# =============================================================================
+# Command line
+# =============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description="sustained as-of figures for keys 0 to N - 1 on both streams")
+    parser.add_argument("--records", type=int, default=1000)
+    parser.add_argument("--in-range", type=int, default=16, help="inner records in [lower, key]")
+    parser.add_argument("--lanes", type=int, default=LANES)
+    arguments = parser.parse_args()
+
+    keys = range(arguments.records)
+    figures = sustained_asof(keys, keys, arguments.in_range - 1, arguments.lanes)
+    print("live per pass   %d" % figures.live[-1])
+    print("slots per pass  %d" % figures.slots[-1])
+    print("compare_rate    %.4f" % figures.compare_rate)
+
+
+if __name__ == "__main__":
+    main()

@@ -384,7 +384,9 @@ its inner records and its expected beats up to the one with ``pair_last`` =
 1, and finally one 05 word. Only the order within each stream and the order
 of the beats carry meaning. Records of the two streams may be presented in
 any interleaving and with any stalls, because the results do not depend on
-timing. The testbench resets the unit before each case, because the
+timing. The configuration of a 01 word must be in force before the first
+outer record of its join is presented, as the Interface Datasheet, section
+2.1, requires. The testbench resets the unit before each case, because the
 counters are cleared only by the core reset. ``ENABLE`` stays 1 throughout.
 
 Payloads identify their record. Bits 63:60 are A for outer and B for inner
