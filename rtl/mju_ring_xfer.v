@@ -24,11 +24,11 @@ module mju_ring_xfer #(
     reg             acknowledge;
     wire            acknowledge_seen;
 
-    // Each side waits 31 cycles after its reset before it takes part again.
-    // A reset of one side alone leaves the other's synchronizer holding old
-    // levels, and an early restart would pair a stale acknowledge with a new
-    // request and change held_data under a capture. 39 cycles of the faster
-    // clock cover three cycles of the slower one plus the return path.
+    // The source waits 31 cycles after its reset before it launches again.
+    // A source reset drops a request that the destination may still capture,
+    // and an early launch would pair that stale acknowledge with a new request
+    // and change held_data under the next capture. With the 8-cycle minimum
+    // reset, 39 core cycles cover four ring cycles and the return path.
     wire source_ready = &source_settle;
     wire launch       = source_rst_n & source_ready & ~request & ~acknowledge_seen;
 
@@ -67,23 +67,19 @@ module mju_ring_xfer #(
     // Destination side
     // ------------------------------------------------------------------------
 
-    reg [4:0]       destination_settle;
     reg [WIDTH-1:0] destination_value;
     wire            request_seen;
 
-    wire destination_ready = &destination_settle;
-    wire capture           = destination_ready & request_seen & ~acknowledge;
+    // A destination reset needs no wait, because its 8 cycles outlast the old
+    // request in a slow destination, and a fast one captures an old request
+    // before the source can see the forged low acknowledge and reload
+    wire capture = request_seen & ~acknowledge;
 
     always @(posedge destination_clk) begin
         if (!destination_rst_n) begin
-            destination_settle <= 5'd0;
-            acknowledge        <= 1'b0;
-            destination_value  <= RESET_VALUE;
+            acknowledge       <= 1'b0;
+            destination_value <= RESET_VALUE;
         end else begin
-            if (!destination_ready) begin
-                destination_settle <= destination_settle + 5'd1;
-            end
-
             if (capture) begin
                 acknowledge       <= 1'b1;
                 destination_value <= held_data;
