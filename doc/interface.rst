@@ -34,7 +34,8 @@ same stream in the same join is an out-of-order record. It is dropped, its
 stream's drop counter is incremented and its stream's sticky order flag is
 set. When a dropped record carries ``last`` = 1, the end of the stream still
 takes effect. The order check restarts with the first record after every end
-of stream.
+of stream. Inner records that arrive after the outer stream of their
+join has ended are order-checked and counted like all others.
 
 The configuration in force for a join (``MODE``, ``BEFORE``, ``AFTER``) is
 the one that the core holds when the first outer record of the join reaches
@@ -468,8 +469,9 @@ its pass when every inner record of the join with key up to upper(A) is in
 the window, which it knows when the inner head record's key exceeds upper(A)
 or the inner stream has ended. It inserts the inner head record when its key
 is at most upper(A), or at most upper(B) for the next outer record ``B`` in
-the cycle in which A's pass issues. It discards the inner head record instead
-when its key is below lower(A).
+the cycle in which A's pass issues and the window is not full. It discards
+the inner head record instead when its key is below lower(A). Head and tail
+are 0 after a core reset, and positions run on across joins.
 
 The head moves forward by three rules, and never backward:
 
