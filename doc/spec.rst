@@ -224,8 +224,9 @@ cover entries that the next dead count evicts. A band step with hits keeps
 its credits until the words leave, and the east port takes one word a cycle
 for the whole unit. Eight words a lane hold 8 x B = 128 pairs at
 ``LANES`` = 4, which keeps the port busy across the 11-cycle loop many times
-over. Each slice stores 4 x 8 words of 141 bits (key, payload, offset) and 16
-pass entries of 158 bits (sequence number, hit, key, payload, offset).
+over. Each slice stores 4 x 8 lane words of 145 bits (pass tag, offset, key,
+payload) and 16 pass entries of 158 bits (sequence number, hit, offset, key,
+payload).
 
 2.6 Merge and outer store
 -------------------------
@@ -383,9 +384,15 @@ Reset           Clears                                          Keeps working
 
 A join in progress at a core reset is abandoned without its end beat. After a
 ring reset alone the core takes the reset configuration at its next join
-start. Both clocks must run during either reset. A four-phase handshake
-restarts from any state of the far side, because each side raises its
-request only while it sees the acknowledge low.
+start. Both clocks must run during either reset.
+
+A reset of one side of a handshake can drop a request that the far side is
+still capturing. After its own reset the sending side therefore waits 31
+cycles of its clock before it raises a new request, so that a stale
+acknowledge never pairs with a new request and the held data never changes
+under a capture. The receiving side needs no wait, because its reset
+outlasts an old request in a slower receiving clock, and a faster receiving
+clock captures the old request before the sender can react.
 
 Each reset must stay low at its port for at least 8 cycles of its own clock.
 The figure is the sum of the steps below.
@@ -464,7 +471,7 @@ The area is estimated at 0.36 um2 for a scan flop and 0.08 um2 for any other
 cell, at the starting utilization of 54%. A bank with its 2 um halos takes
 20.72 x 88 um and a register file 12.36 x 37.6 um. The flop counts come from
 the registers that each level must hold. In the slice they are the match
-FIFOs (4,512 bits in the lane FIFOs and 2,528 in the pass FIFO), the write
+FIFOs (4,640 bits in the lane FIFOs and 2,528 in the pass FIFO), the write
 and read data registers of the banks (1,060), the port flops and step copies
 (about 620) and the as-of candidate, credits and ring node (about 700). In
 the ingest the recent key store alone holds 2,048 bits.
@@ -472,7 +479,7 @@ the ingest the recent key store alone holds 2,048 bits.
 ===========  ======  ============  =============  ==========  =============  ===========
 Level        Cells   Flops (est.)  Cell area um2  Outline um  Free area um2  Utilization
 ===========  ======  ============  =============  ==========  =============  ===========
-mju_slice    19,000  9,400         4,152          147 x 90    5,937          70%
+mju_slice    19,000  9,500         4,180          147 x 90    5,937          70%
 mju_ingest   20,000  4,400         2,832          36 x 198    5,269          54%
 mju (top)    12,000  3,200         1,856          22 x 198    3,427          54%
 ===========  ======  ============  =============  ==========  =============  ===========
@@ -480,7 +487,7 @@ mju (top)    12,000  3,200         1,856          22 x 198    3,427          54%
 The free area is the outline less macros and their halos. The ingest and
 the top fit their outlines at the starting utilization. The slice does not,
 because its match buffers are larger than the first outline allowed for. At
-54% the slice needs 4,152 / 0.54 + 4 x 20.72 x 88 = 14,982 um2, or about
+54% the slice needs 4,180 / 0.54 + 4 x 20.72 x 88 = 15,034 um2, or about
 167 x 90 um, and the die then grows to about 418 x 198 um. The outline is set
 again from the first synthesis, and the slice keeps its height so that the
 spine and the north channel are unchanged.
