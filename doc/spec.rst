@@ -155,7 +155,7 @@ Above 32 live entries each slice counts, over a pass, its entries below the
 pass's lower bound and returns the count on ``dead_``. The evictable entries
 of a pass are a prefix that starts at the pass base, so the ingest sets the
 head to the larger of the head and the base plus the sum of the four counts.
-It never adds a count to the current head, because passes issued from the
+It does not add a count to the current head, because passes issued from the
 same head before the first count returns would then evict the same entries
 more than once.
 
@@ -164,7 +164,7 @@ head moves to that base when the pass issues. An older entry can never be
 the nearest record again, so a plain as-of join keeps its pass at one step
 instead of growing until the window is full.
 
-Eviction never changes results, because the slices mask every entry below
+Eviction does not change results, because the slices mask every entry below
 the lower bound. It keeps passes short and frees capacity. A freed position
 is written again only after every step issued before the eviction has read
 it (Flegetonte-MJU Interface Datasheet, section 5.4).
@@ -182,7 +182,8 @@ therefore not retired by it, and its real pass follows. When the counts free
 nothing, the oldest entry is evicted, ``OVERFLOWS`` counts it and the
 sticky overflow flag is set. In as-of mode an insertion
 into a full window evicts the oldest entry without a count-only pass, because
-that entry can never be nearest again. The unit never stops on a full window.
+that entry can never be nearest again. The unit keeps running on a full
+window.
 
 2.5 Credits and match buffers
 -----------------------------
