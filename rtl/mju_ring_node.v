@@ -25,6 +25,7 @@ module mju_ring_node (
     // every decision below is taken from it, so a port byte meets a flop
     // after one mux. byte_index is the position in its frame of the byte in
     // the register.
+    reg        gap_seen;
     reg        byte_valid;
     reg [7:0]  byte_data;
     reg [3:0]  byte_index;
@@ -57,13 +58,17 @@ module mju_ring_node (
         end
     end
 
+    // After reset the node drops bytes until the first idle cycle, because a
+    // frame already under way would otherwise be parsed from a data byte
     always @(posedge ring_clk) begin
         if (!ring_rst_n) begin
+            gap_seen   <= 1'b0;
             byte_valid <= 1'b0;
             byte_index <= 4'd0;
             frame_mine <= 1'b0;
         end else begin
-            byte_valid <= in_valid;
+            gap_seen   <= gap_seen | ~in_valid;
+            byte_valid <= in_valid & gap_seen;
 
             if (byte_valid && !trailer) begin
                 byte_index <= byte_index + 4'd1;

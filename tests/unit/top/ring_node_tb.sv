@@ -96,18 +96,24 @@ module ring_node_tb;
         end
     endtask
 
-    // Drive and compare
+    // Drive and compare, after one idle cycle out of reset
+    reg gap_given = 1'b0;
+    always @(posedge ring_clk) gap_given <= ring_rst_n;
+
     integer drive_index = 0;
     integer input_index = -1;
     always @(posedge ring_clk) begin
-        if (ring_rst_n && drive_index < sent_count) begin
+        if (ring_rst_n && drive_index < sent_count && gap_given) begin
             in_valid <= sent[drive_index][8];
             in_data  <= sent[drive_index][7:0];
             input_index <= drive_index;
             drive_index <= drive_index + 1;
-        end else begin
+        end else if (drive_index <= sent_count) begin
             in_valid <= 1'b0;
             input_index <= -1;
+            if (drive_index == sent_count) begin
+                drive_index <= drive_index + 1;
+            end
         end
     end
 
@@ -162,6 +168,43 @@ module ring_node_tb;
         ring_rst_n <= 1'b1;
 
         repeat (sent_count + 8) @(posedge ring_clk);
+
+        // Reset released in the middle of a frame: the rest of that frame is
+        // dropped, and the frame after the next gap is taken
+        ring_rst_n <= 1'b0;
+        @(posedge ring_clk);
+        in_valid <= 1'b1;
+        in_data  <= {1'b1, NODE, 4'd11};
+        repeat (3) @(posedge ring_clk);
+        ring_rst_n <= 1'b1;
+        for (i = 0; i < 9; i = i + 1) begin
+            in_data <= {1'b1, NODE, 4'd12};
+            @(posedge ring_clk);
+            #0.1;
+            if (out_valid !== 1'b0) begin
+                $display("BENCH FAIL byte passed on before the first gap after reset");
+                errors = errors + 1;
+            end
+        end
+        in_valid <= 1'b0;
+        @(posedge ring_clk);
+        in_valid <= 1'b1;
+        in_data  <= {1'b1, NODE, 4'd13};
+        @(posedge ring_clk);
+        for (i = 1; i <= 9; i = i + 1) begin
+            in_data <= i;
+            @(posedge ring_clk);
+        end
+        in_valid <= 1'b0;
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        if (registers[11] !== model[11] || registers[12] !== model[12] ||
+            registers[13] !== 64'h0807_0605_0403_0201) begin
+            $display("BENCH FAIL write around a reset: %h %h %h", registers[11], registers[12], registers[13]);
+            errors = errors + 1;
+        end
+        model[13] = 64'h0807_0605_0403_0201;
+        writes_seen = writes_seen - 1;
 
         for (i = 0; i < 16; i = i + 1) begin
             if (registers[i] !== model[i]) begin
