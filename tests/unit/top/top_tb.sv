@@ -1,0 +1,341 @@
+// ============================================================================
+// top_tb.sv - top merge, store, output and ring bench on stubs
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module top_tb;
+
+    localparam integer MAX_ENTRIES = 4096;
+    localparam integer MAX_WORDS   = 16384;
+    localparam integer MAX_BEATS   = 16384;
+
+    reg clk = 1'b0;
+    reg ring_clk = 1'b0;
+    reg rst_n = 1'b0;
+    reg ring_rst_n = 1'b0;
+
+    always #0.4445 clk = ~clk;
+    always #2 ring_clk = ~ring_clk;
+
+    integer cycle = 0;
+    always @(negedge clk) cycle = cycle + 1;
+
+    // ------------------------------------------------------------------------
+    // Scenario
+    // ------------------------------------------------------------------------
+
+    integer     orec_rate = 60;
+    integer     match_rate = 70;
+    integer     ready_rate = 80;
+
+    integer     entry_count = 0;
+    reg         entry_mode    [0:MAX_ENTRIES-1];
+    reg         entry_last    [0:MAX_ENTRIES-1];
+    reg         entry_present [0:MAX_ENTRIES-1];
+    reg  [63:0] entry_key     [0:MAX_ENTRIES-1];
+    reg  [63:0] entry_payload [0:MAX_ENTRIES-1];
+    integer     entry_sent    [0:MAX_ENTRIES-1];
+    integer     retired = 0;
+
+    integer     word_count [0:3];
+    integer     word_seq     [0:3][0:MAX_WORDS-1];
+    reg         word_hit     [0:3][0:MAX_WORDS-1];
+    reg         word_last    [0:3][0:MAX_WORDS-1];
+    reg  [12:0] word_offset  [0:3][0:MAX_WORDS-1];
+    reg  [63:0] word_key     [0:3][0:MAX_WORDS-1];
+    reg  [63:0] word_payload [0:3][0:MAX_WORDS-1];
+
+    integer     expected_count = 0;
+    reg [257:0] expected [0:MAX_BEATS-1];
+    integer     expected_hits = 0;
+    integer     expected_joins = 0;
+
+    task automatic add_word(input integer slice, input integer seq, input hit, input last,
+                            input [12:0] offset, input [63:0] key, input [63:0] payload);
+        integer n;
+        begin
+            n = word_count[slice];
+            word_seq[slice][n]     = seq;
+            word_hit[slice][n]     = hit;
+            word_last[slice][n]    = last;
+            word_offset[slice][n]  = offset;
+            word_key[slice][n]     = key;
+            word_payload[slice][n] = payload;
+            word_count[slice]      = n + 1;
+        end
+    endtask
+
+    task automatic add_beat(input hit, input last, input [255:0] data);
+        begin
+            expected[expected_count] = {hit, last, data};
+            expected_count = expected_count + 1;
+            if (hit) expected_hits = expected_hits + 1;
+            if (last) expected_joins = expected_joins + 1;
+        end
+    endtask
+
+    // One outer entry with its match words and expected beats
+    task automatic add_entry(input mode, input last, input present, input integer hits);
+        integer n, base, offset, s, best_slice;
+        reg [63:0] key, payload, inner_key, inner_payload;
+        reg [12:0] best_offset;
+        reg [127:0] best_inner;
+        reg found;
+        begin
+            n = entry_count;
+            entry_mode[n]    = mode;
+            entry_last[n]    = last;
+            entry_present[n] = present;
+            entry_key[n]     = {$urandom, $urandom};
+            entry_payload[n] = {$urandom, $urandom};
+            entry_sent[n]    = -1;
+            entry_count      = n + 1;
+            base = $urandom % 4;
+
+            if (present && !mode) begin
+                offset = $urandom % 5;
+                for (s = 0; s < hits; s = s + 1) begin
+                    inner_key     = {$urandom, $urandom};
+                    inner_payload = {$urandom, $urandom};
+                    add_word((base + offset) % 4, n, 1'b1, 1'b0, offset[12:0], inner_key, inner_payload);
+                    add_beat(1'b1, 1'b0, {entry_key[n], entry_payload[n], inner_key, inner_payload});
+                    offset = offset + 1 + ($urandom % 4);
+                end
+                for (s = 0; s < 4; s = s + 1) begin
+                    add_word(s, n, 1'b0, 1'b1, 13'd0, 64'd0, 64'd0);
+                end
+            end
+
+            if (present && mode) begin
+                found = 1'b0;
+                best_offset = 13'd0;
+                best_inner = 128'd0;
+                for (s = 0; s < 4; s = s + 1) begin
+                    offset = ((s - base + 4) % 4) + 4 * ($urandom % 16);
+                    if (($urandom % 100) < hits) begin
+                        inner_key     = {$urandom, $urandom};
+                        inner_payload = {$urandom, $urandom};
+                        add_word(s, n, 1'b1, 1'b1, offset[12:0], inner_key, inner_payload);
+                        if (!found || offset[12:0] > best_offset) begin
+                            best_offset = offset[12:0];
+                            best_inner = {inner_key, inner_payload};
+                        end
+                        found = 1'b1;
+                    end else begin
+                        add_word(s, n, 1'b0, 1'b1, 13'd0, 64'd0, 64'd0);
+                    end
+                end
+                add_beat(found, 1'b0, {entry_key[n], entry_payload[n], best_inner});
+            end
+
+            if (last) begin
+                add_beat(1'b0, 1'b1, 256'd0);
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Device
+    // ------------------------------------------------------------------------
+
+    reg          pair_ready = 1'b0;
+    wire         pair_valid;
+    wire         pair_hit;
+    wire         pair_last;
+    wire [255:0] pair_data;
+    reg          ring_in_valid = 1'b0;
+    reg  [7:0]   ring_in_data = 8'd0;
+    wire         ring_out_valid;
+    wire [7:0]   ring_out_data;
+    wire [23:0]  scan_out;
+    wire         outer_ready;
+    wire         inner_ready;
+
+    mju dut (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .outer_valid    (1'b0),
+        .outer_ready    (outer_ready),
+        .outer_last     (1'b0),
+        .outer_key      (64'd0),
+        .outer_payload  (64'd0),
+        .inner_valid    (1'b0),
+        .inner_ready    (inner_ready),
+        .inner_last     (1'b0),
+        .inner_key      (64'd0),
+        .inner_payload  (64'd0),
+        .pair_valid     (pair_valid),
+        .pair_ready     (pair_ready),
+        .pair_hit       (pair_hit),
+        .pair_last      (pair_last),
+        .pair_data      (pair_data),
+        .ring_clk       (ring_clk),
+        .ring_rst_n     (ring_rst_n),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data),
+        .scan_en        (1'b0),
+        .scan_in        (24'd0),
+        .scan_out       (scan_out)
+    );
+
+    // ------------------------------------------------------------------------
+    // Result check
+    // ------------------------------------------------------------------------
+
+    integer received = 0;
+    integer errors = 0;
+
+    always @(negedge clk) begin
+        pair_ready <= ($urandom % 100) < ready_rate;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && pair_valid && pair_ready) begin
+            if (received >= expected_count) begin
+                $display("BENCH FAIL extra beat %0d", received);
+                errors = errors + 1;
+            end else if ({pair_hit, pair_last, pair_data} !== expected[received]) begin
+                $display("BENCH FAIL beat %0d: hit %b last %b data %h", received, pair_hit, pair_last, pair_data);
+                $display("               expected hit %b last %b data %h", expected[received][257],
+                         expected[received][256], expected[received][255:0]);
+                errors = errors + 1;
+            end
+            received = received + 1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Ring access
+    // ------------------------------------------------------------------------
+
+    reg [7:0] ring_seen [0:255];
+    integer   ring_seen_count = 0;
+
+    always @(posedge ring_clk) begin
+        if (ring_out_valid) begin
+            ring_seen[ring_seen_count] = ring_out_data;
+            ring_seen_count = ring_seen_count + 1;
+        end
+    end
+
+    task automatic ring_frame(input write, input [2:0] node, input [3:0] register);
+        integer b;
+        begin
+            @(negedge ring_clk);
+            ring_in_valid = 1'b1;
+            ring_in_data  = {write, node, register};
+            for (b = 1; b <= 9; b = b + 1) begin
+                @(negedge ring_clk);
+                ring_in_data = 8'h10 + b;
+            end
+            @(negedge ring_clk);
+            ring_in_valid = 1'b0;
+        end
+    endtask
+
+    task automatic check_read(input integer first, input [63:0] value, input [8*8-1:0] label);
+        integer b;
+        reg [63:0] got;
+        begin
+            for (b = 1; b <= 8; b = b + 1) begin
+                got[8*(b-1) +: 8] = ring_seen[first + b];
+            end
+            if (got !== value || ring_seen[first + 9] !== 8'h19) begin
+                $display("BENCH FAIL ring read %0s: %h, trailer %h, expected %h", label, got,
+                         ring_seen[first + 9], value);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run
+    // ------------------------------------------------------------------------
+
+    integer j, e, entries, mode, timeout, r;
+    integer seed_value;
+
+    initial begin
+        if (!$value$plusargs("seed=%d", seed_value)) seed_value = 1;
+        r = $urandom(seed_value);
+        for (j = 0; j < 4; j = j + 1) word_count[j] = 0;
+
+        // Joins of both modes, band hits up to 12, as-of hit chance in percent
+        for (j = 0; j < 40; j = j + 1) begin
+            mode = $urandom % 2;
+            entries = 1 + ($urandom % 30);
+            for (e = 0; e < entries - 1; e = e + 1) begin
+                add_entry(mode[0], 1'b0, 1'b1, mode ? ($urandom % 101) : ($urandom % 13));
+            end
+            if (($urandom % 4) == 0) begin
+                add_entry(mode[0], 1'b1, 1'b0, 0);
+            end else begin
+                add_entry(mode[0], 1'b1, 1'b1, mode ? ($urandom % 101) : ($urandom % 13));
+            end
+        end
+
+        repeat (10) @(posedge ring_clk);
+        rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+
+        // Phase rates: slow sink, then full rate
+        timeout = 0;
+        while (received < expected_count / 2 && timeout < 200000) begin
+            @(posedge clk);
+            timeout = timeout + 1;
+        end
+        ready_rate = 100;
+        orec_rate = 100;
+        match_rate = 100;
+        while (received < expected_count && timeout < 400000) begin
+            @(posedge clk);
+            timeout = timeout + 1;
+        end
+        repeat (50) @(posedge clk);
+
+        if (received != expected_count) begin
+            $display("BENCH FAIL %0d of %0d beats", received, expected_count);
+            errors = errors + 1;
+        end
+        if (retired != entry_count) begin
+            $display("BENCH FAIL %0d of %0d entries retired", retired, entry_count);
+            errors = errors + 1;
+        end
+
+        // Counters through the ring: ID, BEATS, HITS, JOINS, unused, a write
+        repeat (80) @(posedge ring_clk);
+        ring_frame(1'b0, 3'd0, 4'd0);
+        ring_frame(1'b0, 3'd0, 4'd1);
+        ring_frame(1'b0, 3'd0, 4'd2);
+        ring_frame(1'b0, 3'd0, 4'd3);
+        ring_frame(1'b0, 3'd0, 4'd9);
+        ring_frame(1'b1, 3'd0, 4'd1);
+        ring_frame(1'b0, 3'd0, 4'd1);
+        repeat (20) @(posedge ring_clk);
+
+        if (ring_seen_count != 70) begin
+            $display("BENCH FAIL %0d ring bytes, expected 70", ring_seen_count);
+            errors = errors + 1;
+        end else begin
+            check_read(0, 64'h0400, "ID");
+            check_read(10, expected_count, "BEATS");
+            check_read(20, expected_hits, "HITS");
+            check_read(30, expected_joins, "JOINS");
+            check_read(40, 64'd0, "unused");
+            check_read(60, expected_count, "BEATS");
+        end
+
+        $display("%0d entries, %0d beats, %0d hits, %0d joins, %0d cycles",
+                 entry_count, expected_count, expected_hits, expected_joins, timeout);
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL %0d errors", errors);
+        end
+        $finish;
+    end
+
+endmodule
