@@ -1,0 +1,34 @@
+# =============================================================================
+# Makefile - build, test and sign-off entry points
+# =============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+export TMPDIR    := /tmp
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT  ?= /opt/pdk
+
+# Checks of the function group run in CI
+BENCH_CHECKS ?= lock,design,bench
+
+.PHONY: ci bench model-test own-checks-selftest signoff early
+
+ci:
+	scripts/ci.sh
+
+# -----------------------------------------------------------------------------
+# Function
+# -----------------------------------------------------------------------------
+
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py' -v
+
+bench:
+	signoff run signoff/mju.toml --only $(BENCH_CHECKS) --out build/signoff/ci_bench
+
+# -----------------------------------------------------------------------------
+# Flow
+# -----------------------------------------------------------------------------
+
+include flow/flow.mk
+include flow/mju/mju.mk

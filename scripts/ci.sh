@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# =============================================================================
+# ci.sh - continuous integration checks in parallel lanes
+# =============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+results="$out/results.txt"
+: > "$results"
+
+# One check: name, then the command
+check() {
+    local name=$1
+    shift
+    local log="$out/$name.log"
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        echo "PASS $name $((SECONDS - start))s" >> "$results"
+        return 0
+    fi
+    echo "FAIL $name $((SECONDS - start))s (see $log)" >> "$results"
+    tail -n 30 "$log" | sed "s/^/  $name: /"
+    return 1
+}
+
+# Lane: function
+lane_function() {
+    check lock        signoff lock
+    check model       make model-test
+    check bench       make bench
+}
+
+# Lane: slice placement, floorplan check and early sign-off
+lane_slice() {
+    check slice_place make slice-gpl && {
+        check slice_floorplan make slice-check
+        check slice_early     make slice-early
+    }
+}
+
+# Lane: ingest and top netlists with early sign-off
+lane_netlists() {
+    check ingest_synth make ingest-synth && check ingest_early make ingest-early
+    check mju_synth    make mju-synth    && check mju_early    make mju-early
+}
+
+# Lane: own checks seen failing on a bad input
+lane_selftest() {
+    check own_checks make own-checks-selftest
+}
+
+lane_function  &
+lane_slice     &
+lane_netlists  &
+lane_selftest  &
+wait
+
+echo
+echo "Checks"
+cat "$results"
+passed=$(grep -c '^PASS' "$results")
+failed=$(grep -c '^FAIL' "$results")
+echo
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
