@@ -1,0 +1,40 @@
+// ============================================================================
+// mju_ingest_keys.v - recent key store of the last 32 insertions
+// ============================================================================
+
+module mju_ingest_keys (
+    input         clk,
+    input         scan_en,
+    input         write,
+    input  [4:0]  write_index,
+    input  [63:0] write_key,
+    input  [4:0]  read_index,
+    output [63:0] read_key
+);
+
+    wire [63:0] key [0:31];
+
+    // One gate per entry, since each entry loads once in 32 insertions
+    genvar g;
+    generate
+        for (g = 0; g < 32; g = g + 1) begin : g_entry
+            wire       entry_clk;
+            reg [63:0] entry;
+
+            mju_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (write & (write_index == g)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk)
+                entry <= write_key;
+
+            assign key[g] = entry;
+        end
+    endgenerate
+
+    assign read_key = key[read_index];
+
+endmodule
