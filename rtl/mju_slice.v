@@ -95,8 +95,10 @@ module mju_slice #(
 
     reg [1:0]   core_slice_id;
 
+    // Input valids follow the port reset, so that a step or insertion in
+    // the first cycle after reset is taken.
     always @(posedge clk) begin
-        if (!reset_n) begin
+        if (!rst_n) begin
             input_valid     <= 1'b0;
             ins_input_valid <= 1'b0;
         end else begin
@@ -264,7 +266,8 @@ module mju_slice #(
     // ------------------------------------------------------------------------
 
     wire band_step = order_valid & ~order_mode & ~order_count;
-    wire pass_push = order_valid & ~order_count & order_last;
+    wire pass_push = order_valid & ~order_count & order_first;
+    wire pass_end  = order_valid & ~order_count & order_last;
     wire pass_done = order_valid & order_last;
 
     wire [LANES-1:0] lane_push   = band_step ? hit : {LANES{1'b0}};
@@ -345,6 +348,7 @@ module mju_slice #(
         .lane_record   (record),
         .lane_unused   (lane_unused),
         .pass_push     (pass_push),
+        .pass_end      (pass_end),
         .pass_seq      (order_seq),
         .pass_hit      (order_mode & |hit),
         .pass_offset   (asof_offset),

@@ -18,6 +18,7 @@ module mju_slice_match #(
     input  [LANES*128-1:0]    lane_record,
     input  [LANES-1:0]        lane_unused,
     input                     pass_push,
+    input                     pass_end,
     input  [15:0]             pass_seq,
     input                     pass_hit,
     input  [12:0]             pass_offset,
@@ -46,9 +47,12 @@ module mju_slice_match #(
     // ------------------------------------------------------------------------
 
     // Words carry a 4-bit pass tag, which is unique because pass credits
-    // keep at most PASS_DEPTH passes inside the slice.
+    // keep at most PASS_DEPTH passes inside the slice. A pass enters the
+    // pass FIFO at its first step and its words leave while it still steps,
+    // because its later steps may wait for the lane credits that they free.
     reg [3:0] push_tag;
     reg [3:0] pop_tag;
+    reg [4:0] ended;
 
     wire pass_pop;
 
@@ -56,11 +60,13 @@ module mju_slice_match #(
         if (!rst_n) begin
             push_tag <= 4'd0;
             pop_tag  <= 4'd0;
+            ended    <= 5'd0;
         end else begin
-            if (pass_push)
+            if (pass_end)
                 push_tag <= push_tag + 4'd1;
             if (pass_pop)
                 pop_tag <= pop_tag + 4'd1;
+            ended <= ended + {4'd0, pass_end} - {4'd0, pass_pop};
         end
     end
 
@@ -150,8 +156,8 @@ module mju_slice_match #(
         end
     end
 
-    wire send     = ready & pass_valid;
     wire any_word = |candidate;
+    wire send     = ready & pass_valid & (any_word | (ended != 5'd0));
 
     assign lane_pop = send ? winner : {LANES{1'b0}};
     assign pass_pop = send & ~any_word;
