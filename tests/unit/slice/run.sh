@@ -6,18 +6,19 @@ set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
 lanes="${LANES:-4}"
-build="build/slice/bench_${lanes}"
-tests="${TESTS:-random asof_sustained band_stall count_only reset wrap}"
+rtl="${RTL:-rtl}"
+build="${BUILD:-build/slice/bench_${lanes}}"
+tests="${TESTS:-random asof_sustained band_stall register_full count_only reset wrap}"
 seeds="${SEEDS:-1 2}"
 
 verilator --binary --timing --timescale 1ps/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
     -GLANES="$lanes" --top-module slice_tb -Mdir "$build" -o slice_tb \
     tests/unit/slice/slice_tb.sv tests/unit/slice/icg_model.v \
     tb/macros/fakeram_256x128.v \
-    rtl/mju_slice.v rtl/mju_slice_lane.v rtl/mju_slice_fifo.v \
-    rtl/mju_slice_match.v rtl/mju_slice_status.v \
-    rtl/mju_clock_gate.v rtl/mju_sram_bank.v rtl/mju_sync.v \
-    rtl/mju_ring_node.v rtl/mju_ring_xfer.v > "$build.log" 2>&1 \
+    "$rtl"/mju_slice.v "$rtl"/mju_slice_lane.v "$rtl"/mju_slice_fifo.v \
+    "$rtl"/mju_slice_match.v "$rtl"/mju_slice_status.v \
+    "$rtl"/mju_clock_gate.v "$rtl"/mju_sram_bank.v "$rtl"/mju_sync.v \
+    "$rtl"/mju_ring_node.v "$rtl"/mju_ring_xfer.v > "$build.log" 2>&1 \
     || { tail -30 "$build.log"; echo "BUILD FAIL"; exit 1; }
 
 failed=0

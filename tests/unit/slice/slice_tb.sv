@@ -139,6 +139,8 @@ module slice_tb;
     int ready_mode     = 0;     // 0 high, 1 random bursts, 2 long stall
     int pass_target    = 300;
     int reset_at_pass  = -1;
+    int prefill        = 0;     // entries inserted before the first pass
+    int wide_percent   = 25;    // share of passes with the widest bounds
     bit sustained      = 0;
 
     task automatic fail(input string text);
@@ -190,10 +192,15 @@ module slice_tb;
         int              seq;
         longint unsigned key;
         longint unsigned payload;
+        int              pass_index;
     } word_t;
 
     word_t expected_words [$];
     int    expected_dead  [$];
+    int    first_step_cycle [int];
+    int    last_word_pass = -1;
+    int    latency_min    = 1000000;
+    int    latency_max    = 0;
     int    dead_due       [$];
 
     longint expected_passes;
@@ -275,15 +282,16 @@ module slice_tb;
             pass_upper = key_near(high, int'($urandom % 3) - 1);
             if (pass_mode)
                 pass_upper = key_near(pass_base + $urandom % span, int'($urandom % 3) - 1);
-            case ($urandom % 8)
-                0: pass_lower = 0;
-                1: pass_upper = 64'hffff_ffff_ffff_ffff;
-                2: begin
-                    pass_lower = 0;
-                    pass_upper = 64'hffff_ffff_ffff_ffff;
-                end
-                default: ;
-            endcase
+            if (($urandom % 100) < wide_percent) begin
+                pass_lower = 0;
+                pass_upper = 64'hffff_ffff_ffff_ffff;
+            end else begin
+                case ($urandom % 4)
+                    0: pass_lower = 0;
+                    1: pass_upper = 64'hffff_ffff_ffff_ffff;
+                    default: ;
+                endcase
+            end
         end else begin
             pass_lower = {$urandom, $urandom};
             pass_upper = pass_lower + {32'd0, $urandom};
@@ -309,6 +317,7 @@ module slice_tb;
         best.last    = 1;
         best.offset  = 0;
         best.seq     = pass_seq;
+        best.pass_index = passes_issued;
         best.key     = 0;
         best.payload = 0;
 
@@ -323,6 +332,7 @@ module slice_tb;
                 word.last    = 0;
                 word.offset  = p - pass_base;
                 word.seq     = pass_seq;
+                word.pass_index = passes_issued;
                 word.key     = key;
                 word.payload = shadow_payload[p % POSITIONS];
                 if (pass_mode) begin
@@ -346,6 +356,7 @@ module slice_tb;
                 word.last    = 1;
                 word.offset  = 0;
                 word.seq     = pass_seq;
+                word.pass_index = passes_issued;
                 word.key     = 0;
                 word.payload = 0;
                 expected_words.push_back(word);
@@ -381,7 +392,7 @@ module slice_tb;
         end
 
         // step
-        if (!pass_active && !stop_traffic && passes_issued < pass_target)
+        if (!pass_active && !stop_traffic && passes_issued < pass_target && tail >= prefill)
             start_pass();
 
         if (pass_active && (sustained || ($urandom % 100) >= gap_percent)) begin
@@ -418,6 +429,8 @@ module slice_tb;
                 end
 
                 step_cycles++;
+                if (first)
+                    first_step_cycle[passes_issued] = cycle;
                 if (trace)
                     $display("%0d step seq %0d mode %0d count %0d base %0d start %0d end %0d first %0d last %0d credits %0d %0d",
                              cycle, pass_seq, pass_mode, pass_count, pass_base, step_start, pass_end, first, last,
@@ -553,6 +566,14 @@ module slice_tb;
                 fail("unexpected match word");
             end else begin
                 want = expected_words.pop_front();
+                if (want.pass_index != last_word_pass && first_step_cycle.exists(want.pass_index)) begin
+                    int latency = cycle - first_step_cycle[want.pass_index];
+                    last_word_pass = want.pass_index;
+                    if (latency < latency_min)
+                        latency_min = latency;
+                    if (latency > latency_max)
+                        latency_max = latency;
+                end
                 if (match_hit !== want.hit || match_last !== want.last
                     || match_seq !== want.seq[15:0] || match_offset !== want.offset[12:0]
                     || match_key !== want.key || match_payload !== want.payload)
@@ -596,7 +617,7 @@ module slice_tb;
     task automatic drive_ready();
         case (ready_mode)
             1: match_ready <= ($urandom % 100) < (match_ready ? 90 : 30);
-            2: match_ready <= (cycle % 400) < 200 ? 1'b1 : 1'b0;
+            2: match_ready <= (cycle % 1200) < 700 ? 1'b1 : 1'b0;
             default: match_ready <= 1'b1;
         endcase
         if (!match_ready)
@@ -715,7 +736,6 @@ module slice_tb;
         if (sustained) begin
             ring_read(2 + slice_id, 3, value, acknowledged);
             $display("FIGURE slot_use %0.4f", real'(value) / real'(LANES * step_cycles));
-            $display("FIGURE compare_rate %0.3f", 4.0 * real'(value) / real'(LANES * step_cycles));
         end
     endtask
 
@@ -743,11 +763,22 @@ module slice_tb;
             end
             "band_stall": begin
                 window_limit   = 300;
+                prefill        = 250;
                 asof_percent   = 0;
                 count_percent  = 0;
                 insert_percent = 30;
+                wide_percent   = 60;
                 ready_mode     = 2;
-                pass_target    = 60;
+                pass_target    = 150;
+            end
+            "register_full": begin
+                window_limit   = 400;
+                prefill        = 300;
+                asof_percent   = 0;
+                count_percent  = 30;
+                gap_percent    = 0;
+                insert_percent = 100;
+                pass_target    = 200;
             end
             "count_only": begin
                 count_percent = 50;
@@ -836,6 +867,15 @@ module slice_tb;
             fail("reset case not reached");
         if (sustained && (seen_bypass == 0 || seen_register_fill == 0))
             fail("sustained run reached no bypass");
+        if (sustained && (latency_min != 7 || latency_max != 7))
+            fail("as-of word not 7 cycles after its step");
+        if (test_name == "band_stall" && (seen_ready_low < 400 || seen_multi_step < 50))
+            fail("band stall case not reached");
+        if (test_name == "register_full" && seen_insert_stall == 0)
+            fail("no insertion waited on a full register");
+
+        $display("FIGURE first_word_cycles_min %0d", latency_min);
+        $display("FIGURE first_word_cycles_max %0d", latency_max);
 
         if (errors == 0)
             $display("BENCH PASS");
