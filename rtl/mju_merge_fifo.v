@@ -26,10 +26,11 @@ module mju_merge_fifo (
 );
 
     localparam WIDTH = 143;
+    localparam DEPTH = 6;
 
-    reg  [2:0] write_pointer;
-    reg  [2:0] read_pointer;
-    wire [2:0] occupancy = write_pointer - read_pointer;
+    reg [DEPTH-1:0] write_pointer;
+    reg [DEPTH-1:0] read_pointer;
+    reg [2:0]       occupancy;
 
     // ------------------------------------------------------------------------
     // Entries
@@ -37,18 +38,18 @@ module mju_merge_fifo (
 
     // The port word goes straight into the entry at the write pointer, so
     // the boundary path ends at a flop behind a clock gate
-    wire [WIDTH-1:0] word = {match_hit, match_last, match_offset, match_key, match_payload};
-    wire [4*WIDTH-1:0] entries;
+    wire [WIDTH-1:0]       word = {match_hit, match_last, match_offset, match_key, match_payload};
+    wire [DEPTH*WIDTH-1:0] entries;
 
     genvar e;
     generate
-        for (e = 0; e < 4; e = e + 1) begin : g_entry
+        for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
             wire            entry_clk;
             reg [WIDTH-1:0] data;
 
             mju_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (match_valid & (write_pointer[1:0] == e)),
+                .enable      (match_valid & write_pointer[e]),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );
@@ -65,42 +66,58 @@ module mju_merge_fifo (
     // Pointers and ready
     // ------------------------------------------------------------------------
 
-    // A word reaches an entry three edges after the ready that allowed it,
-    // so ready stays high only while the FIFO empties at this edge. The
-    // word now on the port and the next three then fit the four entries.
     always @(posedge clk) begin
         if (!rst_n) begin
-            write_pointer <= 3'd0;
-            read_pointer  <= 3'd0;
+            write_pointer <= {{(DEPTH-1){1'b0}}, 1'b1};
+            read_pointer  <= {{(DEPTH-1){1'b0}}, 1'b1};
+            occupancy     <= 3'd0;
         end else begin
             if (match_valid) begin
-                write_pointer <= write_pointer + 3'd1;
+                write_pointer <= {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
             end
 
             if (pop) begin
-                read_pointer <= read_pointer + 3'd1;
+                read_pointer <= {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
             end
+
+            occupancy <= occupancy + {2'd0, match_valid} - {2'd0, pop};
         end
     end
 
     // Overflow and underflow
     always @(posedge clk) begin
         if (rst_n) begin
-            assert (!(match_valid & (occupancy == 3'd4) & ~pop));
+            assert (!(match_valid & (occupancy == DEPTH) & ~pop));
             assert (!(pop & (occupancy == 3'd0)));
         end
     end
 
+    // A word reaches an entry three edges after the ready that allowed it.
+    // Ready therefore stays high while at most two words remain after this
+    // edge's pop, so the word now on the port and the next three still fit.
+    // Two spare entries ride out a cycle without a pop. Ready falls with the
+    // early reset and rises one cycle after the FIFO leaves reset.
     always @(posedge clk) begin
         if (!ready_rst_n) begin
             match_ready <= 1'b0;
         end else begin
-            match_ready <= occupancy == {2'd0, pop};
+            match_ready <= rst_n & ((occupancy - {2'd0, pop}) <= 3'd2);
         end
     end
 
+    // ------------------------------------------------------------------------
     // Head
-    wire [WIDTH-1:0] head = entries[read_pointer[1:0]*WIDTH +: WIDTH];
+    // ------------------------------------------------------------------------
+
+    reg [WIDTH-1:0] head;
+    integer i;
+
+    always @(*) begin
+        head = {WIDTH{1'b0}};
+        for (i = 0; i < DEPTH; i = i + 1) begin
+            head = head | (entries[i*WIDTH +: WIDTH] & {WIDTH{read_pointer[i]}});
+        end
+    end
 
     assign head_valid   = occupancy != 3'd0;
     assign head_hit     = head[142];

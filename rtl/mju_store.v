@@ -114,12 +114,32 @@ module mju_store (
     // Record memories
     // ------------------------------------------------------------------------
 
-    // Each cycle reads the following entry once the current record is held,
-    // else the current one, so a retire can load the next record at once
-    wire [7:0]   target         = record_loaded ? following : current;
-    wire         target_written = (written != current) & (~record_loaded | (written != following));
+    // The read port keeps the following entry's record on its output, so a
+    // retire loads the next record at once. The address follows the retire
+    // of the same cycle, because back-to-back retires need a new record every
+    // cycle.
+    wire [7:0]   stored          = written - current;
+    wire [7:0]   beyond          = current + 8'd2;
     reg  [7:0]   read_index;
     reg          read_good;
+    wire         fresh_following = read_good & (read_index == following);
+    wire         fresh_current   = read_good & (read_index == current);
+    reg  [7:0]   target;
+    reg          target_stored;
+
+    always @(*) begin
+        if (retire & fresh_following) begin
+            target        = beyond;
+            target_stored = stored > 8'd2;
+        end else if (retire | record_loaded | fresh_current) begin
+            target        = following;
+            target_stored = stored > 8'd1;
+        end else begin
+            target        = current;
+            target_stored = stored != 8'd0;
+        end
+    end
+
     wire [127:0] read_record;
 
     mju_sram_2p u_key_store (
@@ -127,7 +147,7 @@ module mju_store (
         .write_enable  (input_valid),
         .write_address (input_index),
         .write_data    (input_record[127:64]),
-        .read_enable   (target_written),
+        .read_enable   (target_stored),
         .read_address  (target[6:0]),
         .read_data     (read_record[127:64])
     );
@@ -137,7 +157,7 @@ module mju_store (
         .write_enable  (input_valid),
         .write_address (input_index),
         .write_data    (input_record[63:0]),
-        .read_enable   (target_written),
+        .read_enable   (target_stored),
         .read_address  (target[6:0]),
         .read_data     (read_record[63:0])
     );
@@ -146,7 +166,7 @@ module mju_store (
         if (!rst_n) begin
             read_good <= 1'b0;
         end else begin
-            read_good <= target_written;
+            read_good <= target_stored;
         end
     end
 
@@ -158,9 +178,7 @@ module mju_store (
     // Current record
     // ------------------------------------------------------------------------
 
-    wire fresh_following = read_good & (read_index == following);
-    wire fresh_current   = read_good & (read_index == current);
-    wire load_record     = retire | (~record_loaded & fresh_current);
+    wire load_record = retire | (~record_loaded & fresh_current);
     wire record_clk;
     reg  [127:0] record_data;
 

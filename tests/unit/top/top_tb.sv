@@ -257,20 +257,63 @@ module top_tb;
 
     integer j, e, entries, mode, timeout, r;
     integer seed_value;
+    reg [8*16-1:0] test_name;
+    integer first_beat_cycle = -1;
+    integer last_beat_cycle = 0;
+
+    always @(posedge clk) begin
+        if (pair_valid && pair_ready) begin
+            if (first_beat_cycle < 0) first_beat_cycle = cycle;
+            last_beat_cycle = cycle;
+        end
+    end
+
+    // Handshake outputs stay low from the first cycle of the top's reset
+    // until the cycle after it ends
+    reg local_reset_seen = 1'b0;
+    always @(posedge clk) begin
+        if (dut.core_local_rst_n === 1'b0 || local_reset_seen) begin
+            if (pair_valid !== 1'b0 || dut.ret_valid !== 1'b0 || dut.match_ready !== 4'd0) begin
+                $display("BENCH FAIL handshake output high in reset: pair_valid %b ret_valid %b match_ready %b",
+                         pair_valid, dut.ret_valid, dut.match_ready);
+                errors = errors + 1;
+            end
+        end
+        local_reset_seen <= dut.core_local_rst_n === 1'b0;
+    end
+
+    // The scenario starts again after a core reset
+    always @(negedge clk) begin
+        if (dut.core_local_rst_n === 1'b0) begin
+            received = 0;
+            retired = 0;
+            for (r = 0; r < entry_count; r = r + 1) entry_sent[r] = -1;
+        end
+    end
 
     initial begin
         if (!$value$plusargs("seed=%d", seed_value)) seed_value = 1;
+        if (!$value$plusargs("test=%s", test_name)) test_name = "mixed";
         r = $urandom(seed_value);
         for (j = 0; j < 4; j = j + 1) word_count[j] = 0;
+        if (test_name == "asof" || test_name == "band") begin
+            orec_rate = 100;
+            match_rate = 100;
+            ready_rate = 100;
+        end
+        if (test_name == "markers") begin
+            orec_rate = 10;
+            ready_rate = 30;
+        end
 
         // Joins of both modes, band hits up to 12, as-of hit chance in percent
-        for (j = 0; j < 40; j = j + 1) begin
-            mode = $urandom % 2;
-            entries = 1 + ($urandom % 30);
+        for (j = 0; j < (test_name == "markers" ? 200 : 40); j = j + 1) begin
+            mode = (test_name == "asof") ? 1 : (test_name == "band") ? 0 : $urandom % 2;
+            entries = (test_name == "markers") ? 1 + ($urandom % 3) : 1 + ($urandom % 30);
             for (e = 0; e < entries - 1; e = e + 1) begin
                 add_entry(mode[0], 1'b0, 1'b1, mode ? ($urandom % 101) : ($urandom % 13));
             end
-            if (($urandom % 4) == 0) begin
+            if (($urandom % 4) == 0 || test_name == "markers") begin
                 add_entry(mode[0], 1'b1, 1'b0, 0);
             end else begin
                 add_entry(mode[0], 1'b1, 1'b1, mode ? ($urandom % 101) : ($urandom % 13));
@@ -286,6 +329,18 @@ module top_tb;
         while (received < expected_count / 2 && timeout < 200000) begin
             @(posedge clk);
             timeout = timeout + 1;
+            if (test_name == "reset" && received == expected_count / 3) begin
+                @(negedge clk);
+                rst_n = 1'b0;
+                repeat (8) @(negedge clk);
+                rst_n = 1'b1;
+            end
+            if (test_name == "ringreset" && received == expected_count / 3) begin
+                @(negedge ring_clk);
+                ring_rst_n = 1'b0;
+                repeat (8) @(negedge ring_clk);
+                ring_rst_n = 1'b1;
+            end
         end
         ready_rate = 100;
         orec_rate = 100;
@@ -330,6 +385,20 @@ module top_tb;
 
         $display("%0d entries, %0d beats, %0d hits, %0d joins, %0d cycles",
                  entry_count, expected_count, expected_hits, expected_joins, timeout);
+
+        // Full-rate runs keep the east port busy, apart from one cycle for
+        // each band entry that ends behind its last hit, one for each join
+        // end, whose beats pop no match word, and 3% for band FIFOs that
+        // drain while their slice is still in the pass
+        if (test_name == "asof" || test_name == "band") begin
+            $display("%0d beats in %0d cycles, %0d entries, %0d joins", expected_count, last_beat_cycle - first_beat_cycle + 1, entry_count, expected_joins);
+            if (last_beat_cycle - first_beat_cycle + 1 > expected_count + expected_joins +
+                (test_name == "band" ? entry_count + 3 * expected_count / 100 : 0)) begin
+                $display("BENCH FAIL %0s run slower than the merge allows", test_name);
+                errors = errors + 1;
+            end
+        end
+
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
