@@ -1,0 +1,30 @@
+# =============================================================================
+# mju_func.sdc - top-level constraints, functional mode
+# =============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+create_clock -name clk      -period  889 [get_ports clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+
+set_case_analysis 0 [get_ports scan_en]
+
+# -----------------------------------------------------------------------------
+# Ports, variation and crossings
+# -----------------------------------------------------------------------------
+
+# ORFS reads a copy of this file from its results folder, so the include is
+# found through MJU_ROOT there and from the working folder elsewhere
+set mju_root [expr {[info exists ::env(MJU_ROOT)] ? $::env(MJU_ROOT) : "."}]
+source $mju_root/constraints/mju_top_ports.tcl
