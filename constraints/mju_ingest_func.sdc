@@ -1,0 +1,136 @@
+# =============================================================================
+# mju_ingest_func.sdc - ingest partition, functional mode
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+create_clock -name clk      -period 889  [get_ports clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Derates
+# -----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The register files have a typical view only, so they take twice the cell
+# derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+
+# Scan enable is held low. The flow sets SCAN_EN_FREE and leaves it free, so
+# that the scan input paths get hold repair as well.
+if {![info exists ::env(SCAN_EN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# -----------------------------------------------------------------------------
+# Drivers and loads
+# -----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Port budgets (ps)
+# -----------------------------------------------------------------------------
+
+set budget(stream_in)  400
+set budget(stream_out) 400
+set budget(step_out)   664
+set budget(return_in)  664
+set budget(record_out) 664
+set budget(retire_in)  664
+set budget(reset_in)   664
+set budget(scan_in)    664
+set budget(scan_out)   664
+set budget(ring_in)    2000
+set budget(ring_out)   2000
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# Outer and inner streams from the west ports
+set stream_inputs [get_ports {outer_valid outer_last outer_key* outer_payload* inner_valid inner_last inner_key* inner_payload*}]
+set_input_delay {*}$core_clock -max $budget(stream_in) $stream_inputs
+set_input_delay {*}$core_clock -min 0 $stream_inputs
+set_output_delay {*}$core_clock -max $budget(stream_out) [get_ports {outer_ready inner_ready}]
+set_output_delay {*}$core_clock -min 0 [get_ports {outer_ready inner_ready}]
+
+# Steps and insertions to the slices
+set step_ports [get_ports {bcast_* ins_*}]
+set_output_delay {*}$core_clock -max $budget(step_out) $step_ports
+set_output_delay {*}$core_clock -min 0 $step_ports
+
+# Credits and dead counts from the slices
+set return_ports [get_ports {crd* dead*}]
+set_input_delay {*}$core_clock -max $budget(return_in) $return_ports
+set_input_delay {*}$core_clock -min 0 $return_ports
+
+# Outer entries to the top and their retirement
+set_output_delay {*}$core_clock -max $budget(record_out) [get_ports orec_*]
+set_output_delay {*}$core_clock -min 0 [get_ports orec_*]
+set_input_delay {*}$core_clock -max $budget(retire_in) [get_ports ret_valid]
+set_input_delay {*}$core_clock -min 0 [get_ports ret_valid]
+
+# Core reset, registered at the port
+set_input_delay {*}$core_clock -max $budget(reset_in) [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+
+# Ring hop and ring reset
+set ring_inputs [get_ports {ring_in_* ring_rst_n}]
+set_input_delay {*}$ring_clock -max $budget(ring_in) $ring_inputs
+set_input_delay {*}$ring_clock -min 0 $ring_inputs
+set_output_delay {*}$ring_clock -max $budget(ring_out) [get_ports ring_out_*]
+set_output_delay {*}$ring_clock -min 0 [get_ports ring_out_*]
+
+# Scan chains, with chain 3 ending in the ring domain
+set_input_delay {*}$core_clock -max $budget(scan_in) [get_ports scan_in*]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$core_clock -max $budget(scan_out) $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+set_output_delay {*}$ring_clock -max $budget(scan_out) [get_ports {scan_out[3]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[3]}]
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+set config u_ring.u_config_xfer
+set status u_ring.u_status_xfer
+set to_core [get_pins [list $config.u_request_sync.stage_first*/D $config.destination_value*/D $status.u_acknowledge_sync.stage_first*/D]]
+set to_ring [get_pins [list $status.u_request_sync.stage_first*/D $status.destination_value*/D $config.u_acknowledge_sync.stage_first*/D]]
+
+# Configuration request and held data enter the core, and the status
+# acknowledge returns there, each through mju_sync or behind it. Held data is
+# stable two core cycles before capture, so one core period bounds them.
+set_max_delay 889 -ignore_clock_latency -from [get_clocks ring_clk] -to $to_core
+# Same crossings, asynchronous, so they have no hold check
+set_false_path -hold -from [get_clocks ring_clk] -to $to_core
+# Status request and held data enter the ring domain, and the configuration
+# acknowledge returns there, bounded by one ring period.
+set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk] -to $to_ring
+# Same crossings, asynchronous, so they have no hold check
+set_false_path -hold -from [get_clocks clk] -to $to_ring
+
+# The chain 3 lockup latch exists once the chains are stitched. Its path ends
+# on a scan input, which only shift mode uses with the clocks in phase.
+set lockup [get_pins -quiet scan_lockup*/Q]
+if {[llength $lockup]} {
+    # Scan path between the asynchronous clocks, idle in this mode
+    set_false_path -from [get_clocks clk] -through $lockup -to [get_clocks ring_clk]
+}

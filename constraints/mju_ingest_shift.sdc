@@ -1,0 +1,92 @@
+# =============================================================================
+# mju_ingest_shift.sdc - ingest partition, scan shift mode
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+# Both clocks come from the tester in phase, so they are timed together.
+create_clock -name clk      -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Derates
+# -----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The register files have a typical view only, so they take twice the cell
+# derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+
+# Scan enable held high for the whole of shift
+set_case_analysis 1 [get_ports scan_en]
+
+# -----------------------------------------------------------------------------
+# Drivers and loads
+# -----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Port budgets (ps)
+# -----------------------------------------------------------------------------
+
+set budget(core_in)  5000
+set budget(core_out) 5000
+set budget(ring_in)  5000
+set budget(ring_out) 5000
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# Core inputs, scan inputs among them
+set core_inputs [get_ports {outer_valid outer_last outer_key* outer_payload* inner_valid inner_last inner_key* inner_payload* crd* dead* ret_valid rst_n scan_in*}]
+set_input_delay {*}$core_clock -max $budget(core_in) $core_inputs
+set_input_delay {*}$core_clock -min 0 $core_inputs
+
+# Core outputs, with scan outputs of chains 0 to 2
+set core_outputs [get_ports {outer_ready inner_ready bcast_* ins_* orec_* scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$core_clock -max $budget(core_out) $core_outputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# Ring ports, and chain 3, which ends in the ring domain
+set ring_inputs [get_ports {ring_in_* ring_rst_n}]
+set_input_delay {*}$ring_clock -max $budget(ring_in) $ring_inputs
+set_input_delay {*}$ring_clock -min 0 $ring_inputs
+set ring_outputs [get_ports {ring_out_* scan_out[3]}]
+set_output_delay {*}$ring_clock -max $budget(ring_out) $ring_outputs
+set_output_delay {*}$ring_clock -min 0 $ring_outputs
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+set config u_ring.u_config_xfer
+set status u_ring.u_status_xfer
+set to_core [get_pins [list $config.u_request_sync.stage_first*/D $config.destination_value*/D $status.u_acknowledge_sync.stage_first*/D]]
+set to_ring [get_pins [list $status.u_request_sync.stage_first*/D $status.destination_value*/D $config.u_acknowledge_sync.stage_first*/D]]
+
+# The handshakes are asynchronous by design and their functional inputs are
+# deselected in shift, so they keep the bounds of functional mode.
+set_max_delay 889 -ignore_clock_latency -from [get_clocks ring_clk] -to $to_core
+# Same crossings, so they have no hold check
+set_false_path -hold -from [get_clocks ring_clk] -to $to_core
+# Into the ring domain, as in functional mode
+set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk] -to $to_ring
+# Same crossings, so they have no hold check
+set_false_path -hold -from [get_clocks clk] -to $to_ring

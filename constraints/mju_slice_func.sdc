@@ -1,0 +1,131 @@
+# =============================================================================
+# mju_slice_func.sdc - window slice, functional mode
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+create_clock -name clk      -period 889  [get_ports clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Derates
+# -----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The banks have a typical view only, so they take twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+
+# Scan enable is held low. The flow sets SCAN_EN_FREE and leaves it free, so
+# that the scan input paths get hold repair as well.
+if {![info exists ::env(SCAN_EN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# -----------------------------------------------------------------------------
+# Drivers and loads
+# -----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Port budgets (ps)
+# -----------------------------------------------------------------------------
+
+set budget(step_in)    664
+set budget(return_out) 664
+set budget(match_out)  664
+set budget(match_in)   664
+set budget(reset_in)   664
+set budget(strap_in)   664
+set budget(scan_in)    664
+set budget(scan_out)   664
+set budget(ring_in)    2000
+set budget(ring_out)   2000
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# Steps and insertions from the ingest
+set step_ports [get_ports {bcast_* ins_*}]
+set_input_delay {*}$core_clock -max $budget(step_in) $step_ports
+set_input_delay {*}$core_clock -min 0 $step_ports
+
+# Credits and dead counts to the ingest
+set return_ports [get_ports {crd_* dead_*}]
+set_output_delay {*}$core_clock -max $budget(return_out) $return_ports
+set_output_delay {*}$core_clock -min 0 $return_ports
+
+# Match words to the top
+set match_ports [get_ports {match_valid match_hit match_last match_offset* match_seq* match_key* match_payload*}]
+set_output_delay {*}$core_clock -max $budget(match_out) $match_ports
+set_output_delay {*}$core_clock -min 0 $match_ports
+set_input_delay {*}$core_clock -max $budget(match_in) [get_ports match_ready]
+set_input_delay {*}$core_clock -min 0 [get_ports match_ready]
+
+# Core reset, registered at the port
+set_input_delay {*}$core_clock -max $budget(reset_in) [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+
+# Slice number strap, read by the core and by the ring node
+set_input_delay {*}$core_clock -max $budget(strap_in) [get_ports slice_id*]
+set_input_delay {*}$core_clock -min 0 [get_ports slice_id*]
+set_input_delay {*}$ring_clock -max $budget(ring_in) [get_ports slice_id*] -add_delay
+set_input_delay {*}$ring_clock -min 0 [get_ports slice_id*] -add_delay
+
+# Ring hop and ring reset
+set ring_inputs [get_ports {ring_in_* ring_rst_n}]
+set_input_delay {*}$ring_clock -max $budget(ring_in) $ring_inputs
+set_input_delay {*}$ring_clock -min 0 $ring_inputs
+set_output_delay {*}$ring_clock -max $budget(ring_out) [get_ports ring_out_*]
+set_output_delay {*}$ring_clock -min 0 [get_ports ring_out_*]
+
+# Scan chains, with chain 3 ending in the ring domain
+set_input_delay {*}$core_clock -max $budget(scan_in) [get_ports scan_in*]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$core_clock -max $budget(scan_out) $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+set_output_delay {*}$ring_clock -max $budget(scan_out) [get_ports {scan_out[3]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[3]}]
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+set counters u_status.u_counters
+set to_ring [get_pins [list $counters.u_request_sync.stage_first*/D $counters.destination_value*/D]]
+set to_core [get_pins $counters.u_acknowledge_sync.stage_first*/D]
+
+# Counter request and held data enter the ring domain by a four-phase
+# handshake, and the data is held two ring cycles before capture.
+set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk] -to $to_ring
+# Same crossing, asynchronous, so it has no hold check
+set_false_path -hold -from [get_clocks clk] -to $to_ring
+# Acknowledge returns through mju_sync in the core domain
+set_max_delay 889 -ignore_clock_latency -from [get_clocks ring_clk] -to $to_core
+# Same crossing, asynchronous, so it has no hold check
+set_false_path -hold -from [get_clocks ring_clk] -to $to_core
+
+# The chain 3 lockup latch exists once the chains are stitched. Its path ends
+# on a scan input, which only shift mode uses with the clocks in phase.
+set lockup [get_pins -quiet scan_lockup*/Q]
+if {[llength $lockup]} {
+    # Scan path between the asynchronous clocks, idle in this mode
+    set_false_path -from [get_clocks clk] -through $lockup -to [get_clocks ring_clk]
+}
