@@ -1,0 +1,90 @@
+# =============================================================================
+# flow.mk - partition implementation stages
+# =============================================================================
+
+# DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS from a
+# config.mk, so the list goes to ORFS on its command line.
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+STAGE    = flow/scripts/stage.sh
+OPENROAD = flow/scripts/openroad.sh
+RESULTS = build/$(1)/results/asap7/$(1)/base
+
+SYNTH_VARIABLES = DESIGN_NAME VERILOG_FILES ASAP7_USE_VT CORNER \
+                  ADDITIONAL_LEFS ADDITIONAL_LIBS ABC_CLOCK_PERIOD_IN_PS \
+                  ADDER_MAP_FILE SYNTH_ARGS SYNTH_HIERARCHICAL
+LAYOUT_FILES    = flow/common.mk flow/$(1)/config.mk \
+                  flow/$(1)/floorplan.tcl constraints/$(1)_func.sdc
+FLOORPLAN_HOOKS = flow/scripts/place_pins.tcl flow/scripts/place_macros.tcl \
+                  flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl
+GPL_HOOKS       = flow/scripts/scan_stitch.tcl
+CTS_HOOKS       = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+
+# -----------------------------------------------------------------------------
+# Stages of one level
+# -----------------------------------------------------------------------------
+
+# $(1) short name, $(2) level
+define LEVEL_RULES
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-gpl $(1)-place $(1)-cts
+.PHONY: $(1)-report $(1)-check $(1)-check-selftest $(1)-early
+
+$(1)-synth:
+	$(STAGE) $(2) synth - 1_synth.odb "$(SYNTH_VARIABLES)" "" \
+	    do-yosys-canonicalize do-yosys do-1_synth
+
+$(1)-floorplan: $(1)-synth
+	REFRESH_SDC=constraints/$(2)_func.sdc \
+	$(STAGE) $(2) floorplan synth 2_floorplan.odb "" "$(call LAYOUT_FILES,$(2)) $(FLOORPLAN_HOOKS)" \
+	    do-floorplan
+
+$(1)-gpl: $(1)-floorplan
+	$(STAGE) $(2) gpl floorplan 3_3_place_gp.odb "" "$(call LAYOUT_FILES,$(2)) $(GPL_HOOKS)" \
+	    do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	DB_FILE=$(call RESULTS,$(2))/3_3_place_gp.odb $(OPENROAD) flow/$(2)/config.mk \
+	    build/$(2) build/$(2)/logs/gpl_check.log flow/scripts/check_stage.tcl
+	! grep -E "STA-[0-9]+.*(not found|no .* matched)" build/$(2)/logs/gpl_check.log
+
+$(1)-place: $(1)-gpl
+	$(STAGE) $(2) place gpl 3_place.odb "" "$(call LAYOUT_FILES,$(2))" \
+	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(1)-cts: $(1)-place
+	$(STAGE) $(2) cts place 4_cts.odb "" "$(call LAYOUT_FILES,$(2)) $(CTS_HOOKS)" \
+	    do-cts
+
+$(1)-report: $(1)-place
+	DB_FILE=$(call RESULTS,$(2))/3_place.odb REPORT_DIR=build/$(2)/place \
+	    $(OPENROAD) flow/$(2)/config.mk build/$(2) build/$(2)/logs/place_report.log \
+	    flow/scripts/report_place.tcl
+	cat build/$(2)/place/summary.txt
+
+$(1)-check:
+	DB_FILE=$(call RESULTS,$(2))/3_3_place_gp.odb $(OPENROAD) flow/$(2)/config.mk \
+	    build/$(2) build/$(2)/logs/floorplan_check.log scripts/check_floorplan.tcl
+	grep -E "^(PASS|FAIL)" build/$(2)/logs/floorplan_check.log
+
+# The check must fail on a copy of the settings whose utilization target is
+# ten points off.
+$(1)-check-selftest:
+	mkdir -p build/flow/selftest
+	sed -E 's/^(export START_UTILIZATION *= *)54$$$$/\164/' \
+	    flow/$(2)/config.mk > build/flow/selftest/$(2).config.mk
+	grep -q "START_UTILIZATION = 64" build/flow/selftest/$(2).config.mk
+	! DB_FILE=$(call RESULTS,$(2))/3_3_place_gp.odb MJU_ROOT=$(CURDIR) \
+	    $(OPENROAD) build/flow/selftest/$(2).config.mk build/flow/selftest/$(2) \
+	    build/flow/selftest/$(2).log scripts/check_floorplan.tcl
+	grep -q "^FAIL utilization" build/flow/selftest/$(2).log
+	echo "$(2) floorplan check failed on the wrong utilization, as it must"
+
+$(1)-early:
+	signoff run signoff/$(2).toml --early $$(or $$(EARLY_INPUT),$(3)) \
+	    --out build/flow/early_$(1)
+
+endef
+
+$(eval $(call LEVEL_RULES,slice,mju_slice,$(call RESULTS,mju_slice)/3_3_place_gp.odb))
+$(eval $(call LEVEL_RULES,ingest,mju_ingest,$(call RESULTS,mju_ingest)/1_2_yosys.v))
+
+own-checks-selftest: slice-check-selftest

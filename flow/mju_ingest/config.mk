@@ -1,0 +1,45 @@
+# =============================================================================
+# config.mk - mju_ingest implementation settings
+# =============================================================================
+
+ifndef MJU_ROOT
+MJU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+endif
+
+export DESIGN_NAME     = mju_ingest
+export DESIGN_NICKNAME = mju_ingest
+LEVEL_DIR              = $(MJU_ROOT)/flow/$(DESIGN_NAME)
+
+include $(MJU_ROOT)/flow/common.mk
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+
+export VERILOG_FILES = $(sort $(wildcard $(MJU_ROOT)/rtl/mju_ingest*.v)) \
+                       $(addprefix $(MJU_ROOT)/rtl/, \
+                           mju_sync.v mju_clock_gate.v mju_sram_2p.v \
+                           mju_ring_node.v mju_ring_xfer.v)
+export SDC_FILE      = $(MJU_ROOT)/constraints/mju_ingest_func.sdc
+export FLOW_SDC      = $(SDC_FILE)
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+# The register files have no GDS.
+export GDS_ALLOW_EMPTY = fake.*
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# The height is the unit's. The width is set from the first synthesis
+# (4,807 um2 of cells, 5,365 um2 with scan flops) so that the scan netlist
+# fills 54% of the core less the register files and their halos.
+export START_UTILIZATION = 54
+export DIE_AREA  = 0 0 62.26 198
+export CORE_AREA = 1.08 0.81 61.18 197.1

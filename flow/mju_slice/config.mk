@@ -1,0 +1,42 @@
+# =============================================================================
+# config.mk - mju_slice implementation settings
+# =============================================================================
+
+ifndef MJU_ROOT
+MJU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+endif
+
+export DESIGN_NAME     = mju_slice
+export DESIGN_NICKNAME = mju_slice
+LEVEL_DIR              = $(MJU_ROOT)/flow/$(DESIGN_NAME)
+
+include $(MJU_ROOT)/flow/common.mk
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+
+export VERILOG_FILES = $(sort $(wildcard $(MJU_ROOT)/rtl/mju_slice*.v)) \
+                       $(addprefix $(MJU_ROOT)/rtl/, \
+                           mju_sync.v mju_clock_gate.v mju_sram_bank.v \
+                           mju_ring_node.v mju_ring_xfer.v)
+export SDC_FILE      = $(MJU_ROOT)/constraints/mju_slice_func.sdc
+export FLOW_SDC      = $(SDC_FILE)
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# The height stays at 90 um. The width is set from the first synthesis
+# (4,875 um2 of cells, 5,712 um2 with scan flops) so that the scan netlist
+# fills 54% of the core less the banks and their halos.
+export START_UTILIZATION = 54
+export DIE_AREA  = 0 0 202.93 90
+export CORE_AREA = 1.08 0.81 201.85 89.1

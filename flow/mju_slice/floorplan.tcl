@@ -1,0 +1,39 @@
+# =============================================================================
+# floorplan.tcl - mju_slice pin map and bank columns
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+# Offsets run from the spine end of the west and east edges, and from the
+# centre of the south edge. Buses are laid out from bit 0.
+#   edge   layer  start   pitch  ports
+set pin_groups {
+    {west  M4     1.2     0.096  {crd_pass crd_lane dead_valid dead_count
+                                  bcast_valid bcast_first bcast_last bcast_mode
+                                  bcast_count bcast_seq bcast_row bcast_idx
+                                  bcast_live bcast_offset bcast_lower bcast_upper
+                                  ins_valid ins_idx ins_row ins_key ins_payload}}
+    {east  M4     1.2     0.096  {match_valid match_ready match_hit match_last
+                                  match_offset match_seq match_key match_payload}}
+    {south M5     center  0.192  {ring_in_valid ring_in_data scan_in slice_id
+                                  rst_n clk ring_clk ring_rst_n scan_en
+                                  scan_out ring_out_valid ring_out_data}}
+}
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+# One bank per lane, in lane order. The west bank of each pair is mirrored so
+# that both face the lane channel between them. Banks sit against the top of
+# the core, leaving the rows along the spine edge free under them.
+#   x (um)   y (um)  orientation
+set macro_master fakeram_256x128
+set macro_slots {
+    {13.08   top     MY}
+    {63.80   top     R0}
+    {114.52  top     MY}
+    {165.24  top     R0}
+}

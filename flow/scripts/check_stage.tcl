@@ -1,0 +1,95 @@
+# =============================================================================
+# check_stage.tcl - constraints, macros and supplies after global placement
+# =============================================================================
+
+# Sign-off view of the constraints, with scan_en held low
+unset -nocomplain ::env(SCAN_EN_FREE)
+
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(DB_FILE)
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set misses 0
+proc miss {message} {
+    global misses
+    puts "FAIL $message"
+    incr misses
+}
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+
+# Unconstrained endpoints and unclocked registers
+if {[check_setup -verbose -unconstrained_endpoints -no_clock -loops -multiple_clock]} {
+    miss "check_setup reports problems"
+} else {
+    puts "PASS check_setup"
+}
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+set core [$block getCoreArea]
+set boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isFixed]} {
+        miss "$name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$inst getOrient] ni {R0 MY}} {
+        miss "$name is [$inst getOrient], but its pins need R0 or MY"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        miss "$name lies outside the core"
+    }
+    foreach other $boxes {
+        lassign $other other_name x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            miss "$name overlaps $other_name"
+        }
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+puts "PASS checked [llength $boxes] macros"
+
+# -----------------------------------------------------------------------------
+# Supplies
+# -----------------------------------------------------------------------------
+
+set open 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            if {[incr open] <= 10} {
+                puts "  [$inst getName]/[[$iterm getMTerm] getName] has no supply"
+            }
+        }
+    }
+}
+if {$open} {
+    miss "$open supply pins unconnected"
+} else {
+    puts "PASS every supply pin connected"
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} result] || !$result} {
+        miss "power grid of $net: $result"
+    } else {
+        puts "PASS power grid of $net"
+    }
+}
+
+if {$misses} {
+    puts "STAGE CHECK FAILED: $misses misses"
+    exit 1
+}
+puts "STAGE CHECK PASSED"

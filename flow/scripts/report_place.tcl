@@ -1,0 +1,89 @@
+# =============================================================================
+# report_place.tcl - timing, utilization and threshold mix after placement
+# =============================================================================
+
+# Sign-off view of the constraints, with scan_en held low
+unset -nocomplain ::env(SCAN_EN_FREE)
+
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(DB_FILE)
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set out $::env(REPORT_DIR)
+file mkdir $out
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Timing
+# -----------------------------------------------------------------------------
+
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -digits 1 > $out/setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -digits 1 > $out/hold_fast.rpt
+report_checks -path_delay min -corner slow -group_path_count 5 -endpoint_path_count 1 \
+    -digits 1 > $out/hold_slow.rpt
+
+set setup_wns [sta::worst_slack_corner [sta::find_corner slow] max]
+set setup_tns [sta::total_negative_slack_corner_cmd [sta::find_corner slow] max]
+set hold_wns  [sta::worst_slack_corner [sta::find_corner fast] min]
+
+# Failing setup endpoints by their first hierarchy level
+set failing {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_full_name [get_property $path endpoint]]
+    set group [lindex [split $pin ./] 0]
+    dict incr failing $group
+}
+
+# -----------------------------------------------------------------------------
+# Area and thresholds
+# -----------------------------------------------------------------------------
+
+set cells 0
+set flops 0
+set slvt 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [string match TAPCELL* $name] || [string match FILLER* $name]} {
+        continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[string match *_SL $name]} {
+        incr slvt
+    }
+    if {[string match SDFH* $name]} {
+        incr flops
+    }
+}
+
+set summary [open $out/summary.txt w]
+puts $summary "design        [$block getName]"
+puts $summary "database      $::env(DB_FILE)"
+puts $summary [format "setup WNS     %.1f ps (slow)" [sta::time_sta_ui $setup_wns]]
+puts $summary [format "setup TNS     %.1f ps (slow)" [sta::time_sta_ui $setup_tns]]
+puts $summary [format "hold WNS      %.1f ps (fast, before the tree)" [sta::time_sta_ui $hold_wns]]
+puts $summary "cells         $cells ($flops scan flops)"
+puts $summary [format "cell area     %.1f um2" $cell_area]
+puts $summary [format "SLVT share    %.1f%% (%d cells)" [expr {100.0 * $slvt / $cells}] $slvt]
+puts $summary "failing setup endpoints by block:"
+dict for {group count} $failing {
+    puts $summary [format "  %-40s %d" $group $count]
+}
+close $summary
+
+# Layout picture, drawn by klayout from this DEF
+write_def $out/placed.def
+set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+set die [$block getDieArea]
+set width 900
+set height [expr {int(900.0 * [$die dy] / [$die dx])}]
+exec klayout -zz -rd def_file=$out/placed.def -rd lef_files=[join $lefs " "] \
+    -rd png=$out/placed.png -rd width=$width -rd height=$height \
+    -r $::env(FLOW_SCRIPTS)/layout_image.py
