@@ -14,6 +14,7 @@ module mju_tb;
   localparam int          RING_LATENCY = 7;
   localparam int          CONFIG_WAIT  = 64;
   localparam int          HISTORY      = 1024;
+  localparam int          RING_HISTORY = 4096;
   localparam int          SERIALS      = 65536;
 
   localparam int NODE_TOP    = 0;
@@ -166,8 +167,10 @@ module mju_tb;
 
   function automatic void fail(input string message);
     errors++;
+    if (errors > 25)
+      return;
     $display("BENCH FAIL [%s] cycle %0d ring %0d: %s", test_name, cycle, ring_cycle, message);
-    if (errors >= 25) begin
+    if (errors == 25) begin
       $display("BENCH FAIL [%s] stopped after %0d errors", test_name, errors);
       $finish;
     end
@@ -683,12 +686,13 @@ module mju_tb;
   longint      ring_stamps[$];
   bit          ring_busy      = 1'b0;
   bit          ring_check_on  = 1'b0;
+  longint      ring_ready_cycle = 0;
   longint      ring_last_out  = 0;
-  bit          ring_sent_valid  [256];
-  bit          ring_sent_expect [256];
-  logic [7:0]  ring_sent_data   [256];
-  bit          ring_seen_valid  [256];
-  logic [7:0]  ring_seen_data   [256];
+  bit          ring_sent_valid  [RING_HISTORY];
+  bit          ring_sent_expect [RING_HISTORY];
+  logic [7:0]  ring_sent_data   [RING_HISTORY];
+  bit          ring_seen_valid  [RING_HISTORY];
+  logic [7:0]  ring_seen_data   [RING_HISTORY];
 
   // batched register accesses
   bit          batch_write[$];
@@ -707,17 +711,17 @@ module mju_tb;
     end
     ring_in_valid = next.valid;
     ring_in_data = next.valid ? next.data : 8'(random64());
-    ring_sent_valid[ring_cycle % 256] = next.valid;
-    ring_sent_expect[ring_cycle % 256] = next.valid && ring_check_on;
-    ring_sent_data[ring_cycle % 256] = next.data;
+    ring_sent_valid[ring_cycle % RING_HISTORY] = next.valid;
+    ring_sent_expect[ring_cycle % RING_HISTORY] = next.valid && ring_check_on;
+    ring_sent_data[ring_cycle % RING_HISTORY] = next.data;
   end
 
   always @(negedge ring_clk) begin : ring_monitor
     int back;
 
-    ring_seen_valid[ring_cycle % 256] = ring_out_valid;
-    ring_seen_data[ring_cycle % 256] = ring_out_data;
-    back = int'((ring_cycle - RING_LATENCY) % 256);
+    ring_seen_valid[ring_cycle % RING_HISTORY] = ring_out_valid;
+    ring_seen_data[ring_cycle % RING_HISTORY] = ring_out_data;
+    back = int'((ring_cycle - RING_LATENCY) % RING_HISTORY);
     if (ring_check_on && ring_cycle >= RING_LATENCY) begin
       if (ring_out_valid && !ring_sent_valid[back])
         fail("ring_out_valid with no byte on ring_in 7 ring cycles earlier");
@@ -744,13 +748,17 @@ module mju_tb;
   endtask
 
   // Queues ring_request for the driver and returns once every byte is out.
-  task automatic ring_send(input longint when);
-    int count;
+  task automatic ring_send(input longint start);
+    int     count;
+    longint when;
 
     wait (!ring_busy);
     ring_busy = 1'b1;
     count = ring_request.size();
     ring_tx_log.delete();
+    when = start;
+    if (when < ring_ready_cycle)
+      when = ring_ready_cycle;
     foreach (ring_request[i]) begin
       ring_request[i].when = 64'(when);
       ring_tx.push_back(ring_request[i]);
@@ -769,8 +777,8 @@ module mju_tb;
     foreach (ring_stamps[i]) begin
       ring_byte_t seen;
       seen.when = '0;
-      seen.valid = ring_seen_valid[(ring_stamps[i] + RING_LATENCY) % 256];
-      seen.data = ring_seen_data[(ring_stamps[i] + RING_LATENCY) % 256];
+      seen.valid = ring_seen_valid[(ring_stamps[i] + RING_LATENCY) % RING_HISTORY];
+      seen.data = ring_seen_data[(ring_stamps[i] + RING_LATENCY) % RING_HISTORY];
       ring_reply.push_back(seen);
     end
     ring_last_out = last + RING_LATENCY;
@@ -1030,7 +1038,7 @@ module mju_tb;
   bit          history_outer_ready [HISTORY];
   bit          history_inner_ready [HISTORY];
   bit          history_pair_valid  [HISTORY];
-  bit          history_ring_valid  [256];
+  bit          history_ring_valid  [RING_HISTORY];
   bit          window_pending  = 1'b0;
   longint      window_fall;
   longint      window_rise;
@@ -1059,7 +1067,7 @@ module mju_tb;
   end
 
   always @(negedge ring_clk) begin : ring_history
-    history_ring_valid[ring_cycle % 256] = ring_out_valid;
+    history_ring_valid[ring_cycle % RING_HISTORY] = ring_out_valid;
     if (ring_recheck_pending && ring_cycle >= ring_recheck_at) begin
       ring_recheck_pending = 1'b0;
       ring_check_on = 1'b1;
@@ -1179,6 +1187,7 @@ module mju_tb;
     repeat (length) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     ring_reset_release = ring_cycle;
+    ring_ready_cycle = ring_cycle + (ring_reset_delay < 0 ? 16 : ring_reset_delay);
     ring_recheck_at = ring_cycle + (ring_reset_delay < 0 ? 16 : ring_reset_delay) + RING_LATENCY + 2;
     ring_recheck_pending = 1'b1;
     reset_config_state();
@@ -1707,17 +1716,134 @@ module mju_tb;
   // Test: directed cases
   // ===========================================================================
 
-  task automatic test_cases();
-    int fd;
+  logic [271:0] case_words [0:65535];
 
-    cycle_limit = 200000;
+  // Runs one join of a directed case. Its beats come from the file, and the
+  // bench's own model of the same join must agree with them.
+  task automatic case_join(input bit mode, input logic [63:0] lookback, input logic [63:0] lookahead,
+                           input int case_number, ref logic [257:0] file_beats[$]);
+    int first;
+
+    if (mode != cfg_mode || lookback != cfg_before || lookahead != cfg_after || !cfg_enable)
+      configure(mode, 1'b1, lookback, lookahead);
+    first = expected.size();
+    clear_join_figures();
+    submit_join(mode, lookback, lookahead);
+    if (expected.size() - first != file_beats.size())
+      fail($sformatf("case %0d: the bench model gives %0d beats, directed.mem %0d",
+                     case_number, expected.size() - first, file_beats.size()));
+    for (int i = 0; i < file_beats.size() && first + i < expected.size(); i++)
+      if ({expected[first + i].last, expected[first + i].hit, expected[first + i].data} !== file_beats[i]) begin
+        fail($sformatf("case %0d: the bench model and directed.mem differ at beat %0d", case_number, i));
+        break;
+      end
+    while (expected.size() > first)
+      void'(expected.pop_back());
+    foreach (file_beats[i]) begin
+      beat_t beat;
+      beat.serial = 32'(case_number);
+      beat.first = 1'b0;
+      beat.last = file_beats[i][257];
+      beat.hit = file_beats[i][256];
+      beat.data = file_beats[i][255:0];
+      expected.push_back(beat);
+    end
+    file_beats.delete();
+    wait_idle(20000 + 8 * longint'(last_beats) + 8 * longint'(outer_queue.size() + inner_queue.size()));
+  endtask
+
+  task automatic test_cases();
+    int           fd;
+    int           index;
+    int           case_number;
+    int           cases_run;
+    bit           join_open;
+    bit           mode;
+    logic [63:0]  lookback;
+    logic [63:0]  lookahead;
+    logic [7:0]   tag;
+    logic [7:0]   flags;
+    logic [255:0] data;
+    logic [257:0] file_beats[$];
+    logic [63:0]  wants[$];
+
+    cycle_limit = 400000;
     fd = $fopen("tests/cases/directed.mem", "r");
     if (fd == 0) begin
       fail("tests/cases/directed.mem cannot be opened, so no directed case ran");
       return;
     end
     $fclose(fd);
-    fail("the format of tests/cases/directed.mem is not read by this bench yet");
+    foreach (case_words[i])
+      case_words[i] = {8'h EE, 264'd0};
+    $readmemh("tests/cases/directed.mem", case_words);
+
+    index = 0;
+    cases_run = 0;
+    case_number = -1;
+    join_open = 1'b0;
+    forever begin
+      if (index > 65535) begin
+        fail("directed.mem has no end word");
+        return;
+      end
+      tag = case_words[index][271:264];
+      flags = case_words[index][263:256];
+      data = case_words[index][255:0];
+
+      // a join ends at its first word after the beats
+      if (join_open && tag != 8'h04) begin
+        case_join(mode, lookback, lookahead, case_number, file_beats);
+        join_open = 1'b0;
+      end
+
+      case (tag)
+        8'h00: begin
+          case_number = int'(data[15:0]);
+          set_gaps(0, 0);
+          set_ready(100);
+          core_reset(8);
+          cases_run++;
+        end
+        8'h01: begin
+          mode = flags[0];
+          lookback = data[127:64];
+          lookahead = data[63:0];
+        end
+        8'h02:   add_record(1'b1, data[127:64], data[63:0], flags[0]);
+        8'h03:   add_record(1'b0, data[127:64], data[63:0], flags[0]);
+        8'h04: begin
+          file_beats.push_back({flags[0], flags[1], data});
+          join_open = 1'b1;
+        end
+        8'h05: begin
+          settle_counters();
+          batch_read(NODE_INGEST, REG_OUTER_DROPS);
+          batch_read(NODE_INGEST, REG_INNER_DROPS);
+          batch_read(NODE_INGEST, REG_OVERFLOWS);
+          batch_read(NODE_INGEST, REG_STATUS);
+          batch_run();
+          wants = '{64'(data[127:96]), 64'(data[95:64]), 64'(data[63:32]), 64'(data[31:0])};
+          foreach (wants[i])
+            if (batch_result[i] !== wants[i])
+              fail($sformatf("case %0d: %s reads %0d, expected %0d", case_number,
+                             i == 0 ? "OUTER_DROPS" : i == 1 ? "INNER_DROPS" : i == 2 ? "OVERFLOWS" : "STATUS",
+                             batch_result[i], wants[i]));
+          check_counters();
+        end
+        8'hFF: begin
+          $display("ran %0d directed cases", cases_run);
+          if (cases_run == 0)
+            fail("directed.mem holds no case");
+          return;
+        end
+        default: begin
+          fail($sformatf("directed.mem word %0d has unknown tag %h", index, tag));
+          return;
+        end
+      endcase
+      index++;
+    end
   endtask
 
   // ===========================================================================
@@ -1766,9 +1892,9 @@ module mju_tb;
       longint out;
       sent = ring_tx_log[i];
       out = sent + RING_LATENCY;
-      if (ring_seen_valid[out % 256]) begin
-        if (ring_seen_data[out % 256] !== probe_byte(i))
-          fail($sformatf("probe byte %0d returned as %h", i, ring_seen_data[out % 256]));
+      if (ring_seen_valid[out % RING_HISTORY]) begin
+        if (ring_seen_data[out % RING_HISTORY] !== probe_byte(i))
+          fail($sformatf("probe byte %0d returned as %h", i, ring_seen_data[out % RING_HISTORY]));
         if (sent < release_cycle)
           last_before = i;
         else if (first_after < 0)
@@ -1787,7 +1913,7 @@ module mju_tb;
     if (ring_reset_delay > 8)
       fail($sformatf("ring ignores bytes for %0d cycles after its reset", ring_reset_delay));
     for (longint c = release_cycle - length + 13; c < ring_tx_log[first_after] + RING_LATENCY; c++)
-      if (history_ring_valid[c % 256])
+      if (history_ring_valid[c % RING_HISTORY])
         fail($sformatf("ring_out_valid high in ring cycle %0d, during the ring reset", c));
     ring_busy = 1'b0;
   endtask
