@@ -726,6 +726,14 @@ reset in the same cycle. No flip-flop has an asynchronous reset.
        handshakes
      - the core, and the join in progress with its configuration
 
+The partitions and the top's own logic leave reset together. A transfer or
+ring byte presented at the fifth rising edge of its clock after the reset
+port rises, or later, is taken (two synchronizer stages, one distribution
+stage and one partition input stage lie in between). A ring node treats a
+byte as the start of a frame when ``valid`` was 0 in the cycle before, and
+it samples ``valid`` during its reset too, so a frame may start in the first
+cycle after the reset ends.
+
 A join in progress at a core reset is abandoned without its end beat. From
 the first cycle in which the logic behind a port is in reset until the cycle
 after it leaves reset, ``outer_ready``, ``inner_ready`` and ``pair_valid`` are
