@@ -1960,6 +1960,51 @@ module mju_tb;
                        i, batch_result[i], wants[i]));
   endtask
 
+  // Reset from a quiet unit that holds a beat, so that outer_ready,
+  // inner_ready and pair_valid are 1 only until the reset reaches them. All
+  // partitions enter reset in the same cycle, so all three must fall together.
+  task automatic aligned_reset();
+    longint drop[3];
+
+    set_gaps(0, 0);
+    pair_hold = 1'b1;
+    for (int i = 0; i < 40; i++)
+      add_record(1'b1, 64'(2 * i + 1), random64(), i == 39);
+    for (int i = 0; i < 40; i++)
+      add_record(1'b0, 64'(2 * i), random64(), i == 39);
+    clear_join_figures();
+    submit_join(ASOF, KEY_MAX, 0);
+    wait_outer_below(25);
+    set_gaps(100, 100);
+    repeat (40) @(negedge clk);
+
+    make_stream(1'b1, 20, 50, 3, 0);
+    make_stream(1'b0, 30, 40, 2, 0);
+    stage_join(ASOF, KEY_MAX, 0);
+    set_gaps(0, 0);
+    core_reset(8);
+    pair_hold = 1'b0;
+    wait (!window_pending);
+
+    for (int port = 0; port < 3; port++) begin
+      if (!history_bit(port, window_fall - 1))
+        fail($sformatf("bench setup: port %0d (outer_ready, inner_ready, pair_valid) was 0 before the aligned reset",
+                       port));
+      drop[port] = -1;
+      for (longint e = window_fall; e <= window_fall + 12; e++)
+        if (!history_bit(port, e)) begin
+          drop[port] = e - window_fall;
+          break;
+        end
+    end
+    $display("aligned core reset: outer_ready, inner_ready and pair_valid fell %0d, %0d and %0d cycles after rst_n",
+             drop[0], drop[1], drop[2]);
+    if (drop[0] != drop[1] || drop[1] != drop[2])
+      fail($sformatf("outer_ready, inner_ready and pair_valid fell %0d, %0d and %0d cycles into one core reset",
+                     drop[0], drop[1], drop[2]));
+    wait_idle(5000);
+  endtask
+
   task automatic test_resets();
     int offsets[$];
 
@@ -1984,6 +2029,9 @@ module mju_tb;
       if (i % 3 == 0)
         check_counters();
     end
+
+    aligned_reset();
+    aligned_reset();
 
     // core reset under a band join, then a band join once the ring has
     // delivered the configuration again
@@ -2435,7 +2483,7 @@ module mju_tb;
 
   initial begin : run_random
     wait (test_code == TEST_RANDOM);
-    test_random(12, 8);
+    test_random(16, 8);
     test_done = 1'b1;
   end
 
