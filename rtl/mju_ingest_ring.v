@@ -117,6 +117,7 @@ module mju_ingest_ring #(
     // ------------------------------------------------------------------------
 
     wire [98:0] ring_status;
+    wire        transfer_enable;
 
     mju_ring_xfer #(
         .WIDTH       (130),
@@ -127,7 +128,7 @@ module mju_ingest_ring #(
         .source_data       ({control, lookback, lookahead}),
         .destination_clk   (clk),
         .destination_rst_n (reset_n),
-        .destination_data  ({config_enable, config_mode, config_before, config_after})
+        .destination_data  ({transfer_enable, config_mode, config_before, config_after})
     );
 
     mju_ring_xfer #(
@@ -141,6 +142,21 @@ module mju_ingest_ring #(
         .destination_rst_n (ring_reset_n),
         .destination_data  (ring_status)
     );
+
+    // A core reset alone returns the core copy to the reset configuration
+    // until the next handshake brings the ring registers over. The streams
+    // stay closed for 512 cycles, well past 64 ring_clk cycles, so that a
+    // join started after the reset never runs on that copy.
+    reg [8:0] config_wait;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            config_wait <= 9'd0;
+        else if (config_wait != 9'd511)
+            config_wait <= config_wait + 9'd1;
+    end
+
+    assign config_enable = transfer_enable & (config_wait == 9'd511);
 
     // ------------------------------------------------------------------------
     // Register read
