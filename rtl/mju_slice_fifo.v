@@ -62,8 +62,8 @@ module mju_slice_fifo #(
             if (pop)
                 read_pointer <= {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
 
-            occupied <= (occupied | (push ? write_pointer : {DEPTH{1'b0}}))
-                      & ~(pop ? read_pointer : {DEPTH{1'b0}});
+            occupied <= (occupied & ~(pop ? read_pointer : {DEPTH{1'b0}}))
+                      | (push ? write_pointer : {DEPTH{1'b0}});
         end
     end
 

@@ -37,7 +37,7 @@ module mju_slice_lane #(
     output reg [127:0] record
 );
 
-    localparam [4:0] BANKS     = 4 * LANES;
+    localparam [5:0] BANKS     = 4 * LANES;
     localparam [2:0] LANE_BITS = LANE;
 
     // ------------------------------------------------------------------------
@@ -47,9 +47,15 @@ module mju_slice_lane #(
     wire [4:0] bank_index = {LANE_BITS, slice_id};
 
     wire       step_wrap = bank_index < step_idx;
-    wire [4:0] k         = bank_index - step_idx + (step_wrap ? BANKS : 5'd0);
-    wire       live      = step_valid & (k < step_live);
+    wire [4:0] k         = bank_index - step_idx + (step_wrap ? BANKS[4:0] : 5'd0);
     wire [7:0] row       = step_wrap ? step_row + 8'd1 : step_row;
+
+    // The live test compares the bank with the step end, so that it does not
+    // wait for k.
+    wire [5:0] step_end  = {1'b0, step_idx} + {1'b0, step_live};
+    wire [5:0] bank_near = {1'b0, bank_index};
+    wire [5:0] bank_far  = {1'b0, bank_index} + BANKS;
+    wire       live      = step_valid & (step_wrap ? bank_far < step_end : bank_near < step_end);
 
     wire       ins_here  = ins_valid & (ins_idx == bank_index);
 
@@ -59,9 +65,12 @@ module mju_slice_lane #(
 
     reg         waiting;
     reg [7:0]   waiting_row;
+    reg [7:0]   waiting_row_before;
     reg [127:0] waiting_record;
 
-    wire row_waits = waiting & (waiting_row == row);
+    // The row below the waiting one is kept as well, so that the row match
+    // of a wrapped step needs no incrementer.
+    wire row_waits = waiting & (step_wrap ? waiting_row_before == step_row : waiting_row == step_row);
     wire bypass    = live & row_waits;
     wire drain     = waiting & (~live | row_waits);
     wire direct    = ins_here & ~waiting & ~live;
@@ -70,16 +79,19 @@ module mju_slice_lane #(
 
     wire waiting_clk;
 
+    // Every insertion for the bank loads the register. One written at once
+    // leaves the register empty, so the copy is never used.
     mju_clock_gate u_waiting_gate (
         .clk         (clk),
-        .enable      (refill),
+        .enable      (ins_here),
         .test_enable (scan_en),
         .gated_clk   (waiting_clk)
     );
 
     always @(posedge waiting_clk) begin
-        waiting_row    <= ins_row;
-        waiting_record <= ins_record;
+        waiting_row        <= ins_row;
+        waiting_row_before <= ins_row - 8'd1;
+        waiting_record     <= ins_record;
     end
 
     always @(posedge clk) begin
@@ -107,17 +119,22 @@ module mju_slice_lane #(
     reg [127:0] sram_write_data;
     wire [127:0] sram_read_data;
 
+    // A write takes the register whenever it is full, and the arriving
+    // insertion otherwise, so the data and its gate do not wait for the step
+    // decode. A load without a write is never used.
+    wire [7:0] write_row = waiting ? waiting_row : ins_row;
+
     wire sram_data_clk;
 
     mju_clock_gate u_sram_data_gate (
         .clk         (clk),
-        .enable      (write),
+        .enable      (waiting | ins_here),
         .test_enable (scan_en),
         .gated_clk   (sram_data_clk)
     );
 
     always @(posedge sram_data_clk)
-        sram_write_data <= drain ? waiting_record : ins_record;
+        sram_write_data <= waiting ? waiting_record : ins_record;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -130,7 +147,7 @@ module mju_slice_lane #(
     end
 
     always @(posedge clk)
-        sram_address <= drain ? waiting_row : (direct ? ins_row : row);
+        sram_address <= write ? write_row : row;
 
     mju_sram_bank u_bank (
         .clk          (clk),

@@ -81,7 +81,7 @@ module mju_slice_match #(
     genvar l;
     generate
         for (l = 0; l < LANES; l = l + 1) begin : g_lane
-            mju_slice_fifo #(
+            mju_slice_words #(
                 .WIDTH (WORD_WIDTH),
                 .DEPTH (LANE_DEPTH)
             ) u_words (

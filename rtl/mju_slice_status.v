@@ -26,34 +26,49 @@ module mju_slice_status #(
     // Saturating counters
     // ------------------------------------------------------------------------
 
-    reg [31:0] passes;
-    reg [31:0] hits;
-    reg [31:0] slots;
+    wire [31:0] passes;
+    wire [31:0] hits;
+    wire [31:0] slots;
 
+    reg [2:0] slot_total;
     reg [2:0] slot_count;
 
     integer i;
     always @* begin
-        slot_count = 3'd0;
+        slot_total = 3'd0;
         for (i = 0; i < LANES; i = i + 1)
-            slot_count = slot_count + {2'd0, slot_used[i]};
+            slot_total = slot_total + {2'd0, slot_used[i]};
     end
 
-    wire [32:0] passes_next = {1'b0, passes} + {32'd0, pass_done};
-    wire [32:0] hits_next   = {1'b0, hits} + {32'd0, hit_sent};
-    wire [32:0] slots_next  = {1'b0, slots} + {30'd0, slot_count};
-
+    // Bank cycles are counted a cycle late, which keeps the popcount out of
+    // the counter.
     always @(posedge clk) begin
-        if (!rst_n) begin
-            passes <= 32'd0;
-            hits   <= 32'd0;
-            slots  <= 32'd0;
-        end else begin
-            passes <= passes_next[32] ? 32'hffff_ffff : passes_next[31:0];
-            hits   <= hits_next[32] ? 32'hffff_ffff : hits_next[31:0];
-            slots  <= slots_next[32] ? 32'hffff_ffff : slots_next[31:0];
-        end
+        if (!rst_n)
+            slot_count <= 3'd0;
+        else
+            slot_count <= slot_total;
     end
+
+    mju_slice_counter u_passes (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .increment ({2'd0, pass_done}),
+        .count     (passes)
+    );
+
+    mju_slice_counter u_hits (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .increment ({2'd0, hit_sent}),
+        .count     (hits)
+    );
+
+    mju_slice_counter u_slots (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .increment (slot_count),
+        .count     (slots)
+    );
 
     // ------------------------------------------------------------------------
     // Crossing to the ring domain

@@ -16,7 +16,7 @@ verilator --binary --timing --timescale 1ps/1ps -j 4 -Wno-fatal -Wno-lint -Wno-s
     tests/unit/slice/slice_tb.sv tests/unit/slice/icg_model.v \
     tb/macros/fakeram_256x128.v \
     "$rtl"/mju_slice.v "$rtl"/mju_slice_lane.v "$rtl"/mju_slice_fifo.v \
-    "$rtl"/mju_slice_match.v "$rtl"/mju_slice_status.v \
+    "$rtl"/mju_slice_match.v "$rtl"/mju_slice_status.v "$rtl"/mju_slice_words.v "$rtl"/mju_slice_counter.v \
     "$rtl"/mju_clock_gate.v "$rtl"/mju_sram_bank.v "$rtl"/mju_sync.v \
     "$rtl"/mju_ring_node.v "$rtl"/mju_ring_xfer.v > "$build.log" 2>&1 \
     || { tail -30 "$build.log"; echo "BUILD FAIL"; exit 1; }
