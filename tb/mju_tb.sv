@@ -15,6 +15,7 @@ module mju_tb;
   localparam int          CONFIG_WAIT  = 64;
   localparam int          HISTORY      = 1024;
   localparam int          RING_HISTORY = 4096;
+  localparam int          RESET_STAGES = 4;
   localparam int          SERIALS      = 65536;
 
   localparam int NODE_TOP    = 0;
@@ -1082,34 +1083,19 @@ module mju_tb;
     endcase
   endfunction
 
-  // Samples are the values seen after each rising edge. The port must go low
-  // within 12 cycles of the first edge that sees rst_n low, and stay low for
-  // at least as many cycles as the reset lasted, because the reset reaches the
-  // logic behind the port through a fixed number of flip-flops.
+  // Samples are the values seen after each rising edge. A reset reaches the
+  // logic behind a port through four flip-flops, so with rst_n first seen low
+  // at edge f and high at edge r, that logic is in reset for edges f + 4 to
+  // r + 3. The port must present 0 at every one of those edges. A ready may
+  // stay 0 longer, because the core holds its readies after a core reset until
+  // the ring configuration has crossed again.
   function automatic void check_low_window(input string name, input int port);
-    longint first_low;
-    longint start;
-    longint stop;
-
-    first_low = -1;
-    for (longint e = window_fall; e <= window_fall + 12; e++)
-      if (!history_bit(port, e)) begin
-        first_low = e;
+    for (longint e = window_fall + RESET_STAGES - 1; e <= window_rise + RESET_STAGES - 2; e++)
+      if (history_bit(port, e)) begin
+        fail($sformatf("%s is 1 at rising edge %0d after rst_n was first seen low (reset of %0d cycles), while the logic behind it is in reset",
+                       name, e + 1 - window_fall, window_length));
         break;
       end
-    if (first_low < 0) begin
-      fail($sformatf("%s still 1 twelve cycles after rst_n fell", name));
-      return;
-    end
-    start = first_low;
-    while (start > window_fall - 200 && !history_bit(port, start - 1))
-      start--;
-    stop = first_low;
-    while (stop < window_rise + 39 && !history_bit(port, stop + 1))
-      stop++;
-    if (stop - start + 1 < window_length)
-      fail($sformatf("%s low for only %0d cycles around a %0d-cycle core reset", name,
-                     stop - start + 1, window_length));
   endfunction
 
   function automatic void flush_core();
@@ -1910,8 +1896,9 @@ module mju_tb;
     end
     ring_reset_delay = int'(ring_tx_log[first_after] - release_cycle);
     $display("ring reset: first byte passed %0d ring cycles after ring_rst_n rose", ring_reset_delay);
-    if (ring_reset_delay > 8)
-      fail($sformatf("ring ignores bytes for %0d cycles after its reset", ring_reset_delay));
+    if (ring_reset_delay != RESET_STAGES)
+      fail($sformatf("the first ring byte taken after the ring reset was sent %0d cycles after ring_rst_n rose, expected %0d",
+                     ring_reset_delay, RESET_STAGES));
     for (longint c = release_cycle - length + 13; c < ring_tx_log[first_after] + RING_LATENCY; c++)
       if (history_ring_valid[c % RING_HISTORY])
         fail($sformatf("ring_out_valid high in ring cycle %0d, during the ring reset", c));
