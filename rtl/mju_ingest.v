@@ -141,6 +141,7 @@ module mju_ingest #(
 
     wire        config_mode;
     wire        config_enable;
+    wire        config_ready;
     wire [63:0] config_before;
     wire [63:0] config_after;
     wire [31:0] outer_drops;
@@ -164,6 +165,7 @@ module mju_ingest #(
         .ring_out_data  (ring_out_data),
         .config_mode    (config_mode),
         .config_enable  (config_enable),
+        .config_ready   (config_ready),
         .config_before  (config_before),
         .config_after   (config_after),
         .outer_drops    (outer_drops),
@@ -190,6 +192,7 @@ module mju_ingest #(
         .rst_n          (rst_n),
         .reset_n        (reset_n),
         .enable         (config_enable),
+        .forward        (config_ready),
         .port_valid     (outer_valid),
         .port_ready     (outer_ready),
         .port_last      (outer_last),
@@ -259,6 +262,7 @@ module mju_ingest #(
         .rst_n          (rst_n),
         .reset_n        (reset_n),
         .enable         (config_enable),
+        .forward        (1'b1),
         .port_valid     (inner_valid),
         .port_ready     (inner_ready),
         .port_last      (inner_last),

@@ -18,6 +18,7 @@ module mju_ingest_ring #(
 
     output        config_mode,
     output        config_enable,
+    output        config_ready,
     output [63:0] config_before,
     output [63:0] config_after,
 
@@ -117,7 +118,6 @@ module mju_ingest_ring #(
     // ------------------------------------------------------------------------
 
     wire [98:0] ring_status;
-    wire        transfer_enable;
 
     mju_ring_xfer #(
         .WIDTH       (130),
@@ -128,7 +128,7 @@ module mju_ingest_ring #(
         .source_data       ({control, lookback, lookahead}),
         .destination_clk   (clk),
         .destination_rst_n (reset_n),
-        .destination_data  ({transfer_enable, config_mode, config_before, config_after})
+        .destination_data  ({config_enable, config_mode, config_before, config_after})
     );
 
     mju_ring_xfer #(
@@ -144,9 +144,9 @@ module mju_ingest_ring #(
     );
 
     // A core reset alone returns the core copy to the reset configuration
-    // until the next handshake brings the ring registers over. The streams
-    // stay closed for 512 cycles, well past 64 ring_clk cycles, so that a
-    // join started after the reset never runs on that copy.
+    // until the next handshake brings the ring registers over. Outer records
+    // are kept from the bound unit for 512 cycles, well past 64 ring_clk
+    // cycles, so that no join takes that copy.
     reg [8:0] config_wait;
 
     always @(posedge clk) begin
@@ -156,7 +156,7 @@ module mju_ingest_ring #(
             config_wait <= config_wait + 9'd1;
     end
 
-    assign config_enable = transfer_enable & (config_wait == 9'd511);
+    assign config_ready = config_wait == 9'd511;
 
     // ------------------------------------------------------------------------
     // Register read

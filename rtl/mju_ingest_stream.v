@@ -9,6 +9,7 @@ module mju_ingest_stream #(
     input             rst_n,
     input             reset_n,
     input             enable,
+    input             forward,
 
     input             port_valid,
     output reg        port_ready,
@@ -97,7 +98,7 @@ module mju_ingest_stream #(
     reg [6:0] read_pointer;
     reg       read_pending;
 
-    wire queue_room = occupancy < DEPTH;
+    wire queue_room = forward & (occupancy < DEPTH);
     wire read       = (stored != 8'd0) & queue_room;
     wire bypass     = store & (stored == 8'd0) & ~read_pending & queue_room;
     wire write      = store & ~bypass;
@@ -124,7 +125,7 @@ module mju_ingest_stream #(
     // it is high, so it falls with two buffer rows still free. This keeps
     // port_valid out of its input logic.
     always @(posedge clk) begin
-        if (!rst_n || !reset_n)
+        if (!rst_n)
             port_ready <= 1'b0;
         else
             port_ready <= enable & (stored_next <= 8'd126);

@@ -215,8 +215,7 @@ module mju_ingest_window #(
     // ------------------------------------------------------------------------
 
     wire room_a = ~full | dead_step | forced;
-    wire room_b = ~full | a_asof;
-    wire insert = slot_free & ((need_a & room_a) | (need_b & room_b));
+    wire insert = slot_free & ((need_a & room_a) | (need_b & ~full));
 
     assign inner_pop = insert | discard | i_marker;
     assign outer_pop = issue | marker_send;

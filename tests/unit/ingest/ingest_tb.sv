@@ -805,13 +805,11 @@ module ingest_tb;
     // ------------------------------------------------------------------------
 
     reg reset_seen = 1'b0;
-    reg reset_seen_late = 1'b0;
 
     always @(posedge clk) begin
-        reset_seen      <= !rst_n;
-        reset_seen_late <= reset_seen;
-        if ((reset_seen || reset_seen_late) && (outer_ready || inner_ready))
-            fail("ready high during or right after reset");
+        reset_seen <= !rst_n;
+        if (reset_seen && (outer_ready || inner_ready))
+            fail("ready high during reset");
         if (reset_seen && (bcast_valid || ins_valid || orec_valid))
             fail("valid high during reset");
         if (!dut.reset_n && ((outer_valid && outer_ready) || (inner_valid && inner_ready)))
@@ -1187,6 +1185,13 @@ module ingest_tb;
         add_join(1'b0, 64'd20, 64'd20, outer_list, inner_list);
         rst_n = 1'b1;
         taken_before = outer_taken;
+
+        // The partition takes a record at the second edge after its reset
+        // port rises, which is the fifth after the top's reset port
+        @(posedge clk);
+        #0.1;
+        if (!(outer_ready && inner_ready))
+            fail("readies low at the second edge after reset");
         wait_done(50000);
         if (outer_taken == taken_before)
             fail("no record taken after reset");
