@@ -2020,23 +2020,23 @@ module mju_tb;
     aligned_reset();
     aligned_reset();
 
-    // core reset under a band join, then a band join once the ring has
-    // delivered the configuration again
+    // A ring write stays in force across a core reset, so the join offered
+    // through the reset must run with the band configuration.
     configure(BAND, 1'b1, 6, 9);
     for (int i = 0; i < 3; i++) begin
       /*verilator unroll_disable*/
+      set_gaps(int'(below(30)), int'(below(30)));
       make_stream(1'b1, 60, 300, 3, 0);
       make_stream(1'b0, 90, 290, 2, 0);
       clear_join_figures();
       submit_join(BAND, 6, 9);
       repeat (between(10, 150)) @(negedge clk);
-      core_reset(8);
-      wait_idle(2000);
-      expect_register(NODE_INGEST, REG_BEFORE, 6, "BEFORE after core reset");
-      wait_config();
       make_stream(1'b1, 40, 300, 3, 0);
       make_stream(1'b0, 60, 290, 2, 0);
-      join_now();
+      stage_join(BAND, 6, 9);
+      core_reset(8);
+      wait_idle(4000);
+      expect_register(NODE_INGEST, REG_BEFORE, 6, "BEFORE after core reset");
     end
     check_counters();
 
