@@ -34,4 +34,17 @@ for test in $tests; do
         fi
     done
 done
+# Saturating counter, preset near each byte boundary
+verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module counter_tb -Mdir "$build/counter" -o counter_tb \
+    tests/unit/slice/counter_tb.sv "$rtl"/mju_slice_counter.v > "$build/counter.log" 2>&1 \
+    || { tail -30 "$build/counter.log"; echo "BUILD FAIL"; exit 1; }
+"$build/counter/counter_tb" > "$build/counter_run.log" 2>&1 || true
+if [ "$(grep -v "^- " "$build/counter_run.log" | tail -n 1)" = "BENCH PASS" ]; then
+    echo "pass  counter"
+else
+    echo "FAIL  counter ($build/counter_run.log)"
+    failed=1
+fi
+
 exit $failed
