@@ -1086,9 +1086,8 @@ module mju_tb;
   // Samples are the values seen after each rising edge. A reset reaches the
   // logic behind a port through four flip-flops, so with rst_n first seen low
   // at edge f and high at edge r, that logic is in reset for edges f + 4 to
-  // r + 3. The port must present 0 at every one of those edges. A ready may
-  // stay 0 longer, because the core holds its readies after a core reset until
-  // the ring configuration has crossed again.
+  // r + 3. The port must present 0 at every one of those edges, and a ready
+  // must present 1 at edge r + 4, where the first transfer is taken.
   function automatic void check_low_window(input string name, input int port);
     for (longint e = window_fall + RESET_STAGES - 1; e <= window_rise + RESET_STAGES - 2; e++)
       if (history_bit(port, e)) begin
@@ -1096,6 +1095,8 @@ module mju_tb;
                        name, e + 1 - window_fall, window_length));
         break;
       end
+    if (port < 2 && cfg_enable && !history_bit(port, window_rise + RESET_STAGES - 1))
+      fail($sformatf("%s is 0 at the fifth rising edge after rst_n rose, where a transfer must be taken", name));
   endfunction
 
   function automatic void flush_core();
@@ -1514,7 +1515,7 @@ module mju_tb;
     add_record(1'b0, inner_bad ? 11 : 28, random64(), 1'b1);
     run_join(mode, cfg_before, cfg_after);
     if (last_outer_drops != int'(outer_bad) || last_inner_drops != int'(inner_bad))
-      fail("bench error: DR-7 case modeled with the wrong drop count");
+      fail("bench error: a last record out of order was modeled with the wrong drop count");
 
     // the next join starts below the last keys and loses nothing
     add_record(1'b1, 1, random64(), 1'b0);
