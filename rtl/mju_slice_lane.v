@@ -44,7 +44,15 @@ module mju_slice_lane #(
     // Step decode
     // ------------------------------------------------------------------------
 
-    wire [4:0] bank_index = {LANE_BITS, slice_id};
+    // The bank index and its copy one turn on are kept in flops of their own,
+    // so that the strap adds no adder to the decode.
+    reg [4:0] bank_index;
+    reg [5:0] bank_far;
+
+    always @(posedge clk) begin
+        bank_index <= {LANE_BITS, slice_id};
+        bank_far   <= {1'b0, LANE_BITS, slice_id} + BANKS;
+    end
 
     wire       step_wrap = bank_index < step_idx;
     wire [4:0] k         = bank_index - step_idx + (step_wrap ? BANKS[4:0] : 5'd0);
@@ -53,9 +61,7 @@ module mju_slice_lane #(
     // The live test compares the bank with the step end, so that it does not
     // wait for k.
     wire [5:0] step_end  = {1'b0, step_idx} + {1'b0, step_live};
-    wire [5:0] bank_near = {1'b0, bank_index};
-    wire [5:0] bank_far  = {1'b0, bank_index} + BANKS;
-    wire       live      = step_valid & (step_wrap ? bank_far < step_end : bank_near < step_end);
+    wire       live      = step_valid & (step_wrap ? bank_far < step_end : {1'b0, bank_index} < step_end);
 
     wire       ins_here  = ins_valid & (ins_idx == bank_index);
 
@@ -141,13 +147,13 @@ module mju_slice_lane #(
             sram_enable <= 1'b0;
             sram_write  <= 1'b0;
         end else begin
-            sram_enable <= live | write;
+            sram_enable <= live | waiting | ins_here;
             sram_write  <= write;
         end
     end
 
     always @(posedge clk)
-        sram_address <= write ? write_row : row;
+        sram_address <= (live & ~row_waits) ? row : write_row;
 
     mju_sram_bank u_bank (
         .clk          (clk),

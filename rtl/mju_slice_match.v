@@ -136,8 +136,9 @@ module mju_slice_match #(
             ready <= match_ready;
     end
 
-    reg [LANES-1:0] candidate;
-    reg [LANES-1:0] winner;
+    reg [LANES-1:0]       candidate;
+    reg [LANES-1:0]       winner;
+    reg [LANES*LANES-1:0] earlier;
 
     integer i;
     integer j;
@@ -145,14 +146,19 @@ module mju_slice_match #(
         for (i = 0; i < LANES; i = i + 1)
             candidate[i] = head_valid[i] & (head_word[i*WORD_WIDTH+141 +: 4] == pop_tag);
 
-        // offsets within one pass are distinct positions
+        // one comparator a lane pair, since offsets in a pass are distinct
+        earlier = {LANES*LANES{1'b0}};
+        for (i = 0; i < LANES; i = i + 1)
+            for (j = i + 1; j < LANES; j = j + 1) begin
+                earlier[i*LANES+j] = head_word[i*WORD_WIDTH+128 +: 13] < head_word[j*WORD_WIDTH+128 +: 13];
+                earlier[j*LANES+i] = ~earlier[i*LANES+j];
+            end
+
         for (i = 0; i < LANES; i = i + 1) begin
             winner[i] = candidate[i];
             for (j = 0; j < LANES; j = j + 1)
                 if (j != i)
-                    winner[i] = winner[i]
-                              & (~candidate[j]
-                                 | (head_word[i*WORD_WIDTH+128 +: 13] < head_word[j*WORD_WIDTH+128 +: 13]));
+                    winner[i] = winner[i] & (~candidate[j] | earlier[i*LANES+j]);
         end
     end
 
