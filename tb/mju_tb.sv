@@ -563,6 +563,7 @@ module mju_tb;
   longint       worst_latency   = 0;
   longint       beats_checked   = 0;
   bit           held_valid      = 1'b0;
+  bit           monitor_on      = 1'b0;
   bit           held_hit;
   bit           held_last;
   logic [255:0] held_data;
@@ -609,25 +610,29 @@ module mju_tb;
     else
       pair_ready = chance(ready_percent);
 
-    // held beat
-    if (held_valid && !core_in_reset) begin
-      if (!pair_valid)
-        fail("pair_valid fell while pair_ready was low");
-      else if (pair_hit !== held_hit || pair_last !== held_last || pair_data !== held_data)
-        fail("pair_hit, pair_last or pair_data changed while pair_ready was low");
+    // Outputs mean nothing until the first reset has reached every flip-flop.
+    if (monitor_on) begin
+
+      // held beat
+      if (held_valid && !core_in_reset) begin
+        if (!pair_valid)
+          fail("pair_valid fell while pair_ready was low");
+        else if (pair_hit !== held_hit || pair_last !== held_last || pair_data !== held_data)
+          fail("pair_hit, pair_last or pair_data changed while pair_ready was low");
+      end
+
+      // first pair latency
+      if (measure_latency && pair_valid && !held_valid && expected.size() > 0 && expected[0].first) begin
+        latency = cycle - accept_edge[expected[0].serial % SERIALS];
+        if (latency > worst_latency)
+          worst_latency = latency;
+      end
+
+      if (pair_valid && pair_ready)
+        check_beat();
     end
 
-    // first pair latency
-    if (measure_latency && pair_valid && !held_valid && expected.size() > 0 && expected[0].first) begin
-      latency = cycle - accept_edge[expected[0].serial % SERIALS];
-      if (latency > worst_latency)
-        worst_latency = latency;
-    end
-
-    if (pair_valid && pair_ready)
-      check_beat();
-
-    held_valid = pair_valid && !pair_ready;
+    held_valid = monitor_on && pair_valid && !pair_ready;
     held_hit = pair_hit;
     held_last = pair_last;
     held_data = pair_data;
@@ -1192,6 +1197,7 @@ module mju_tb;
     ring_rst_n = 1'b1;
     wait_ring(20);
     ring_check_on = 1'b1;
+    monitor_on = 1'b1;
     ring_read(NODE_TOP, REG_ID, value);
     if (value[63:16] != 0 || value[7:0] != 0 || value[15:8] < 3 || value[15:8] > 6) begin
       fail($sformatf("ID of the top node reads %h, expected LANES 3 to 6 in bits 15:8 and address 0", value));
