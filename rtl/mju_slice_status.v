@@ -32,6 +32,8 @@ module mju_slice_status #(
 
     reg [2:0] slot_total;
     reg [2:0] slot_count;
+    reg       pass_counted;
+    reg       hit_counted;
 
     integer i;
     always @* begin
@@ -40,26 +42,31 @@ module mju_slice_status #(
             slot_total = slot_total + {2'd0, slot_used[i]};
     end
 
-    // Bank cycles are counted a cycle late, which keeps the popcount out of
-    // the counter.
+    // Events are counted a cycle late, which keeps their logic out of the
+    // counters.
     always @(posedge clk) begin
-        if (!rst_n)
-            slot_count <= 3'd0;
-        else
-            slot_count <= slot_total;
+        if (!rst_n) begin
+            slot_count   <= 3'd0;
+            pass_counted <= 1'b0;
+            hit_counted  <= 1'b0;
+        end else begin
+            slot_count   <= slot_total;
+            pass_counted <= pass_done;
+            hit_counted  <= hit_sent;
+        end
     end
 
     mju_slice_counter u_passes (
         .clk       (clk),
         .rst_n     (rst_n),
-        .increment ({2'd0, pass_done}),
+        .increment ({2'd0, pass_counted}),
         .count     (passes)
     );
 
     mju_slice_counter u_hits (
         .clk       (clk),
         .rst_n     (rst_n),
-        .increment ({2'd0, hit_sent}),
+        .increment ({2'd0, hit_counted}),
         .count     (hits)
     );
 
