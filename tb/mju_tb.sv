@@ -1501,6 +1501,7 @@ module mju_tb;
     first_accept_edge = -1;
     join_now();
     span = last_accept_edge - first_accept_edge + 1;
+    $display("after the stalls: 400 as-of records entered in %0d cycles", span);
     if (span > 440)
       fail($sformatf("400 as-of records after the stalls took %0d cycles to enter", span));
     check_counters();
@@ -1615,6 +1616,7 @@ module mju_tb;
     first_accept_edge = -1;
     join_now();
     span = last_accept_edge - first_accept_edge + 1;
+    $display("plain as-of: 1500 outer records entered in %0d cycles", span);
     if (span > 1600)
       fail($sformatf("plain as-of with one inner record per outer record took %0d cycles for 1500 records", span));
 
