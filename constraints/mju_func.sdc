@@ -18,7 +18,11 @@ set_clock_uncertainty -hold  10 [all_clocks]
 # Mode
 # -----------------------------------------------------------------------------
 
-set_case_analysis 0 [get_ports scan_en]
+# The flow sets SCAN_EN_FREE and leaves scan_en free, so that the scan paths
+# get hold repair too
+if {![info exists ::env(SCAN_EN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # -----------------------------------------------------------------------------
 # Ports, variation and crossings
@@ -28,3 +32,15 @@ set_case_analysis 0 [get_ports scan_en]
 # found through MJU_ROOT there and from the working folder elsewhere
 set mju_root [expr {[info exists ::env(MJU_ROOT)] ? $::env(MJU_ROOT) : "."}]
 source $mju_root/constraints/mju_top_ports.tcl
+
+# -----------------------------------------------------------------------------
+# Scan lockup
+# -----------------------------------------------------------------------------
+
+# The lockup latch ahead of chain 3's ring-domain tail exists once the chains
+# are stitched. Its path ends on a scan input, which only shift mode uses,
+# with both clocks in phase.
+set lockup [get_pins -quiet scan_lockup*/Q]
+if {[llength $lockup]} {
+    set_false_path -from [get_clocks clk] -through $lockup -to [get_clocks ring_clk]
+}

@@ -1,0 +1,66 @@
+# =============================================================================
+# config.mk - mju top-level implementation settings
+# =============================================================================
+
+ifndef MJU_ROOT
+MJU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+endif
+
+# The top's SDC finds its shared include through MJU_ROOT, because ORFS
+# reads a copy of the SDC from its results folder
+export MJU_ROOT
+
+export DESIGN_NAME     = mju
+export DESIGN_NICKNAME = mju
+LEVEL_DIR              = $(MJU_ROOT)/flow/mju
+
+include $(MJU_ROOT)/flow/common.mk
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+
+# The partitions come in as their abstracts' Liberty cells, as in the ORFS
+# hierarchical flow, so their RTL stays out of the top's synthesis
+PARTITION_RTL = $(wildcard $(MJU_ROOT)/rtl/mju_slice*.v $(MJU_ROOT)/rtl/mju_ingest*.v) \
+                $(MJU_ROOT)/rtl/mju_sram_bank.v
+
+export VERILOG_FILES      = $(filter-out $(PARTITION_RTL),$(sort $(wildcard $(MJU_ROOT)/rtl/*.v)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(MJU_ROOT)/constraints/mju_func.sdc
+export FLOW_SDC           = $(SDC_FILE)
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+ABSTRACTS = $(MJU_ROOT)/build/abstracts
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(ABSTRACTS)/mju_ingest.lef $(ABSTRACTS)/mju_slice.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(ABSTRACTS)/mju_ingest_slow.lib $(ABSTRACTS)/mju_slice_slow.lib
+
+# Synthesis and the slow corner take the partitions' slow views, the fast
+# corner their fast ones
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                        $(ABSTRACTS)/mju_ingest_fast.lib $(ABSTRACTS)/mju_slice_fast.lib
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+export DIE_AREA  = 0 0 525.096 205.2
+export CORE_AREA = 1.08 1.08 524.016 204.12
+
+export FOOTPRINT_TCL       = $(LEVEL_DIR)/floorplan.tcl
+export IO_CONSTRAINTS      = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL =
+export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/channels.tcl
+export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,165 @@
+# =============================================================================
+# pins.tcl - mju port placement by edge and interface
+# =============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set die_width  [expr {[[$block getDieArea] dx] / double($dbu)}]
+set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
+
+# Spread ports evenly over one or more spans of an edge, in list order
+proc spread_ports {ports layer edge spans} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set right  [expr {[[$block getDieArea] xMax] / double($dbu)}]
+    set top    [expr {[[$block getDieArea] yMax] / double($dbu)}]
+    set length 0.0
+    foreach span $spans {
+        set length [expr {$length + [lindex $span 1] - [lindex $span 0]}]
+    }
+    set pitch [expr {$length / [llength $ports]}]
+    set span_index 0
+    set position [expr {[lindex $spans 0 0] + $pitch / 2.0}]
+    foreach port $ports {
+        while {$position > [lindex $spans $span_index 1]} {
+            set overrun [expr {$position - [lindex $spans $span_index 1]}]
+            incr span_index
+            set position [expr {[lindex $spans $span_index 0] + $overrun}]
+        }
+        switch $edge {
+            west  { set location [list 0 $position];              set size {0.24 0.024} }
+            east  { set location [list $right $position];         set size {0.24 0.024} }
+            south { set location [list $position 0];              set size {0.024 0.24} }
+            north { set location [list $position $top];           set size {0.024 0.24} }
+        }
+        place_pin -pin_name $port -layer $layer -location $location -pin_size $size \
+            -force_to_die_boundary -placed_status
+        set position [expr {$position + $pitch}]
+    }
+}
+
+proc instance_box {instance} {
+    set box [$instance getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        expr {$value / double($dbu)}
+    }]
+}
+
+# The partition that a port reaches, or none when it reaches several or only
+# the top's own logic
+proc partition_of {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set found {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        set instance [$iterm getInst]
+        if {[[$instance getMaster] isBlock] && [[$instance getMaster] getName] ne "fakeregfile_128x64"} {
+            lappend found $instance
+        }
+    }
+    return [expr {[llength [lsort -unique $found]] == 1 ? [lindex $found 0] : ""}]
+}
+
+proc ports_matching {pattern} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+            lappend names [$bterm getName]
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+set column_left  0.0
+set store_bottom $die_height
+set store_top    0.0
+foreach instance [$block getInsts] {
+    lassign [instance_box $instance] left bottom right top
+    switch [[$instance getMaster] getName] {
+        mju_ingest {
+            set ingest        $instance
+            set ingest_bottom $bottom
+        }
+        mju_slice {
+            set column_left [expr {max($column_left, $right)}]
+        }
+        fakeregfile_128x64 {
+            set store_bottom [expr {min($store_bottom, $bottom)}]
+            set store_top    [expr {max($store_top, $top)}]
+        }
+    }
+}
+
+# -----------------------------------------------------------------------------
+# West: streams
+# -----------------------------------------------------------------------------
+
+# Each stream port faces its own pin on the ingest's west edge, on the same
+# layer and track, so the wire across the west channel is straight
+foreach port [concat [ports_matching outer_*] [ports_matching inner_*]] {
+    set iterm ""
+    foreach candidate [[[$block findBTerm $port] getNet] getITerms] {
+        if {[$candidate getInst] eq $ingest} {
+            set iterm $candidate
+        }
+    }
+    if {$iterm eq ""} {
+        error "pins: $port does not reach mju_ingest"
+    }
+    set box [$iterm getBBox]
+    if {[$box xMin] != [[$ingest getBBox] xMin]} {
+        error "pins: the ingest pin of $port is not on its west edge"
+    }
+    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    set layer [$shape getTechLayer]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    place_pin -pin_name $port -layer [$layer getName] -location [list 0 $y] \
+        -pin_size {0.24 0.024} -force_to_die_boundary -placed_status
+}
+
+# -----------------------------------------------------------------------------
+# West: clock and reset
+# -----------------------------------------------------------------------------
+
+# clk and rst_n enter in the south channel, the only way past the ingest
+spread_ports {clk rst_n} M4 west [list [list 1.0 [expr {$ingest_bottom - 1.0}]]]
+
+# -----------------------------------------------------------------------------
+# East: joined pairs
+# -----------------------------------------------------------------------------
+
+# The register files sit on the east edge, so the ports take the edge above
+# and below them
+set pair_ports [concat pair_valid pair_ready pair_hit pair_last [ports_matching pair_data*]]
+spread_ports $pair_ports M4 east [list \
+    [list 1.0 [expr {$store_bottom - 1.0}]] \
+    [list [expr {$store_top + 1.0}] [expr {$die_height - 1.0}]]]
+
+# -----------------------------------------------------------------------------
+# South: ring
+# -----------------------------------------------------------------------------
+
+set ring_ports [concat ring_clk ring_rst_n ring_in_valid [ports_matching ring_in_data*] \
+                    ring_out_valid [ports_matching ring_out_data*]]
+spread_ports $ring_ports M5 south [list [list [expr {$column_left + 1.0}] [expr {$die_width - 1.0}]]]
+
+# -----------------------------------------------------------------------------
+# North: scan
+# -----------------------------------------------------------------------------
+
+# Each partition's chains enter and leave above it, and the top's own chains
+# and scan_en above the east column
+set groups [dict create]
+foreach port [concat scan_en [ports_matching scan_in*] [ports_matching scan_out*]] {
+    dict lappend groups [partition_of $port] $port
+}
+dict for {partition ports} $groups {
+    if {$partition eq ""} {
+        set span [list [expr {$column_left + 1.0}] [expr {$die_width - 1.0}]]
+    } else {
+        lassign [instance_box $partition] left bottom right top
+        set span [list [expr {$left + 1.0}] [expr {$right - 1.0}]]
+    }
+    spread_ports $ports M5 north [list $span]
+}

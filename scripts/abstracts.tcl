@@ -1,0 +1,61 @@
+# =============================================================================
+# abstracts.tcl - partition LEF and Liberty, one corner a session
+# =============================================================================
+
+set level    $::env(ABSTRACT_LEVEL)
+set corner   $::env(ABSTRACT_CORNER)
+set database $::env(ABSTRACT_DATABASE)
+set folder   $::env(ABSTRACT_FOLDER)
+
+# -----------------------------------------------------------------------------
+# Libraries of this corner
+# -----------------------------------------------------------------------------
+
+# Only one corner is loaded, because with several the fast view gets the slow
+# clock-to-output and hides hold misses at the top. The lists are the
+# partition's own flow settings for that corner, its SRAM view included.
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $library
+}
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+read_db $database
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The clocks and derates of the partition, with no driving cell on any input.
+# write_timing_model would count a driver's delay into every arc, so the top
+# would see it twice.
+create_clock -name clk      -period  889 [get_ports clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The kit's SRAMs ship a typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fake*]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fake*]
+
+# A database from the tree on carries its clock latency into the model
+set stage [string index [file tail $database] 0]
+if {$stage >= 4} {
+    set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+
+file mkdir $folder
+write_timing_model -library_name ${level}_$corner $folder/${level}_$corner.lib
+
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $folder/$level.lef
+}
