@@ -1483,8 +1483,23 @@ module mju_tb;
     pair_hold = 1'b0;
     wait_idle(20000);
 
-    // random ready under as-of
+    // 300 outer records against a held output fill the outer store
     configure(ASOF, 1'b1, 20, 0);
+    set_gaps(0, 0);
+    for (int i = 0; i < 300; i++)
+      add_record(1'b1, 64'(3 * i + 2), random64(), i == 299);
+    for (int i = 0; i < 400; i++)
+      add_record(1'b0, 64'(2 * i), random64(), i == 399);
+    clear_join_figures();
+    pair_hold = 1'b1;
+    submit_join(ASOF, 20, 0);
+    repeat (700) @(negedge clk);
+    if (outer_queue.size() == 0)
+      fail("all 300 outer records were taken while pair_ready stayed low");
+    pair_hold = 1'b0;
+    wait_idle(20000);
+
+    // random ready under as-of
     set_gaps(20, 5);
     set_ready(55);
     make_stream(1'b1, 150, 77, 3, 0);
@@ -1608,17 +1623,18 @@ module mju_tb;
       add_record(1'b0, 64'(i), random64(), i == 4999);
     join_now();
 
-    // plain as-of, one new inner record per outer record, at full rate
-    for (int i = 0; i < 1500; i++)
-      add_record(1'b1, 64'(2 * i + 1), random64(), i == 1499);
-    for (int i = 0; i < 1500; i++)
-      add_record(1'b0, 64'(2 * i), random64(), i == 1499);
+    // Plain as-of with one new inner record per outer record, at full rate.
+    // Its 66000 outer records also carry the sequence numbers past 65535.
+    for (int i = 0; i < 66000; i++)
+      add_record(1'b1, 64'(2 * i + 1), random64(), i == 65999);
+    for (int i = 0; i < 66000; i++)
+      add_record(1'b0, 64'(2 * i), random64(), i == 65999);
     first_accept_edge = -1;
     join_now();
     span = last_accept_edge - first_accept_edge + 1;
-    $display("plain as-of: 1500 outer records entered in %0d cycles", span);
-    if (span > 1600)
-      fail($sformatf("plain as-of with one inner record per outer record took %0d cycles for 1500 records", span));
+    $display("plain as-of: 66000 outer records entered in %0d cycles", span);
+    if (span > 66100)
+      fail($sformatf("plain as-of with one inner record per outer record took %0d cycles for 66000 records", span));
 
     // outer key jump with more than 32 live records
     configure(BAND, 1'b1, 40, 0);
@@ -2407,6 +2423,18 @@ module mju_tb;
     end
     configure(ASOF, 1'b1, KEY_MAX, 0);
     wait_idle(5000);
+
+    // ENABLE low in the middle of a join pauses it
+    make_stream(1'b1, 200, 60, 3, 0);
+    make_stream(1'b0, 300, 50, 2, 0);
+    clear_join_figures();
+    submit_join(ASOF, KEY_MAX, 0);
+    wait_outer_below(150);
+    configure(ASOF, 1'b0, KEY_MAX, 0);
+    if (outer_ready || inner_ready)
+      fail("a ready output is high 64 ring cycles after ENABLE was written 0");
+    configure(ASOF, 1'b1, KEY_MAX, 0);
+    wait_idle(10000);
 
     // mode switch with the previous join still in the match buffers
     mode_switch(ASOF);
