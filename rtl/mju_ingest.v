@@ -300,9 +300,9 @@ module mju_ingest #(
     // ------------------------------------------------------------------------
 
     wire        key_write;
-    wire [4:0]  key_write_index;
-    wire [4:0]  key_read_index;
-    wire [63:0] oldest_key;
+    wire [31:0] key_write_select;
+    wire [31:0] key_read_select;
+    wire [63:0] key_read;
     wire        lane_ok;
     wire        pass_ok;
     wire        take_lane;
@@ -313,64 +313,64 @@ module mju_ingest #(
     mju_ingest_window #(
         .LANES (LANES)
     ) u_window (
-        .clk             (clk),
-        .rst_n           (rst_n),
-        .reset_n         (reset_n),
-        .outer_valid     (outer_queue_valid[2:0]),
-        .outer_entry     (outer_queue[0 +: 3*259]),
-        .outer_pop       (outer_pop),
-        .inner_valid     (inner_queue_valid[1:0]),
-        .inner_entry     (inner_queue[0 +: 2*130]),
-        .inner_pop       (inner_pop),
-        .key_write       (key_write),
-        .key_write_index (key_write_index),
-        .key_read_index  (key_read_index),
-        .oldest_key      (oldest_key),
-        .lane_ok         (lane_ok),
-        .pass_ok         (pass_ok),
-        .take_lane       (take_lane),
-        .take_pass       (take_pass),
-        .tail_idx        (tail_idx),
-        .tail_bank_full  (tail_bank_full),
-        .dead_valid      (dead_valid),
-        .dead_total      (dead_total),
-        .ret_valid       (retire),
-        .bcast_valid     (bcast_valid),
-        .bcast_seq       (bcast_seq),
-        .bcast_lower     (bcast_lower),
-        .bcast_upper     (bcast_upper),
-        .bcast_mode      (bcast_mode),
-        .bcast_count     (bcast_count),
-        .bcast_row       (bcast_row),
-        .bcast_idx       (bcast_idx),
-        .bcast_live      (bcast_live),
-        .bcast_offset    (bcast_offset),
-        .bcast_first     (bcast_first),
-        .bcast_last      (bcast_last),
-        .ins_valid       (ins_valid),
-        .ins_idx         (ins_idx),
-        .ins_row         (ins_row),
-        .ins_key         (ins_key),
-        .ins_payload     (ins_payload),
-        .orec_valid      (orec_valid),
-        .orec_seq        (orec_seq),
-        .orec_key        (orec_key),
-        .orec_payload    (orec_payload),
-        .orec_last       (orec_last),
-        .orec_mode       (orec_mode),
-        .orec_present    (orec_present),
-        .overflows       (overflows),
-        .overflow_flag   (overflow_flag)
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .reset_n          (reset_n),
+        .outer_valid      (outer_queue_valid[2:0]),
+        .outer_entry      (outer_queue[0 +: 3*259]),
+        .outer_pop        (outer_pop),
+        .inner_valid      (inner_queue_valid[1:0]),
+        .inner_entry      (inner_queue[0 +: 2*130]),
+        .inner_pop        (inner_pop),
+        .key_write        (key_write),
+        .key_write_select (key_write_select),
+        .key_read_select  (key_read_select),
+        .key_read         (key_read),
+        .lane_ok          (lane_ok),
+        .pass_ok          (pass_ok),
+        .take_lane        (take_lane),
+        .take_pass        (take_pass),
+        .tail_idx         (tail_idx),
+        .tail_bank_full   (tail_bank_full),
+        .dead_valid       (dead_valid),
+        .dead_total       (dead_total),
+        .ret_valid        (retire),
+        .bcast_valid      (bcast_valid),
+        .bcast_seq        (bcast_seq),
+        .bcast_lower      (bcast_lower),
+        .bcast_upper      (bcast_upper),
+        .bcast_mode       (bcast_mode),
+        .bcast_count      (bcast_count),
+        .bcast_row        (bcast_row),
+        .bcast_idx        (bcast_idx),
+        .bcast_live       (bcast_live),
+        .bcast_offset     (bcast_offset),
+        .bcast_first      (bcast_first),
+        .bcast_last       (bcast_last),
+        .ins_valid        (ins_valid),
+        .ins_idx          (ins_idx),
+        .ins_row          (ins_row),
+        .ins_key          (ins_key),
+        .ins_payload      (ins_payload),
+        .orec_valid       (orec_valid),
+        .orec_seq         (orec_seq),
+        .orec_key         (orec_key),
+        .orec_payload     (orec_payload),
+        .orec_last        (orec_last),
+        .orec_mode        (orec_mode),
+        .orec_present     (orec_present),
+        .overflows        (overflows),
+        .overflow_flag    (overflow_flag)
     );
 
     mju_ingest_keys u_keys (
         .clk         (clk),
         .scan_en     (scan_en),
-        .write       (key_write),
-        .write_index (key_write_index),
-        .write_key   (inner_queue[63:0]),
-        .read_index  (key_read_index),
-        .read_key    (oldest_key)
+        .write        (key_write),
+        .write_select (key_write_select),
+        .write_key    (inner_queue[63:0]),
+        .read_select  (key_read_select),
+        .read_key     (key_read)
     );
 
     mju_ingest_credit #(
@@ -389,17 +389,18 @@ module mju_ingest #(
     mju_ingest_mirror #(
         .LANES (LANES)
     ) u_mirror (
-        .clk        (clk),
-        .reset_n    (reset_n),
-        .step_valid (bcast_valid),
-        .step_row   (bcast_row),
-        .step_idx   (bcast_idx),
-        .step_live  (bcast_live),
-        .ins_valid  (ins_valid),
-        .ins_idx    (ins_idx),
-        .ins_row    (ins_row),
-        .check_idx  (tail_idx),
-        .check_full (tail_bank_full)
+        .clk           (clk),
+        .reset_n       (reset_n),
+        .step_valid    (bcast_valid),
+        .step_row      (bcast_row),
+        .step_idx      (bcast_idx),
+        .step_live     (bcast_live),
+        .ins_valid     (ins_valid),
+        .ins_idx       (ins_idx),
+        .ins_row       (ins_row),
+        .check_idx     (tail_idx),
+        .check_advance (key_write),
+        .check_full    (tail_bank_full)
     );
 
 endmodule

@@ -6,13 +6,14 @@ module mju_ingest_keys (
     input         clk,
     input         scan_en,
     input         write,
-    input  [4:0]  write_index,
+    input  [31:0] write_select,
     input  [63:0] write_key,
-    input  [4:0]  read_index,
+    input  [31:0] read_select,
     output [63:0] read_key
 );
 
     wire [63:0] key [0:31];
+    reg  [63:0] selected;
 
     // One gate per entry, since each entry loads once in 32 insertions
     genvar g;
@@ -23,7 +24,7 @@ module mju_ingest_keys (
 
             mju_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (write & (write_index == g)),
+                .enable      (write & write_select[g]),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );
@@ -35,6 +36,15 @@ module mju_ingest_keys (
         end
     endgenerate
 
-    assign read_key = key[read_index];
+    // One-hot read, so the pointers need no decoder
+    integer j;
+
+    always @* begin
+        selected = 64'd0;
+        for (j = 0; j < 32; j = j + 1)
+            selected = selected | (key[j] & {64{read_select[j]}});
+    end
+
+    assign read_key = selected;
 
 endmodule

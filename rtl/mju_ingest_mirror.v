@@ -17,7 +17,8 @@ module mju_ingest_mirror #(
     input  [7:0] ins_row,
 
     input  [4:0] check_idx,
-    output       check_full
+    input        check_advance,
+    output reg   check_full
 );
 
     localparam [4:0] BANKS = 4 * LANES;
@@ -26,8 +27,9 @@ module mju_ingest_mirror #(
     // one cycle after the slices see them. Only the tail bank is checked, and
     // the insertion of the previous cycle went to another bank, so the late
     // copy can only show a register as full that has already drained.
-    reg [BANKS-1:0] full;
-    reg [7:0]       row [0:BANKS-1];
+    reg  [BANKS-1:0] full;
+    reg  [7:0]       row [0:BANKS-1];
+    wire [BANKS-1:0] full_next;
 
     genvar g;
     generate
@@ -40,13 +42,13 @@ module mju_ingest_mirror #(
             wire       here       = ins_valid & (ins_idx == bank_index);
             wire       stays      = full[g] & read & (row[g] != read_row);
 
+            assign full_next[g] = here ? full[g] | read : stays;
+
             always @(posedge clk) begin
                 if (!reset_n)
                     full[g] <= 1'b0;
-                else if (here)
-                    full[g] <= full[g] | read;
                 else
-                    full[g] <= stays;
+                    full[g] <= full_next[g];
             end
 
             always @(posedge clk)
@@ -59,6 +61,17 @@ module mju_ingest_mirror #(
         end
     endgenerate
 
-    assign check_full = full[check_idx];
+    // The bank of the next tail is looked up a cycle ahead
+    wire [4:0]  check_next  = (check_idx == BANKS - 1) ? 5'd0 : check_idx + 5'd1;
+    wire [31:0] next_wide   = {{(32 - BANKS){1'b0}}, full_next};
+    wire        full_stays  = next_wide[check_idx];
+    wire        full_beyond = next_wide[check_next];
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            check_full <= 1'b0;
+        else
+            check_full <= check_advance ? full_beyond : full_stays;
+    end
 
 endmodule

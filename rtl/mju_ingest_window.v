@@ -17,9 +17,9 @@ module mju_ingest_window #(
     output                inner_pop,
 
     output                key_write,
-    output [4:0]          key_write_index,
-    output [4:0]          key_read_index,
-    input  [63:0]         oldest_key,
+    output reg [31:0]     key_write_select,
+    output [31:0]         key_read_select,
+    input  [63:0]         key_read,
 
     input                 lane_ok,
     input                 pass_ok,
@@ -149,14 +149,21 @@ module mju_ingest_window #(
     // Window flags
     // ------------------------------------------------------------------------
 
-    wire full         = live == LIVE_CAP;
-    wire over_b       = live > LIVE_BANKS;
-    wire short_window = (live != {LW{1'b0}}) & (live <= 32);
+    // Live count flags, registered from the next live count
+    reg full;
+    reg over_b;
+    reg short_window;
+    reg live_zero;
+    reg live_one;
 
     // Insertions wait while a step still to be issued reads the slot that
-    // the tail would overwrite
+    // the tail would overwrite. The flag is taken a cycle early with one
+    // position of margin, because the span grows by at most one a cycle and
+    // a new pass starts well inside it.
+    reg inflight_near;
+
     wire [OW-1:0] pending_span   = tail_ord - step_ord;
-    wire          inflight_block = pass_active & (pending_span >= ORD_CAP);
+    wire          inflight_block = pass_active & inflight_near;
 
     wire slot_free = ~tail_bank_full & ~inflight_block;
 
@@ -203,7 +210,7 @@ module mju_ingest_window #(
     wire forced_band   = ~a_asof & count_settled & ~lag_any & ~head_moved & ~target_moved;
     wire forced        = need_a & full & slot_free & ~dead_step & (a_asof | forced_band);
 
-    wire key_evict = short_window & a_record & (oldest_key < a_lower);
+    wire key_evict = short_window & oldest_valid & a_record & (oldest_key < a_lower);
 
     wire asof_far  = a_asof & over_b;
     wire asof_move = issue & asof_far;
@@ -223,9 +230,7 @@ module mju_ingest_window #(
     assign take_lane = (issue & ~a_asof) | (continue_step & ~pass_count);
     assign take_pass = issue;
 
-    assign key_write       = insert;
-    assign key_write_index = tail_ord[4:0];
-    assign key_read_index  = head_ord[4:0];
+    assign key_write = insert;
 
     // ------------------------------------------------------------------------
     // Head, tail and live count
@@ -269,6 +274,11 @@ module mju_ingest_window #(
             tail_idx   <= 5'd0;
             tail_ord   <= {OW{1'b0}};
             live       <= {LW{1'b0}};
+            full         <= 1'b0;
+            over_b       <= 1'b0;
+            short_window <= 1'b0;
+            live_zero    <= 1'b1;
+            live_one     <= 1'b0;
             head_moved <= 1'b0;
         end else begin
             if (join_clear) begin
@@ -295,8 +305,68 @@ module mju_ingest_window #(
             end
 
             live       <= live_next;
+            full         <= live_next == LIVE_CAP;
+            over_b       <= live_next > LIVE_BANKS;
+            short_window <= (live_next != {LW{1'b0}}) & (live_next <= 32);
+            live_zero    <= live_next == {LW{1'b0}};
+            live_one     <= live_next == {{(LW-1){1'b0}}, 1'b1};
             head_moved <= head_change;
         end
+    end
+
+    // ------------------------------------------------------------------------
+    // Oldest live key
+    // ------------------------------------------------------------------------
+
+    // The key of the head position is held in a register, and the store is
+    // read a cycle ahead at head + 1, so the eviction loop runs from the
+    // compare alone. After a jump of the head the copy is reloaded from the
+    // store at the new head before it takes part again.
+    reg [31:0] head_select;
+    reg [63:0] oldest_key;
+    reg        oldest_valid;
+
+    wire [63:0] head_select_twice    = {head_select, head_select} >> (32 - BANKS % 32);
+    wire [63:0] tail_select_twice    = {key_write_select, key_write_select} >> (BANKS % 32);
+    wire [31:0] head_select_next_one = {head_select[30:0], head_select[31]};
+    wire [31:0] head_select_plus_b   = head_select_twice[31:0];
+    wire [31:0] tail_select_less_b   = tail_select_twice[31:0];
+    wire        head_jump            = join_clear | asof_move | dead_big;
+
+    assign key_read_select = oldest_valid ? head_select_next_one : head_select;
+
+    wire write_head = insert & live_zero;
+    wire write_next = insert & live_one;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            head_select      <= 32'd1;
+            key_write_select <= 32'd1;
+            oldest_valid     <= 1'b0;
+        end else begin
+            if (join_clear)
+                head_select <= key_write_select;
+            else if (asof_move)
+                head_select <= tail_select_less_b;
+            else if (dead_big)
+                head_select <= head_select_plus_b;
+            else if (advance_one)
+                head_select <= head_select_next_one;
+
+            if (insert)
+                key_write_select <= {key_write_select[30:0], key_write_select[31]};
+
+            oldest_valid <= ~head_jump & (oldest_valid | ~advance_one);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (advance_one)
+            oldest_key <= write_next ? i_key : key_read;
+        else if (write_head)
+            oldest_key <= i_key;
+        else if (!oldest_valid)
+            oldest_key <= key_read;
     end
 
     // ------------------------------------------------------------------------
@@ -377,6 +447,13 @@ module mju_ingest_window #(
     wire          step_more  = step_remaining > LIVE_BANKS;
     wire [4:0]    base_live  = base_more ? BANKS[4:0] : base_total[4:0];
     wire [4:0]    step_live  = step_more ? BANKS[4:0] : step_remaining[4:0];
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            inflight_near <= 1'b0;
+        else
+            inflight_near <= ~new_pass & (pending_span >= ORD_CAP - 1'b1);
+    end
 
     always @(posedge clk) begin
         if (!reset_n) begin
