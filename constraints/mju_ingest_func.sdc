@@ -127,10 +127,13 @@ set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk] -to $to_ring
 # Same crossings, asynchronous, so they have no hold check
 set_false_path -hold -from [get_clocks clk] -to $to_ring
 
-# The chain 3 lockup latch exists once the chains are stitched. Its path ends
-# on a scan input, which only shift mode uses with the clocks in phase.
-set lockup [get_pins -quiet scan_lockup*/Q]
+# The chain 3 lockup latch exists once the chains are stitched. It launches
+# on clk into the first ring-domain flop of the chain, through a scan input
+# that only shift mode selects, so the path gets the ring period as its bound.
+set lockup [get_cells -quiet scan_lockup*]
 if {[llength $lockup]} {
-    # Scan path between the asynchronous clocks, idle in this mode
-    set_false_path -from [get_clocks clk] -through $lockup -to [get_clocks ring_clk]
+    # Scan path from clk into the ring domain, idle in this mode
+    set_max_delay 4000 -ignore_clock_latency -from $lockup
+    # Same path, asynchronous in this mode, so it has no hold check
+    set_false_path -hold -from $lockup
 }
