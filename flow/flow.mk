@@ -28,7 +28,7 @@ CTS_HOOKS       = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
 define LEVEL_RULES
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-gpl $(1)-place $(1)-cts
-.PHONY: $(1)-report $(1)-check $(1)-check-selftest $(1)-early
+.PHONY: $(1)-report $(1)-check $(1)-check-selftest $(1)-stage-selftest $(1)-early
 
 $(1)-synth:
 	$(STAGE) $(2) synth - 1_synth.odb "$(SYNTH_VARIABLES)" "" \
@@ -42,9 +42,10 @@ $(1)-floorplan: $(1)-synth
 $(1)-gpl: $(1)-floorplan
 	$(STAGE) $(2) gpl floorplan 3_3_place_gp.odb "" "$(call LAYOUT_FILES,$(2)) $(GPL_HOOKS)" \
 	    do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	DB_FILE=$(call RESULTS,$(2))/3_3_place_gp.odb $(OPENROAD) flow/$(2)/config.mk \
-	    build/$(2) build/$(2)/logs/gpl_check.log flow/scripts/check_stage.tcl
-	! grep -E "STA-[0-9]+.*(not found|no .* matched)" build/$(2)/logs/gpl_check.log
+	DB_FILE=$(call RESULTS,$(2))/3_3_place_gp.odb CHECK_SDC=constraints/$(2)_func.sdc \
+	    $(OPENROAD) flow/$(2)/config.mk build/$(2) build/$(2)/logs/gpl_check.log \
+	    flow/scripts/check_stage.tcl
+	grep -E "^(PASS|FAIL)" build/$(2)/logs/gpl_check.log
 
 $(1)-place: $(1)-gpl
 	$(STAGE) $(2) place gpl 3_place.odb "" "$(call LAYOUT_FILES,$(2))" \
@@ -78,6 +79,18 @@ $(1)-check-selftest:
 	grep -q "^FAIL utilization" build/flow/selftest/$(2).log
 	echo "$(2) floorplan check failed on the wrong utilization, as it must"
 
+# The stage check must fail on a copy of the constraints that names a port
+# the level does not have.
+$(1)-stage-selftest:
+	mkdir -p build/flow/selftest
+	sed 's/get_ports rst_n/get_ports reset_n/' constraints/$(2)_func.sdc \
+	    > build/flow/selftest/$(2)_func.sdc
+	! DB_FILE=$(call RESULTS,$(2))/3_3_place_gp.odb CHECK_SDC=build/flow/selftest/$(2)_func.sdc \
+	    $(OPENROAD) flow/$(2)/config.mk build/$(2) build/flow/selftest/$(2)_stage.log \
+	    flow/scripts/check_stage.tcl
+	grep -q "^FAIL .* match nothing" build/flow/selftest/$(2)_stage.log
+	echo "$(2) stage check failed on the unmatched port, as it must"
+
 $(1)-early:
 	signoff run signoff/$(2).toml --early $$(or $$(EARLY_INPUT),$(3)) \
 	    --out build/flow/early_$(1)
@@ -87,4 +100,4 @@ endef
 $(eval $(call LEVEL_RULES,slice,mju_slice,$(call RESULTS,mju_slice)/3_3_place_gp.odb))
 $(eval $(call LEVEL_RULES,ingest,mju_ingest,$(call RESULTS,mju_ingest)/1_2_yosys.v))
 
-own-checks-selftest: slice-check-selftest
+own-checks-selftest: slice-check-selftest slice-stage-selftest

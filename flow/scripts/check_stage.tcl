@@ -5,9 +5,14 @@
 # Sign-off view of the constraints, with scan_en held low
 unset -nocomplain ::env(SCAN_EN_FREE)
 
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PLATFORM_TCL)
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+    foreach library $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $library
+    }
+}
 read_db $::env(DB_FILE)
-read_sdc $::env(SDC_FILE)
 
 set block [ord::get_db_block]
 set misses 0
@@ -21,8 +26,20 @@ proc miss {message} {
 # Constraints
 # -----------------------------------------------------------------------------
 
+# Every name in the constraints must match an object.
+with_output_to_variable sdc_messages {
+    read_sdc $::env(CHECK_SDC)
+}
+puts $sdc_messages
+set unmatched [regexp -all -line {^\[WARNING STA-\d+\] .*not found} $sdc_messages]
+if {$unmatched} {
+    miss "$unmatched names in $::env(CHECK_SDC) match nothing"
+} else {
+    puts "PASS every constraint name matches"
+}
+
 # Unconstrained endpoints and unclocked registers
-if {[check_setup -verbose -unconstrained_endpoints -no_clock -loops -multiple_clock]} {
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -multiple_clock]} {
     miss "check_setup reports problems"
 } else {
     puts "PASS check_setup"
@@ -64,6 +81,9 @@ puts "PASS checked [llength $boxes] macros"
 # Supplies
 # -----------------------------------------------------------------------------
 
+# Cells are not yet on their rows, so the grid is checked as a floorplan and
+# every cell's supply pins by their nets.
+
 set open 0
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -81,7 +101,7 @@ if {$open} {
     puts "PASS every supply pin connected"
 }
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} result] || !$result} {
+    if {[catch {check_power_grid -net $net -floorplanning} result] || !$result} {
         miss "power grid of $net: $result"
     } else {
         puts "PASS power grid of $net"

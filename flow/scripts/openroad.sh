@@ -12,11 +12,14 @@ script=$4
 # Settings as ORFS sees them
 objects=$work/vars
 mkdir -p "$objects" "$(dirname "$log")"
-make -s --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$PWD/$config" \
-    WORK_HOME="$PWD/$work" OBJECTS_DIR="$PWD/$objects" \
-    DONT_USE_CELLS="$DONT_USE" vars > /dev/null
+settings=(DESIGN_CONFIG="$PWD/$config" WORK_HOME="$PWD/$work" OBJECTS_DIR="$PWD/$objects")
+if [ -n "${DONT_USE:-}" ]; then
+    settings+=(DONT_USE_CELLS="$DONT_USE")
+fi
+make -s --no-print-directory -C "$FLOW_HOME" "${settings[@]}" vars > /dev/null
 set +u
 source "$objects/vars.sh"
 set -u
+export SCRIPTS_DIR=$FLOW_HOME/scripts
 
-openroad -exit -no_init -threads 4 -log "$log" "$script" > /dev/null
+openroad -exit -no_init -threads 4 "$script" > "$log" 2>&1

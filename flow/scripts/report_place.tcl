@@ -5,7 +5,13 @@
 # Sign-off view of the constraints, with scan_en held low
 unset -nocomplain ::env(SCAN_EN_FREE)
 
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PLATFORM_TCL)
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+    foreach library $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $library
+    }
+}
 read_db $::env(DB_FILE)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl

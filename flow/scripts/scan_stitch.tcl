@@ -218,4 +218,7 @@ for {set k 0} {$k < 4} {incr k} {
     lappend lengths [llength $chain]
 }
 
+# Supplies of the port buffers and of the cells that placement added
+global_connect
+
 utl::info FLW 932 "stitched chains of [join $lengths {, }] flops ([llength $ring_flops] ring-domain flops at the tail of chain 3)"
