@@ -185,10 +185,6 @@ module mju_tb;
     $finish;
   endfunction
 
-  function automatic string key_text(input logic [63:0] key);
-    return $sformatf("%0d", key);
-  endfunction
-
   // ===========================================================================
   // Reference model
   // ===========================================================================
