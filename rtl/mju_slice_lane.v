@@ -44,8 +44,8 @@ module mju_slice_lane #(
     // Step decode
     // ------------------------------------------------------------------------
 
-    // The bank index and its copy one turn on are kept in flops of their own,
-    // so that the strap adds no adder to the decode.
+    // The bank index, and the index plus BANKS for a wrapped step, are kept
+    // in flops of their own, so the strap adds no adder to the decode.
     reg [4:0] bank_index;
     reg [5:0] bank_far;
 
