@@ -13,6 +13,7 @@
     "rtl/mju_sram_bank.v",
     "rtl/mju_ring_node.v",
     "rtl/mju_ring_xfer.v",
+    "rtl/mju_ingest.v",
     "rtl/mju_ingest_bounds.v",
     "rtl/mju_ingest_credit.v",
     "rtl/mju_ingest_keys.v",
@@ -21,12 +22,13 @@
     "rtl/mju_ingest_ring.v",
     "rtl/mju_ingest_stream.v",
     "rtl/mju_ingest_window.v",
-    "rtl/mju_ingest.v",
     "rtl/mju_slice.v",
+    "rtl/mju_slice_counter.v",
     "rtl/mju_slice_fifo.v",
     "rtl/mju_slice_lane.v",
     "rtl/mju_slice_match.v",
-    "rtl/mju_slice_status.v"
+    "rtl/mju_slice_status.v",
+    "rtl/mju_slice_words.v"
   ],
   "inc": [],
   "clocks": [

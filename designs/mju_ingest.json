@@ -1,6 +1,7 @@
 {
   "top": "mju_ingest",
   "files": [
+    "rtl/mju_ingest.v",
     "rtl/mju_ingest_bounds.v",
     "rtl/mju_ingest_credit.v",
     "rtl/mju_ingest_keys.v",
@@ -9,7 +10,6 @@
     "rtl/mju_ingest_ring.v",
     "rtl/mju_ingest_stream.v",
     "rtl/mju_ingest_window.v",
-    "rtl/mju_ingest.v",
     "rtl/mju_sync.v",
     "rtl/mju_clock_gate.v",
     "rtl/mju_sram_2p.v",
@@ -52,10 +52,12 @@
       "rtl/mju_reset.v",
       "rtl/mju_store.v",
       "rtl/mju_slice.v",
+      "rtl/mju_slice_counter.v",
       "rtl/mju_slice_fifo.v",
       "rtl/mju_slice_lane.v",
       "rtl/mju_slice_match.v",
       "rtl/mju_slice_status.v",
+      "rtl/mju_slice_words.v",
       "tb/mju_tb.sv"
     ],
     "inc": [],

@@ -2,10 +2,12 @@
   "top": "mju_slice",
   "files": [
     "rtl/mju_slice.v",
+    "rtl/mju_slice_counter.v",
     "rtl/mju_slice_fifo.v",
     "rtl/mju_slice_lane.v",
     "rtl/mju_slice_match.v",
     "rtl/mju_slice_status.v",
+    "rtl/mju_slice_words.v",
     "rtl/mju_sync.v",
     "rtl/mju_clock_gate.v",
     "rtl/mju_sram_2p.v",
@@ -47,6 +49,7 @@
       "rtl/mju_output.v",
       "rtl/mju_reset.v",
       "rtl/mju_store.v",
+      "rtl/mju_ingest.v",
       "rtl/mju_ingest_bounds.v",
       "rtl/mju_ingest_credit.v",
       "rtl/mju_ingest_keys.v",
@@ -55,7 +58,6 @@
       "rtl/mju_ingest_ring.v",
       "rtl/mju_ingest_stream.v",
       "rtl/mju_ingest_window.v",
-      "rtl/mju_ingest.v",
       "tb/mju_tb.sv"
     ],
     "inc": [],
