@@ -27,6 +27,7 @@ module mju_ring_node (
     // the register.
     reg        gap_seen;
     reg        byte_valid;
+    reg        byte_framed;
     reg [7:0]  byte_data;
     reg [3:0]  byte_index;
     reg        frame_mine;
@@ -34,16 +35,16 @@ module mju_ring_node (
     reg [3:0]  frame_register;
     reg [63:0] frame_data;
 
-    wire header  = byte_valid & (byte_index == 4'd0);
-    wire payload = byte_valid & (byte_index != 4'd0) & (byte_index != 4'd9);
-    wire trailer = byte_valid & (byte_index == 4'd9);
+    wire header  = byte_framed & (byte_index == 4'd0);
+    wire payload = byte_framed & (byte_index != 4'd0) & (byte_index != 4'd9);
+    wire trailer = byte_framed & (byte_index == 4'd9);
 
     wire header_mine = header & (byte_data[6:4] == node_address);
 
     // Read data replacement
     wire replace_first = header_mine & ~byte_data[7];
     wire replace_next  = payload & (byte_index != 4'd8) & frame_mine & ~frame_write;
-    wire set_done      = byte_valid & (byte_index == 4'd8) & frame_mine;
+    wire set_done      = byte_framed & (byte_index == 4'd8) & frame_mine;
 
     reg [7:0] next_data;
 
@@ -58,19 +59,22 @@ module mju_ring_node (
         end
     end
 
-    // After reset the node drops bytes until the first idle cycle, because a
-    // frame already under way would otherwise be parsed from a data byte
+    // Bytes that arrive without an idle cycle since reset are passed on but
+    // not parsed, because a frame already under way at the end of a reset
+    // would otherwise be parsed from a data byte
     always @(posedge ring_clk) begin
         if (!ring_rst_n) begin
-            gap_seen   <= 1'b0;
-            byte_valid <= 1'b0;
-            byte_index <= 4'd0;
-            frame_mine <= 1'b0;
+            gap_seen    <= ~in_valid;
+            byte_valid  <= 1'b0;
+            byte_framed <= 1'b0;
+            byte_index  <= 4'd0;
+            frame_mine  <= 1'b0;
         end else begin
-            gap_seen   <= gap_seen | ~in_valid;
-            byte_valid <= in_valid & gap_seen;
+            gap_seen    <= gap_seen | ~in_valid;
+            byte_valid  <= in_valid;
+            byte_framed <= in_valid & gap_seen;
 
-            if (byte_valid && !trailer) begin
+            if (byte_framed && !trailer) begin
                 byte_index <= byte_index + 4'd1;
             end else begin
                 byte_index <= 4'd0;

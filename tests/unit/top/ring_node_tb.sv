@@ -170,19 +170,20 @@ module ring_node_tb;
         repeat (sent_count + 8) @(posedge ring_clk);
 
         // Reset released in the middle of a frame: the rest of that frame is
-        // dropped, and the frame after the next gap is taken
+        // passed on unchanged and not parsed, and the frame after the next gap
+        // is taken
         ring_rst_n <= 1'b0;
         @(posedge ring_clk);
         in_valid <= 1'b1;
         in_data  <= {1'b1, NODE, 4'd11};
         repeat (3) @(posedge ring_clk);
         ring_rst_n <= 1'b1;
-        for (i = 0; i < 9; i = i + 1) begin
+        for (i = 0; i < 12; i = i + 1) begin
             in_data <= {1'b1, NODE, 4'd12};
             @(posedge ring_clk);
             #0.1;
-            if (out_valid !== 1'b0) begin
-                $display("BENCH FAIL byte passed on before the first gap after reset");
+            if (i > 0 && (out_valid !== 1'b1 || out_data !== {1'b1, NODE, 4'd12})) begin
+                $display("BENCH FAIL unframed byte not passed on unchanged after reset: %b %h", out_valid, out_data);
                 errors = errors + 1;
             end
         end
@@ -203,6 +204,27 @@ module ring_node_tb;
             $display("BENCH FAIL write around a reset: %h %h %h", registers[11], registers[12], registers[13]);
             errors = errors + 1;
         end
+
+        // Reset with an idle input: a frame in the first cycle after it is taken
+        ring_rst_n <= 1'b0;
+        repeat (3) @(posedge ring_clk);
+        ring_rst_n <= 1'b1;
+        in_valid <= 1'b1;
+        in_data  <= {1'b1, NODE, 4'd14};
+        @(posedge ring_clk);
+        for (i = 1; i <= 9; i = i + 1) begin
+            in_data <= 8'h20 + i;
+            @(posedge ring_clk);
+        end
+        in_valid <= 1'b0;
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        if (registers[14] !== 64'h2827_2625_2423_2221) begin
+            $display("BENCH FAIL write in the first cycle after reset: %h", registers[14]);
+            errors = errors + 1;
+        end
+        model[14] = 64'h2827_2625_2423_2221;
+        writes_seen = writes_seen - 1;
         model[13] = 64'h0807_0605_0403_0201;
         writes_seen = writes_seen - 1;
 
