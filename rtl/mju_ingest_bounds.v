@@ -26,8 +26,8 @@ module mju_ingest_bounds (
 
     reg        join_start;
     reg        join_mode;
-    reg [63:0] join_before;
-    reg [63:0] join_after;
+    reg [63:0] join_lookback;
+    reg [63:0] join_lookahead;
 
     always @(posedge clk) begin
         if (!reset_n)
@@ -36,34 +36,35 @@ module mju_ingest_bounds (
             join_start <= record_last;
     end
 
-    wire take_config = record_valid & join_start;
+    // The copy follows the core configuration between joins, and also loads
+    // as the last record of a join passes, so that the first record of the
+    // next join sees the value of the cycle before. The 64 ring_clk cycle
+    // rule allows that lag, and the bounds need no select on the
+    // configuration.
+    wire follow_config = record_valid ? record_last : join_start;
     wire config_clk;
 
     mju_clock_gate u_config_gate (
         .clk         (clk),
-        .enable      (take_config),
+        .enable      (follow_config),
         .test_enable (scan_en),
         .gated_clk   (config_clk)
     );
 
     always @(posedge config_clk) begin
-        join_mode   <= config_mode;
-        join_before <= config_before;
-        join_after  <= config_after;
+        join_mode      <= config_mode;
+        join_lookback  <= config_before;
+        join_lookahead <= config_after;
     end
 
-    // The first record of a join uses the core copy directly
-    wire [63:0] lookback = join_start ? config_before : join_before;
-    wire [63:0] lookahead = join_start ? config_after : join_after;
-
-    assign mode = join_start ? config_mode : join_mode;
+    assign mode = join_mode;
 
     // ------------------------------------------------------------------------
     // Saturating bounds
     // ------------------------------------------------------------------------
 
-    wire [64:0] below = {1'b0, record_key} - {1'b0, lookback};
-    wire [64:0] above = {1'b0, record_key} + {1'b0, lookahead};
+    wire [64:0] below = {1'b0, record_key} - {1'b0, join_lookback};
+    wire [64:0] above = {1'b0, record_key} + {1'b0, join_lookahead};
 
     assign lower = below[64] ? 64'd0 : below[63:0];
     assign upper = mode ? record_key : (above[64] ? {64{1'b1}} : above[63:0]);

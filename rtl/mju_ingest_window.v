@@ -139,6 +139,10 @@ module mju_ingest_window #(
     reg          head_moved;
     reg          target_moved;
 
+    reg [31:0]   head_select;
+    reg [63:0]   oldest_key;
+    reg          oldest_valid;
+
     reg          count_issued;
     reg [1:0]    count_outstanding;
 
@@ -322,10 +326,6 @@ module mju_ingest_window #(
     // read a cycle ahead at head + 1, so the eviction loop runs from the
     // compare alone. After a jump of the head the copy is reloaded from the
     // store at the new head before it takes part again.
-    reg [31:0] head_select;
-    reg [63:0] oldest_key;
-    reg        oldest_valid;
-
     wire [63:0] head_select_twice    = {head_select, head_select} >> (32 - BANKS % 32);
     wire [63:0] tail_select_twice    = {key_write_select, key_write_select} >> (BANKS % 32);
     wire [31:0] head_select_next_one = {head_select[30:0], head_select[31]};

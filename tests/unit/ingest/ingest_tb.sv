@@ -317,6 +317,7 @@ module ingest_tb;
     int     outer_taken = 0;
     int     inner_taken = 0;
     logic   feeds_paused = 1'b0;
+    logic   inner_paused = 1'b0;
 
     always @(posedge clk) begin
         if (outer_valid && outer_ready) begin
@@ -338,7 +339,7 @@ module ingest_tb;
             outer_valid <= 1'b0;
         end
 
-        if (!feeds_paused && inner_feed.size() != 0 && ($urandom % 100) >= gap_percent) begin
+        if (!feeds_paused && !inner_paused && inner_feed.size() != 0 && ($urandom % 100) >= gap_percent) begin
             inner_valid   <= 1'b1;
             inner_key     <= inner_feed[0].key;
             inner_payload <= inner_feed[0].payload;
@@ -1145,6 +1146,30 @@ module ingest_tb;
         end
     endtask
 
+    task automatic test_config_switch();
+        // New offsets and mode written while a join waits for its inner
+        // records apply from the next join. Its first record meets the bound
+        // unit right behind the last record of the waiting join.
+        configure(1'b1, 64'd50, 64'd0);
+        inner_paused = 1'b1;
+        random_stream(outer_list, 300, 0, 4, 0);
+        random_stream(inner_list, 300, 0, 4, 0);
+        add_join(1'b1, 64'd50, 64'd0, outer_list, inner_list);
+        repeat (400) @(posedge clk);
+        configure(1'b0, 64'd5, 64'd5);
+        random_stream(outer_list, 100, 0, 4, 0);
+        random_stream(inner_list, 100, 0, 4, 0);
+        add_join(1'b0, 64'd5, 64'd5, outer_list, inner_list);
+        random_stream(outer_list, 1, 0, 4, 0);
+        random_stream(inner_list, 1, 0, 4, 0);
+        add_join(1'b0, 64'd5, 64'd5, outer_list, inner_list);
+        random_stream(outer_list, 100, 0, 4, 0);
+        random_stream(inner_list, 100, 0, 4, 0);
+        add_join(1'b0, 64'd5, 64'd5, outer_list, inner_list);
+        inner_paused = 1'b0;
+        wait_done(100000);
+    endtask
+
     task automatic test_reset();
         int taken_before;
         configure(1'b0, 64'd20, 64'd20);
@@ -1249,6 +1274,7 @@ module ingest_tb;
             "order":      test_order();
             "random":     test_random(6);
             "reset":      test_reset();
+            "config":     test_config_switch();
             default:      fail({"unknown test ", test_name});
         endcase
 
