@@ -51,7 +51,6 @@ set budget(return_out) 664
 set budget(match_out)  664
 set budget(match_in)   664
 set budget(reset_in)   664
-set budget(strap_in)   664
 set budget(scan_in)    664
 set budget(scan_out)   664
 set budget(ring_in)    2000
@@ -82,12 +81,6 @@ set_input_delay {*}$core_clock -min 0 [get_ports match_ready]
 set_input_delay {*}$core_clock -max $budget(reset_in) [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 
-# Slice number strap, read by the core and by the ring node
-set_input_delay {*}$core_clock -max $budget(strap_in) [get_ports slice_id*]
-set_input_delay {*}$core_clock -min 0 [get_ports slice_id*]
-set_input_delay {*}$ring_clock -max $budget(ring_in) [get_ports slice_id*] -add_delay
-set_input_delay {*}$ring_clock -min 0 [get_ports slice_id*] -add_delay
-
 # Ring hop and ring reset
 set ring_inputs [get_ports {ring_in_* ring_rst_n}]
 set_input_delay {*}$ring_clock -max $budget(ring_in) $ring_inputs
@@ -107,6 +100,12 @@ set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[3]}]
 # -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
+
+# The slice number is a strap tied off at the top and never changes. Both
+# domains register it, so it has a bound of one core period and no clock.
+set_max_delay 889 -ignore_clock_latency -from [get_ports slice_id*]
+# Same strap, static, so it has no hold check
+set_false_path -hold -from [get_ports slice_id*]
 
 set counters u_status.u_counters
 set to_ring [get_pins [list $counters.u_request_sync.stage_first*/D $counters.destination_value*/D]]

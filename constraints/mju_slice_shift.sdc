@@ -54,11 +54,9 @@ set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
 # Core inputs, scan inputs among them
-set core_inputs [get_ports {bcast_* ins_* match_ready rst_n slice_id* scan_in*}]
+set core_inputs [get_ports {bcast_* ins_* match_ready rst_n scan_in*}]
 set_input_delay {*}$core_clock -max $budget(core_in) $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
-set_input_delay {*}$ring_clock -max $budget(ring_in) [get_ports slice_id*] -add_delay
-set_input_delay {*}$ring_clock -min 0 [get_ports slice_id*] -add_delay
 
 # Core outputs, with scan outputs of chains 0 to 2
 set core_outputs [get_ports {crd_* dead_* match_valid match_hit match_last match_offset* match_seq* match_key* match_payload* scan_out[0] scan_out[1] scan_out[2]}]
@@ -76,6 +74,12 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 # -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
+
+# The slice number is a strap tied off at the top and never changes. Both
+# domains register it, so it keeps the bound of functional mode and no clock.
+set_max_delay 889 -ignore_clock_latency -from [get_ports slice_id*]
+# Same strap, static, so it has no hold check
+set_false_path -hold -from [get_ports slice_id*]
 
 set counters u_status.u_counters
 set to_ring [get_pins [list $counters.u_request_sync.stage_first*/D $counters.destination_value*/D]]
