@@ -49,6 +49,7 @@ export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
 export SCAN_EN_FREE          = 1
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export TNS_END_PERCENT       = 100
 export HOLD_SLACK_MARGIN     = 15
 

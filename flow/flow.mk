@@ -18,6 +18,7 @@ LAYOUT_FILES    = flow/common.mk flow/$(1)/config.mk \
 FLOORPLAN_HOOKS = flow/scripts/place_pins.tcl flow/scripts/place_macros.tcl \
                   flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl
 GPL_HOOKS       = flow/scripts/scan_stitch.tcl
+PLACE_HOOKS     = flow/scripts/place_repair.tcl
 CTS_HOOKS       = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
 
 # -----------------------------------------------------------------------------
@@ -48,7 +49,7 @@ $(1)-gpl: $(1)-floorplan
 	grep -E "^(PASS|FAIL)" build/$(2)/logs/gpl_check.log
 
 $(1)-place: $(1)-gpl
-	$(STAGE) $(2) place gpl 3_place.odb "" "$(call LAYOUT_FILES,$(2))" \
+	$(STAGE) $(2) place gpl 3_place.odb "" "$(call LAYOUT_FILES,$(2)) $(PLACE_HOOKS)" \
 	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(1)-cts: $(1)-place

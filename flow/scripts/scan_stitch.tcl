@@ -95,38 +95,65 @@ proc snake_order {flops band} {
     set keyed [lsort -integer -index 0 $keyed]
     return [lmap item $keyed {lindex $item 3}]
 }
-set core_flops [snake_order $core_flops $band]
-set ring_flops [snake_order $ring_flops $band]
+
+# Each synchronizer's second stage follows its first, so that the first stage
+# feeds nothing but the next flop in shift as in function.
+proc pair_synchronizers {flops} {
+    set names {}
+    foreach inst $flops {
+        dict set names [$inst getName] $inst
+    }
+    set seconds {}
+    foreach inst $flops {
+        set name [$inst getName]
+        if {[string match *stage_first* $name]} {
+            set second [string map {stage_first stage_second} $name]
+            if {[dict exists $names $second]} {
+                dict set seconds $second $name
+            }
+        }
+    }
+    set ordered {}
+    foreach inst $flops {
+        set name [$inst getName]
+        if {[dict exists $seconds $name]} {
+            continue
+        }
+        lappend ordered $inst
+        set second [string map {stage_first stage_second} $name]
+        if {$second ne $name && [dict exists $seconds $second]} {
+            lappend ordered [dict get $names $second]
+        }
+    }
+    return $ordered
+}
+
+set core_flops [pair_synchronizers [snake_order $core_flops $band]]
+set ring_flops [pair_synchronizers [snake_order $ring_flops $band]]
 
 # -----------------------------------------------------------------------------
 # Balanced split
 # -----------------------------------------------------------------------------
 
 # Chain 3 takes the ring-domain flops at its tail, so it gets fewer core flops.
+# No chain ends between the two stages of a synchronizer.
 set total  [expr {[llength $core_flops] + [llength $ring_flops]}]
 set length [expr {($total + 3) / 4}]
 set chains {}
 set first 0
 for {set k 0} {$k < 3} {incr k} {
-    lappend chains [lrange $core_flops $first [expr {$first + $length - 1}]]
-    incr first $length
+    set last [expr {$first + $length - 1}]
+    if {[string match *stage_first* [[lindex $core_flops $last] getName]]} {
+        incr last
+    }
+    lappend chains [lrange $core_flops $first $last]
+    set first [expr {$last + 1}]
 }
 lappend chains [lrange $core_flops $first end]
-
-# A chain must not end on the first stage of a synchronizer, since scan_out
-# would then load it.
-proc avoid_sync_tail {chain} {
-    if {[llength $chain] > 1 && [string match *stage_first* [[lindex $chain end] getName]]} {
-        set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
-    }
-    return $chain
-}
 
 # -----------------------------------------------------------------------------
 # Stitching
 # -----------------------------------------------------------------------------
-
-set scan_enable_net [[$block findBTerm scan_en] getNet]
 
 # Port buffer on a scan input: the chain starts on its output net.
 proc chain_input {block k} {
@@ -196,7 +223,7 @@ proc stitch {block net flops k} {
 
 set lengths {}
 for {set k 0} {$k < 4} {incr k} {
-    set chain [avoid_sync_tail [lindex $chains $k]]
+    set chain [lindex $chains $k]
     set net [stitch $block [chain_input $block $k] $chain $k]
 
     # Lockup latch ahead of the ring-domain tail of chain 3. It is open while
@@ -209,9 +236,8 @@ for {set k 0} {$k < 4} {incr k} {
         set net [odb::dbNet_create $block scan_lockup_3_q]
         [$latch findITerm Q] connect $net
         place_near $latch {*}[center $last]
-        set ring_chain [avoid_sync_tail $ring_flops]
-        set net [stitch $block $net $ring_chain ring]
-        lappend chain {*}$ring_chain
+        set net [stitch $block $net $ring_flops ring]
+        lappend chain {*}$ring_flops
     }
 
     chain_output $block $k $net
