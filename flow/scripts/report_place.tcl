@@ -25,24 +25,25 @@ set block [ord::get_db_block]
 # Timing
 # -----------------------------------------------------------------------------
 
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
-    -fields {fanout cap slew} -digits 1 > $out/setup_slow.rpt
+report_checks -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+    -sort_by_slack -fields {fanout cap slew} -digits 1 > $out/setup_slow.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
     -fields {fanout cap slew} -digits 1 > $out/hold_fast.rpt
 report_checks -path_delay min -corner slow -group_path_count 5 -endpoint_path_count 1 \
     -digits 1 > $out/hold_slow.rpt
 
-set setup_wns [sta::worst_slack_corner [sta::find_corner slow] max]
-set setup_tns [sta::total_negative_slack_corner_cmd [sta::find_corner slow] max]
-set hold_wns  [sta::worst_slack_corner [sta::find_corner fast] min]
+set setup_wns [worst_slack -corner slow -max]
+set setup_tns [total_negative_slack -corner slow -max]
+set hold_wns  [worst_slack -corner fast -min]
 
-# Failing setup endpoints by their first hierarchy level
+# Failing setup endpoints by block or bus, without bit indices
 set failing {}
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
         -endpoint_path_count 1 -slack_max 0] {
-    set pin [get_full_name [get_property $path endpoint]]
-    set group [lindex [split $pin ./] 0]
-    dict incr failing $group
+    set name [get_full_name [get_property $path endpoint]]
+    regsub -all {\[\d+\]} [lindex [split $name /] 0] {} name
+    regsub {\$.*} $name {} name
+    dict incr failing [join [lrange [split $name .] 0 1] .]
 }
 
 # -----------------------------------------------------------------------------
@@ -72,14 +73,14 @@ foreach inst [$block getInsts] {
 set summary [open $out/summary.txt w]
 puts $summary "design        [$block getName]"
 puts $summary "database      $::env(DB_FILE)"
-puts $summary [format "setup WNS     %.1f ps (slow)" [sta::time_sta_ui $setup_wns]]
-puts $summary [format "setup TNS     %.1f ps (slow)" [sta::time_sta_ui $setup_tns]]
-puts $summary [format "hold WNS      %.1f ps (fast, before the tree)" [sta::time_sta_ui $hold_wns]]
+puts $summary [format "setup WNS     %.1f ps (slow)" $setup_wns]
+puts $summary [format "setup TNS     %.1f ps (slow)" $setup_tns]
+puts $summary [format "hold WNS      %.1f ps (fast, ideal clocks)" $hold_wns]
 puts $summary "cells         $cells ($flops scan flops)"
 puts $summary [format "cell area     %.1f um2" $cell_area]
 puts $summary [format "SLVT share    %.1f%% (%d cells)" [expr {100.0 * $slvt / $cells}] $slvt]
 puts $summary "failing setup endpoints by block:"
-dict for {group count} $failing {
+foreach {group count} [lsort -stride 2 -index 1 -integer -decreasing $failing] {
     puts $summary [format "  %-40s %d" $group $count]
 }
 close $summary
