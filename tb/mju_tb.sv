@@ -478,6 +478,8 @@ module mju_tb;
   bit     outer_fire        = 1'b0;
   bit     inner_fire        = 1'b0;
   bit     outer_flush       = 1'b0;
+  bit     outer_hold        = 1'b0;
+  bit     inner_hold        = 1'b0;
   bit     inner_flush       = 1'b0;
   longint accept_edge[SERIALS];
   longint first_accept_edge = -1;
@@ -499,7 +501,7 @@ module mju_tb;
       outer_flush = 1'b0;
     end
     if (!(outer_valid && !outer_fire)) begin
-      if (outer_queue.size() > 0 && !chance(outer_gap_percent)) begin
+      if (outer_queue.size() > 0 && !outer_hold && !chance(outer_gap_percent)) begin
         outer_valid = 1'b1;
         outer_last = outer_queue[0].last;
         outer_key = outer_queue[0].key;
@@ -523,7 +525,7 @@ module mju_tb;
       inner_flush = 1'b0;
     end
     if (!(inner_valid && !inner_fire)) begin
-      if (inner_queue.size() > 0 && !chance(inner_gap_percent)) begin
+      if (inner_queue.size() > 0 && !inner_hold && !chance(inner_gap_percent)) begin
         inner_valid = 1'b1;
         inner_last = inner_queue[0].last;
         inner_key = inner_queue[0].key;
@@ -1479,6 +1481,25 @@ module mju_tb;
     pair_hold = 1'b0;
     wait_idle(20000);
 
+    // one stream arrives 300 cycles before the other, in both orders
+    for (int first = 0; first < 2; first++) begin
+      /*verilator unroll_disable*/
+      configure(first == 0 ? BAND : ASOF, 1'b1, 6, 4);
+      set_gaps(0, 0);
+      set_ready(90);
+      outer_hold = (first == 0);
+      inner_hold = (first == 1);
+      make_stream(1'b1, 120, 300, 3, 0);
+      make_stream(1'b0, 200, 290, 2, 0);
+      clear_join_figures();
+      submit_join(cfg_mode, cfg_before, cfg_after);
+      repeat (300) @(negedge clk);
+      outer_hold = 1'b0;
+      inner_hold = 1'b0;
+      wait_idle(20000);
+    end
+    set_ready(100);
+
     // 300 outer records against a held output fill the outer store
     configure(ASOF, 1'b1, 20, 0);
     set_gaps(0, 0);
@@ -1705,6 +1726,22 @@ module mju_tb;
     for (int i = 39; i < 120; i++)
       add_record(1'b1, 64'(i), random64(), i == 119);
     join_now();
+
+    // A pass over 397 stale entries runs while 20 insertions queue for the
+    // banks. Each join adds 417 positions, one more than a multiple of 16, so
+    // the 16 joins start that pass at every bank index.
+    configure(BAND, 1'b1, 0, 400);
+    for (int alignment = 0; alignment < 16; alignment++) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 397; i++)
+        add_record(1'b0, 64'(i), random64(), 1'b0);
+      for (int i = 0; i < 20; i++)
+        add_record(1'b0, 64'(1000 + i), random64(), i == 19);
+      add_record(1'b1, 0, random64(), 1'b0);
+      add_record(1'b1, 500, random64(), 1'b0);
+      add_record(1'b1, 1000, random64(), 1'b1);
+      join_now();
+    end
 
     // 1600 stale entries read while 33 insertions queue for the banks
     configure(BAND, 1'b1, 0, 1600);
@@ -2239,24 +2276,38 @@ module mju_tb;
   // Test: ring registers
   // ===========================================================================
 
+  // The first join is longer than the outer store, so with the output held
+  // its last records wait in the stream buffer, and the first record of the
+  // next join follows them directly through the bound unit.
   task automatic mode_switch(input bit first_mode);
-    configure(first_mode, 1'b1, 40, 3);
+    logic [63:0] first_lookback;
+    logic [63:0] first_lookahead;
+    logic [63:0] second_lookback;
+    logic [63:0] second_lookahead;
+
+    first_lookback = (first_mode == ASOF) ? 40 : 4;
+    first_lookahead = (first_mode == ASOF) ? 0 : 1;
+    second_lookback = (first_mode == ASOF) ? 3 : 30;
+    second_lookahead = (first_mode == ASOF) ? 2 : 0;
+    configure(first_mode, 1'b1, first_lookback, first_lookahead);
     set_gaps(0, 0);
     pair_hold = 1'b1;
-    make_stream(1'b1, 40, 100, 2, 0);
-    make_stream(1'b0, 60, 95, 2, 0);
+    make_stream(1'b1, 200, 100, 2, 0);
+    make_stream(1'b0, 300, 95, 2, 0);
     clear_join_figures();
-    submit_join(first_mode, 40, 3);
-    wait_outer_below(40);
+    submit_join(first_mode, first_lookback, first_lookahead);
+    wait_outer_below(200);
     repeat (40) @(negedge clk);
-    configure(!first_mode, 1'b1, 30, 2);
+    configure(!first_mode, 1'b1, second_lookback, second_lookahead);
     make_stream(1'b1, 30, 120, 2, 0);
     make_stream(1'b0, 40, 110, 2, 0);
     clear_join_figures();
-    submit_join(!first_mode, 30, 2);
+    submit_join(!first_mode, second_lookback, second_lookahead);
     repeat (200) @(negedge clk);
+    if (outer_queue.size() <= 30)
+      fail("bench setup: the first join of a mode switch did not back up into the stream buffer");
     pair_hold = 1'b0;
-    wait_idle(10000);
+    wait_idle(20000);
   endtask
 
   task automatic test_ring();
