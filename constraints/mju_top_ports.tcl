@@ -56,13 +56,20 @@ set_output_delay {*}$core_outside -min   0 $east_outputs
 # clk: north scan
 # -----------------------------------------------------------------------------
 
-# The tester's scan pins get half the core period in either mode
+# The tester's scan pins get half the capturing period in either mode
 set scan_budget [expr {$clk_period / 2.0}]
+
+set core_scan_outputs {}
+for {set chain 0} {$chain < 24} {incr chain} {
+    if {$chain % 4 != 3} {
+        lappend core_scan_outputs "scan_out\[$chain\]"
+    }
+}
 
 set_input_delay  {*}$core_outside -max $scan_budget [get_ports scan_in[*]]
 set_input_delay  {*}$core_outside -min 0            [get_ports scan_in[*]]
-set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out[*]]
-set_output_delay {*}$core_outside -min 0            [get_ports scan_out[*]]
+set_output_delay {*}$core_outside -max $scan_budget [get_ports $core_scan_outputs]
+set_output_delay {*}$core_outside -min 0            [get_ports $core_scan_outputs]
 
 # -----------------------------------------------------------------------------
 # ring_clk: south ring
@@ -78,6 +85,18 @@ set_input_delay  {*}$ring_outside -max $ring_budget $ring_inputs
 set_input_delay  {*}$ring_outside -min 0            $ring_inputs
 set_output_delay {*}$ring_outside -max $ring_budget $ring_outputs
 set_output_delay {*}$ring_outside -min 0            $ring_outputs
+
+# -----------------------------------------------------------------------------
+# ring_clk: north scan
+# -----------------------------------------------------------------------------
+
+# Chain 3 of every level ends in its ring-domain flops, so the outputs of
+# chains 3, 7 and so on are timed against ring_clk
+set ring_scan_outputs [get_ports {scan_out[3] scan_out[7] scan_out[11] scan_out[15]
+                                  scan_out[19] scan_out[23]}]
+
+set_output_delay {*}$ring_outside -max $ring_budget $ring_scan_outputs
+set_output_delay {*}$ring_outside -min 0            $ring_scan_outputs
 
 # -----------------------------------------------------------------------------
 # Asynchronous resets

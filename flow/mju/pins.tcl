@@ -8,6 +8,10 @@ set dbu   [$block getDbUnitsPerMicron]
 set die_width  [expr {[[$block getDieArea] dx] / double($dbu)}]
 set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
 
+# place_pin leaves every pin FIRM. ORFS drops FOOTPRINT_TCL before its own
+# pin placement step, whose place_pins then keeps these pins only because of
+# that status.
+
 # Spread ports evenly over one or more spans of an edge, in list order
 proc spread_ports {ports layer edge spans} {
     set block  [ord::get_db_block]
@@ -34,7 +38,7 @@ proc spread_ports {ports layer edge spans} {
             north { set location [list $position $top];           set size {0.024 0.24} }
         }
         place_pin -pin_name $port -layer $layer -location $location -pin_size $size \
-            -force_to_die_boundary -placed_status
+            -force_to_die_boundary
         set position [expr {$position + $pitch}]
     }
 }
@@ -115,7 +119,7 @@ foreach port [concat [ports_matching outer_*] [ports_matching inner_*]] {
     set layer [$shape getTechLayer]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     place_pin -pin_name $port -layer [$layer getName] -location [list 0 $y] \
-        -pin_size {0.24 0.024} -force_to_die_boundary -placed_status
+        -pin_size {0.24 0.024} -force_to_die_boundary
 }
 
 # -----------------------------------------------------------------------------
