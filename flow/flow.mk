@@ -13,7 +13,7 @@ RESULTS = build/$(1)/results/asap7/$(1)/base
 SYNTH_VARIABLES = DESIGN_NAME VERILOG_FILES ASAP7_USE_VT CORNER \
                   ADDITIONAL_LEFS ADDITIONAL_LIBS ABC_CLOCK_PERIOD_IN_PS \
                   ADDER_MAP_FILE SYNTH_ARGS SYNTH_HIERARCHICAL
-LAYOUT_FILES    = flow/common.mk flow/$(1)/config.mk \
+LAYOUT_FILES    = flow/scripts/stage.sh flow/common.mk flow/$(1)/config.mk \
                   flow/$(1)/floorplan.tcl constraints/$(1)_func.sdc
 FLOORPLAN_HOOKS = flow/scripts/place_pins.tcl flow/scripts/place_macros.tcl \
                   flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl
@@ -36,7 +36,7 @@ $(1)-synth:
 	    do-yosys-canonicalize do-yosys do-1_synth
 
 $(1)-floorplan: $(1)-synth
-	REFRESH_SDC=constraints/$(2)_func.sdc \
+	REFRESH_SDC=constraints/$(2)_func.sdc STAGE_SDC="2_1_floorplan.sdc 2_floorplan.sdc" \
 	$(STAGE) $(2) floorplan synth 2_floorplan.odb "" "$(call LAYOUT_FILES,$(2)) $(FLOORPLAN_HOOKS)" \
 	    do-floorplan
 

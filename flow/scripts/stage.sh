@@ -61,5 +61,13 @@ if ! make --no-print-directory -C "$FLOW_HOME" \
     echo "$level $stage: FAILED after $((SECONDS - start)) s"
     exit 1
 fi
+# The scan swap replaces every flop, so constraints written after it keep
+# exceptions whose pins are gone, widened to whole clocks. The project's own
+# constraints stand in for those the stage wrote.
+if [ -n "${REFRESH_SDC:-}" ]; then
+    for written in ${STAGE_SDC:-}; do
+        cp "$REFRESH_SDC" "$build/results/asap7/$level/base/$written"
+    done
+fi
 echo "$hash" > "$stamp"
 echo "$level $stage: done in $((SECONDS - start)) s"
