@@ -175,6 +175,7 @@ module ingest_tb;
     record_t outer_feed [$];
     record_t inner_feed [$];
     int      gap_percent = 0;
+    int      outer_gap_percent = 0;
 
     // Expected outer entries, in sequence order
     typedef struct {
@@ -330,7 +331,8 @@ module ingest_tb;
             inner_taken++;
         end
 
-        if (!feeds_paused && outer_feed.size() != 0 && ($urandom % 100) >= gap_percent) begin
+        if (!feeds_paused && outer_feed.size() != 0
+            && ($urandom % 100) >= gap_percent + outer_gap_percent) begin
             outer_valid   <= 1'b1;
             outer_key     <= outer_feed[0].key;
             outer_payload <= outer_feed[0].payload;
@@ -361,6 +363,8 @@ module ingest_tb;
 
     logic [63:0] bank_key [0:BANKS-1][0:255];
     logic [63:0] bank_payload [0:BANKS-1][0:255];
+    longint      bank_written [0:BANKS-1][0:255];
+    longint      pass_started;
     logic        register_full [0:BANKS-1];
     logic [7:0]  register_row [0:BANKS-1];
 
@@ -455,6 +459,7 @@ module ingest_tb;
                                    expected_ins_row, expected_ins_idx));
                 bank_key[ins_idx][ins_row] = ins_key;
                 bank_payload[ins_idx][ins_row] = ins_payload;
+                bank_written[ins_idx][ins_row] = cycle;
                 expected_ins_idx = (ins_idx == BANKS - 1) ? 5'd0 : ins_idx + 5'd1;
                 expected_ins_row = (ins_idx == BANKS - 1) ? ins_row + 8'd1 : ins_row;
             end
@@ -489,6 +494,7 @@ module ingest_tb;
             pass_best   = -1;
             pass_steps  = 0;
             pass_covered = 0;
+            pass_started = cycle;
             pass_end    = (expected_ins_row * BANKS + expected_ins_idx) % CAP;
             pass_base   = (bcast_row * BANKS + bcast_idx) % CAP;
             for (int k = 0; k < 4; k++)
@@ -529,6 +535,9 @@ module ingest_tb;
             if (ins_valid && ins_idx == bank && ins_row == row)
                 fail("step covers the insertion of the same cycle");
             key = bank_key[bank][row];
+            if (bank_written[bank][row] >= pass_started)
+                fail($sformatf("pass %0d reads bank %0d row %0d, written after the pass began",
+                               bcast_seq, bank, row));
             if (key < bcast_lower)
                 pass_dead[bank % 4]++;
             if (key >= bcast_lower && key <= bcast_upper) begin
@@ -773,18 +782,22 @@ module ingest_tb;
     int count_bank_waits = 0;
     int count_inflight_waits = 0;
     int count_discards = 0;
+    int count_oldest_bypass = 0;
+    int count_dead_big = 0;
 
     always @(posedge clk) begin
         if ($test$plusargs("trace") && (ins_valid || (bcast_valid && bcast_first)))
             $display("trace %0d: step %0b first %0b seq %0d row %0d idx %0d live %0d | ins %0b row %0d idx %0d key %0d | full %b",
                      cycle, bcast_valid, bcast_first, bcast_seq, bcast_row, bcast_idx, bcast_live,
                      ins_valid, ins_row, ins_idx, ins_key, dut.u_mirror.full);
-        if ($test$plusargs("window") && cycle % 50 == 0)
+        if ($test$plusargs("window") && (cycle % 50 == 0 || $test$plusargs("every")))
             $display("window %0d: head %0d tail %0d live %0d step %0d active %0b lane_ok %0b need_a %0b a_valid %0b i_valid %0b cmp %0b%0b%0b",
                      cycle, dut.u_window.head_ord, dut.u_window.tail_ord, dut.u_window.live,
                      dut.u_window.step_ord, dut.u_window.pass_active, dut.u_window.lane_ok,
                      dut.u_window.need_a, dut.u_window.outer_valid[0], dut.u_window.inner_valid[0],
-                     dut.u_window.compare_a_valid, dut.u_window.compare_a_upper, dut.u_window.compare_a_lower);
+                     dut.u_window.compare_a_valid, dut.u_window.compare_a_upper, dut.u_window.compare_a_lower,
+                     " oldest %0d valid %0b evict %0b", dut.u_window.oldest_key, dut.u_window.oldest_valid,
+                     dut.u_window.key_evict);
         if (dut.reset_n) begin
             count_continued        += dut.u_window.continue_step;
             count_inserted_in_pass += dut.u_window.insert & dut.u_window.pass_active;
@@ -793,11 +806,14 @@ module ingest_tb;
             count_key_evictions    += dut.u_window.key_evict & ~dut.u_window.dead_step
                                     & ~dut.u_window.forced & ~dut.u_window.asof_move;
             count_dead_steps       += dut.u_window.dead_step;
+            count_dead_big         += dut.u_window.dead_big;
             count_bank_waits       += dut.u_window.tail_bank_full
                                     & (dut.u_window.need_a | dut.u_window.need_b);
             count_inflight_waits   += dut.u_window.inflight_block
                                     & (dut.u_window.need_a | dut.u_window.need_b);
             count_discards         += dut.u_window.discard;
+            count_oldest_bypass    += dut.u_window.advance_one & dut.u_window.write_next
+                                    & ~dut.u_window.head_jump;
         end
     end
 
@@ -1022,6 +1038,73 @@ module ingest_tb;
         wait_done(200000);
         if (count_inflight_waits == 0)
             fail("no insertion waited for a pending step");
+    endtask
+
+    task automatic test_tight();
+        // Lookback 0 on one key grid: every outer record evicts the entry
+        // of the one before while its own entry goes in, so the oldest key
+        // is taken from the insertion of the same cycle
+        configure(1'b1, 64'd0, 64'd0);
+        outer_list = {};
+        inner_list = {};
+        for (int i = 0; i < 300; i++) begin
+            outer_list.push_back(make_record(64'd100 + 2 * i, i == 299));
+            inner_list.push_back(make_record(64'd100 + 2 * i, i == 299));
+        end
+        add_join(1'b1, 64'd0, 64'd0, outer_list, inner_list);
+        wait_done(20000);
+        configure(1'b0, 64'd0, 64'd0);
+        add_join(1'b0, 64'd0, 64'd0, outer_list, inner_list);
+        wait_done(20000);
+
+        // Band join with two inner records for each outer record, the outer
+        // records far apart: each one finds two dead entries, and the second
+        // is evicted while its own first record goes in
+        configure(1'b0, 64'd1, 64'd0);
+        outer_list = {};
+        inner_list = {};
+        for (int i = 0; i < 200; i++) begin
+            outer_list.push_back(make_record(64'd100 + 3 * i, i == 199));
+            inner_list.push_back(make_record(64'd99 + 3 * i, 1'b0));
+            inner_list.push_back(make_record(64'd100 + 3 * i, i == 199));
+        end
+        outer_gap_percent = 90;
+        add_join(1'b0, 64'd1, 64'd0, outer_list, inner_list);
+        wait_done(50000);
+        outer_gap_percent = 0;
+    endtask
+
+    task automatic test_reload();
+        record_t held [$];
+        // Thirty entries, and the key store evicts two of them before the
+        // second outer record's pass, which finds 16 more dead from its
+        // base, so its dead count moves the head by exactly one whole step. The held oldest key must then be reloaded at the new
+        // head, or the later outer records with the same lower bound lose
+        // the entry there.
+        configure(1'b0, 64'd20, 64'd10);
+        outer_list = {make_record(64'd20, 1'b0)};
+        for (int i = 0; i < 4; i++)
+            outer_list.push_back(make_record(64'd38, 1'b0));
+        outer_list.push_back(make_record(64'd200, 1'b1));
+        inner_list = {};
+        for (int i = 0; i < 30; i++)
+            inner_list.push_back(make_record(i, 1'b0));
+        inner_list.push_back(make_record(64'd100, 1'b0));
+        inner_list.push_back(make_record(64'd200, 1'b1));
+        add_join(1'b0, 64'd20, 64'd10, outer_list, inner_list);
+
+        // The later outer records follow once the dead count has moved the
+        // head
+        held = {};
+        while (outer_feed.size() > 2)
+            held.push_front(outer_feed.pop_back());
+        repeat (200) @(posedge clk);
+        foreach (held[i])
+            outer_feed.push_back(held[i]);
+        wait_done(20000);
+        if (count_dead_big != 1 || count_dead_steps != 1)
+            fail($sformatf("%0d dead count steps, %0d of a whole row, expected one of each",
+                           count_dead_steps, count_dead_big));
     endtask
 
     task automatic test_key_store();
@@ -1254,6 +1337,7 @@ module ingest_tb;
             for (int row = 0; row < 256; row++) begin
                 bank_key[bank][row] = 64'd0;
                 bank_payload[bank][row] = 64'd0;
+                bank_written[bank][row] = -1;
             end
         end
         if (!$value$plusargs("test=%s", test_name))
@@ -1269,6 +1353,8 @@ module ingest_tb;
             "stall":      test_stall();
             "inflight":   test_inflight();
             "key_store":  test_key_store();
+            "tight":      test_tight();
+            "reload":     test_reload();
             "full_band":  test_full_band();
             "full_asof":  test_full_asof();
             "order":      test_order();
@@ -1283,7 +1369,8 @@ module ingest_tb;
                  count_continued, count_inserted_in_pass, count_count_passes);
         $display("events: forced %0d, key store %0d, dead steps %0d, discards %0d",
                  count_forced, count_key_evictions, count_dead_steps, count_discards);
-        $display("events: bank waits %0d, in-flight waits %0d", count_bank_waits, count_inflight_waits);
+        $display("events: bank waits %0d, in-flight waits %0d, oldest key bypasses %0d", count_bank_waits,
+                 count_inflight_waits, count_oldest_bypass);
         if (errors == 0)
             $display("BENCH PASS");
         else
