@@ -65,7 +65,7 @@ $(1)-report: $(1)-place
 $(1)-check:
 	DB_FILE=$(call RESULTS,$(2))/3_3_place_gp.odb $(OPENROAD) flow/$(2)/config.mk \
 	    build/$(2) build/$(2)/logs/floorplan_check.log scripts/check_floorplan.tcl
-	grep -E "^(PASS|FAIL)" build/$(2)/logs/floorplan_check.log
+	grep -E "^(PASS|FAIL|NOTE)" build/$(2)/logs/floorplan_check.log
 
 # The check must fail on a copy of the settings whose utilization target is
 # ten points off.

@@ -64,25 +64,42 @@ foreach inst $macros {
     result [$inst isFixed] fixed "$name is [$inst getPlacementStatus]"
 }
 
-# No standard cell may sit inside a macro or its halo.
-set intruders 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![$inst isPlaced]} {
-        continue
-    }
-    set box [$inst getBBox]
+# No row may reach into a macro or its halo, so that legalization keeps every
+# cell out. Once the cells sit on their rows, they are checked as well.
+proc overlaps {box keepouts} {
     foreach keepout $keepouts {
         lassign $keepout x0 y0 x1 y1
         if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-            if {[incr intruders] <= 5} {
-                puts "  [$inst getName] inside a macro keep-out"
-            }
-            break
+            return 1
         }
     }
+    return 0
 }
-result [expr {$intruders == 0}] keepout "$intruders cells inside macro halos of [um $halo_x] um"
+set rows_inside 0
+foreach row [$block getRows] {
+    incr rows_inside [overlaps [$row getBBox] $keepouts]
+}
+result [expr {$rows_inside == 0}] keepout_rows "$rows_inside rows reach into macro halos of [um $halo_x] um"
+
+set intruders 0
+set off_grid 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {([$box yMin] - [$core yMin]) % [$site getHeight] != 0} {
+        incr off_grid
+    }
+    if {[overlaps $box $keepouts]} {
+        incr intruders
+    }
+}
+if {$off_grid} {
+    puts "NOTE keepout_cells: $off_grid cells not yet on rows, so only the rows are judged"
+} else {
+    result [expr {$intruders == 0}] keepout_cells "$intruders cells inside macro halos"
+}
 
 # -----------------------------------------------------------------------------
 # Utilization

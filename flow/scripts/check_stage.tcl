@@ -26,6 +26,20 @@ proc miss {message} {
 # Constraints
 # -----------------------------------------------------------------------------
 
+# Placement must have run on the project's constraints, not on a copy written
+# by the tool.
+proc file_text {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+if {[file_text $::env(RESULTS_DIR)/2_floorplan.sdc] eq [file_text $::env(CHECK_SDC)]} {
+    puts "PASS placement ran on $::env(CHECK_SDC)"
+} else {
+    miss "placement ran on constraints other than $::env(CHECK_SDC)"
+}
+
 # Every name in the constraints must match an object.
 with_output_to_variable sdc_messages {
     read_sdc $::env(CHECK_SDC)
