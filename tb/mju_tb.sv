@@ -1615,21 +1615,39 @@ module mju_tb;
   // ===========================================================================
 
   task automatic test_window();
-    longint span;
+    longint      span;
+    longint      slots_before;
+    longint      slots_after;
+    logic [63:0] passes_before[$];
 
     cycle_limit = 120000;
     set_gaps(0, 0);
     set_ready(100);
 
-    // band reaching 5001 records ahead, then a jump past the whole window
+    // Band reaching 5001 records ahead, then a jump past the whole window
+    // with 4096 new records. Nothing is evicted before the window is full, so
+    // each outer record needs exactly one count-only pass: the first frees
+    // nothing and the second frees the whole window.
     configure(BAND, 1'b1, 0, 5000);
+    for (int k = 0; k < 4; k++)
+      batch_read(2 + k, REG_PASSES);
+    batch_run();
+    passes_before = batch_result;
     add_record(1'b1, 0, random64(), 1'b0);
     add_record(1'b1, 9000, random64(), 1'b1);
-    for (int i = 0; i < 10000; i++)
-      add_record(1'b0, 64'(i), random64(), i == 9999);
+    for (int i = 0; i < 13096; i++)
+      add_record(1'b0, 64'(i), random64(), i == 13095);
     join_now();
     if (last_overflows == 0)
       fail("bench error: the full band window was modeled without an overflow");
+    settle_counters();
+    for (int k = 0; k < 4; k++)
+      batch_read(2 + k, REG_PASSES);
+    batch_run();
+    foreach (batch_result[k])
+      if (batch_result[k] - passes_before[k] != 4)
+        fail($sformatf("slice %0d counted %0d passes for two outer records that each fill the band window, expected 4",
+                       k, batch_result[k] - passes_before[k]));
     check_counters();
 
     // plain as-of over more records than the window holds
@@ -1652,6 +1670,23 @@ module mju_tb;
     $display("plain as-of: 66000 outer records entered in %0d cycles", span);
     if (span > 66100)
       fail($sformatf("plain as-of with one inner record per outer record took %0d cycles for 66000 records", span));
+
+    // A band of one key sliding by one key a pass keeps at most the matching
+    // entry and one not yet evicted live, because the recent key store evicts
+    // one entry a cycle. With the insertion that is three bank slots a pass.
+    configure(BAND, 1'b1, 0, 0);
+    read_slots(slots_before);
+    for (int i = 0; i < 1000; i++)
+      add_record(1'b1, 64'(i), random64(), i == 999);
+    for (int i = 0; i < 1000; i++)
+      add_record(1'b0, 64'(i), random64(), i == 999);
+    join_now();
+    settle_counters();
+    read_slots(slots_after);
+    $display("band sliding by one key: %0d slots over 1000 passes", slots_after - slots_before);
+    if (slots_after - slots_before > 3000)
+      fail($sformatf("a band sliding by one key a pass used %0d bank slots in 1000 passes, more than 3 a pass",
+                     slots_after - slots_before));
 
     // outer key jump with more than 32 live records
     configure(BAND, 1'b1, 40, 0);
