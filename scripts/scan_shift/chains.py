@@ -10,8 +10,11 @@ import re
 import sys
 
 FLOP_PREFIXES = ("SDFH", "SDFL", "DFF")
-SEQUENTIAL_PREFIXES = ("SDFH", "SDFL", "DFF", "DLL", "DHL", "ICG")
 FLAVOUR = re.compile(r"^(\w+)_ASAP7_75t_(L|R|SL)$")
+
+# The kit's flops are UDPs that change their output in the same time step as
+# the clock, which can race through a zero-delay clock tree. Flop outputs are
+# delayed by 10 ps so that every flop samples before any output moves.
 OUTPUT_DELAY_PS = 10
 
 
