@@ -195,59 +195,206 @@ module mju #(
     // ========================================================================
 
     genvar k;
-    generate
-        for (k = 0; k < 4; k = k + 1) begin : g_slice
-            mju_slice u_slice (
-                .clk            (clk),
-                .ring_clk       (ring_clk),
-                .rst_n          (core_distributed_rst_n),
-                .ring_rst_n     (ring_distributed_rst_n),
-                .slice_id       (k[1:0]),
 
-                .bcast_valid    (bcast_valid),
-                .bcast_seq      (bcast_seq),
-                .bcast_lower    (bcast_lower),
-                .bcast_upper    (bcast_upper),
-                .bcast_mode     (bcast_mode),
-                .bcast_count    (bcast_count),
-                .bcast_row      (bcast_row),
-                .bcast_idx      (bcast_idx),
-                .bcast_live     (bcast_live),
-                .bcast_offset   (bcast_offset),
-                .bcast_first    (bcast_first),
-                .bcast_last     (bcast_last),
+    mju_slice u_slice0 (
+        .clk            (clk),
+        .ring_clk       (ring_clk),
+        .rst_n          (core_distributed_rst_n),
+        .ring_rst_n     (ring_distributed_rst_n),
+        .slice_id       (2'd0),
 
-                .ins_valid      (ins_valid),
-                .ins_idx        (ins_idx),
-                .ins_row        (ins_row),
-                .ins_key        (ins_key),
-                .ins_payload    (ins_payload),
+        .bcast_valid    (bcast_valid),
+        .bcast_seq      (bcast_seq),
+        .bcast_lower    (bcast_lower),
+        .bcast_upper    (bcast_upper),
+        .bcast_mode     (bcast_mode),
+        .bcast_count    (bcast_count),
+        .bcast_row      (bcast_row),
+        .bcast_idx      (bcast_idx),
+        .bcast_live     (bcast_live),
+        .bcast_offset   (bcast_offset),
+        .bcast_first    (bcast_first),
+        .bcast_last     (bcast_last),
 
-                .crd_lane       (crd_lane[k]),
-                .crd_pass       (crd_pass[k]),
-                .dead_valid     (dead_valid[k]),
-                .dead_count     (dead_count[k]),
+        .ins_valid      (ins_valid),
+        .ins_idx        (ins_idx),
+        .ins_row        (ins_row),
+        .ins_key        (ins_key),
+        .ins_payload    (ins_payload),
 
-                .match_valid    (match_valid[k]),
-                .match_hit      (match_hit[k]),
-                .match_last     (match_last[k]),
-                .match_offset   (match_offset[k]),
-                .match_seq      (match_seq[k]),
-                .match_key      (match_key[k]),
-                .match_payload  (match_payload[k]),
-                .match_ready    (match_ready[k]),
+        .crd_lane       (crd_lane[0]),
+        .crd_pass       (crd_pass[0]),
+        .dead_valid     (dead_valid[0]),
+        .dead_count     (dead_count[0]),
 
-                .ring_in_valid  (hop_valid[k + 1]),
-                .ring_in_data   (hop_data[k + 1]),
-                .ring_out_valid (hop_valid[k + 2]),
-                .ring_out_data  (hop_data[k + 2]),
+        .match_valid    (match_valid[0]),
+        .match_hit      (match_hit[0]),
+        .match_last     (match_last[0]),
+        .match_offset   (match_offset[0]),
+        .match_seq      (match_seq[0]),
+        .match_key      (match_key[0]),
+        .match_payload  (match_payload[0]),
+        .match_ready    (match_ready[0]),
 
-                .scan_en        (scan_en),
-                .scan_in        (scan_in[8 + 4*k +: 4]),
-                .scan_out       (scan_out[8 + 4*k +: 4])
-            );
-        end
-    endgenerate
+        .ring_in_valid  (hop_valid[1]),
+        .ring_in_data   (hop_data[1]),
+        .ring_out_valid (hop_valid[2]),
+        .ring_out_data  (hop_data[2]),
+
+        .scan_en        (scan_en),
+        .scan_in        (scan_in[11:8]),
+        .scan_out       (scan_out[11:8])
+    );
+
+    mju_slice u_slice1 (
+        .clk            (clk),
+        .ring_clk       (ring_clk),
+        .rst_n          (core_distributed_rst_n),
+        .ring_rst_n     (ring_distributed_rst_n),
+        .slice_id       (2'd1),
+
+        .bcast_valid    (bcast_valid),
+        .bcast_seq      (bcast_seq),
+        .bcast_lower    (bcast_lower),
+        .bcast_upper    (bcast_upper),
+        .bcast_mode     (bcast_mode),
+        .bcast_count    (bcast_count),
+        .bcast_row      (bcast_row),
+        .bcast_idx      (bcast_idx),
+        .bcast_live     (bcast_live),
+        .bcast_offset   (bcast_offset),
+        .bcast_first    (bcast_first),
+        .bcast_last     (bcast_last),
+
+        .ins_valid      (ins_valid),
+        .ins_idx        (ins_idx),
+        .ins_row        (ins_row),
+        .ins_key        (ins_key),
+        .ins_payload    (ins_payload),
+
+        .crd_lane       (crd_lane[1]),
+        .crd_pass       (crd_pass[1]),
+        .dead_valid     (dead_valid[1]),
+        .dead_count     (dead_count[1]),
+
+        .match_valid    (match_valid[1]),
+        .match_hit      (match_hit[1]),
+        .match_last     (match_last[1]),
+        .match_offset   (match_offset[1]),
+        .match_seq      (match_seq[1]),
+        .match_key      (match_key[1]),
+        .match_payload  (match_payload[1]),
+        .match_ready    (match_ready[1]),
+
+        .ring_in_valid  (hop_valid[2]),
+        .ring_in_data   (hop_data[2]),
+        .ring_out_valid (hop_valid[3]),
+        .ring_out_data  (hop_data[3]),
+
+        .scan_en        (scan_en),
+        .scan_in        (scan_in[15:12]),
+        .scan_out       (scan_out[15:12])
+    );
+
+    mju_slice u_slice2 (
+        .clk            (clk),
+        .ring_clk       (ring_clk),
+        .rst_n          (core_distributed_rst_n),
+        .ring_rst_n     (ring_distributed_rst_n),
+        .slice_id       (2'd2),
+
+        .bcast_valid    (bcast_valid),
+        .bcast_seq      (bcast_seq),
+        .bcast_lower    (bcast_lower),
+        .bcast_upper    (bcast_upper),
+        .bcast_mode     (bcast_mode),
+        .bcast_count    (bcast_count),
+        .bcast_row      (bcast_row),
+        .bcast_idx      (bcast_idx),
+        .bcast_live     (bcast_live),
+        .bcast_offset   (bcast_offset),
+        .bcast_first    (bcast_first),
+        .bcast_last     (bcast_last),
+
+        .ins_valid      (ins_valid),
+        .ins_idx        (ins_idx),
+        .ins_row        (ins_row),
+        .ins_key        (ins_key),
+        .ins_payload    (ins_payload),
+
+        .crd_lane       (crd_lane[2]),
+        .crd_pass       (crd_pass[2]),
+        .dead_valid     (dead_valid[2]),
+        .dead_count     (dead_count[2]),
+
+        .match_valid    (match_valid[2]),
+        .match_hit      (match_hit[2]),
+        .match_last     (match_last[2]),
+        .match_offset   (match_offset[2]),
+        .match_seq      (match_seq[2]),
+        .match_key      (match_key[2]),
+        .match_payload  (match_payload[2]),
+        .match_ready    (match_ready[2]),
+
+        .ring_in_valid  (hop_valid[3]),
+        .ring_in_data   (hop_data[3]),
+        .ring_out_valid (hop_valid[4]),
+        .ring_out_data  (hop_data[4]),
+
+        .scan_en        (scan_en),
+        .scan_in        (scan_in[19:16]),
+        .scan_out       (scan_out[19:16])
+    );
+
+    mju_slice u_slice3 (
+        .clk            (clk),
+        .ring_clk       (ring_clk),
+        .rst_n          (core_distributed_rst_n),
+        .ring_rst_n     (ring_distributed_rst_n),
+        .slice_id       (2'd3),
+
+        .bcast_valid    (bcast_valid),
+        .bcast_seq      (bcast_seq),
+        .bcast_lower    (bcast_lower),
+        .bcast_upper    (bcast_upper),
+        .bcast_mode     (bcast_mode),
+        .bcast_count    (bcast_count),
+        .bcast_row      (bcast_row),
+        .bcast_idx      (bcast_idx),
+        .bcast_live     (bcast_live),
+        .bcast_offset   (bcast_offset),
+        .bcast_first    (bcast_first),
+        .bcast_last     (bcast_last),
+
+        .ins_valid      (ins_valid),
+        .ins_idx        (ins_idx),
+        .ins_row        (ins_row),
+        .ins_key        (ins_key),
+        .ins_payload    (ins_payload),
+
+        .crd_lane       (crd_lane[3]),
+        .crd_pass       (crd_pass[3]),
+        .dead_valid     (dead_valid[3]),
+        .dead_count     (dead_count[3]),
+
+        .match_valid    (match_valid[3]),
+        .match_hit      (match_hit[3]),
+        .match_last     (match_last[3]),
+        .match_offset   (match_offset[3]),
+        .match_seq      (match_seq[3]),
+        .match_key      (match_key[3]),
+        .match_payload  (match_payload[3]),
+        .match_ready    (match_ready[3]),
+
+        .ring_in_valid  (hop_valid[4]),
+        .ring_in_data   (hop_data[4]),
+        .ring_out_valid (hop_valid[5]),
+        .ring_out_data  (hop_data[5]),
+
+        .scan_en        (scan_en),
+        .scan_in        (scan_in[23:20]),
+        .scan_out       (scan_out[23:20])
+    );
 
     // Top chains are stitched after placement
     assign scan_out[3:0] = 4'd0;
