@@ -2,7 +2,7 @@
 # own_checks.mk - four-state and scan shift checks
 # =============================================================================
 
-.PHONY: xcheck xcheck-selftest scan-shift-slice scan-shift-ingest scan-shift-selftest
+.PHONY: xcheck xcheck-selftest scan-shift-slice scan-shift-ingest scan-shift-top scan-shift-selftest
 
 # -----------------------------------------------------------------------------
 # Four-state reset check
@@ -35,6 +35,10 @@ scan-shift-slice:
 
 scan-shift-ingest:
 	scripts/scan_shift/run.sh mju_ingest $(SCAN_DATABASE)
+
+# Top chains 0 to 3 only, with the partitions as empty blocks
+scan-shift-top:
+	scripts/scan_shift/run.sh mju $(SCAN_DATABASE)
 
 scan-shift-selftest:
 	scripts/scan_shift/selftest.sh mju_slice

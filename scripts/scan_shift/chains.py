@@ -172,6 +172,32 @@ def write_macro_stubs(used, macros, path):
     open(path, "w").write("\n".join(lines))
 
 
+def connection_width(value):
+    if value is None:
+        return 1
+    items = value.strip("{}").split(",") if value.startswith("{") else [value]
+    width = 0
+    for item in items:
+        item = item.strip()
+        constant = re.match(r"^(\d+)'", item)
+        part = re.match(r"^[^\\].*\[(\d+):(\d+)\]$", item)
+        if constant:
+            width += int(constant.group(1))
+        elif part:
+            width += abs(int(part.group(1)) - int(part.group(2))) + 1
+        else:
+            width += 1
+    return width
+
+
+def block_ports(name, instances):
+    """Ports of a hardened block, as wide as its first instance connects them."""
+    for master, connections in instances.values():
+        if master == name:
+            return [("input", "[%d:0]" % (connection_width(net) - 1), pin) for pin, net in connections.items()]
+    return []
+
+
 def write_shell(module, widths, path):
     scan_width = widths["scan_in"][1]
     padding = scan_width - 4
@@ -298,6 +324,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--models", required=True)
     parser.add_argument("--macros", nargs="*", default=[])
+    parser.add_argument("--blocks", nargs="*", default=[])
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -307,6 +334,10 @@ def main():
         return 1
     macros = read_macro_ports(arguments.macros)
     module, widths, instances, assigns, text = read_netlist(arguments.netlist)
+
+    # Hardened blocks take no part in the level's own chains
+    for block in arguments.blocks:
+        macros[block] = block_ports(block, instances)
     for port in ("clk", "ring_clk", "scan_en", "scan_in", "scan_out"):
         if port not in widths:
             print("FAIL %s has no port %s" % (module, port))

@@ -37,8 +37,10 @@ fi
 [ -s "$netlist" ] || fail "empty netlist $netlist"
 
 # Chain trace and simulation views
+blocks=""
+[ "$level" = mju ] && blocks="--blocks mju_ingest mju_slice"
 python3 scripts/scan_shift/chains.py --netlist "$netlist" --models "$models" \
-    --macros tb/macros/*.v --out "$work/sim"
+    --macros tb/macros/*.v $blocks --out "$work/sim"
 traced=$?
 [ $traced -gt 1 ] && fail "chain trace crashed"
 chains=${SCAN_CHAINS:-$work/sim/chains.args}
