@@ -32,3 +32,4 @@ bench:
 
 include flow/flow.mk
 include flow/mju/mju.mk
+include scripts/own_checks.mk

@@ -113,8 +113,23 @@ module mju_output (
         end
     end
 
-    assign pair_hit  = presented[257];
-    assign pair_last = presented[256];
+    // The flags have a reset of their own, so that a port that reads them
+    // before the first beat sees 0 and not an unknown
+    reg presented_hit;
+    reg presented_last;
+
+    always @(posedge clk) begin
+        if (!valid_rst_n) begin
+            presented_hit  <= 1'b0;
+            presented_last <= 1'b0;
+        end else if (load_presented & (spare_valid | merged_valid)) begin
+            presented_hit  <= spare_valid ? spare[257] : merged[257];
+            presented_last <= spare_valid ? spare[256] : merged[256];
+        end
+    end
+
+    assign pair_hit  = presented_hit;
+    assign pair_last = presented_last;
     assign pair_data = presented[255:0];
 
     // ------------------------------------------------------------------------

@@ -23,6 +23,41 @@ name = "shift"
 sdc  = ["constraints/mju_shift.sdc"]
 
 # -----------------------------------------------------------------------------
+# Ports
+# -----------------------------------------------------------------------------
+
+# Scan ports are timed at half the period of their clock in both modes
+[[timing.port]]
+name       = ["scan_*"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# Shift mode keeps the functional budgets of the stream and result ports
+[[timing.port]]
+name      = ["outer_*", "inner_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name      = ["pair_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name       = ["ring_in_*", "ring_out_*"]
+modes      = ["shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# Drivers and loads of every port
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 
@@ -33,6 +68,12 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "mju_ingest"
+
+[[macro]]
+name = "mju_slice"
 
 # -----------------------------------------------------------------------------
 # Scan
