@@ -2345,6 +2345,32 @@ module mju_tb;
     wait_idle(20000);
   endtask
 
+  // The first join runs at one record a cycle on both streams, the next
+  // configuration is written during it, and the next join's records follow
+  // its last records without a gap, so they meet the bound unit back to back.
+  task automatic stream_switch(input bit first_mode);
+    configure(first_mode, 1'b1, 8, 0);
+    set_gaps(0, 0);
+    set_ready(100);
+    for (int i = 0; i < 600; i++)
+      add_record(1'b1, 64'(i), random64(), i == 599);
+    for (int i = 0; i < 600; i++)
+      add_record(1'b0, 64'(i), random64(), i == 599);
+    clear_join_figures();
+    submit_join(first_mode, 8, 0);
+    wait_outer_below(560);
+    configure(!first_mode, 1'b1, 3, 2);
+    if (outer_queue.size() < 50 || inner_queue.size() < 50)
+      fail("bench setup: the first join ended before the next configuration was in force");
+    for (int i = 0; i < 40; i++)
+      add_record(1'b1, 64'(50 + 3 * i), random64(), i == 39);
+    for (int i = 0; i < 60; i++)
+      add_record(1'b0, 64'(49 + 2 * i), random64(), i == 59);
+    clear_join_figures();
+    submit_join(!first_mode, 3, 2);
+    wait_idle(20000);
+  endtask
+
   task automatic test_ring();
     logic [63:0] kept_values[$];
     logic [63:0] before_value;
@@ -2521,6 +2547,8 @@ module mju_tb;
     // mode switch with the previous join still in the match buffers
     mode_switch(ASOF);
     mode_switch(BAND);
+    stream_switch(ASOF);
+    stream_switch(BAND);
     set_ready(100);
     check_counters();
   endtask
