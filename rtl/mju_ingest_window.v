@@ -188,7 +188,7 @@ module mju_ingest_window #(
     wire issue = a_record & inner_passed & ~pass_active & orec_ok & pass_ok
                & (a_asof | lane_ok) & base_room;
 
-    wire marker_send = a_marker & ~pass_active & orec_ok;
+    wire marker_send = a_marker & orec_ok;
 
     wire need_a   = a_record & a_compared & compare_a_upper & ~compare_a_lower;
     wire need_b   = issue & ~a_last & b_present & i_record & compare_b_valid & compare_b_upper;
@@ -219,7 +219,7 @@ module mju_ingest_window #(
     wire asof_far  = a_asof & over_b;
     wire asof_move = issue & asof_far;
 
-    wire join_clear = outer_done & inner_done & ~pass_active;
+    wire join_clear = outer_done & inner_done;
 
     // ------------------------------------------------------------------------
     // Insertion
@@ -672,6 +672,7 @@ module mju_ingest_window #(
         if (reset_n) begin
             assert (!(insert & full & ~advance_one & ~asof_move));
             assert (!(dead_valid & (base_count == 5'd0)));
+            assert (!(new_pass & ~dead_valid & (base_count == 5'd16)));
             assert (!(issue & count_issue));
         end
     end

@@ -10,10 +10,10 @@ module ingest_tb;
     localparam BANKS = 4 * LANES;
     localparam CAP   = 256 * BANKS;
 
-    localparam DEAD_DELAY = 6;
-
-    // Cycles from a step on the ports to its order stage in the slice model
+    // Cycles from a step on the ports to its order stage and to its dead
+    // count in the slice model
     int order_delay = 5;
+    int dead_delay  = 6;
 
     // ------------------------------------------------------------------------
     // Clocks and ports
@@ -186,6 +186,8 @@ module ingest_tb;
         logic [63:0] payload;
         pair_t       pairs [$];
         logic        hit;
+        logic [63:0] lower;
+        logic [63:0] upper;
     } entry_t;
 
     entry_t expected [$];
@@ -260,6 +262,8 @@ module ingest_tb;
                     entry.payload = 64'd0;
                     entry.pairs.delete();
                     entry.hit     = 1'b0;
+                    entry.lower   = 64'd0;
+                    entry.upper   = 64'd0;
                     expected.push_back(entry);
                 end
                 continue;
@@ -296,6 +300,8 @@ module ingest_tb;
             entry.payload = outer_records[i].payload;
             entry.pairs.delete();
             entry.hit     = 1'b0;
+            entry.lower   = lower;
+            entry.upper   = upper;
             if (mode) begin
                 if (window.size() > head && window[window.size() - 1].key >= lower) begin
                     entry.hit = 1'b1;
@@ -419,6 +425,11 @@ module ingest_tb;
         if (!rst_n || !dut.reset_n) begin
             pass_open <= 1'b0;
         end else begin
+            // Insertions go in for the oldest outer record without a pass, or
+            // for the next one in the cycle of that pass
+            if (ins_valid)
+                check_insertion(orec_seen - expected_base);
+
             // Outer entries
             if (orec_valid) begin
                 if (orec_seq != expected_seq)
@@ -479,6 +490,11 @@ module ingest_tb;
         int          row;
         logic [63:0] key;
 
+        if (bcast_first && !bcast_count) begin
+            passes_open++;
+            if (passes_open > 16)
+                fail("more than PASS_DEPTH passes open in a slice");
+        end
         if (bcast_first) begin
             if (pass_open)
                 fail("new pass before the last step of the previous one");
@@ -616,6 +632,19 @@ module ingest_tb;
             entries_checked++;
     endtask
 
+    task automatic check_insertion(input int index);
+        logic for_next;
+        if (index < 0 || index >= expected.size() || !expected[index].present) begin
+            fail("insertion without an outer record");
+            return;
+        end
+        for_next = orec_valid && index + 1 < expected.size() && expected[index + 1].present
+                 && !expected[index].last && ins_key > expected[index].upper
+                 && ins_key <= expected[index + 1].upper;
+        if (!for_next && (ins_key < expected[index].lower || ins_key > expected[index].upper))
+            fail($sformatf("insertion of key %0d outside the bounds of outer entry %0d", ins_key, index));
+    endtask
+
     task automatic check_pass();
         entry_t want;
         if (!entry_by_seq.exists(pass_seq)) begin
@@ -661,6 +690,7 @@ module ingest_tb;
     logic  pass_finished [int];
     int    retire_queue [$];
     int    ready_percent = 100;
+    int    passes_open = 0;
     int    retire_gap = 0;
 
     typedef struct {
@@ -684,6 +714,7 @@ module ingest_tb;
         if (!rst_n || !dut.reset_n) begin
             order_queue = {};
             dead_queue = {};
+            passes_open = 0;
             for (int k = 0; k < 4; k++)
                 word_queue[k] = {};
             pass_words_left.delete();
@@ -714,7 +745,7 @@ module ingest_tb;
                     if (!entry.count)
                         for (int k = 0; k < 4; k++)
                             word_queue[k].push_back('{pass_id: entry.pass_id, lane: 0, last: 1'b1});
-                    dead.due = cycle + DEAD_DELAY - order_delay;
+                    dead.due = cycle + dead_delay - order_delay;
                     for (int k = 0; k < 4; k++)
                         dead.count[k] = entry.dead[k];
                     dead_queue.push_back(dead);
@@ -729,6 +760,8 @@ module ingest_tb;
                     word = word_queue[k].pop_front();
                     if (word.last) begin
                         pass_return[k] = 1'b1;
+                        if (k == 0)
+                            passes_open--;
                         pass_words_left[word.pass_id]--;
                         if (pass_words_left[word.pass_id] == 0) begin
                             pass_words_left.delete(word.pass_id);
@@ -784,6 +817,7 @@ module ingest_tb;
     int count_discards = 0;
     int count_oldest_bypass = 0;
     int count_dead_big = 0;
+    int count_base_waits = 0;
 
     always @(posedge clk) begin
         if ($test$plusargs("trace") && (ins_valid || (bcast_valid && bcast_first)))
@@ -807,6 +841,8 @@ module ingest_tb;
                                     & ~dut.u_window.forced & ~dut.u_window.asof_move;
             count_dead_steps       += dut.u_window.dead_step;
             count_dead_big         += dut.u_window.dead_big;
+            count_base_waits       += dut.u_window.a_record & dut.u_window.inner_passed
+                                    & ~dut.u_window.pass_active & ~dut.u_window.base_room;
             count_bank_waits       += dut.u_window.tail_bank_full
                                     & (dut.u_window.need_a | dut.u_window.need_b);
             count_inflight_waits   += dut.u_window.inflight_block
@@ -1107,6 +1143,47 @@ module ingest_tb;
                            count_dead_steps, count_dead_big));
     endtask
 
+    task automatic test_retire_stall();
+        // No outer entry retires for a while, so the ingest, issuing a pass
+        // every cycle, stops at exactly 128 outstanding entries
+        configure(1'b1, 64'd30, 64'd0);
+        outer_list = {};
+        inner_list = {};
+        for (int i = 0; i < 400; i++) begin
+            outer_list.push_back(make_record(64'd1000 + 10 * i, i == 399));
+            inner_list.push_back(make_record(64'd1000 + 10 * i, i == 399));
+        end
+        retire_gap = 100;
+        add_join(1'b1, 64'd30, 64'd0, outer_list, inner_list);
+        repeat (1500) @(posedge clk);
+        if (orec_outstanding != 128)
+            fail($sformatf("%0d outer entries outstanding, expected 128", orec_outstanding));
+        retire_gap = 0;
+        wait_done(20000);
+    endtask
+
+    task automatic test_slow_dead();
+        // Dead counts return late, so more passes wait for theirs than the
+        // base FIFO holds. The band window of 41 entries keeps the key store
+        // out, so only the dead counts evict.
+        dead_delay = 60;
+        configure(1'b1, 64'd40, 64'd0);
+        random_stream(outer_list, 500, 0, 3, 0);
+        random_stream(inner_list, 500, 0, 3, 0);
+        add_join(1'b1, 64'd40, 64'd0, outer_list, inner_list);
+        wait_done(20000);
+        configure(1'b0, 64'd400, 64'd0);
+        outer_list = {};
+        inner_list = {};
+        for (int i = 0; i < 500; i++) begin
+            outer_list.push_back(make_record(64'd1000 + 10 * i, i == 499));
+            inner_list.push_back(make_record(64'd1000 + 10 * i, i == 499));
+        end
+        add_join(1'b0, 64'd400, 64'd0, outer_list, inner_list);
+        wait_done(50000);
+        dead_delay = 6;
+    endtask
+
     task automatic test_key_store();
         // Keys 0 to 6 are inserted for the first outer record, 7 to 18 are
         // discarded and 19 to 29 are inserted for the second. The key store
@@ -1184,6 +1261,16 @@ module ingest_tb;
         // Both
         outer_one = {make_record(64'd30, 1'b0), make_record(64'd40, 1'b0), make_record(64'd35, 1'b1)};
         inner_one = {make_record(64'd33, 1'b0), make_record(64'd41, 1'b0), make_record(64'd2, 1'b1)};
+        add_join(1'b0, 64'd5, 64'd5, outer_one, inner_one);
+        // The outer stream ends first, and the inner records left over lie
+        // below the upper bound of the next join's first outer record: they
+        // are consumed, not inserted
+        outer_one = {make_record(64'd10, 1'b1)};
+        inner_one = {make_record(64'd10, 1'b0), make_record(64'd20, 1'b0), make_record(64'd21, 1'b0),
+                     make_record(64'd22, 1'b1)};
+        add_join(1'b0, 64'd5, 64'd5, outer_one, inner_one);
+        outer_one = {make_record(64'd100, 1'b0), make_record(64'd101, 1'b1)};
+        inner_one = {make_record(64'd99, 1'b0), make_record(64'd100, 1'b1)};
         add_join(1'b0, 64'd5, 64'd5, outer_one, inner_one);
         // A single record join after them, to see the check restart
         outer_one = {make_record(64'd1, 1'b1)};
@@ -1355,6 +1442,8 @@ module ingest_tb;
             "key_store":  test_key_store();
             "tight":      test_tight();
             "reload":     test_reload();
+            "retire":     test_retire_stall();
+            "slow_dead":  test_slow_dead();
             "full_band":  test_full_band();
             "full_asof":  test_full_asof();
             "order":      test_order();
@@ -1369,8 +1458,8 @@ module ingest_tb;
                  count_continued, count_inserted_in_pass, count_count_passes);
         $display("events: forced %0d, key store %0d, dead steps %0d, discards %0d",
                  count_forced, count_key_evictions, count_dead_steps, count_discards);
-        $display("events: bank waits %0d, in-flight waits %0d, oldest key bypasses %0d", count_bank_waits,
-                 count_inflight_waits, count_oldest_bypass);
+        $display("events: bank waits %0d, in-flight waits %0d, oldest key bypasses %0d, base waits %0d",
+                 count_bank_waits, count_inflight_waits, count_oldest_bypass, count_base_waits);
         if (errors == 0)
             $display("BENCH PASS");
         else
