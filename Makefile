@@ -33,3 +33,15 @@ bench:
 include flow/flow.mk
 include flow/mju/mju.mk
 include scripts/own_checks.mk
+
+# -----------------------------------------------------------------------------
+# Top netlist for early sign-off
+# -----------------------------------------------------------------------------
+
+.PHONY: mju-netlist mju-early
+
+mju-netlist:
+	scripts/top_netlist.sh
+
+mju-early:
+	signoff run signoff/mju.toml --early build/mju_netlist/mju.v --out build/flow/early_mju

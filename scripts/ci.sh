@@ -26,36 +26,32 @@ check() {
     return 1
 }
 
-# Lane: function
+# Lane: function and the four-state check
 lane_function() {
-    check lock        signoff lock
-    check model       make model-test
-    check bench       make bench
+    check lock          signoff lock
+    check model         make model-test
+    check xcheck        make xcheck-selftest
+    check bench         make bench BENCH_CHECKS=lock,design,bench,mutants
 }
 
-# Lane: slice placement, floorplan check and early sign-off
+# Lane: slice placement with its own checks and early sign-off
 lane_slice() {
-    check slice_place make slice-gpl && {
-        check slice_floorplan make slice-check
-        check slice_early     make slice-early
-    }
+    check slice_place make slice-gpl || return 1
+    check slice_floorplan       make slice-check
+    check slice_checks_selftest make own-checks-selftest
+    check slice_scan_shift      make scan-shift-slice SCAN_DATABASE=build/mju_slice/results/asap7/mju_slice/base/3_3_place_gp.odb
+    check slice_early           make slice-early
 }
 
 # Lane: ingest and top netlists with early sign-off
 lane_netlists() {
     check ingest_synth make ingest-synth && check ingest_early make ingest-early
-    check mju_synth    make mju-synth    && check mju_early    make mju-early
-}
-
-# Lane: own checks seen failing on a bad input
-lane_selftest() {
-    check own_checks make own-checks-selftest
+    check mju_netlist  make mju-netlist  && check mju_early    make mju-early
 }
 
 lane_function  &
 lane_slice     &
 lane_netlists  &
-lane_selftest  &
 wait
 
 echo

@@ -23,6 +23,45 @@ name = "shift"
 sdc  = ["constraints/mju_ingest_shift.sdc"]
 
 # -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+
+# The partition's own budgets, derived from the floorplan in the
+# specification: every partition port is registered inside, so a boundary
+# path keeps 225 ps inside the partition and leaves the rest of the period to
+# the top wire and the other side
+[[timing.port]]
+name      = ["outer_*", "inner_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name       = ["ring_in_*", "ring_out_*"]
+modes      = ["func"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.664]
+output_ns = [0.0, 0.664]
+
+# Shift mode gives every port half the tester's period
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# Drivers and loads of every port
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 
