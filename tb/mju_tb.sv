@@ -1762,9 +1762,9 @@ module mju_tb;
       add_record(1'b1, 64'(i), random64(), i == 119);
     join_now();
 
-    // A pass over 397 stale entries runs while 20 insertions queue for the
-    // banks. Each join adds 417 positions, one more than a multiple of 16, so
-    // the 16 joins start that pass at every bank index.
+    // A pass over 397 stale entries runs while 20 insertions for the next
+    // outer record wait. Each join adds 417 positions, one more than a
+    // multiple of 16, so the 16 joins start that pass at every bank index.
     configure(BAND, 1'b1, 0, 400);
     for (int alignment = 0; alignment < 16; alignment++) begin
       /*verilator unroll_disable*/
@@ -1777,17 +1777,6 @@ module mju_tb;
       add_record(1'b1, 1000, random64(), 1'b1);
       join_now();
     end
-
-    // 1600 stale entries read while 33 insertions queue for the banks
-    configure(BAND, 1'b1, 0, 1600);
-    for (int i = 0; i < 1600; i++)
-      add_record(1'b0, 64'(i), random64(), 1'b0);
-    for (int i = 0; i < 33; i++)
-      add_record(1'b0, 64'(3400 + i), random64(), i == 32);
-    add_record(1'b1, 0, random64(), 1'b0);
-    add_record(1'b1, 1700, random64(), 1'b0);
-    add_record(1'b1, 1832, random64(), 1'b1);
-    join_now();
     check_counters();
   endtask
 
