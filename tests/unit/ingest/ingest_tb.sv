@@ -980,7 +980,7 @@ module ingest_tb;
     int      seed_value;
     logic [63:0] read_value;
 
-    task automatic test_sustained();
+    task automatic test_sustained(input int backlog);
         longint slots;
         longint cycles;
         longint start;
@@ -993,8 +993,13 @@ module ingest_tb;
             outer_list.push_back(make_record(64'd1000 + 10 * i, i == records - 1));
             inner_list.push_back(make_record(64'd1000 + 10 * i, i == records - 1));
         end
+        // A backlog holds the inner stream back at first, so the outer
+        // records then come from the buffer instead of past it
+        inner_paused = backlog != 0;
         add_join(1'b1, 64'd150, 64'd0, outer_list, inner_list);
         latency_from = 200;
+        repeat (backlog) @(posedge clk);
+        inner_paused = 1'b0;
 
         // Measure between records 500 and 2500
         while (orec_seen < 500)
@@ -1010,8 +1015,10 @@ module ingest_tb;
         end
         wait_done(20000);
         $display("FIGURE ingest_compare_rate %0.3f", real'(slots) / real'(LANES * cycles));
-        $display("FIGURE ingest_latency_max %0d", latency_max);
-        $display("FIGURE ingest_latency_mean %0.2f", real'(latency_sum) / real'(latency_count));
+        if (backlog == 0) begin
+            $display("FIGURE ingest_latency_max %0d", latency_max);
+            $display("FIGURE ingest_latency_mean %0.2f", real'(latency_sum) / real'(latency_count));
+        end
         if (real'(slots) / real'(LANES * cycles) < 3.96)
             fail("sustained rate below 3.96");
     endtask
@@ -1435,7 +1442,8 @@ module ingest_tb;
         reset_all();
 
         case (test_name)
-            "sustained":  test_sustained();
+            "sustained":  test_sustained(0);
+            "backlog":    test_sustained(300);
             "band_steps": test_band_steps();
             "stall":      test_stall();
             "inflight":   test_inflight();

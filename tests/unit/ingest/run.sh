@@ -20,7 +20,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
     || { tail -40 "$out/build.log"; exit 1; }
 
 status=0
-for test in ${TESTS:-sustained band_steps stall inflight key_store tight reload full_band full_asof order random reset config retire slow_dead}; do
+for test in ${TESTS:-sustained backlog band_steps stall inflight key_store tight reload full_band full_asof order random reset config retire slow_dead}; do
     "$out/ingest_tb" +test=$test +seed=${SEED:-1} > "$out/$test.log" 2>&1 || true
     result=$(grep -h "^BENCH" "$out/$test.log" | tail -1)
     echo "$test: $result"
