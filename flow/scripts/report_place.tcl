@@ -85,12 +85,42 @@ foreach {group count} [lsort -stride 2 -index 1 -integer -decreasing $failing] {
 }
 close $summary
 
-# Layout picture, drawn by klayout from this DEF
-write_def $out/placed.def
-set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+# -----------------------------------------------------------------------------
+# Layout picture
+# -----------------------------------------------------------------------------
+
+# Boxes by kind for klayout to draw, since the platform's LEF macros carry no
+# geometry of their own there
+set listing [open $out/placement.txt w]
 set die [$block getDieArea]
-set width 900
-set height [expr {int(900.0 * [$die dy] / [$die dx])}]
-exec klayout -zz -rd def_file=$out/placed.def -rd lef_files=[join $lefs " "] \
-    -rd png=$out/placed.png -rd width=$width -rd height=$height \
+puts $listing "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+        continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+        set kind macro
+    } elseif {[regexp {^(SDFH|DLL|ICG)} $name]} {
+        set kind flop
+    } else {
+        set kind logic
+    }
+    set box [$inst getBBox]
+    puts $listing "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+set halo [ord::microns_to_dbu 0.4]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        puts $listing "pin [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]"
+    }
+}
+close $listing
+
+set width [expr {[$die dx] > [$die dy] ? 900 : 300}]
+exec klayout -zz -rd boxes=$out/placement.txt -rd png=$out/placed.png -rd width=$width \
     -r $::env(FLOW_SCRIPTS)/layout_image.py
