@@ -6,7 +6,7 @@
 
 module ingest_tb;
 
-    localparam LANES = 4;
+    parameter LANES = 4;
     localparam BANKS = 4 * LANES;
     localparam CAP   = 256 * BANKS;
 
@@ -986,7 +986,8 @@ module ingest_tb;
         longint start;
         int     records;
         records = 3000;
-        configure(1'b1, 64'd150, 64'd0);
+        // The lookback keeps BANKS entries in range, one step a pass
+        configure(1'b1, 10 * (BANKS - 1), 64'd0);
         outer_list = {};
         inner_list = {};
         for (int i = 0; i < records; i++) begin
@@ -996,7 +997,7 @@ module ingest_tb;
         // A backlog holds the inner stream back at first, so the outer
         // records then come from the buffer instead of past it
         inner_paused = backlog != 0;
-        add_join(1'b1, 64'd150, 64'd0, outer_list, inner_list);
+        add_join(1'b1, 10 * (BANKS - 1), 64'd0, outer_list, inner_list);
         latency_from = 200;
         repeat (backlog) @(posedge clk);
         inner_paused = 1'b0;
@@ -1413,7 +1414,7 @@ module ingest_tb;
         if (read_value != {64{1'b1}})
             fail("BEFORE not at its reset value after a ring reset");
         ring_read(4'd0, read_value);
-        if (read_value != 64'h0401)
+        if (read_value != {48'd0, 8'(LANES), 8'd1})
             fail($sformatf("ID %h", read_value));
     endtask
 
