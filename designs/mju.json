@@ -83,7 +83,9 @@
   "model": "model/mju_model.py",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "mju_ingest",
+    "mju_slice"
   ],
   "platform": "asap7",
   "flow": {
