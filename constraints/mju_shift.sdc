@@ -20,6 +20,7 @@ set_clock_uncertainty -hold  10 [all_clocks]
 # Mode
 # -----------------------------------------------------------------------------
 
+# Shift mode holds every scan flop on its scan input
 set_case_analysis 1 [get_ports scan_en]
 
 # -----------------------------------------------------------------------------

@@ -102,15 +102,17 @@ set_output_delay {*}$ring_outside -min 0            $ring_scan_outputs
 # Asynchronous resets
 # -----------------------------------------------------------------------------
 
-# rst_n and ring_rst_n end at the first stage of their mju_sync. Each is
-# bounded to one period of its own clock so that the synchronizer sees the
-# edge within a cycle, and has no hold check because its edge is asynchronous.
+# rst_n and ring_rst_n end at the first stage of their mju_sync
 set_input_delay 0 -clock clk [get_ports rst_n]
+# Core reset edge seen by its synchronizer within one core period
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+# Asynchronous reset edge, so no hold check
 set_false_path -hold -from [get_ports rst_n]
 
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+# Ring reset edge seen by its synchronizer within one ring period
 set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
+# Asynchronous reset edge, so no hold check
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # -----------------------------------------------------------------------------
@@ -119,14 +121,17 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # The count handshake launches request and held data on clk and returns the
 # acknowledge on ring_clk. The held data stays stable from the request until
-# the acknowledge comes back, so each crossing path gets one period of its
-# capturing clock and no hold check. In shift the same flops take their scan
-# input, so these D paths carry nothing.
+# the acknowledge comes back. In shift the same flops take their scan input,
+# so these D paths carry nothing.
 set ring_captures [get_pins {*.u_request_sync.stage_first*/D *_xfer.destination_data*/D}]
 set core_captures [get_pins {*.u_acknowledge_sync.stage_first*/D}]
 
+# Request and held data reach the ring domain within one ring period
 set_max_delay $ring_period -ignore_clock_latency -from [get_clocks clk] -to $ring_captures
+# Held data is stable at capture, so no hold check into the ring domain
 set_false_path -hold -from [get_clocks clk] -to $ring_captures
 
+# Acknowledge reaches its core synchronizer within one core period
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to $core_captures
+# Acknowledge is a level through mju_sync, so no hold check into the core
 set_false_path -hold -from [get_clocks ring_clk] -to $core_captures
