@@ -1193,6 +1193,8 @@ module ingest_tb;
     endtask
 
     task automatic test_key_store();
+        logic [15:0] base_seq;
+        int          base_tail;
         // Keys 0 to 6 are inserted for the first outer record, 7 to 18 are
         // discarded and 19 to 29 are inserted for the second. The key store
         // must evict positions 0 to 6 meanwhile, so the second pass starts at
@@ -1210,6 +1212,27 @@ module ingest_tb;
         if (bcast_row != 8'd0 || bcast_idx != 5'd7 || bcast_live != 5'd11)
             fail($sformatf("second pass at %0d/%0d with %0d live, expected 0/7 with 11", bcast_row,
                            bcast_idx, bcast_live));
+        wait_done(20000);
+
+        // Keys 0 to 28 go in for the first outer record, and the key store
+        // evicts 0 to 24 while 29 to 55 go in for the second, so the head
+        // passes every slot of the store before the second pass starts at
+        // position 25
+        configure(1'b0, 64'd30, 64'd0);
+        outer_list = {make_record(64'd28, 1'b0), make_record(64'd55, 1'b1)};
+        inner_list = {};
+        for (int i = 0; i < 56; i++)
+            inner_list.push_back(make_record(i, i == 55));
+        add_join(1'b0, 64'd30, 64'd0, outer_list, inner_list);
+        base_seq = expected_seq + 16'd1;
+        base_tail = (expected_ins_row * BANKS + expected_ins_idx) % CAP;
+        do begin
+            @(posedge clk);
+            #0.1;
+        end while (!(bcast_valid && bcast_first && bcast_seq == base_seq));
+        if ((bcast_row * BANKS + bcast_idx) % CAP != (base_tail + 25) % CAP || bcast_live != 5'd16)
+            fail($sformatf("pass at %0d/%0d, expected position %0d", bcast_row, bcast_idx,
+                           (base_tail + 25) % CAP));
         wait_done(20000);
     endtask
 
