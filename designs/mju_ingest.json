@@ -13,7 +13,6 @@
     "rtl/mju_sync.v",
     "rtl/mju_clock_gate.v",
     "rtl/mju_sram_2p.v",
-    "rtl/mju_sram_bank.v",
     "rtl/mju_ring_node.v",
     "rtl/mju_ring_xfer.v"
   ],
@@ -51,6 +50,7 @@
       "rtl/mju_output.v",
       "rtl/mju_reset.v",
       "rtl/mju_store.v",
+      "rtl/mju_sram_bank.v",
       "rtl/mju_slice.v",
       "rtl/mju_slice_counter.v",
       "rtl/mju_slice_fifo.v",

@@ -10,7 +10,6 @@
     "rtl/mju_slice_words.v",
     "rtl/mju_sync.v",
     "rtl/mju_clock_gate.v",
-    "rtl/mju_sram_2p.v",
     "rtl/mju_sram_bank.v",
     "rtl/mju_ring_node.v",
     "rtl/mju_ring_xfer.v"
@@ -49,6 +48,7 @@
       "rtl/mju_output.v",
       "rtl/mju_reset.v",
       "rtl/mju_store.v",
+      "rtl/mju_sram_2p.v",
       "rtl/mju_ingest.v",
       "rtl/mju_ingest_bounds.v",
       "rtl/mju_ingest_credit.v",

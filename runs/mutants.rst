@@ -1,0 +1,47 @@
+..
+   ===========================================================================
+   mutants.rst - run record, mutant score of the bench
+   ===========================================================================
+
+#################################
+Run record: bench mutants
+#################################
+
+``signoff run signoff/mju.toml --only bench,mutants`` was first run at commit
+``e1cc440``, once the eleven bench runs passed. It caught 22 of the 30 drawn
+mutants, under the bar of 85%, and 16 of the 20 control mutants, over the bar
+of 70%. The run took 883 s on 4 cores.
+
+The survivors named places that no run reached: the write-register mirror
+of the ingest with a full register, the oldest-key valid flag, the offset
+adder of a step, a lower bound of zero, the saturating slot counter above a
+byte boundary, the dead count bits above 1,023, a recent key store entry and
+the reset value of the handshake's settle counter. The bench gained runs for
+each (a stale pass at every bank index with waiting insertions, a lower bound
+rising by one a pass with 40 live, saturation of both bounds, a join of 66,000
+as-of records, counter reads after long joins and resets in each cycle of a
+configuration transfer).
+
+=============================  ==========  ==========
+Commit                         All         Control
+=============================  ==========  ==========
+``e1cc440``                    22 of 30    16 of 20
+``4b4c825``                    27 of 30    17 of 20
+=============================  ==========  ==========
+
+Three survivors of the draw remain at ``4b4c825``. Reading the mutated lines
+gives these causes, which no proof has confirmed:
+
+* ``mju_ingest_stream.v`` line 192, ``record_last`` stuck at 1 in an idle
+  cycle. The flag is read only while a record is valid.
+* ``mju_ingest_queue.v`` line 45, the load hold of an entry stuck at 1. The
+  entry then loads the record that it already holds.
+* ``mju_ingest_mirror.v``, the full-register check stuck at 0. The ingest
+  does not insert during a multi-step pass, so no run fills more than two
+  write registers. Forcing the check to 0 by hand left every run passing,
+  so this part of the mirror is not exercised by the bench.
+
+The last point is a weakness of the test set, listed here rather than hidden
+by the score. A directed run that fills a write register behind a long pass
+would need insertions during multi-step passes, which the window controller
+does not issue.
