@@ -51,7 +51,7 @@ export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export TNS_END_PERCENT       = 100
-export HOLD_SLACK_MARGIN     = 15
+export HOLD_SLACK_MARGIN     = 5
 
 # -----------------------------------------------------------------------------
 # Clock tree
