@@ -8,7 +8,7 @@ export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 STAGE    = flow/scripts/stage.sh
 OPENROAD = flow/scripts/openroad.sh
-RESULTS = build/$(1)/results/asap7/$(1)/base
+RESULTS  = build/$(1)/results/asap7/$(1)/base
 
 SYNTH_VARIABLES = DESIGN_NAME VERILOG_FILES ASAP7_USE_VT CORNER \
                   ADDITIONAL_LEFS ADDITIONAL_LIBS ABC_CLOCK_PERIOD_IN_PS \
@@ -25,7 +25,7 @@ CTS_HOOKS       = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
 # Stages of one level
 # -----------------------------------------------------------------------------
 
-# $(1) short name, $(2) level
+# $(1) short name, $(2) level, $(3) input of the early sign-off run
 define LEVEL_RULES
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-gpl $(1)-place $(1)-cts
