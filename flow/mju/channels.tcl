@@ -1,12 +1,13 @@
 # =============================================================================
-# channels.tcl - keep the top's logic out of the plain channels
+# channels.tcl - soft blockage over the plain channels
 # =============================================================================
 
-# A soft blockage keeps the global placer's logic west of the east column,
-# while port buffers, repeaters and the clock tree may still be legalized in
-# the channels. It comes after macro placement, which counts a soft blockage
-# as full and would refuse the top's cells.
+# The blockage keeps the global placer's logic west of the east column, while
+# port buffers, repeaters and the clock tree may still be legalized in the
+# channels. It comes after macro placement, which counts a soft blockage as
+# full and would refuse the top's cells.
 set block [ord::get_db_block]
+set core  [$block getCoreArea]
 
 set column_left 0
 foreach instance [$block getInsts] {
@@ -15,5 +16,5 @@ foreach instance [$block getInsts] {
     }
 }
 
-set blockage [odb::dbBlockage_create $block 0 0 $column_left [[$block getDieArea] yMax]]
+set blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] $column_left [$core yMax]]
 $blockage setSoft

@@ -37,18 +37,22 @@ abstract-views: $(ABSTRACT_VIEWS)
 # Top stages
 # -----------------------------------------------------------------------------
 
-MJU_FILES = flow/flow.mk flow/common.mk flow/mju/config.mk flow/mju/mju.mk \
-            $(wildcard flow/mju/*.tcl) $(wildcard flow/scripts/*.tcl) \
-            constraints/mju_func.sdc constraints/mju_top_ports.tcl
+MJU_RESULTS = $(call RESULTS,mju)
+MJU_FILES   = flow/scripts/stage.sh flow/flow.mk flow/common.mk flow/mju/config.mk \
+              flow/mju/mju.mk $(wildcard flow/mju/*.tcl) $(wildcard flow/scripts/*.tcl) \
+              constraints/mju_func.sdc constraints/mju_top_ports.tcl
 
-.PHONY: mju-synth mju-floorplan mju-gpl mju-place
+.PHONY: mju-synth mju-floorplan mju-gpl mju-place mju-report
 
 mju-synth: abstracts
 	$(STAGE) mju synth - 1_synth.odb "$(SYNTH_VARIABLES)" \
 	    "flow/flow.mk constraints/mju_func.sdc constraints/mju_top_ports.tcl" \
 	    do-yosys-canonicalize do-yosys do-1_synth
 
+# The scan swap replaces every flop, so the constraints that the floorplan
+# stage writes lose their crossing pins. The project's own stand in for them.
 mju-floorplan: mju-synth
+	REFRESH_SDC=constraints/mju_func.sdc STAGE_SDC="2_1_floorplan.sdc 2_floorplan.sdc" \
 	$(STAGE) mju floorplan synth 2_floorplan.odb "" "$(MJU_FILES)" \
 	    do-floorplan
 
@@ -59,3 +63,12 @@ mju-gpl: mju-floorplan
 mju-place: mju-gpl
 	$(STAGE) mju place gpl 3_place.odb "" "$(MJU_FILES)" \
 	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+mju-report: mju-place
+	DB_FILE=$(MJU_RESULTS)/3_place.odb SDC_FILE=constraints/mju_func.sdc REPORT_DIR=build/mju/place \
+	    $(OPENROAD) flow/mju/config.mk build/mju build/mju/logs/place_report.log \
+	    flow/scripts/report_place.tcl
+	DB_FILE=$(MJU_RESULTS)/3_place.odb REPORT_DIR=build/mju/place \
+	    $(OPENROAD) flow/mju/config.mk build/mju build/mju/logs/floorplan_report.log \
+	    flow/mju/report_floorplan.tcl
+	cat build/mju/place/summary.txt build/mju/place/floorplan.txt

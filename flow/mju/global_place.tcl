@@ -1,0 +1,44 @@
+# =============================================================================
+# global_place.tcl - pull stray logic into the east column, then scan
+# =============================================================================
+
+# The global placer still leaves about one cell in a hundred over the spine or
+# a partition, pulled there by the partitions' pins. Each such cell is moved
+# to the column's west edge at its own height before legalization, so the
+# channels keep only the repeaters and buffers that the repair steps add.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+
+set slices_right 0
+foreach instance [$block getInsts] {
+    if {[[$instance getMaster] getName] eq "mju_slice"} {
+        set slices_right [expr {max($slices_right, [[$instance getBBox] xMax])}]
+    }
+}
+
+# The column's rows start a halo east of the slices
+set column_left [$core xMax]
+foreach row [$block getRows] {
+    set left [[$row getBBox] xMin]
+    if {$left >= $slices_right} {
+        set column_left [expr {min($column_left, $left)}]
+    }
+}
+
+set moved 0
+foreach instance [$block getInsts] {
+    set master [$instance getMaster]
+    if {[$master isBlock] || [$instance isFixed]
+        || [regexp {^(TAPCELL|BUF|INV|HB)} [$master getName]]} {
+        continue
+    }
+    set box [$instance getBBox]
+    if {[$box xMin] < $column_left} {
+        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$box getDY])}]
+        $instance setLocation $column_left $y
+        incr moved
+    }
+}
+utl::info FLW 951 "$moved cells moved from the channels into the east column"
+
+source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
