@@ -1,0 +1,36 @@
+..
+   ===========================================================================
+   runs.rst - table of implementation runs
+   ===========================================================================
+
+#################################
+Flegetonte-MJU Run Table
+#################################
+
+Each row is one run of the flow in build/, at SS with 5% OCV, 25 ps setup
+uncertainty and scan flops in place. Placement figures use ideal clocks, so
+hold is only an estimate before the clock tree. No run has been routed yet,
+so the overflow and DRC columns are empty. The commit is the last one before
+the run started; runs made from a working tree with changes not yet committed
+say so.
+
+=====  ==========  ========  =====================  ========  ==========  =========  ========  =====  ========
+Run    Level       Stage     Commit                 WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Cells
+=====  ==========  ========  =====================  ========  ==========  =========  ========  =====  ========
+P1     mju_slice   place     ``f266611`` + changes  -2,087.7  -68,874.5   -13.1      n/a       n/a    27,859
+P2     mju_ingest  place     ``a134e21`` + changes  -551.1    -491,977.1  -6.9       n/a       n/a    34,153
+P3     mju_ingest  place     ``6b15638`` + changes  -195.6    -138,789.8  -5.2       n/a       n/a    33,944
+P4     mju_slice   place     ``0f43430`` + changes  0.0       0.0         -12.9      n/a       n/a    28,259
+P5     mju_ingest  place     ``4b4c825`` + changes  -0.1      -0.1        -2.3       n/a       n/a    34,802
+P6     mju         place     ``6c07d33`` + changes  +16.6     0.0         +5.6       n/a       n/a    15,722
+C1     mju_slice   gpl (CI)  ``6c07d33``            n/a       n/a         n/a        n/a       n/a    n/a
+=====  ==========  ========  =====================  ========  ==========  =========  ========  =====  ========
+
+Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of
+the top's own cells (P6). The SLVT share was 7.9% (P4), 11.1% (P5) and 6.1%
+(P6), against the ceiling of 35%. Run C1 is the CI lane of a clean checkout,
+which placed the slice globally in 1,040 s on a loaded machine and passed the
+floorplan, stage, scan shift and early sign-off checks.
+
+The records of the runs that decided something are runs/partitions.rst,
+runs/top.rst, runs/lanes.rst and runs/mutants.rst.

@@ -1,0 +1,45 @@
+..
+   ===========================================================================
+   top.rst - run record, placement of the top level
+   ===========================================================================
+
+###################################
+Run record: placement of the top
+###################################
+
+The top was placed (run P6) over abstracts of the placed partitions, with a
+LEF view and a Liberty view per corner for each, written in one OpenROAD
+session per corner. The die is 525.1 x 205.2 um, a ratio of 2.56, set by the
+enlarged slices (runs/partitions.rst). The east column holds the top's own
+logic and its two register files.
+
+The placement report gives:
+
+==============================  =================
+Figure                          Value
+==============================  =================
+Setup WNS at SS                 +16.6 ps
+Setup TNS at SS                 0.0 ps
+Hold WNS at FF, ideal clocks    +5.6 ps
+Cells (scan flops)              15,722 (5,355)
+East column width               27.85 um
+East column utilization         58.1%
+Buffers in the channels         1,738
+==============================  =================
+
+The estimated use of the plain channels, counted from the nets that cross
+each channel against its tracks on the horizontal layers, is listed below
+(design review DR-6).
+
+==================  =====  ======  =====
+Channel             Nets   Tracks  Usage
+==================  =====  ======  =====
+spine, west half    294    746     39%
+spine, east half    319    746     43%
+north channel       204    448     46%
+ingest channel      387    644     60%
+column channel      483    772     63%
+==================  =====  ======  =====
+
+The partition paths inside the abstracts are not timed here. The top's
+slack leaves them out, and flat timing across the levels has not been run.
