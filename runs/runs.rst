@@ -32,5 +32,8 @@ the top's own cells (P6). The SLVT share was 7.9% (P4), 11.1% (P5) and 6.1%
 which placed the slice globally in 1,040 s on a loaded machine and passed the
 floorplan, stage, scan shift and early sign-off checks.
 
+The layout pictures in runs/images/ are drawn by flow/scripts/layout_image.py
+from the placed databases of runs P4, P5 and P6.
+
 The records of the runs that decided something are runs/partitions.rst,
 runs/top.rst, runs/lanes.rst and runs/mutants.rst.
