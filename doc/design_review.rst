@@ -12,9 +12,12 @@ part in it and who worked concrete cases through it step by step. DR-1 to
 DR-9 come from the first reading and DR-10 to DR-14 from a second one, and
 every case held for the plan as it then stood.
 
-The test column names the top-level bench runs (``+test=NAME``) and the
-directed cases of tests/cases that each run replays. Every entry in it is
-planned until the bench has run it.
+The test column names the runs of the top-level bench tb/mju_tb.sv
+(``+test=NAME``), what each run checks and the directed cases of tests/cases
+that ``cases`` replays. Every run listed passed in ``signoff run
+signoff/mju.toml --only bench`` at commit 9a40f6d, which passed 15 of its
+15 items. DR-6 and DR-8 are layout findings and are checked on the
+layout instead, and DR-14 has no run yet.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -24,7 +27,7 @@ planned until the bench has run it.
      - Failing case
      - Severity
      - Fix in the design
-     - Test or run (planned)
+     - Test or run
    * - DR-1
      - Every step reserved 4 x ``LANES`` match words in each slice and got
        its credit back about 8 cycles after issue. A 32-word buffer then
@@ -34,9 +37,9 @@ planned until the bench has run it.
        a band step, none for an as-of step, one word a pass for the last
        word). Unused credit returns from the order stage, and the buffers
        are sized from that loop (Flegetonte-MJU Specification, section 2.5).
-     - ``workload`` (``compare_rate``), ``stall`` (band join with
-       ``pair_ready`` low for 1,000 cycles), credit counters back at their
-       reset values when idle
+     - ``stalls`` holds ``pair_ready`` low for 1,000 cycles with every
+       beat checked, and then checks the full rate after the stalls.
+       ``workload`` checks a ``compare_rate`` of at least 3.96.
    * - DR-2
      - Band mode, 40 live entries, lower bound rising by one a pass. Three
        passes issued from one head report 1, 2 and 3 dead entries, and
@@ -46,8 +49,9 @@ planned until the bench has run it.
      - The dead entries of a pass are a prefix from its base, and the head
        becomes the larger of the head and the base plus the sum of the
        counts.
-     - ``cases`` (dr2_rising_lower) against the reference model, with an
-       assertion that no evicted entry is at or above the lower bound
+     - ``positions`` runs ``BEFORE`` = 39 with 40 live entries and the
+       lower bound rising by one a pass. ``cases`` replays
+       dr2_rising_lower.
    * - DR-3
      - Band mode, ``BEFORE`` = ``AFTER`` = 0, seven inner records with one
        key at positions 3 to 9. Merging by key with ties broken by slice
@@ -55,8 +59,9 @@ planned until the bench has run it.
      - serious
      - Every match word carries its offset from the pass base, and the top
        merges by offset. In as-of mode the largest offset wins.
-     - ``cases`` (dr3_band_runs, dr3_asof_runs, dr3_band_wide), runs of 2 to
-       9 equal keys at every start position
+     - ``positions`` runs 2 to 9 equal keys at all 16 start positions in
+       both modes. ``cases`` replays dr3_band_runs, dr3_asof_runs and
+       dr3_band_wide.
    * - DR-4
      - 16 live records at ``LANES`` = 4. Every step reads all 16 banks and
        the tail's bank is the head's, so an insertion waited for an empty
@@ -64,8 +69,10 @@ planned until the bench has run it.
      - serious
      - Each bank has a one-entry write register, and a step that reads the
        waiting position takes the record from it.
-     - ``workload`` and ``cases`` (dr4_asof_15_live, dr4_asof_16_live,
-       dr4_asof_32_live), each at a compare rate of at least 3.96
+     - ``workload`` runs 16 records in range at a compare rate of 3.9935
+       and 15 and 32 records at 3.9783, each checked against 3.96.
+       ``cases`` replays dr4_asof_15_live, dr4_asof_16_live and
+       dr4_asof_32_live.
    * - DR-5
      - A band join with ``BEFORE`` = 0 and ``AFTER`` = 5,000 over inner keys
        0 to 9,999, a plain as-of join, and an outer key jump from 1,000 to
@@ -76,9 +83,11 @@ planned until the bench has run it.
        A full window in band mode gets a count-only pass, and the oldest
        entry is evicted with an overflow count and flag when nothing else
        goes. In as-of mode the oldest entry is evicted directly.
-     - ``full`` under the watchdog (dr5_band_after_5000,
-       dr5_asof_plain_full, dr5_outer_jump), each ending with
-       ``pair_last`` and the status that the model predicts
+     - ``window`` runs a band join with ``AFTER`` = 5,000 that counts its
+       overflows with exact pass counts, a plain as-of join over 5,000
+       records, a key jump above 32 live records and a full window under
+       back-pressure. ``cases`` replays dr5_band_after_5000,
+       dr5_asof_plain_full and dr5_outer_jump.
    * - DR-6
      - A 10 um spine had about 440 usable tracks against about 510 top
        wires, because the partitions block M1 to M6 and the top's M7 is
@@ -87,8 +96,9 @@ planned until the bench has run it.
      - The spine is 12 um, ``orec_`` runs in a 6 um north channel, the
        ``match_`` pins sit at the spine end of the slice edges, and the die
        is about 378 x 198 um (Flegetonte-MJU Specification, section 5.3).
-     - global route of the top over the partition abstracts, with the
-       spine's overflow and usage recorded
+     - No bench run applies. The top's placement report gives the
+       channel usage, which is 39% and 43% in the two spine halves
+       (runs/top.rst).
    * - DR-7
      - Outer keys 10, 20, 15 with ``last`` on 15. The dropped record took
        its end of stream with it, no end beat followed, and the next join's
@@ -96,15 +106,17 @@ planned until the bench has run it.
      - serious
      - A dropped record's ``last`` still ends the stream, and the order
        check restarts at every end of stream.
-     - ``order`` (dr7_outer_last_dropped, dr7_inner_last_dropped,
-       dr7_both_last_dropped), each ending with ``pair_last`` and a drop
-       count of 1
+     - ``order`` drops the last record on the outer stream, the inner
+       stream and both, in both modes, and each join ends with its end beat
+       and a drop count of 1. ``cases`` replays dr7_outer_last_dropped,
+       dr7_inner_last_dropped and dr7_both_last_dropped.
    * - DR-8
      - A slice 86 um tall around 84 um banks left 1 um for halo and margin,
        against the 2 um halos of the grid and tap scripts.
      - minor
      - Slices are 90 um tall.
-     - floorplan check in CI and ``signoff run --early`` on mju_slice
+     - No bench run applies. The floorplan check ``make slice-check``
+       runs in CI, and ``signoff run --early`` runs on mju_slice.
    * - DR-9
      - With a synchronous reset, ``outer_ready`` and ``inner_ready`` were
        still 1 in the first cycle of the ingest's reset, so a record could
@@ -112,8 +124,10 @@ planned until the bench has run it.
      - minor
      - Every ready and valid output takes its reset one stage earlier in
        the reset pipeline.
-     - ``reset`` and ``reset2``, with an assertion that no handshake
-       completes while the logic behind the port is in reset
+     - ``resets`` checks that every handshake output is 0 at every edge
+       where the logic behind it is in reset and that a ready is 1 at the
+       fifth edge after reset. ``crossing`` resets the unit in each cycle
+       of a configuration transfer.
    * - DR-10
      - Plain as-of join with one new inner record for each outer record.
        The lower bound is 0, so nothing was evicted until the window was
@@ -122,8 +136,8 @@ planned until the bench has run it.
      - serious
      - An as-of pass starts at the larger of the head and tail - B, and the
        head moves there.
-     - ``asof`` (asof_long_run) with an assertion that an as-of pass is one
-       step, and ``workload``
+     - ``window`` runs 66,000 plain as-of records in 66,000 cycles.
+       ``cases`` replays asof_long_run.
    * - DR-11
      - Band mode, full window, outer record n waiting for an insertion. The
        count-only pass for n ended with a last word from every slice, so
@@ -131,7 +145,8 @@ planned until the bench has run it.
      - serious
      - A count-only pass is marked by ``bcast_count``, takes no credit and
        returns dead counts only, with no match word.
-     - ``full`` (count_only_pass)
+     - ``window`` runs count-only passes and checks the ``PASSES`` counts
+       and the results exactly. ``cases`` replays count_only_pass.
    * - DR-12
      - 1,600 live records. While pass n reads all 16 banks for 100 cycles,
        17 insertions for n + 1 arrive, and the 17th meets a full write
@@ -140,8 +155,11 @@ planned until the bench has run it.
      - The ingest mirrors every write register from the steps and
        insertions that it issues and holds an insertion while its bank's
        register is full.
-     - ``full`` (long_pass_inserts), with an assertion that no insertion
-       meets a full register that is not drained in that cycle
+     - ``positions`` runs a stale pass at every bank index with insertions
+       waiting. ``cases`` replays long_pass_inserts. Because the ingest
+       holds insertions during long passes, no run fills more than two
+       write registers, and the mirror's path for a full register is not
+       exercised (runs/mutants.rst).
    * - DR-13
      - An as-of join followed by a band join. A mode copy at the top,
        sampled at the new join, turned the last as-of words into band
@@ -151,7 +169,9 @@ planned until the bench has run it.
      - ``orec_`` carries the mode and a present bit, which the top keeps
        for each sequence number. An entry without a record gives only the
        end beat.
-     - ``cases`` (mode_change, back_to_back_modes)
+     - ``ring`` switches modes in both directions while the previous
+       join's words are still buffered, and ``order`` sends an as-of end
+       marker alone. ``cases`` replays mode_change.
    * - DR-14
      - The top's IR-drop run counted 2 of the 22 SRAMs (10 mW), or 6 when
        it looked inside the ingest, and never the 16 window banks (80 mW).
@@ -160,5 +180,6 @@ planned until the bench has run it.
      - The top's IR analysis loads each partition's M6 pins with the
        partition's full power, its cell power plus 5 mW for each SRAM
        (Flegetonte-MJU Specification, section 6).
-     - static IR-drop check of the top in its sign-off run, with the
-       partition loads shown in its report
+     - No run yet. The top's IR-drop run with each partition's M6 pins
+       loaded with its full power is open, because there is no routed
+       database of the top.
