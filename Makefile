@@ -8,6 +8,10 @@ export TMPDIR    := /tmp
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
+# Each stage calls ORFS with several of its steps in order, which a parallel
+# make would start together
+.NOTPARALLEL:
+
 # Checks of the function group run in CI
 BENCH_CHECKS ?= lock,design,bench
 
