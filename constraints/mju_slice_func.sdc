@@ -103,11 +103,12 @@ set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[3]}]
 
 # The slice number is a strap tied off at the top and never changes. Both
 # domains register it, so it is timed against clk only, and its paths into
-# either domain are bounded by one core period.
+# either domain are bounded by one ring period. The bound includes the clock
+# latency that the budget's reference pin adds once the tree exists.
 set_input_delay {*}$core_clock -max $budget(step_in) [get_ports slice_id*]
 set_input_delay {*}$core_clock -min 0 [get_ports slice_id*]
-# Static strap into both domains, bounded by one core period
-set_max_delay 889 -ignore_clock_latency -from [get_ports slice_id*]
+# Static strap into both domains, bounded by one ring period
+set_max_delay 4000 -ignore_clock_latency -from [get_ports slice_id*]
 # Same strap, static, so it has no hold check
 set_false_path -hold -from [get_ports slice_id*]
 
