@@ -564,7 +564,39 @@ slice the west bank of a pair is placed MY and the east bank R0, so both
 face the lane channel between them. Partitions route on M1 to M6 and the top
 on M1 to M7. M8 and M9 carry power only.
 
-5.5 Utilization
+5.5 Partition port budgets
+--------------------------
+
+Every partition port is registered inside its partition, so a boundary path
+runs from a flop in one partition through the top's wire to a flop in the
+other. It has 889 - 25 = 864 ps. Each partition keeps 200 ps of it, which
+covers the clock-to-output of a scan flop (about 64 ps at SS), the port
+buffer (about 30 ps), up to 30 um of wire and the setup time. The top keeps
+464 ps for its wire. The longest ``bcast_`` and ``ins_`` wire runs from the
+ingest's east edge to the far slice's west edge, about 211 um with a fan-out
+of four (roughly 110 ps unrepeated), and ``orec_`` runs about 430 um to the
+east column and needs repeaters (roughly 200 ps). The rest covers the spread
+of clock arrivals between partitions and the derates.
+
+Each partition's constraints therefore give the budgets below, counted from
+the mean clock arrival at its registers.
+
+==============================================  ==========  ===========
+Ports                                           Func        Shift
+==============================================  ==========  ===========
+``bcast_``, ``ins_``, ``crd_``, ``dead_``,      664 ps      5 ns
+``match_``, ``orec_``, ``ret_``, ``rst_n``,
+scan ports
+``outer_``, ``inner_`` (ingest)                 400 ps      5 ns
+ring ports                                      2.0 ns      5 ns
+==============================================  ==========  ===========
+
+The ingest's stream ports get the top's 355 ps plus about 45 ps for the west
+channel's port buffer and wire. The per-port table that compares each budget
+with its flat arrival needs flat timing of the routed levels, which has not
+been run.
+
+5.6 Utilization
 ---------------
 
 For a partition, utilization is standard-cell area over core area less
