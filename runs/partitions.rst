@@ -64,7 +64,21 @@ mju_slice   P1, then P4   -2,087.7     0.0
 mju_ingest  P2, then P5   -551.1       -0.1
 ==========  ============  ===========  ===========
 
-4. Not checked
+4. Clock tree of the slice
+==========================
+
+Two clock tree runs of the slice (``make slice-cts``) stopped in hold repair
+when OpenROAD ran out of buffers (RSZ-0060). After the tree 107 setup
+endpoints failed, the worst at -191 ps from the ``slice_id`` strap into the
+ring node, and 7,905 endpoints lay inside the 5 ps hold margin, the worst at
+-91.5 ps on a bank's ``addr_in``. The tree builder had put the 72 clock gates
+on a tree of their own, apart from the 1,020 registers clocked directly, and
+the skew between the two shows on the scan links and the bank inputs. The
+``slice_id`` bound has been changed since (one ring period). The next run
+puts the clock gates on the register tree, or balances the gated branches by
+hand, before repair.
+
+5. Not checked
 ==============
 
 Hold is judged with ideal clocks only. No clock tree, routing or extraction

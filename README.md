@@ -87,7 +87,9 @@ written by `scripts/designs.py`, and `tests/cases/directed.mem` by
 
 ## Open items
 
-- Clock trees, routing, GDS and a whole sign-off run of every level.
+- Clock trees, routing, GDS and a whole sign-off run of every level. The
+  first clock tree runs of the slice stopped in hold repair (RSZ-0060,
+  runs/partitions.rst).
 - Flat timing across the levels, the per-port budget table, IR drop, and
   coverage in CI.
 - The levels are larger than the cell estimates of the specification (slice
