@@ -29,7 +29,7 @@ set moved 0
 foreach instance [$block getInsts] {
     set master [$instance getMaster]
     if {[$master isBlock] || [$instance isFixed]
-        || [regexp {^(TAPCELL|BUF|INV|HB)} [$master getName]]} {
+        || [regexp {^(TAPCELL|BUF|INV|CKINV|HB)} [$master getName]]} {
         continue
     }
     set box [$instance getBBox]

@@ -57,7 +57,7 @@ foreach instance [$block getInsts] {
     set box [$instance getBBox]
     if {[$box xMin] >= $column_left} {
         set column_cells [expr {$column_cells + double([$master getWidth]) * [$master getHeight]}]
-    } elseif {[regexp {^(BUF|INV|HB|TIE)} [$master getName]]} {
+    } elseif {[regexp {^(BUF|INV|CKINV|HB|TIE)} [$master getName]]} {
         incr channel_repeaters
     } else {
         lappend channel_logic [$instance getName]
