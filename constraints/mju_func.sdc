@@ -38,9 +38,12 @@ source $mju_root/constraints/mju_top_ports.tcl
 # -----------------------------------------------------------------------------
 
 # The lockup latch ahead of chain 3's ring-domain tail exists once the chains
-# are stitched. Its path ends on a scan input, which only shift mode uses,
-# with both clocks in phase.
+# are stitched. Its path ends on a scan input, which carries data only in
+# shift mode, where both clocks are in phase. Here it is a crossing like the
+# handshakes, held to one ring period and without a hold check.
 set lockup [get_pins -quiet scan_lockup*/Q]
 if {[llength $lockup]} {
-    set_false_path -from [get_clocks clk] -through $lockup -to [get_clocks ring_clk]
+    set_max_delay $ring_period -ignore_clock_latency -from [get_clocks clk] -through $lockup \
+        -to [get_clocks ring_clk]
+    set_false_path -hold -from [get_clocks clk] -through $lockup -to [get_clocks ring_clk]
 }
