@@ -24,6 +24,9 @@ P4     mju_slice   place     ``0f43430`` + changes  0.0       0.0         -12.9 
 P5     mju_ingest  place     ``4b4c825`` + changes  -0.1      -0.1        -2.3       n/a       n/a    34,802
 P6     mju         place     ``6c07d33`` + changes  +16.6     0.0         +5.6       n/a       n/a    15,722
 C1     mju_slice   gpl (CI)  ``6c07d33``            n/a       n/a         n/a        n/a       n/a    n/a
+R1     mju_slice   place     ``3a9956a``            0.0       0.0         -12.9      n/a       n/a    28,259
+R2     mju_ingest  place     ``3a9956a``            -2.7      -2.7        -2.3       n/a       n/a    34,479
+R3     mju         place     ``3a9956a``            -35.8     -87.8       +7.0       n/a       n/a    16,716
 =====  ==========  ========  =====================  ========  ==========  =========  ========  =====  ========
 
 Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of
@@ -32,8 +35,10 @@ the top's own cells (P6). The SLVT share was 7.9% (P4), 11.1% (P5) and 6.1%
 which placed the slice globally in 1,040 s on a loaded machine and passed the
 floorplan, stage, scan shift and early sign-off checks.
 
-The layout pictures in runs/images/ are drawn by flow/scripts/layout_image.py
-from the placed databases of runs P4, P5 and P6.
+Runs R1 to R3 rebuilt every level from a clean checkout of ``3a9956a`` with
+``make slice-place``, ``make ingest-place`` and ``make mju-place``, so they
+are the reference figures of this state. The layout pictures in runs/images/
+are drawn by flow/scripts/layout_image.py from their placed databases.
 
 The records of the runs that decided something are runs/partitions.rst,
 runs/top.rst, runs/lanes.rst and runs/mutants.rst.

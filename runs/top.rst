@@ -43,3 +43,17 @@ column channel      483    772     63%
 
 The partition paths inside the abstracts are not timed here. The top's
 slack leaves them out, and flat timing across the levels has not been run.
+
+The clean rebuild R3 at ``3a9956a`` gave -35.8 ps (TNS -87.8 ps, 14
+endpoints), all on the write data of the outer store's register files. The
+capture flops of ``orec_`` sit by their pins at the north end of the east
+column, and the write data crosses the column through a chain of eight
+buffers to the register file in its middle::
+
+    Startpoint: u_store.input_record[78]$_DFF_P_
+    Endpoint: u_store.u_key_store.u_macro (fakeregfile_128x64, wdata_in[14])
+                             -35.8   slack (VIOLATED)
+
+The next run places the register files at the north end of the column, next
+to the ``orec_`` pins, or gives the write data a second register stage, which
+the store's 128 entries allow without a change of function.

@@ -26,11 +26,11 @@ Figures come from the runs named in the last column (runs/runs.rst).
 | Compare rate, sustained as-of | at least 3.96 a lane a cycle | 3.9935 | bench `test=workload`, `9a40f6d` |
 | First pair after acceptance | at most 20 cycles | 15 | bench `test=workload`, `9a40f6d` |
 | Bench mutants | 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 | `--only bench,mutants`, `4b4c825` |
-| Setup at SS, placed, `mju_slice` | 0 ps (issue target about -45 ps) | 0.0 ps | `slice-place`, see runs/partitions.rst |
-| Setup at SS, placed, `mju_ingest` | 0 ps | -0.1 ps | `ingest-place`, see runs/partitions.rst |
-| Setup at SS, placed, `mju` | 0 ps | see runs/top.rst | `mju-place` |
+| Setup at SS, placed, `mju_slice` | 0 ps (trial target about -45 ps) | 0.0 ps | R1, `make slice-place` at `3a9956a` |
+| Setup at SS, placed, `mju_ingest` | 0 ps | -2.7 ps | R2, `make ingest-place` at `3a9956a` |
+| Setup at SS, placed, `mju` | 0 ps | -35.8 ps (outer store write data) | R3, `make mju-place` at `3a9956a` |
 | Hold at FF | 0 ps | not measured after a clock tree | open |
-| SLVT share | at most 35% of cells | slice 7.9%, ingest 11.1% | placement reports |
+| SLVT share | at most 35% of cells | slice 7.9%, ingest 9.8%, top 6.5% | R1 to R3 |
 | Starting utilization | 54% in every level | 54% set in every level | flow settings, `make slice-check` |
 | Plain channels | at most 12 um | 6 to 12 um | flow/mju/floorplan.tcl |
 | Static IR drop | 3% in all (2% top, 1% each partition) | not run | open |
