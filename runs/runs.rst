@@ -24,6 +24,7 @@ P4     mju_slice   place     ``0f43430`` + changes  0.0       0.0         -12.9 
 P5     mju_ingest  place     ``4b4c825`` + changes  -0.1      -0.1        -2.3       n/a       n/a    34,802
 P6     mju         place     ``6c07d33`` + changes  +16.6     0.0         +5.6       n/a       n/a    15,722
 C1     mju_slice   gpl (CI)  ``6c07d33``            n/a       n/a         n/a        n/a       n/a    n/a
+C2     all         CI        ``a81af73``            n/a       n/a         n/a        n/a       n/a    n/a
 R1     mju_slice   place     ``3a9956a``            0.0       0.0         -12.9      n/a       n/a    28,259
 R2     mju_ingest  place     ``3a9956a``            -2.7      -2.7        -2.3       n/a       n/a    34,479
 R3     mju         place     ``3a9956a``            -35.8     -87.8       +7.0       n/a       n/a    16,716
@@ -31,7 +32,8 @@ R3     mju         place     ``3a9956a``            -35.8     -87.8       +7.0  
 
 Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of
 the top's own cells (P6). The SLVT share was 7.9% (P4), 11.1% (P5) and 6.1%
-(P6), against the ceiling of 35%. Run C1 is the CI lane of a clean checkout,
+(P6), against the ceiling of 35%. Run C2 is the whole of ``make ci`` on a clean checkout with an empty HOME,
+13 checks passed and none failed in about 26 minutes. Run C1 is the CI lane of a clean checkout,
 which placed the slice globally in 1,040 s on a loaded machine and passed the
 floorplan, stage, scan shift and early sign-off checks.
 
