@@ -53,17 +53,18 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfil
 export DIE_AREA  = 0 0 526.77 205.2
 export CORE_AREA = 1.08 1.08 525.69 204.12
 
-export FOOTPRINT_TCL       = $(LEVEL_DIR)/floorplan.tcl
-export IO_CONSTRAINTS      = $(LEVEL_DIR)/pins.tcl
-export MACRO_PLACEMENT_TCL =
+export FOOTPRINT_TCL        = $(LEVEL_DIR)/floorplan.tcl
+export IO_CONSTRAINTS       = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL  =
 export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/channels.tcl
-export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+export PDN_TCL              = $(LEVEL_DIR)/pdn.tcl
 
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/detail_place.tcl
 
 # -----------------------------------------------------------------------------
 # Routing
