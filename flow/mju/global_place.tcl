@@ -6,6 +6,8 @@
 # a partition, pulled there by the partitions' pins. Each such cell is moved
 # to the column's west edge at its own height before legalization, so the
 # channels keep only the repeaters and buffers that the repair steps add.
+# Inverters move too, because at this point every inverter is the netlist's
+# own logic, and one left behind stretches its flop's path across the die.
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 
@@ -29,7 +31,7 @@ set moved 0
 foreach instance [$block getInsts] {
     set master [$instance getMaster]
     if {[$master isBlock] || [$instance isFixed]
-        || [regexp {^(TAPCELL|BUF|INV|CKINV|HB)} [$master getName]]} {
+        || [regexp {^(TAPCELL|BUF|HB)} [$master getName]]} {
         continue
     }
     set box [$instance getBBox]
