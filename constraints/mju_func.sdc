@@ -39,11 +39,12 @@ source $mju_root/constraints/mju_top_ports.tcl
 
 # The lockup latch ahead of chain 3's ring-domain tail exists once the chains
 # are stitched. Its path ends on a scan input, which carries data only in
-# shift mode, where both clocks are in phase. Here it is a crossing like the
-# handshakes, held to one ring period and without a hold check.
+# shift mode, where both clocks are in phase.
 set lockup [get_pins -quiet scan_lockup*/Q]
 if {[llength $lockup]} {
+    # Idle scan path into the ring domain, bounded like the handshakes
     set_max_delay $ring_period -ignore_clock_latency -from [get_clocks clk] -through $lockup \
         -to [get_clocks ring_clk]
+    # Same crossing between unrelated clocks, so no hold check
     set_false_path -hold -from [get_clocks clk] -through $lockup -to [get_clocks ring_clk]
 }
