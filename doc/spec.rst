@@ -496,15 +496,18 @@ spine and the north channel are unchanged.
 The first synthesis gave 27,605 cells for the slice, 34,894 for the ingest
 and 13,813 for the top (ORFS synthesis, LANES = 4), so the outlines were set
 again at 54% of the synthesized cell area, as listed below. The die is then
-525.1 x 205.2 um, which keeps the dataflow row about two and a half times as
-wide as tall, and the channels stay at 6 to 12 um.
+526.77 x 205.2 um, which keeps the dataflow row about two and a half times as
+wide as tall, and the channels stay at 6 to 12 um. Two channels are added to the plan's:
+a 6 um south channel, which carries ``clk`` and ``rst_n`` past the
+full-height ingest, and a 10 um channel between the ingest and the west
+slices, which reaches the slices' west-edge pins.
 
 ===========  =============  =============
 Level        Planned (um)   Set (um)
 ===========  =============  =============
 mju_slice    147 x 90       202.93 x 90
 mju_ingest   36 x 198       62.26 x 198
-mju (die)    378 x 198      525.1 x 205.2
+mju (die)    378 x 198      526.77 x 205.2
 ===========  =============  =============
 
 5.3 Spine tracks

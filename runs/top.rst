@@ -57,3 +57,16 @@ buffers to the register file in its middle::
 The next run places the register files at the north end of the column, next
 to the ``orec_`` pins, or gives the write data a second register stage, which
 the store's 128 entries allow without a change of function.
+
+A later run from the working tree after ``2b61fb0`` pulled the netlist's own
+inverters into the east column and gave -6.8 ps (TNS -12.6 ps, 4 endpoints)
+on the same store write data path, with the die at 526.77 x 205.2 um and the
+east column at 54.4% utilization. It is not yet confirmed by a clean rebuild.
+
+Two limits of these runs are open. The partition views come from placed
+databases without a clock tree, so their clock-to-output is about 365 ps
+early and every boundary slack at the top is optimistic until views from the
+clock tree stage exist. The four low bits of ``bcast_offset`` are constant at
+the ingest, which steps the offset in multiples of 16, so its view has no
+arcs for them and 16 slice inputs are unconstrained at the top. Both stand in
+signoff/pending.
