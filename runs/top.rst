@@ -9,7 +9,7 @@ Run record: placement of the top
 
 The top was placed (run P6) over abstracts of the placed partitions, with a
 LEF view and a Liberty view per corner for each, written in one OpenROAD
-session per corner. The die is 525.1 x 205.2 um, a ratio of 2.56, set by the
+session per corner. The die is 526.77 x 205.2 um, a ratio of 2.56, set by the
 enlarged slices (runs/partitions.rst). The east column holds the top's own
 logic and its two register files.
 

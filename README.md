@@ -94,7 +94,7 @@ written by `scripts/designs.py`, and `tests/cases/directed.mem` by
   coverage in CI.
 - The levels are larger than the cell estimates of the specification (slice
   27,605, ingest 34,894, top 13,813 cells at synthesis), and the outline grew
-  from about 378 x 198 um to 525.1 x 205.2 um (runs/partitions.rst).
+  from about 378 x 198 um to 526.77 x 205.2 um (runs/partitions.rst).
 - The slice keeps four lanes although three come nearer its cell estimate
   (runs/lanes.rst).
 - The full-register path of the ingest's write-register mirror is not
