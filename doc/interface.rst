@@ -269,10 +269,10 @@ own input flip-flops directly. ``B`` below is ``BANKS``.
      - 5
      - out
      - live positions in the step, 0 to B
-   * - ``bcast_offset``
-     - 13
+   * - ``bcast_step``
+     - 9
      - out
-     - step base less pass base
+     - step number within the pass, 0 for the first step
    * - ``bcast_first``, ``bcast_last``
      - 1, 1
      - out
@@ -412,8 +412,9 @@ order, and keys in the window are non-decreasing.
 A pass of outer record ``n`` covers [base, end) in steps. The first step
 starts at base, and each later step starts B positions after the previous
 one. A step's base position is sent as ``bcast_row`` and ``bcast_idx``, the
-number of its positions below end as ``bcast_live`` and its distance from the
-pass base as ``bcast_offset``. A non-count pass always has at least one step,
+number of its positions below end as ``bcast_live`` and its number within the
+pass as ``bcast_step``. The step's distance from the pass base is
+``bcast_step`` x B, so the low bits of that distance are never sent. A non-count pass always has at least one step,
 so a pass over an empty window is one step with ``bcast_live`` = 0. Steps of
 one pass are issued in consecutive order, although cycles without a step may
 fall between them.
@@ -421,7 +422,7 @@ fall between them.
 For bank index ``i`` the slice computes k = (i - ``bcast_idx``) mod B. The
 bank takes part in the step when k < ``bcast_live``. Its row is
 ``bcast_row`` when ``i`` >= ``bcast_idx`` and ``bcast_row`` + 1 (mod 256)
-otherwise. The entry's offset is ``bcast_offset`` + k. An entry is a hit when
+otherwise. The entry's offset is ``bcast_step`` x B + k. An entry is a hit when
 ``bcast_lower`` <= key <= ``bcast_upper``.
 
 5.3 Insertions and the bank slot

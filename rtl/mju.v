@@ -75,7 +75,7 @@ module mju #(
     wire [7:0]    bcast_row;
     wire [4:0]    bcast_idx;
     wire [4:0]    bcast_live;
-    wire [12:0]   bcast_offset;
+    wire [8:0]    bcast_step;
     wire          bcast_first;
     wire          bcast_last;
     wire          ins_valid;
@@ -144,7 +144,7 @@ module mju #(
         .bcast_row      (bcast_row),
         .bcast_idx      (bcast_idx),
         .bcast_live     (bcast_live),
-        .bcast_offset   (bcast_offset),
+        .bcast_step     (bcast_step),
         .bcast_first    (bcast_first),
         .bcast_last     (bcast_last),
 
@@ -212,7 +212,7 @@ module mju #(
         .bcast_row      (bcast_row),
         .bcast_idx      (bcast_idx),
         .bcast_live     (bcast_live),
-        .bcast_offset   (bcast_offset),
+        .bcast_step     (bcast_step),
         .bcast_first    (bcast_first),
         .bcast_last     (bcast_last),
 
@@ -262,7 +262,7 @@ module mju #(
         .bcast_row      (bcast_row),
         .bcast_idx      (bcast_idx),
         .bcast_live     (bcast_live),
-        .bcast_offset   (bcast_offset),
+        .bcast_step     (bcast_step),
         .bcast_first    (bcast_first),
         .bcast_last     (bcast_last),
 
@@ -312,7 +312,7 @@ module mju #(
         .bcast_row      (bcast_row),
         .bcast_idx      (bcast_idx),
         .bcast_live     (bcast_live),
-        .bcast_offset   (bcast_offset),
+        .bcast_step     (bcast_step),
         .bcast_first    (bcast_first),
         .bcast_last     (bcast_last),
 
@@ -362,7 +362,7 @@ module mju #(
         .bcast_row      (bcast_row),
         .bcast_idx      (bcast_idx),
         .bcast_live     (bcast_live),
-        .bcast_offset   (bcast_offset),
+        .bcast_step     (bcast_step),
         .bcast_first    (bcast_first),
         .bcast_last     (bcast_last),
 

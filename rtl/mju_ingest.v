@@ -31,7 +31,7 @@ module mju_ingest #(
     output [7:0]           bcast_row,
     output [4:0]           bcast_idx,
     output [4:0]           bcast_live,
-    output [12:0]          bcast_offset,
+    output [8:0]           bcast_step,
     output                 bcast_first,
     output                 bcast_last,
 
@@ -344,7 +344,7 @@ module mju_ingest #(
         .bcast_row        (bcast_row),
         .bcast_idx        (bcast_idx),
         .bcast_live       (bcast_live),
-        .bcast_offset     (bcast_offset),
+        .bcast_step       (bcast_step),
         .bcast_first      (bcast_first),
         .bcast_last       (bcast_last),
         .ins_valid        (ins_valid),

@@ -42,7 +42,7 @@ module mju_ingest_window #(
     output reg [7:0]      bcast_row,
     output reg [4:0]      bcast_idx,
     output reg [4:0]      bcast_live,
-    output reg [12:0]     bcast_offset,
+    output reg [8:0]      bcast_step,
     output reg            bcast_first,
     output reg            bcast_last,
 
@@ -74,7 +74,6 @@ module mju_ingest_window #(
     localparam [OW-1:0] ORD_BANKS  = BANKS;
     localparam [OW-1:0] ORD_CAP    = CAP;
     localparam [4:0]    IDX_LAST   = BANKS - 1;
-    localparam [12:0]   OFFSET_B   = BANKS;
 
     // ------------------------------------------------------------------------
     // Queue heads
@@ -126,7 +125,7 @@ module mju_ingest_window #(
     reg [7:0]    step_row;
     reg [4:0]    step_idx;
     reg [OW-1:0] step_ord;
-    reg [12:0]   step_offset;
+    reg [8:0]    step_number;
     reg [LW-1:0] step_remaining;
 
     reg [15:0]   seq;
@@ -471,12 +470,12 @@ module mju_ingest_window #(
             step_row       <= base_row + 8'd1;
             step_idx       <= base_idx;
             step_ord       <= base_ord + ORD_BANKS;
-            step_offset    <= OFFSET_B;
+            step_number    <= 9'd1;
             step_remaining <= base_total - LIVE_BANKS;
         end else if (continue_step) begin
             step_row       <= step_row + 8'd1;
             step_ord       <= step_ord + ORD_BANKS;
-            step_offset    <= step_offset + OFFSET_B;
+            step_number    <= step_number + 9'd1;
             step_remaining <= step_remaining - LIVE_BANKS;
         end
     end
@@ -509,14 +508,14 @@ module mju_ingest_window #(
             bcast_row    <= base_row;
             bcast_idx    <= base_idx;
             bcast_live   <= base_live;
-            bcast_offset <= 13'd0;
+            bcast_step   <= 9'd0;
             bcast_first  <= 1'b1;
             bcast_last   <= ~base_more;
         end else if (continue_step) begin
             bcast_row    <= step_row;
             bcast_idx    <= step_idx;
             bcast_live   <= step_live;
-            bcast_offset <= step_offset;
+            bcast_step   <= step_number;
             bcast_first  <= 1'b0;
             bcast_last   <= ~step_more;
         end

@@ -20,7 +20,7 @@ module mju_slice #(
     input  [7:0]             bcast_row,
     input  [4:0]             bcast_idx,
     input  [4:0]             bcast_live,
-    input  [12:0]            bcast_offset,
+    input  [8:0]             bcast_step,
     input                    bcast_first,
     input                    bcast_last,
 
@@ -56,6 +56,7 @@ module mju_slice #(
 );
 
     localparam COPIES = (LANES + 1) / 2;
+    localparam [12:0] STEP_SIZE = 4 * LANES;
 
     // chains are stitched after placement
     assign scan_out = 4'd0;
@@ -116,7 +117,7 @@ module mju_slice #(
         input_row        <= bcast_row;
         input_idx        <= bcast_idx;
         input_live       <= bcast_live;
-        input_offset     <= bcast_offset;
+        input_offset     <= STEP_SIZE * {4'd0, bcast_step};
         input_first      <= bcast_first;
         input_last       <= bcast_last;
         ins_input_idx    <= ins_idx;

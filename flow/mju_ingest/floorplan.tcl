@@ -20,7 +20,7 @@ set pin_groups {
                                   crd2_pass crd2_lane dead2_valid dead2_count
                                   bcast_valid bcast_first bcast_last bcast_mode
                                   bcast_count bcast_seq bcast_row bcast_idx
-                                  bcast_live bcast_offset bcast_lower bcast_upper
+                                  bcast_live bcast_step bcast_lower bcast_upper
                                   ins_valid ins_idx ins_row ins_key ins_payload
                                   crd0_pass crd0_lane dead0_valid dead0_count
                                   crd1_pass crd1_lane dead1_valid dead1_count}}

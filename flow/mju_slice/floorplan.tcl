@@ -13,7 +13,7 @@ set pin_groups {
     {west  M4     1.2     0.096  {crd_pass crd_lane dead_valid dead_count
                                   bcast_valid bcast_first bcast_last bcast_mode
                                   bcast_count bcast_seq bcast_row bcast_idx
-                                  bcast_live bcast_offset bcast_lower bcast_upper
+                                  bcast_live bcast_step bcast_lower bcast_upper
                                   ins_valid ins_idx ins_row ins_key ins_payload}}
     {east  M4     1.2     0.096  {match_valid match_ready match_hit match_last
                                   match_offset match_seq match_key match_payload}}

@@ -47,7 +47,7 @@ module ingest_tb;
     wire [7:0]  bcast_row;
     wire [4:0]  bcast_idx;
     wire [4:0]  bcast_live;
-    wire [12:0] bcast_offset;
+    wire [8:0]  bcast_step;
     wire        bcast_first;
     wire        bcast_last;
     wire        ins_valid;
@@ -101,7 +101,7 @@ module ingest_tb;
         .bcast_row      (bcast_row),
         .bcast_idx      (bcast_idx),
         .bcast_live     (bcast_live),
-        .bcast_offset   (bcast_offset),
+        .bcast_step     (bcast_step),
         .bcast_first    (bcast_first),
         .bcast_last     (bcast_last),
         .ins_valid      (ins_valid),
@@ -379,7 +379,7 @@ module ingest_tb;
 
     logic        pass_open = 1'b0;
     logic [15:0] pass_seq;
-    logic [12:0] pass_offset;
+    logic [8:0]  pass_step;
     logic [7:0]  pass_row;
     logic [4:0]  pass_idx;
     logic        pass_count;
@@ -498,8 +498,8 @@ module ingest_tb;
         if (bcast_first) begin
             if (pass_open)
                 fail("new pass before the last step of the previous one");
-            if (bcast_offset != 13'd0)
-                fail("first step with a non-zero offset");
+            if (bcast_step != 9'd0)
+                fail("first step with a non-zero step number");
             pass_open   = 1'b1;
             pass_seq    = bcast_seq;
             pass_count  = bcast_count;
@@ -522,7 +522,7 @@ module ingest_tb;
         end else begin
             if (!pass_open)
                 fail("step outside a pass");
-            if (bcast_offset != pass_offset + BANKS || bcast_idx != pass_idx
+            if (bcast_step != pass_step + 9'd1 || bcast_idx != pass_idx
                 || bcast_row != pass_row + 8'd1)
                 fail("step not consecutive");
             if (bcast_seq != pass_seq || bcast_lower != pass_lower || bcast_upper != pass_upper)
@@ -532,7 +532,7 @@ module ingest_tb;
             fail("a step before the last is not full");
         if (bcast_live > BANKS)
             fail("bcast_live above BANKS");
-        pass_offset = bcast_offset;
+        pass_step   = bcast_step;
         pass_idx    = bcast_idx;
         pass_row    = bcast_row;
         pass_steps++;
@@ -559,7 +559,7 @@ module ingest_tb;
             if (key >= bcast_lower && key <= bcast_upper) begin
                 hit_lanes[bank] = 1'b1;
                 pass_hits.push_back('{key: key, payload: bank_payload[bank][row]});
-                pass_best = bcast_offset + i;
+                pass_best = bcast_step * BANKS + i;
                 pass_best_pair = '{key: key, payload: bank_payload[bank][row]};
             end
         end

@@ -36,7 +36,7 @@ module slice_tb;
     reg [7:0]   bcast_row    = 8'd0;
     reg [4:0]   bcast_idx    = 5'd0;
     reg [4:0]   bcast_live   = 5'd0;
-    reg [12:0]  bcast_offset = 13'd0;
+    reg [8:0]   bcast_step   = 9'd0;
     reg         bcast_first  = 1'b0;
     reg         bcast_last   = 1'b0;
 
@@ -83,7 +83,7 @@ module slice_tb;
         .bcast_row      (bcast_row),
         .bcast_idx      (bcast_idx),
         .bcast_live     (bcast_live),
-        .bcast_offset   (bcast_offset),
+        .bcast_step     (bcast_step),
         .bcast_first    (bcast_first),
         .bcast_last     (bcast_last),
         .ins_valid      (ins_valid),
@@ -444,7 +444,7 @@ module slice_tb;
                 bcast_row    <= row_of(step_start);
                 bcast_idx    <= bank_of(step_start);
                 bcast_live   <= live;
-                bcast_offset <= step_start - pass_base;
+                bcast_step   <= (step_start - pass_base) / BANKS;
                 bcast_first  <= first;
                 bcast_last   <= last;
 

@@ -28,7 +28,7 @@ module mju_ingest #(
     output [7:0]        bcast_row,
     output [4:0]        bcast_idx,
     output [4:0]        bcast_live,
-    output [12:0]       bcast_offset,
+    output [8:0]        bcast_step,
     output              bcast_first,
     output              bcast_last,
     output              ins_valid,
@@ -80,7 +80,7 @@ module mju_ingest #(
     assign bcast_row    = 8'd0;
     assign bcast_idx    = 5'd0;
     assign bcast_live   = 5'd0;
-    assign bcast_offset = 13'd0;
+    assign bcast_step   = 9'd0;
     assign bcast_first  = 1'b0;
     assign bcast_last   = 1'b0;
     assign ins_valid    = 1'b0;

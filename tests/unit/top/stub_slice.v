@@ -19,7 +19,7 @@ module mju_slice #(
     input  [7:0]             bcast_row,
     input  [4:0]             bcast_idx,
     input  [4:0]             bcast_live,
-    input  [12:0]            bcast_offset,
+    input  [8:0]             bcast_step,
     input                    bcast_first,
     input                    bcast_last,
     input                    ins_valid,
