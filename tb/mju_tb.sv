@@ -1744,6 +1744,8 @@ module mju_tb;
   endtask
 
   task automatic test_positions();
+    int capacity;
+
     cycle_limit = 80000;
     set_gaps(0, 0);
     set_ready(100);
@@ -1777,6 +1779,33 @@ module mju_tb;
       add_record(1'b1, 1000, random64(), 1'b1);
       join_now();
     end
+    check_counters();
+
+    // A count-only pass takes no credit, so it reads every bank in every
+    // cycle. The dead count of the pass before it returns meanwhile and frees
+    // room, and each insertion behind it waits in its bank's write register.
+    // The insertion after B of them finds its bank's register still full and
+    // is held until the count-only pass ends. A core reset and a join of B / 2
+    // records start the pass at bank index B / 2, so that half of the banks
+    // are read one row above the step's base row.
+    capacity = 1024 * lanes;
+    configure(BAND, 1'b1, 0, capacity - 1);
+    core_reset(8);
+    add_record(1'b1, 0, random64(), 1'b1);
+    for (int i = 0; i < 2 * lanes; i++)
+      add_record(1'b0, 64'(i), random64(), i == 2 * lanes - 1);
+    join_now();
+    for (int i = 0; i < capacity; i++)
+      add_record(1'b0, 64'(i), random64(), 1'b0);
+    for (int i = 0; i < 96; i++)
+      add_record(1'b0, 64'(3 * capacity + i), random64(), 1'b0);
+    add_record(1'b0, 64'(4 * capacity), random64(), 1'b1);
+    add_record(1'b1, 0, random64(), 1'b0);
+    add_record(1'b1, 64'(capacity - 96), random64(), 1'b0);
+    add_record(1'b1, 64'(2 * capacity + 96), random64(), 1'b1);
+    join_now();
+    if (last_overflows != 0)
+      fail("bench error: the held insertions were modeled with an overflow");
     check_counters();
   endtask
 
