@@ -1,5 +1,5 @@
 # =============================================================================
-# own_checks.mk - four-state and scan shift checks
+# own_checks.mk - the project's own checks and their selftests
 # =============================================================================
 
 .PHONY: xcheck xcheck-selftest scan-shift-slice scan-shift-ingest scan-shift-top scan-shift-selftest
@@ -42,3 +42,87 @@ scan-shift-top:
 
 scan-shift-selftest:
 	scripts/scan_shift/selftest.sh mju_slice
+
+# -----------------------------------------------------------------------------
+# Flat timing, port budgets and port skew
+# -----------------------------------------------------------------------------
+
+.PHONY: flat-timing flat-budgets flat-placed-views flat-timing-selftest flat-budgets-selftest flat-skew-selftest
+
+# Each level's whole sign-off run folder. FLAT_VIEWS=placed takes the
+# netlists and estimated parasitics of the placed levels instead, with ideal
+# clocks, until the levels are routed.
+FLAT_VIEWS   ?= whole
+PLACED_VIEWS  = build/own_checks/views
+
+ifeq ($(FLAT_VIEWS),placed)
+FLAT_TOP    = $(PLACED_VIEWS)/mju
+FLAT_SLICE  = $(PLACED_VIEWS)/mju_slice
+FLAT_INGEST = $(PLACED_VIEWS)/mju_ingest
+FLAT_CLOCKS = ideal
+FLAT_OUT    = build/own_checks/flat_placed
+endif
+
+FLAT_TOP        ?= build/signoff/mju_whole
+FLAT_SLICE      ?= build/signoff/mju_slice_whole
+FLAT_INGEST     ?= build/signoff/mju_ingest_whole
+FLAT_CLOCKS     ?= propagated
+FLAT_OUT        ?= build/own_checks/flat
+FLAT_SKEW_LIMIT ?= 30
+
+FLAT_SETTINGS = FLAT_TOP=$(FLAT_TOP) FLAT_SLICE=$(FLAT_SLICE) FLAT_INGEST=$(FLAT_INGEST) \
+                FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_OUT=$(FLAT_OUT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT)
+
+flat-timing:
+	$(FLAT_SETTINGS) scripts/flat_timing/run.sh func_slow func_fast shift_slow shift_fast
+
+# The budget table comes from the functional sessions
+flat-budgets:
+	$(FLAT_SETTINGS) scripts/flat_timing/run.sh func_slow func_fast
+	cat $(FLAT_OUT)/func_slow/budgets.txt $(FLAT_OUT)/func_fast/budgets.txt
+
+# The placed stand-ins take the layout of a sign-off run folder
+flat-placed-views:
+	for level in mju_slice mju_ingest mju; do \
+	    VIEW_DATABASE=$(call RESULTS,$$level)/3_place.odb VIEW_FOLDER=$(PLACED_VIEWS)/$$level \
+	    $(OPENROAD) flow/$$level/config.mk build/own_checks/work/$$level \
+	        build/own_checks/logs/views_$$level.log scripts/flat_timing/placed_views.tcl || exit 1; \
+	done
+
+flat-timing-selftest:
+	$(FLAT_SETTINGS) scripts/flat_timing/selftest.sh inputs
+	$(FLAT_SETTINGS) scripts/flat_timing/selftest.sh period
+	$(FLAT_SETTINGS) scripts/flat_timing/selftest.sh parasitics
+
+flat-budgets-selftest:
+	$(FLAT_SETTINGS) scripts/flat_timing/selftest.sh budget
+
+# Needs a clock tree, since ideal clocks leave the skew unmeasured
+SKEW_DATABASE ?= $(call RESULTS,mju_slice)/6_final.odb
+
+flat-skew-selftest:
+	$(FLAT_SETTINGS) SKEW_DATABASE=$(SKEW_DATABASE) scripts/flat_timing/selftest.sh skew
+
+# -----------------------------------------------------------------------------
+# Utilization, SLVT share and channels
+# -----------------------------------------------------------------------------
+
+.PHONY: layout-checks layout-checks-selftest
+
+# The start is judged after global placement and the rest on the final
+# database. LAYOUT_SOURCE=3_place stands in for the final one until routing.
+LAYOUT_SOURCE ?= 6_final
+
+layout-checks:
+	status=0; \
+	for level in mju_slice mju_ingest mju; do \
+	    echo "== $$level"; \
+	    scripts/layout_checks/run.sh $$level start $(call RESULTS,$$level)/3_3_place_gp.odb || status=1; \
+	    scripts/layout_checks/run.sh $$level final $(call RESULTS,$$level)/$(LAYOUT_SOURCE).odb || status=1; \
+	done; \
+	exit $$status
+
+layout-checks-selftest:
+	scripts/layout_checks/selftest.sh slvt mju_slice $(call RESULTS,mju_slice)/$(LAYOUT_SOURCE).odb
+	scripts/layout_checks/selftest.sh channel mju $(call RESULTS,mju)/$(LAYOUT_SOURCE).odb
+	scripts/layout_checks/selftest.sh utilization mju_slice $(call RESULTS,mju_slice)/3_3_place_gp.odb

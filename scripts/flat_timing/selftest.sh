@@ -1,0 +1,82 @@
+#!/usr/bin/env bash
+# =============================================================================
+# selftest.sh - flat timing against bad copies of its inputs
+# =============================================================================
+set -uo pipefail
+
+case_name=$1
+work=build/own_checks/selftest/flat_$case_name
+rm -rf "$work"
+mkdir -p "$work"
+
+top=${FLAT_TOP:-build/signoff/mju_whole}
+slice=${FLAT_SLICE:-build/signoff/mju_slice_whole}
+
+# The run must fail, and with the expected line
+expect() {
+    local pattern=$1
+    shift
+    if env "$@" FLAT_OUT="$work" scripts/flat_timing/run.sh func_slow > "$work/result.txt" 2>&1; then
+        cat "$work/result.txt"
+        echo "FAIL selftest $case_name: the check passed on a bad input"
+        exit 1
+    fi
+    if ! grep -E -q "$pattern" "$work/result.txt"; then
+        cat "$work/result.txt"
+        echo "FAIL selftest $case_name: no line matching '$pattern'"
+        exit 1
+    fi
+    grep -E "$pattern" "$work/result.txt" | head -n 5
+    echo "PASS selftest $case_name: the check failed as it must"
+}
+
+case $case_name in
+
+    # Clock period cut from 889 to 300 ps, which no closed design meets
+    period)
+        sed -E 's/(create_clock -name clk +-period +)889/\1300/' constraints/mju_func.sdc > "$work/mju_func.sdc"
+        grep -q -- "-period  300" "$work/mju_func.sdc" || { echo "FAIL selftest period: no period to cut"; exit 1; }
+        expect "^FAIL setup: WNS -([3-9][0-9]{2}|[0-9]{4,})\." FLAT_TOP_SDC="$work/mju_func.sdc"
+        ;;
+
+    # Top parasitics without their first 200 nets
+    parasitics)
+        mkdir -p "$work/top/layout" "$work/top/parasitics"
+        ln -s "$PWD/$top/layout/final.v" "$work/top/layout/final.v"
+        awk '/^\*D_NET/ { nets++ } nets >= 1 && nets <= 200 { next } { print }' \
+            "$top/parasitics/slow.spef" > "$work/top/parasitics/slow.spef"
+        expect "^FAIL parasitics: [1-9][0-9]* unannotated" FLAT_TOP="$work/top"
+        ;;
+
+    # A partition's final netlist missing
+    inputs)
+        expect "^FAIL inputs: missing .*missing/layout/final.v" FLAT_INGEST="$work/missing"
+        ;;
+
+    # The slice's step input budget cut to zero
+    budget)
+        sed -E 's/^(set budget\(step_in\) +)664$/\10/' constraints/mju_slice_func.sdc > "$work/mju_slice_func.sdc"
+        grep -q "^set budget(step_in) *0$" "$work/mju_slice_func.sdc" || { echo "FAIL selftest budget: no budget to cut"; exit 1; }
+        expect "^FAIL budget: u_slice[0-3] (bcast|ins)_" FLAT_SLICE_SDC="$work/mju_slice_func.sdc"
+        ;;
+
+    # The register behind bcast_valid of every slice clocked through six
+    # buffers, about 90 ps late at SS
+    skew)
+        MUTATE_DATABASE=${SKEW_DATABASE:-build/mju_slice/results/asap7/mju_slice/base/6_final.odb} \
+        MUTATE_PORT=bcast_valid MUTATE_STAGES=6 MUTATE_OUTPUT="$work/slice" \
+            flow/scripts/openroad.sh flow/mju_slice/config.mk build/own_checks/work/mju_slice \
+            "$work/late_clock.log" scripts/flat_timing/late_clock.tcl \
+            || { tail -n 5 "$work/late_clock.log"; echo "FAIL selftest skew: no late copy"; exit 1; }
+        register=$(sed -n 's/^late_clock: \(.*\) behind .*/\1/p' "$work/late_clock.log")
+        mkdir -p "$work/slice/parasitics"
+        ln -s "$PWD/$slice/parasitics/slow.spef" "$work/slice/parasitics/slow.spef"
+        expect "^FAIL port_skew: u_slice[0-3] clk register u_slice[0-3]/$(printf '%s' "$register" | sed 's/[][$.*]/\\&/g') " \
+            FLAT_SLICE="$work/slice"
+        ;;
+
+    *)
+        echo "FAIL selftest: unknown case $case_name"
+        exit 1
+        ;;
+esac

@@ -1,0 +1,249 @@
+# =============================================================================
+# layout.tcl - utilization, SLVT share and plain channels of a level
+# =============================================================================
+
+read_db $::env(LAYOUT_DATABASE)
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+set stage $::env(LAYOUT_STAGE)
+
+set misses 0
+proc result {ok item detail} {
+    global misses
+    if {$ok} {
+        puts "PASS $item: $detail"
+    } else {
+        puts "FAIL $item: $detail"
+        incr misses
+    }
+}
+proc um {dbu} {
+    return [ord::dbu_to_microns $dbu]
+}
+proc um2 {area} {
+    return [expr {$area / double([ord::microns_to_dbu 1]) / [ord::microns_to_dbu 1]}]
+}
+
+puts "NOTE database: [$block getName], $::env(LAYOUT_DATABASE) ($stage)"
+
+# -----------------------------------------------------------------------------
+# Instances by kind
+# -----------------------------------------------------------------------------
+
+set partition_masters {mju_slice mju_ingest}
+set partitions {}
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        if {[$master getName] in $partition_masters} {
+            lappend partitions $inst
+        } else {
+            lappend macros $inst
+        }
+    } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        lappend cells $inst
+    }
+}
+if {![llength $cells]} {
+    result 0 cells "no standard cells in the database"
+}
+
+proc cell_area {inst} {
+    set master [$inst getMaster]
+    return [expr {double([$master getWidth]) * [$master getHeight]}]
+}
+proc repeater {inst} {
+    return [regexp {^(BUF|INV|CKINV|HB|TIE)} [[$inst getMaster] getName]]
+}
+
+# Macro boxes grown by their halos and clipped to a window
+proc keepout {inst window} {
+    lassign $window x0 y0 x1 y1
+    set halo_x [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]
+    set halo_y [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
+    set box [$inst getBBox]
+    set left   [expr {max([$box xMin] - $halo_x, $x0)}]
+    set bottom [expr {max([$box yMin] - $halo_y, $y0)}]
+    set right  [expr {min([$box xMax] + $halo_x, $x1)}]
+    set top    [expr {min([$box yMax] + $halo_y, $y1)}]
+    return [expr {$right > $left && $top > $bottom ? double($right - $left) * ($top - $bottom) : 0.0}]
+}
+
+# -----------------------------------------------------------------------------
+# Utilization
+# -----------------------------------------------------------------------------
+
+# A partition: standard cells over the core less macros and their halos. The
+# top: its standard cells less the repeaters in the channels, over the east
+# column less its macros and halos. The column starts at the east edge of the
+# easternmost partition.
+if {![llength $partitions]} {
+    set window [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+    set region "core"
+    set used 0.0
+    foreach inst $cells {
+        set used [expr {$used + [cell_area $inst]}]
+    }
+} else {
+    set column_left [$core xMin]
+    foreach inst $partitions {
+        set column_left [expr {max($column_left, [[$inst getBBox] xMax])}]
+    }
+    set window [list $column_left [$core yMin] [$core xMax] [$core yMax]]
+    set region [format "east column from x = %.2f um" [um $column_left]]
+    set used 0.0
+    set channel_repeaters 0
+    foreach inst $cells {
+        set inside [expr {[[$inst getBBox] xMin] >= $column_left}]
+        if {!$inside && [repeater $inst]} {
+            incr channel_repeaters
+            continue
+        }
+        set used [expr {$used + [cell_area $inst]}]
+    }
+    set region "$region, $channel_repeaters channel repeaters left out"
+}
+lassign $window x0 y0 x1 y1
+set free [expr {double($x1 - $x0) * ($y1 - $y0)}]
+foreach inst $macros {
+    set free [expr {$free - [keepout $inst $window]}]
+}
+set utilization [expr {100.0 * $used / $free}]
+set detail [format "%.1f%% (%.0f um2 of cells over %.0f um2, %s)" $utilization [um2 $used] [um2 $free] $region]
+
+# The specification sets the start, so the placed start is judged and the
+# final figure is reported against it
+set target    $::env(LAYOUT_UTILIZATION)
+set tolerance $::env(LAYOUT_UTILIZATION_TOLERANCE)
+if {$stage eq "start"} {
+    result [expr {abs($utilization - $target) <= $tolerance}] utilization \
+        "$detail, start $target% within $tolerance points"
+} else {
+    puts "NOTE utilization: $detail, start $target%"
+}
+
+# -----------------------------------------------------------------------------
+# Threshold mix
+# -----------------------------------------------------------------------------
+
+if {$stage ne "start"} {
+    set slvt 0
+    foreach inst $cells {
+        if {[string match *_SL [[$inst getMaster] getName]]} {
+            incr slvt
+        }
+    }
+    set limit $::env(LAYOUT_SLVT_LIMIT)
+    set share [expr {[llength $cells] ? 100.0 * $slvt / [llength $cells] : 100.0}]
+    result [expr {$share <= $limit}] slvt \
+        [format "%.1f%% of %d cells (%d SLVT), at most %s%%" $share [llength $cells] $slvt $limit]
+}
+
+# -----------------------------------------------------------------------------
+# Plain channels
+# -----------------------------------------------------------------------------
+
+# From every partition edge to the nearest partition that faces it, or else
+# to the die edge. A gap that holds a macro is a logic region, not a channel.
+proc facing {box other side} {
+    switch -- $side {
+        west  { set gap [expr {[$box xMin] - [$other xMax]}]; set overlap [expr {min([$box yMax], [$other yMax]) - max([$box yMin], [$other yMin])}] }
+        east  { set gap [expr {[$other xMin] - [$box xMax]}]; set overlap [expr {min([$box yMax], [$other yMax]) - max([$box yMin], [$other yMin])}] }
+        south { set gap [expr {[$box yMin] - [$other yMax]}]; set overlap [expr {min([$box xMax], [$other xMax]) - max([$box xMin], [$other xMin])}] }
+        north { set gap [expr {[$other yMin] - [$box yMax]}]; set overlap [expr {min([$box xMax], [$other xMax]) - max([$box xMin], [$other xMin])}] }
+    }
+    return [expr {$gap >= 0 && $overlap > 0 ? $gap : -1}]
+}
+
+proc gap_region {box side gap} {
+    switch -- $side {
+        west  { return [list [expr {[$box xMin] - $gap}] [$box yMin] [$box xMin] [$box yMax]] }
+        east  { return [list [$box xMax] [$box yMin] [expr {[$box xMax] + $gap}] [$box yMax]] }
+        south { return [list [$box xMin] [expr {[$box yMin] - $gap}] [$box xMax] [$box yMin]] }
+        north { return [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $gap}]] }
+    }
+}
+
+if {$stage ne "start" && [llength $partitions]} {
+    set limit $::env(LAYOUT_CHANNEL_LIMIT)
+    set judged {}
+    set widest 0.0
+    set plain 0
+    set channel_misses 0
+    foreach inst $partitions {
+        set box [$inst getBBox]
+        foreach side {west east south north} {
+            set gap -1
+            set neighbour "die edge"
+            foreach other $partitions {
+                if {$other eq $inst} {
+                    continue
+                }
+                set found [facing $box [$other getBBox] $side]
+                if {$found >= 0 && ($gap < 0 || $found < $gap)} {
+                    set gap $found
+                    set neighbour [$other getName]
+                }
+            }
+            if {$gap < 0} {
+                switch -- $side {
+                    west  { set gap [expr {[$box xMin] - [$die xMin]}] }
+                    east  { set gap [expr {[$die xMax] - [$box xMax]}] }
+                    south { set gap [expr {[$box yMin] - [$die yMin]}] }
+                    north { set gap [expr {[$die yMax] - [$box yMax]}] }
+                }
+            }
+
+            set key [lsort [list [$inst getName] $neighbour]]
+            if {$neighbour eq "die edge"} {
+                set key [list [$inst getName] $side]
+            }
+            if {$key in $judged} {
+                continue
+            }
+            lappend judged $key
+
+            set holders {}
+            foreach macro $macros {
+                if {[keepout $macro [gap_region $box $side $gap]] > 0} {
+                    lappend holders [$macro getName]
+                }
+            }
+            set label [format "%-9s %-5s to %-9s" [$inst getName] $side $neighbour]
+            if {[llength $holders]} {
+                puts [format "NOTE channel %s %7.2f um, a region with %s" $label [um $gap] [join $holders {, }]]
+                continue
+            }
+            set width [um $gap]
+            incr plain
+            set widest [expr {max($widest, $width)}]
+            if {$width > $limit} {
+                puts [format "FAIL channel %s %7.2f um, over %s um" $label $width $limit]
+                incr channel_misses
+                incr misses
+            } else {
+                puts [format "PASS channel %s %7.2f um" $label $width]
+            }
+        }
+    }
+    if {!$channel_misses} {
+        result 1 channels [format "%d plain channels, widest %.2f um, at most %s um" \
+                               $plain $widest $limit]
+    }
+} elseif {$stage ne "start"} {
+    puts "NOTE channels: [$block getName] holds no partition, so it has no channels"
+}
+
+# -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
+
+if {$misses} {
+    puts "LAYOUT CHECK FAILED: $misses misses"
+    exit 1
+}
+puts "LAYOUT CHECK PASSED"
