@@ -21,6 +21,8 @@ GPL_HOOKS       = flow/scripts/scan_stitch.tcl
 PLACE_HOOKS     = flow/scripts/place_repair.tcl
 CTS_HOOKS       = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
 
+include flow/late.mk
+
 # -----------------------------------------------------------------------------
 # Stages of one level
 # -----------------------------------------------------------------------------
@@ -28,7 +30,7 @@ CTS_HOOKS       = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
 # $(1) short name, $(2) level, $(3) input of the early sign-off run
 define LEVEL_RULES
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-gpl $(1)-place $(1)-cts
+.PHONY: $(1)-synth $(1)-floorplan $(1)-gpl $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final
 .PHONY: $(1)-report $(1)-check $(1)-check-selftest $(1)-stage-selftest $(1)-early
 
 $(1)-synth:
@@ -55,6 +57,21 @@ $(1)-place: $(1)-gpl
 $(1)-cts: $(1)-place
 	$(STAGE) $(2) cts place 4_cts.odb "" "$(call LAYOUT_FILES,$(2)) $(CTS_HOOKS)" \
 	    do-cts
+
+$(1)-grt: $(1)-cts
+	env $(LATE_STAGE_SETTINGS) \
+	$(STAGE) $(2) grt cts 5_1_grt.odb "" "$(call LAYOUT_FILES,$(2)) $(LATE_FILES)" \
+	    do-5_1_grt
+
+$(1)-route: $(1)-grt
+	env $(LATE_STAGE_SETTINGS) \
+	$(STAGE) $(2) route grt 5_route.odb "" "$(call LAYOUT_FILES,$(2)) $(LATE_FILES)" \
+	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(1)-final: $(1)-route
+	env $(LATE_STAGE_SETTINGS) \
+	$(STAGE) $(2) final route 6_final.gds "" "$(call LAYOUT_FILES,$(2)) $(LATE_FILES)" \
+	    do-finish do-gds
 
 $(1)-report: $(1)-place
 	DB_FILE=$(call RESULTS,$(2))/3_place.odb REPORT_DIR=build/$(2)/place \

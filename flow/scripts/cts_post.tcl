@@ -3,10 +3,45 @@
 # =============================================================================
 
 # Macro clock pins on the register tree
+# Each pin gets a buffer of its own, placed at the pin and fed from the net
+# two buffers ahead of the register's leaf. Hung on the leaf net itself, the
+# pin sat at the end of a long leaf wire, about 200 ps after the registers.
+# Fed two levels up, the SRAM is clocked a little before its registers,
+# which its 50 ps input hold and its 218 ps read both need.
+proc tree_net_above {net} {
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+            if {[string match BUF* [[$driver getMaster] getName]]} {
+                return [[$driver findITerm A] getNet]
+            }
+        }
+    }
+    return $net
+}
+
+set block  [ord::get_db_block]
+set buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set count  0
 foreach tap $::macro_clock_taps {
     lassign $tap iterm flop
-    $iterm connect [[$flop findITerm CLK] getNet]
+    set source [tree_net_above [tree_net_above [[$flop findITerm CLK] getNet]]]
+
+    set name  sram_clock_[incr count]
+    set inst  [odb::dbInst_create $block $buffer ${name}_buffer]
+    set net   [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $source
+    [$inst findITerm Y] connect $net
+    $iterm connect $net
+
+    set pin [$iterm getBBox]
+    set x   [expr {max([[$block getCoreArea] xMin], [$pin xMin] - 2 * [$block getDbUnitsPerMicron])}]
+    $inst setLocation $x [$pin yMin]
+    $inst setPlacementStatus PLACED
 }
+utl::info FLW 943 "$count macro clock pins joined the register tree"
+global_connect
 
 # Port budgets count from the mean register clock arrival once the tree
 # exists, so the constraints are read again.
@@ -14,9 +49,10 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 
 report_worst_slack -max -digits 1

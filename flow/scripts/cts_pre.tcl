@@ -6,10 +6,11 @@
 # platform's clock wire estimate.
 set_wire_rc -clock -layer M5
 
-# The tree builder would give the macros a tree of their own, clocked ahead
+# The tree builder would give the SRAMs a tree of their own, clocked ahead
 # of the registers. Their clock pins come off here and join the register tree
-# afterwards, at the leaf of the register that drives their write data, so
-# that the hold check at the macro sees no skew between the two.
+# afterwards through a buffer of their own, beside the register that drives
+# their write data (their read address for a read clock).
+
 proc data_register {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
@@ -34,31 +35,28 @@ proc data_register {iterm} {
     return ""
 }
 
+# Data pin behind each clock pin
+set data_pins {clk wd_in rclk raddr_in wclk wdata_in}
+
 set ::macro_clock_taps {}
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![string match fake* [$master getName]]} {
         continue
     }
-    set clock_pins {}
-    set register ""
-    foreach iterm [$inst getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {[string match *clk $pin]} {
-            if {[$iterm getNet] ne "NULL"} {
-                lappend clock_pins $iterm
-            }
-        } elseif {$register eq "" && [$iterm isInputSignal] && [regexp {^(wd_in|wdata_in)} $pin]} {
-            set register [data_register $iterm]
+    foreach {clock_pin data_pin} $data_pins {
+        set clock [$inst findITerm $clock_pin]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+            continue
         }
-    }
-    if {$register eq ""} {
-        utl::warn FLW 941 "[$inst getName]: no register found behind its write data, clock pins kept"
-        continue
-    }
-    foreach iterm $clock_pins {
-        $iterm disconnect
-        lappend ::macro_clock_taps [list $iterm $register]
+        set register [data_register [$inst findITerm ${data_pin}\[0\]]]
+        if {$register eq ""} {
+            utl::warn FLW 941 "[$inst getName]/$clock_pin: no register behind $data_pin, pin kept on the tree"
+            continue
+        }
+        $clock disconnect
+        lappend ::macro_clock_taps [list $clock $register]
     }
 }
 utl::info FLW 942 "[llength $::macro_clock_taps] macro clock pins held off the tree"

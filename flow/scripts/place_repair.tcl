@@ -11,6 +11,7 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 
 report_worst_slack -max -digits 1
