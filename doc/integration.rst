@@ -150,3 +150,142 @@ mju (top)       0 to 3          ``scan_in[3:0]``
 
 ``scan_out`` uses the same numbering. The ring-domain flops of each level
 are the tail of its chain 3, behind a lockup latch.
+
+9. Flat timing and layout checks
+================================
+
+The assembled unit is timed flat and its layout measured by the project's
+own scripts, which cover what the sign-off of each level leaves out. Each
+prints one PASS or FAIL line for every item and exits non-zero on a FAIL, on
+a missing input or when it stops before its verdict.
+
+9.1 Flat timing
+---------------
+
+Flat timing runs OpenSTA once for each mode (func, shift) and corner (SS with
+the kit's WC libraries, FF with its BC libraries), at most two sessions at a
+time. Each session reads the LVT, RVT and SLVT libraries of its corner with
+the typical views of ``fakeram_256x128`` and ``fakeregfile_128x64``, the
+final netlist of each level from its whole sign-off run, and links ``mju``.
+The slice netlist is read once and serves all four instances. The top's SPEF
+is read at the top and each partition's SPEF under its instance path. The
+top's SDC of the mode is then read with clocks propagated.
+
+The top's constraints name only the top's own cells, so each partition's own
+exceptions, case analysis and macro derates are read from its SDC of the same
+mode and applied under every instance path. The partition's port delays,
+drivers and global derates are not applied, because the top's wires and
+derates take their place. A partition constraint that the script cannot read
+stops the session.
+
+The items of a session are listed below.
+
+================  ==========================================================
+Item              Passes when
+================  ==========================================================
+inputs            every netlist, SPEF, SDC and library is present
+link              every cell other than taps and fillers has a timing view
+instances         four ``mju_slice`` and one ``mju_ingest`` are found
+parasitics        no driver is unannotated or partially annotated
+clocks            clocks are propagated
+setup, hold       worst slack is at least 0 ps in the session
+port_names        every boundary crossing of a path maps to a partition port
+budgets           no partition port misses its budget (func only)
+port_skew         every register on a boundary path is within 30 ps of the
+                  mean clock arrival of the unit
+================  ==========================================================
+
+The worst paths, the worst paths through a partition boundary and the
+``check_setup`` report are written beside the log. Hold inside a partition
+can read a few picoseconds worse flat than in the partition's own run, so a
+partition closed at exactly 0 ps of hold slack can fail here.
+
+9.2 Port budget table
+---------------------
+
+The budget table compares the budget that each partition's own SDC gives a
+port with the figure seen at that port in the flat design. Setup budgets are
+judged in the func session at SS and hold budgets in the func session at FF.
+Both figures count from the mean clock arrival at the registers of the
+partition that owns the port, as the budgets do.
+
+==========  ==========================================================  ============
+Port        Flat figure                                                 Met when
+==========  ==========================================================  ============
+input       latest arrival at the first cell pin inside the partition   at most the
+            (setup) or earliest arrival (hold)                          budget
+output      time still needed outside, the period plus the mean         at most the
+            arrival less the setup uncertainty and the required time    budget
+            at the last cell pin inside (setup)
+output      mean arrival plus the hold uncertainty less the hold        at least the
+            required time at the last cell pin inside (hold)            budget
+==========  ==========================================================  ============
+
+The figures are taken at cell pins because the timer has no arrival at a
+hierarchical pin. The wire between the port and its buffer inside the
+partition therefore counts as outside. This is pessimistic for setup and
+optimistic for hold by that wire's delay, which is small because the port
+buffers stand at the pins. The table has one row for each instance, port
+group and clock, with the worst bit of the group and the register or port at
+the far end of its path. Ports that have a budget but no flat path are listed
+with the reason (unloaded at the top, tied off at the top, or constant in the
+mode).
+
+9.3 Clock arrival at partition ports
+------------------------------------
+
+The registers on port paths are the launching and capturing registers inside
+a partition of every path that crosses its boundary. The clock arrival of a
+register is taken midway between its early and late arrival, and the
+register macros are left out of the mean. Each port register must lie within
+30 ps of the mean arrival over all registers of the unit, because both sides
+of a boundary count their budgets from that mean. The figure is the smaller
+of the two that the sign-off allows on ASAP7 (5% of the period or 30 ps),
+since the specification gives none. The check needs a clock tree and fails
+with ideal clocks.
+
+9.4 Layout checks
+-----------------
+
+The layout checks read a level's database in OpenROAD. Utilization follows
+the Flegetonte-MJU Specification, section 5.6. The start of 54% is judged
+after global placement, within 2 points as in the floorplan check of CI, and
+the final database reports its figure against it. The SLVT share counts
+cells whose master is an SLVT cell over all standard cells, taps, fillers and
+decaps aside, and must be at most 35% at each level.
+
+A plain channel is the gap from a partition edge to the nearest partition
+that faces it, or else to the die edge. A gap that holds a macro is the east
+column, which is a logic region and not a channel. Every plain channel must
+be at most 12 um wide.
+
+9.5 Make targets
+----------------
+
+The checks and their selftests are run by the targets below. Each selftest
+feeds its check a bad copy of an input and passes only when the check fails
+on it with the expected line.
+
+==========================  ====================================================  ===================================================
+Target                      Check                                                 Selftest input
+==========================  ====================================================  ===================================================
+``flat-timing``             four sessions, budget table and port skew             ``flat-timing-selftest``: a missing partition
+                                                                                  netlist, the clock period cut to 300 ps, the top
+                                                                                  SPEF without 200 nets
+``flat-budgets``            the two func sessions and their budget tables         ``flat-budgets-selftest``: the slice's step input
+                                                                                  budget cut to 0 ps
+(part of ``flat-timing``)   port skew                                             ``flat-skew-selftest``: the register behind
+                                                                                  ``bcast_valid`` clocked through six buffers
+``layout-checks``           utilization, SLVT share and channels of every level   ``layout-checks-selftest``: every cell swapped to
+                                                                                  SLVT, ``u_slice0`` moved 6 um north, every
+                                                                                  fourth cell removed
+==========================  ====================================================  ===================================================
+
+The inputs are make variables. ``FLAT_TOP``, ``FLAT_SLICE`` and
+``FLAT_INGEST`` name the whole sign-off run folders (build/signoff/mju_whole,
+build/signoff/mju_slice_whole and build/signoff/mju_ingest_whole), and
+``LAYOUT_SOURCE`` names the final database (6_final). Until the levels are
+routed, ``make flat-placed-views`` writes each placed level's netlist and
+placement-estimated SPEF in the same layout, ``FLAT_VIEWS=placed`` times
+those with ideal clocks, and ``LAYOUT_SOURCE=3_place`` measures the placed
+databases. Figures from those inputs are estimates.

@@ -79,8 +79,13 @@ link_design mju
 # Physical-only cells have no timing view; anything else without one would
 # leave a hole in the paths
 set black_boxes {}
+set leaf_cells 0
 foreach cell [get_cells -hierarchical *] {
-    if {[get_property $cell is_hierarchical] || [$cell liberty_cell] ne "NULL"} {
+    if {[get_property $cell is_hierarchical]} {
+        continue
+    }
+    incr leaf_cells
+    if {[$cell liberty_cell] ne "NULL"} {
         continue
     }
     set master [get_property $cell ref_name]
@@ -89,7 +94,7 @@ foreach cell [get_cells -hierarchical *] {
     }
 }
 result [expr {[dict size $black_boxes] == 0}] link \
-    [expr {[dict size $black_boxes] ? "cells without a timing view: $black_boxes" : "every logic cell has a timing view"}]
+    [expr {[dict size $black_boxes] ? "cells without a timing view: $black_boxes" : "$leaf_cells leaf cells, every logic cell with a timing view"}]
 
 # Partition instances by query
 set instances {}
@@ -236,9 +241,9 @@ set hold_tns  [total_negative_slack -min]
 result [expr {$setup_wns >= 0}] setup [format "WNS %.1f ps, TNS %.1f ps ($mode, $corner)" $setup_wns $setup_tns]
 result [expr {$hold_wns >= 0}]  hold  [format "WNS %.1f ps, TNS %.1f ps ($mode, $corner)" $hold_wns $hold_tns]
 
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap fanout} -digits 1 > $out/setup.rpt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap fanout} -digits 1 > $out/hold.rpt
 
 check_setup -verbose > $out/check_setup.rpt
@@ -249,9 +254,9 @@ check_setup -verbose > $out/check_setup.rpt
 
 set boundary_pins [get_pins [lmap instance [dict keys $instances] {string cat $instance /*}]]
 
-report_checks -path_delay max -through $boundary_pins -group_path_count 20 -endpoint_path_count 1 \
+report_checks -path_delay max -through $boundary_pins -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap fanout} -digits 1 > $out/boundary_setup.rpt
-report_checks -path_delay min -through $boundary_pins -group_path_count 20 -endpoint_path_count 1 \
+report_checks -path_delay min -through $boundary_pins -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap fanout} -digits 1 > $out/boundary_hold.rpt
 
 # The slow corner judges setup budgets and the fast corner hold budgets

@@ -21,6 +21,11 @@ expect() {
         echo "FAIL selftest $case_name: the check passed on a bad input"
         exit 1
     fi
+    if grep -q "stopped before its verdict" "$work/result.txt"; then
+        cat "$work/result.txt"
+        echo "FAIL selftest $case_name: the check stopped before its verdict"
+        exit 1
+    fi
     if ! grep -E -q "$pattern" "$work/result.txt"; then
         cat "$work/result.txt"
         echo "FAIL selftest $case_name: no line matching '$pattern'"

@@ -36,11 +36,11 @@ switch -- $::env(MUTATION) {
     }
     channel {
         set inst [$block findInst $::env(MUTATE_INSTANCE)]
-        set shift [ord::microns_to_dbu $::env(MUTATE_SHIFT)]
+        lassign $::env(MUTATE_SHIFT) dx dy
         lassign [$inst getLocation] x y
         $inst setPlacementStatus PLACED
-        $inst setLocation [expr {$x + $shift}] $y
-        puts "mutate: [$inst getName] moved by $::env(MUTATE_SHIFT) um"
+        $inst setLocation [expr {$x + [ord::microns_to_dbu $dx]}] [expr {$y + [ord::microns_to_dbu $dy]}]
+        puts "mutate: [$inst getName] moved by ($::env(MUTATE_SHIFT)) um"
     }
     utilization {
         # Every fourth cell removed

@@ -28,6 +28,11 @@ expect() {
         echo "FAIL selftest $case_name: the check passed on a bad database"
         exit 1
     fi
+    if grep -q "stopped before its verdict" "$work/result.txt"; then
+        cat "$work/result.txt"
+        echo "FAIL selftest $case_name: the check stopped before its verdict"
+        exit 1
+    fi
     if ! grep -E -q "$pattern" "$work/result.txt"; then
         cat "$work/result.txt"
         echo "FAIL selftest $case_name: no line matching '$pattern'"
@@ -45,11 +50,10 @@ case $case_name in
         expect final "^FAIL slvt: "
         ;;
 
-    # u_slice1 moved 6 um east, which widens the channel between the slice
-    # columns to 18 um
+    # u_slice0 moved 6 um north, which widens the spine to 18 um
     channel)
-        mutate MUTATION=channel MUTATE_INSTANCE=u_slice1 MUTATE_SHIFT=6
-        expect final "^FAIL channel u_slice0 +east +to u_slice1 "
+        mutate MUTATION=channel MUTATE_INSTANCE=u_slice0 "MUTATE_SHIFT=0 6"
+        expect final "^FAIL channel u_slice0 +south +to u_slice2 +1[78]\\.[0-9]+ um"
         ;;
 
     # Every fourth cell removed, about 13 points below the start
