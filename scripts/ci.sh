@@ -31,7 +31,7 @@ lane_function() {
     check lock          signoff lock
     check model         make model-test
     check xcheck        make xcheck-selftest
-    check bench         make bench BENCH_CHECKS=lock,design,bench,mutants
+    check bench         make bench BENCH_CHECKS=lock,design,bench,mutants,coverage
 }
 
 # Lane: slice placement with its own checks and early sign-off
