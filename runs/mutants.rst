@@ -27,6 +27,7 @@ Commit                         All         Control
 =============================  ==========  ==========
 ``e1cc440``                    22 of 30    16 of 20
 ``4b4c825``                    27 of 30    17 of 20
+``128dbc5``                    27 of 30    19 of 20
 =============================  ==========  ==========
 
 Three survivors of the draw remain at ``4b4c825``. Reading the mutated lines
@@ -45,3 +46,9 @@ The last point is a weakness of the test set, listed here rather than hidden
 by the score. A directed run that fills a write register behind a long pass
 would need insertions during multi-step passes, which the window controller
 does not issue.
+
+The window controller does insert during a count-only pass, which takes no
+credit and steps in every cycle. At ``128dbc5`` the positions run holds an
+insertion behind a full write register during such a pass, and the mirror's
+check held at 0 is caught (runs/coverage.rst). The survivors of that draw
+are listed there.

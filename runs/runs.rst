@@ -42,5 +42,10 @@ Runs R1 to R3 rebuilt every level from a clean checkout of ``3a9956a`` with
 are the reference figures of this state. The layout pictures in runs/images/
 are drawn by flow/scripts/layout_image.py from their placed databases.
 
+The bench's coverage at ``128dbc5`` is 99.68% of lines and 99.27% of
+branches at the top, 99.12% and 99.13% in the slice and 100% and 99.21% in
+the ingest, and its mutant score is 27 of 30 and 19 of 20 in control
+(runs/coverage.rst). The function lane of CI with coverage took 6 min 31 s.
+
 The records of the runs that decided something are runs/partitions.rst,
-runs/top.rst, runs/lanes.rst and runs/mutants.rst.
+runs/top.rst, runs/lanes.rst, runs/mutants.rst and runs/coverage.rst.

@@ -25,7 +25,8 @@ Figures come from the runs named in the last column (runs/runs.rst).
 |---|---|---|---|
 | Compare rate, sustained as-of | at least 3.96 a lane a cycle | 3.9935 | bench `test=workload`, `9a40f6d` |
 | First pair after acceptance | at most 20 cycles | 15 | bench `test=workload`, `9a40f6d` |
-| Bench mutants | 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 | `--only bench,mutants`, `4b4c825` |
+| Bench mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | CI function lane, `128dbc5` |
+| Bench coverage | 90% of lines and of branches | 99.68% and 99.27% | CI function lane, `128dbc5` |
 | Setup at SS, placed, `mju_slice` | 0 ps (trial target about -45 ps) | 0.0 ps | R1, `make slice-place` at `3a9956a` |
 | Setup at SS, placed, `mju_ingest` | 0 ps | -2.7 ps | R2, `make ingest-place` at `3a9956a` |
 | Setup at SS, placed, `mju` | 0 ps | -35.8 ps (outer store write data) | R3, `make mju-place` at `3a9956a` |
@@ -50,7 +51,7 @@ The test command, which CI runs, is:
 
 It runs in parallel lanes: `signoff lock`, the reference model's tests, the
 four-state reset check with its failing copy, `signoff run signoff/mju.toml
---only lock,design,bench,mutants`, `mju_slice` through global placement with
+--only lock,design,bench,mutants,coverage`, `mju_slice` through global placement with
 the floorplan, stage and scan shift checks, and `signoff run --early` on the
 placed slice, the ingest netlist and the top netlist. It prints `N passed,
 N failed` and takes about 25 minutes on 15 cores.
@@ -90,12 +91,9 @@ written by `scripts/designs.py`, and `tests/cases/directed.mem` by
 - Clock trees, routing, GDS and a whole sign-off run of every level. The
   first clock tree runs of the slice stopped in hold repair (RSZ-0060,
   runs/partitions.rst).
-- Flat timing across the levels, the per-port budget table, IR drop, and
-  coverage in CI.
+- Flat timing across the levels, the per-port budget table and IR drop.
 - The levels are larger than the cell estimates of the specification (slice
   27,605, ingest 34,894, top 13,813 cells at synthesis), and the outline grew
   from about 378 x 198 um to 526.77 x 205.2 um (runs/partitions.rst).
 - The slice keeps four lanes although three come nearer its cell estimate
   (runs/lanes.rst).
-- The full-register path of the ingest's write-register mirror is not
-  exercised by the bench (runs/mutants.rst).
