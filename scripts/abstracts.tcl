@@ -47,7 +47,19 @@ if {$stage >= 4} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-estimate_parasitics -placement
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+
+# A routed database is extracted with the kit's rules, as sign-off does. The
+# placement estimate gives the clock tree about 40 ps more latency than the
+# routed tree has, which a top balanced to it would carry as a hold miss.
+if {$stage >= 5} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+    estimate_parasitics -placement
+}
 
 # -----------------------------------------------------------------------------
 # Views
