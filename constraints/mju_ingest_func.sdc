@@ -47,6 +47,8 @@ set_load 10 [all_outputs]
 # Port budgets (ps)
 # -----------------------------------------------------------------------------
 
+# Scan ports carry data only in shift. In function they get half the period,
+# as in shift, so that a chain may end away from its port.
 set budget(stream_in)  400
 set budget(stream_out) 400
 set budget(step_out)   664
@@ -54,8 +56,8 @@ set budget(return_in)  664
 set budget(record_out) 664
 set budget(retire_in)  664
 set budget(reset_in)   664
-set budget(scan_in)    664
-set budget(scan_out)   664
+set budget(scan_in)    445
+set budget(scan_out)   445
 set budget(ring_in)    2000
 set budget(ring_out)   2000
 

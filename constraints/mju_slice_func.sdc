@@ -46,13 +46,15 @@ set_load 10 [all_outputs]
 # Port budgets (ps)
 # -----------------------------------------------------------------------------
 
+# Scan ports carry data only in shift. In function they get half the period,
+# as in shift, so that a chain may end away from its port.
 set budget(step_in)    664
 set budget(return_out) 664
 set budget(match_out)  664
 set budget(match_in)   664
 set budget(reset_in)   664
-set budget(scan_in)    664
-set budget(scan_out)   664
+set budget(scan_in)    445
+set budget(scan_out)   445
 set budget(ring_in)    2000
 set budget(ring_out)   2000
 

@@ -588,14 +588,15 @@ the mean clock arrival at its registers.
 Ports                                           Func        Shift
 ==============================================  ==========  ===========
 ``bcast_``, ``ins_``, ``crd_``, ``dead_``,      664 ps      5 ns
-``match_``, ``orec_``, ``ret_``, ``rst_n``,
-scan ports
+``match_``, ``orec_``, ``ret_``, ``rst_n``
 ``outer_``, ``inner_`` (ingest)                 400 ps      5 ns
+scan ports                                      445 ps      5 ns
 ring ports                                      2.0 ns      5 ns
 ==============================================  ==========  ===========
 
 The ingest's stream ports get the top's 355 ps plus about 45 ps for the west
-channel's port buffer and wire. The per-port table that compares each budget
+channel's port buffer and wire. Scan ports carry data only in shift, so in
+function they get half the period, which lets a chain end away from its port. The per-port table that compares each budget
 with its flat arrival needs flat timing of the routed levels, which has not
 been run.
 

@@ -36,6 +36,13 @@ modes      = ["func"]
 input_pct  = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
+# Scan ports carry data only in shift, and keep half the period in function
+[[timing.port]]
+name       = ["scan_*"]
+modes      = ["func"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
