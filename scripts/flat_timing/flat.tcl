@@ -76,7 +76,7 @@ foreach {level folder sdc} $levels {
 }
 link_design mju
 
-# Physical-only cells have no timing view; anything else without one would
+# Physical-only cells have no timing view. Any other cell without one would
 # leave a hole in the paths
 set black_boxes {}
 set leaf_cells 0
@@ -249,38 +249,13 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_
 check_setup -verbose > $out/check_setup.rpt
 
 # -----------------------------------------------------------------------------
-# Boundary paths
-# -----------------------------------------------------------------------------
-
-set boundary_pins [get_pins [lmap instance [dict keys $instances] {string cat $instance /*}]]
-
-report_checks -path_delay max -through $boundary_pins -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-    -fields {slew cap fanout} -digits 1 > $out/boundary_setup.rpt
-report_checks -path_delay min -through $boundary_pins -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-    -fields {slew cap fanout} -digits 1 > $out/boundary_hold.rpt
-
-# The slow corner judges setup budgets and the fast corner hold budgets
-set side [expr {$corner eq "fast" ? "min" : "max"}]
-set paths [find_timing_paths -path_delay $side -through $boundary_pins \
-               -group_path_count 1000000 -endpoint_path_count 4 -unique_paths_to_endpoint]
-
-set boundary_slack ""
-foreach path $paths {
-    set slack [get_property $path slack]
-    if {$boundary_slack eq "" || $slack < $boundary_slack} {
-        set boundary_slack $slack
-    }
-}
-puts [format "NOTE boundary: %d paths cross a partition boundary, worst %s slack %s ps" \
-          [llength $paths] [expr {$side eq "max" ? "setup" : "hold"}] \
-          [expr {$boundary_slack eq "" ? "none" : [format %.1f $boundary_slack]}]]
-
-# -----------------------------------------------------------------------------
 # Clock arrival at registers
 # -----------------------------------------------------------------------------
 
 # Latencies as the budgets count them, midway between early and late, with
-# the macros' clock pins left out
+# the macros' clock pins left out. They are taken before the boundary paths
+# are found, because the arrival search frees the path objects that
+# find_timing_paths returned.
 proc owner {name} {
     global instances
     if {[regexp {^([^/]+)/} $name -> head] && [dict exists $instances $head]} {
@@ -324,6 +299,33 @@ proc mean_arrival {clock level} {
     }
     return 0.0
 }
+
+# -----------------------------------------------------------------------------
+# Boundary paths
+# -----------------------------------------------------------------------------
+
+set boundary_pins [get_pins [lmap instance [dict keys $instances] {string cat $instance /*}]]
+
+report_checks -path_delay max -through $boundary_pins -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > $out/boundary_setup.rpt
+report_checks -path_delay min -through $boundary_pins -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > $out/boundary_hold.rpt
+
+# The slow corner judges setup budgets and the fast corner hold budgets
+set side [expr {$corner eq "fast" ? "min" : "max"}]
+set paths [find_timing_paths -path_delay $side -through $boundary_pins \
+               -group_path_count 1000000 -endpoint_path_count 4 -unique_paths_to_endpoint]
+
+set boundary_slack ""
+foreach path $paths {
+    set slack [get_property $path slack]
+    if {$boundary_slack eq "" || $slack < $boundary_slack} {
+        set boundary_slack $slack
+    }
+}
+puts [format "NOTE boundary: %d paths cross a partition boundary, worst %s slack %s ps" \
+          [llength $paths] [expr {$side eq "max" ? "setup" : "hold"}] \
+          [expr {$boundary_slack eq "" ? "none" : [format %.1f $boundary_slack]}]]
 
 # -----------------------------------------------------------------------------
 # Port figures
