@@ -20,6 +20,11 @@ BENCH_CHECKS ?= lock,design,bench
 ci:
 	scripts/ci.sh
 
+# Every level from synthesis to GDS, the whole sign-off of each and the own
+# checks. It takes hours and runs outside CI.
+signoff:
+	scripts/signoff.sh
+
 # -----------------------------------------------------------------------------
 # Function
 # -----------------------------------------------------------------------------

@@ -19,7 +19,8 @@ FLOORPLAN_HOOKS = flow/scripts/place_pins.tcl flow/scripts/place_macros.tcl \
                   flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl
 GPL_HOOKS       = flow/scripts/scan_stitch.tcl
 PLACE_HOOKS     = flow/scripts/place_repair.tcl
-CTS_HOOKS       = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+CTS_HOOKS       = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
+                  flow/scripts/clock_balance.tcl
 
 include flow/late.mk
 

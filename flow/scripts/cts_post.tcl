@@ -47,6 +47,7 @@ global_connect
 # exists, so the constraints are read again.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 estimate_parasitics -placement
 
 repair_timing_helper -max_buffer_percent 40

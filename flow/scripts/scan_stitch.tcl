@@ -128,7 +128,53 @@ proc pair_synchronizers {flops} {
     return $ordered
 }
 
-set core_flops [pair_synchronizers [snake_order $core_flops $band]]
+# Clock gate that drives a flop, or "" for a flop on the free clock
+proc gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal] && [string match ICG* [[[$candidate getInst] getMaster] getName]]} {
+            return [[$candidate getInst] getName]
+        }
+    }
+    return ""
+}
+
+# Each clock gate's flops stay together in the chain. A link between two
+# gated branches has little common clock path, so 5% OCV on both branches
+# cost it about 15 ps of hold, and nearly every link of a plain location
+# order needed a hold buffer. The groups follow each other in a snake over
+# their centres, and inside a group the flops follow the fine snake.
+proc grouped_order {flops band group_band} {
+    set groups {}
+    foreach inst $flops {
+        dict lappend groups [gate_of $inst] $inst
+    }
+    set keyed {}
+    dict for {gate members} $groups {
+        set x 0
+        set y 0
+        foreach inst $members {
+            lassign [center $inst] cx cy
+            incr x $cx
+            incr y $cy
+        }
+        set x [expr {$x / [llength $members]}]
+        set y [expr {$y / [llength $members]}]
+        set row [expr {$y / $group_band}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $along $gate]
+    }
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    set ordered {}
+    foreach item $keyed {
+        lappend ordered {*}[snake_order [dict get $groups [lindex $item 2]] $band]
+    }
+    return $ordered
+}
+
+set group_band [ord::microns_to_dbu 30]
+set core_flops [pair_synchronizers [grouped_order $core_flops $band $group_band]]
 set ring_flops [pair_synchronizers [snake_order $ring_flops $band]]
 
 # -----------------------------------------------------------------------------
