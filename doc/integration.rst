@@ -255,9 +255,9 @@ cells whose master is an SLVT cell over all standard cells, taps, fillers and
 decaps aside, and must be at most 35% at each level.
 
 A plain channel is the gap from a partition edge to the nearest partition
-that faces it, or else to the die edge. A gap that holds a macro is the east
-column, which is a logic region and not a channel. Every plain channel must
-be at most 12 um wide.
+that faces it, or else to the die edge. The gap east of the easternmost
+partitions is the east column, which holds the top's logic and is not a
+channel. Every plain channel must be at most 12 um wide.
 
 9.5 Make targets
 ----------------

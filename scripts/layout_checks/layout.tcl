@@ -148,7 +148,8 @@ if {$stage ne "start"} {
 # -----------------------------------------------------------------------------
 
 # From every partition edge to the nearest partition that faces it, or else
-# to the die edge. A gap that holds a macro is a logic region, not a channel.
+# to the die edge. The gap east of the easternmost partitions is the east
+# column, which holds logic and is no channel.
 proc facing {box other side} {
     switch -- $side {
         west  { set gap [expr {[$box xMin] - [$other xMax]}]; set overlap [expr {min([$box yMax], [$other yMax]) - max([$box yMin], [$other yMin])}] }
@@ -157,15 +158,6 @@ proc facing {box other side} {
         north { set gap [expr {[$other yMin] - [$box yMax]}]; set overlap [expr {min([$box xMax], [$other xMax]) - max([$box xMin], [$other xMin])}] }
     }
     return [expr {$gap >= 0 && $overlap > 0 ? $gap : -1}]
-}
-
-proc gap_region {box side gap} {
-    switch -- $side {
-        west  { return [list [expr {[$box xMin] - $gap}] [$box yMin] [$box xMin] [$box yMax]] }
-        east  { return [list [$box xMax] [$box yMin] [expr {[$box xMax] + $gap}] [$box yMax]] }
-        south { return [list [$box xMin] [expr {[$box yMin] - $gap}] [$box xMax] [$box yMin]] }
-        north { return [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $gap}]] }
-    }
 }
 
 if {$stage ne "start" && [llength $partitions]} {
@@ -207,15 +199,9 @@ if {$stage ne "start" && [llength $partitions]} {
             }
             lappend judged $key
 
-            set holders {}
-            foreach macro $macros {
-                if {[keepout $macro [gap_region $box $side $gap]] > 0} {
-                    lappend holders [$macro getName]
-                }
-            }
             set label [format "%-9s %-5s to %-9s" [$inst getName] $side $neighbour]
-            if {[llength $holders]} {
-                puts [format "NOTE channel %s %7.2f um, a region with %s" $label [um $gap] [join $holders {, }]]
+            if {$side eq "east" && $neighbour eq "die edge" && [$box xMax] == $column_left} {
+                puts [format "NOTE channel %s %7.2f um, the east column" $label [um $gap]]
                 continue
             }
             set width [um $gap]
