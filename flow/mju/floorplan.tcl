@@ -105,16 +105,19 @@ foreach slice $slices slot $slots {
 # Outer store
 # -----------------------------------------------------------------------------
 
-# The key and payload register files stand on the east edge of the core,
-# either side of the spine's axis, pins facing west into the merge and the
-# output stage
-set axis [expr {$south_y + $slice_height + $spine / 2.0}]
-set store_x [expr {$core_right - $store_width}]
+# The key and payload register files stand at the north end of the east
+# edge, pins facing west. The outer records arrive there from the north
+# channel, so their input registers and the write data sit beside the pins.
+# place_macro rounds a location up to the 48 nm grid, which would lift the
+# upper file past the core's edge, so the location is rounded down first.
+set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+set store_x  [expr {$core_right - $store_width}]
+set store_y  [expr {floor(($core_top - $store_height) / 0.048) * 0.048}]
 
 place_macro -macro_name [[lindex $stores 0] getName] \
-    -location [list $store_x $axis] -orientation R0
+    -location [list $store_x $store_y] -orientation R0
 place_macro -macro_name [[lindex $stores 1] getName] \
-    -location [list $store_x [expr {$axis - $store_height}]] -orientation R0
+    -location [list $store_x [expr {$store_y - $store_height}]] -orientation R0
 
 foreach instance [concat $ingest $slices $stores] {
     $instance setPlacementStatus FIRM

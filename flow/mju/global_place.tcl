@@ -27,11 +27,49 @@ foreach row [$block getRows] {
     }
 }
 
+# The timing-driven placer keeps the buffers that it adds on the way. A
+# buffer in a channel stays there only if its chain of repeaters reaches a
+# port or a partition pin. The register files count as the column's cells. One between two cells of the column is moved with
+# them, since left behind it sent the store's write data on a 600 um detour.
+proc reaches_boundary {instance} {
+    set front [list $instance]
+    set seen  [list $instance]
+    while {[llength $front]} {
+        set next {}
+        foreach repeater $front {
+            foreach iterm [$repeater getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                if {[llength [$net getBTerms]]} {
+                    return 1
+                }
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    set name [[$neighbour getMaster] getName]
+                    if {[[$neighbour getMaster] isBlock] && ![string match fake* $name]} {
+                        return 1
+                    }
+                    if {[regexp {^(BUF|HB|INV)} $name] && [lsearch -exact $seen $neighbour] < 0} {
+                        lappend seen $neighbour
+                        lappend next $neighbour
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return 0
+}
+
 set moved 0
 foreach instance [$block getInsts] {
     set master [$instance getMaster]
-    if {[$master isBlock] || [$instance isFixed]
-        || [regexp {^(TAPCELL|BUF|HB)} [$master getName]]} {
+    if {[$master isBlock] || [$instance isFixed] || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    if {[regexp {^(BUF|HB)} [$master getName]] && [reaches_boundary $instance]} {
         continue
     }
     set box [$instance getBBox]

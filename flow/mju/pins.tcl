@@ -136,9 +136,14 @@ spread_ports {clk rst_n} M4 west [list [list 1.0 [expr {$ingest_bottom - 1.0}]]]
 # The register files sit on the east edge, so the ports take the edge above
 # and below them
 set pair_ports [concat pair_valid pair_ready pair_hit pair_last [ports_matching pair_data*]]
-spread_ports $pair_ports M4 east [list \
-    [list 1.0 [expr {$store_bottom - 1.0}]] \
-    [list [expr {$store_top + 1.0}] [expr {$die_height - 1.0}]]]
+set pair_spans {}
+foreach span [list [list 1.0 [expr {$store_bottom - 1.0}]] \
+                   [list [expr {$store_top + 1.0}] [expr {$die_height - 1.0}]]] {
+    if {[lindex $span 1] - [lindex $span 0] >= 10.0} {
+        lappend pair_spans $span
+    }
+}
+spread_ports $pair_ports M4 east $pair_spans
 
 # -----------------------------------------------------------------------------
 # South: ring
