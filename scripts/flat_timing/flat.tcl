@@ -128,9 +128,9 @@ if {!$parsed} {
 } else {
     result [expr {$unannotated == 0 && $partial == 0}] parasitics \
         "$unannotated unannotated and $partial partially annotated drivers"
-}
-if {$unannotated || $partial} {
-    report_parasitic_annotation -report_unannotated > $out/unannotated.txt
+    if {$unannotated || $partial} {
+        report_parasitic_annotation -report_unannotated > $out/unannotated.txt
+    }
 }
 
 # -----------------------------------------------------------------------------
@@ -176,7 +176,8 @@ dict for {instance level} $instances {
     set record [dict get $partition_sdcs $level]
 
     foreach exception [dict get $record exceptions] {
-        lassign $exception command words
+        lassign $exception command original
+        set words $original
         set flat {}
         set empty 0
         while {[llength $words]} {
@@ -198,7 +199,7 @@ dict for {instance level} $instances {
             }
         }
         if {$empty} {
-            lappend unmatched "$instance: $command $words"
+            lappend unmatched "$instance: $command $original"
             continue
         }
         $command {*}$flat

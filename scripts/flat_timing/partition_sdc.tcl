@@ -2,10 +2,9 @@
 # partition_sdc.tcl - partition constraints read without a design
 # =============================================================================
 
-# The partition's SDC is evaluated in a child interpreter whose SDC commands
-# only record their arguments. Object queries return {@objects KIND PATTERNS},
-# which the flat session resolves under each instance path. A command that is
-# not listed here stops the read, so that nothing in the file goes unread.
+# The SDC runs in a child interpreter whose commands only record their
+# arguments. A command not listed here stops the read, so that nothing in the
+# file is skipped unseen.
 
 namespace eval partition_sdc {
     variable record
