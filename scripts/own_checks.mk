@@ -76,10 +76,10 @@ FLAT_SETTINGS = FLAT_TOP=$(FLAT_TOP) FLAT_SLICE=$(FLAT_SLICE) FLAT_INGEST=$(FLAT
 flat-timing:
 	$(FLAT_SETTINGS) scripts/flat_timing/run.sh func_slow func_fast shift_slow shift_fast
 
-# The budget table comes from the functional sessions
+# The budget tables come from the functional sessions of flat-timing, which
+# run again only when an input is newer than their logs
 flat-budgets:
-	$(FLAT_SETTINGS) scripts/flat_timing/run.sh func_slow func_fast
-	cat $(FLAT_OUT)/func_slow/budgets.txt $(FLAT_OUT)/func_fast/budgets.txt
+	$(FLAT_SETTINGS) scripts/flat_timing/budgets.sh
 
 # The placed stand-ins take the layout of a sign-off run folder
 flat-placed-views:
