@@ -272,8 +272,9 @@ Target                      Check                                               
 ``flat-timing``             four sessions, budget table and port skew             ``flat-timing-selftest``: a missing partition
                                                                                   netlist, the clock period cut to 300 ps, the top
                                                                                   SPEF without 200 nets
-``flat-budgets``            the two func sessions and their budget tables         ``flat-budgets-selftest``: the slice's step input
-                                                                                  budget cut to 0 ps
+``flat-budgets``            the budget tables of the two func sessions, which     ``flat-budgets-selftest``: the slice's step input
+                            run again only when an input is newer than their      budget cut to 0 ps
+                            logs
 (part of ``flat-timing``)   port skew                                             ``flat-skew-selftest``: the register behind
                                                                                   ``bcast_valid`` clocked through six buffers
 ``layout-checks``           utilization, SLVT share and channels of every level   ``layout-checks-selftest``: every cell swapped to
