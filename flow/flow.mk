@@ -21,6 +21,7 @@ GPL_HOOKS       = flow/scripts/scan_stitch.tcl
 PLACE_HOOKS     = flow/scripts/place_repair.tcl
 CTS_HOOKS       = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
                   flow/scripts/clock_balance.tcl
+ECO_FILES       = flow/eco.mk flow/scripts/eco.tcl
 
 include flow/late.mk
 
@@ -31,7 +32,7 @@ include flow/late.mk
 # $(1) short name, $(2) level, $(3) input of the early sign-off run
 define LEVEL_RULES
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-gpl $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final
+.PHONY: $(1)-synth $(1)-floorplan $(1)-gpl $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final
 .PHONY: $(1)-report $(1)-check $(1)-check-selftest $(1)-stage-selftest $(1)-early
 
 $(1)-synth:
@@ -69,9 +70,14 @@ $(1)-route: $(1)-grt
 	$(STAGE) $(2) route grt 5_route.odb "" "$(call LAYOUT_FILES,$(2)) $(LATE_FILES)" \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(1)-final: $(1)-route
+$(1)-eco: $(1)-route
 	env $(LATE_STAGE_SETTINGS) \
-	$(STAGE) $(2) final route 6_final.gds "" "$(call LAYOUT_FILES,$(2)) $(LATE_FILES)" \
+	$(STAGE) $(2) eco route 5_route.odb "" "$(call LAYOUT_FILES,$(2)) $(LATE_FILES) $(ECO_FILES)" \
+	    -f Makefile -f $(CURDIR)/flow/eco.mk do-eco
+
+$(1)-final: $(1)-eco
+	env $(LATE_STAGE_SETTINGS) \
+	$(STAGE) $(2) final eco 6_final.gds "" "$(call LAYOUT_FILES,$(2)) $(LATE_FILES)" \
 	    do-finish do-gds
 
 $(1)-report: $(1)-place

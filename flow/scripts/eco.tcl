@@ -1,0 +1,94 @@
+# =============================================================================
+# eco.tcl - timing repair on the routed database
+# =============================================================================
+
+# Runs in the level's ORFS settings (flow/scripts/openroad.sh). It reads the
+# router's own result, so that it gives the same database each time it runs,
+# and writes the database that the finishing stage takes.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Extracted parasitics for both corners, from the one set of rules
+proc extract {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/$name.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+    }
+    return [list [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+# -----------------------------------------------------------------------------
+# Parasitics of the routed wires
+# -----------------------------------------------------------------------------
+
+lassign [extract 5_routed] setup_ps hold_ps
+utl::info FLW 961 [format "routed: setup %.1f ps, hold %.1f ps" $setup_ps $hold_ps]
+
+if {$setup_ps >= 0 && $hold_ps >= $::env(HOLD_SLACK_MARGIN)} {
+    utl::info FLW 962 "nothing to repair"
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    exit
+}
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# Cells as routed, to find the nets whose pins change
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -repair_tns 100 -max_buffer_percent 5 -verbose
+detailed_placement
+check_placement -verbose
+
+# Every net on a new, resized or moved cell loses its wires
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 963 "[dict size $touched] nets rerouted"
+
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# The database is written ahead of extraction, which drops the router's
+# patches
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+lassign [extract 5_eco] setup_ps hold_ps
+utl::info FLW 964 [format "after repair: setup %.1f ps, hold %.1f ps" $setup_ps $hold_ps]
