@@ -224,8 +224,7 @@ output      mean arrival plus the hold uncertainty less the hold        at least
 The figures are taken at cell pins because the timer has no arrival at a
 hierarchical pin. The wire between the port and its buffer inside the
 partition therefore counts as outside. This is pessimistic for setup and
-optimistic for hold by that wire's delay, which is small because the port
-buffers stand at the pins. The table has one row for each instance, port
+optimistic for hold by that wire's delay. The table has one row for each instance, port
 group and clock, with the worst bit of the group and the register or port at
 the far end of its path. Ports that have a budget but no flat path are listed
 with the reason (unloaded at the top, tied off at the top, or constant in the
@@ -236,10 +235,11 @@ mode).
 
 The registers on port paths are the launching and capturing registers inside
 a partition of every path that crosses its boundary. The clock arrival of a
-register is taken midway between its early and late arrival, and the
-register macros are left out of the mean. Each port register must lie within
-30 ps of the mean arrival over all registers of the unit, because both sides
-of a boundary count their budgets from that mean. The figure is the smaller
+register is taken midway between its early and late arrival, and the SRAM
+macros are left out of the mean. Each port register must lie within 30 ps of
+the mean arrival over all registers of the unit, because the budgets on both
+sides of a boundary assume the same mean arrival (Flegetonte-MJU
+Specification, section 7). The figure is the smaller
 of the two that the sign-off allows on ASAP7 (5% of the period or 30 ps),
 since the specification gives none. The check needs a clock tree and fails
 with ideal clocks.
