@@ -58,6 +58,10 @@ set budget(scan_out)   445
 set budget(ring_in)    2000
 set budget(ring_out)   2000
 
+# Inputs from other partitions leave a register and a port buffer there, at
+# least 30 ps at FF, before they can change.
+set budget(hold_in)    30
+
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
@@ -65,7 +69,7 @@ set ring_clock [at_mean_arrival ring_clk]
 # Steps and insertions from the ingest
 set step_ports [get_ports {bcast_* ins_*}]
 set_input_delay {*}$core_clock -max $budget(step_in) $step_ports
-set_input_delay {*}$core_clock -min 0 $step_ports
+set_input_delay {*}$core_clock -min $budget(hold_in) $step_ports
 
 # Credits and dead counts to the ingest
 set return_ports [get_ports {crd_* dead_*}]
@@ -77,11 +81,11 @@ set match_ports [get_ports {match_valid match_hit match_last match_offset* match
 set_output_delay {*}$core_clock -max $budget(match_out) $match_ports
 set_output_delay {*}$core_clock -min 0 $match_ports
 set_input_delay {*}$core_clock -max $budget(match_in) [get_ports match_ready]
-set_input_delay {*}$core_clock -min 0 [get_ports match_ready]
+set_input_delay {*}$core_clock -min $budget(hold_in) [get_ports match_ready]
 
 # Core reset, registered at the port
 set_input_delay {*}$core_clock -max $budget(reset_in) [get_ports rst_n]
-set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+set_input_delay {*}$core_clock -min $budget(hold_in) [get_ports rst_n]
 
 # Ring hop and ring reset
 set ring_inputs [get_ports {ring_in_* ring_rst_n}]

@@ -596,7 +596,11 @@ ring ports                                      2.0 ns      5 ns
 
 The ingest's stream ports get the top's 355 ps plus about 45 ps for the west
 channel's port buffer and wire. Scan ports carry data only in shift, so in
-function they get half the period, which lets a chain end away from its port. The per-port table that compares each budget
+function they get half the period, which lets a chain end away from its port. The slice's
+inputs from the ingest and the top (``bcast_``, ``ins_``, ``match_ready``,
+``rst_n``) get a minimum input delay of 30 ps, the least clock-to-output and
+port buffer delay of the register that drives them at FF. With 0 ps, every
+such input took up to five hold buffers at the west edge. The per-port table that compares each budget
 with its flat arrival needs flat timing of the routed levels, which has not
 been run.
 

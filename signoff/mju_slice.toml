@@ -43,10 +43,12 @@ modes      = ["func"]
 input_pct  = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
+# Inputs change no sooner than 30 ps after the clock, the register and port
+# buffer of the partition that drives them
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.664]
+input_ns  = [0.030, 0.664]
 output_ns = [0.0, 0.664]
 
 # Shift mode gives every port half the tester's period
