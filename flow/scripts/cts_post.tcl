@@ -3,7 +3,7 @@
 # =============================================================================
 
 # Macro clock pins on the register tree
-# Each pin gets a buffer of its own, placed at the pin and fed from the net
+# Each pin gets a buffer of its own, placed near the pin and fed from the net
 # two buffers ahead of the register's leaf. Hung on the leaf net itself, the
 # pin sat at the end of a long leaf wire, about 200 ps after the registers.
 # Fed two levels up, the SRAM is clocked a little before its registers,
@@ -35,8 +35,15 @@ foreach tap $::macro_clock_taps {
     [$inst findITerm Y] connect $net
     $iterm connect $net
 
-    set pin [$iterm getBBox]
-    set x   [expr {max([[$block getCoreArea] xMin], [$pin xMin] - 2 * [$block getDbUnitsPerMicron])}]
+    # Placed 8 um out from the macro's pin edge, clear of its pin access
+    set pin    [$iterm getBBox]
+    set macro  [[$iterm getInst] getBBox]
+    set offset [expr {8 * [$block getDbUnitsPerMicron]}]
+    if {[$pin xMin] - [$macro xMin] < [$macro xMax] - [$pin xMax]} {
+        set x [expr {max([[$block getCoreArea] xMin], [$macro xMin] - $offset)}]
+    } else {
+        set x [expr {min([[$block getCoreArea] xMax] - $offset, [$macro xMax] + $offset)}]
+    }
     $inst setLocation $x [$pin yMin]
     $inst setPlacementStatus PLACED
 }
