@@ -67,7 +67,26 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/detail_place.tcl
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+export PRE_CTS_TCL  = $(LEVEL_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
+
+# The partitions' insertion delay is met by the pre hook's delay line, not
+# by the tree builder's own delay buffers
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+                  -buf_list {$(CTS_BUF_LIST)}
+
+# scan_en gates the clock ahead of the port budgets' reference pins, and the
+# stock metrics' report_checks -from the inputs then never ends. The hooks
+# report slack instead.
+export SKIP_REPORT_METRICS = 1
+
+# -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 
+# M8 and M9 carry only the power mesh. The hooks of the routing and final
+# stages are set in mju.mk.
 export MAX_ROUTING_LAYER = M7
