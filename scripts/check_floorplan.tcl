@@ -50,6 +50,11 @@ foreach inst [$block getInsts] {
         [expr {min([$box xMax] + $halo_x, [$core xMax])}] \
         [expr {min([$box yMax] + $halo_y, [$core yMax])}]]
 }
+# Placement blockages keep cells out as halos do
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 result [llength $macros] macros "[llength $macros] found"
 
 set site [[lindex [$block getRows] 0] getSite]

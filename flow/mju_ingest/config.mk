@@ -39,7 +39,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # The height is the unit's. The width is set from the first synthesis
 # (4,807 um2 of cells, 5,365 um2 with scan flops) so that the scan netlist
-# fills 54% of the core less the register files and their halos.
+# fills 54% of the core less the register files, their halos and the 4 um
+# keep-outs in front of their pins, which took 3.08 um of width.
 export START_UTILIZATION = 54
-export DIE_AREA  = 0 0 62.26 198
-export CORE_AREA = 1.08 0.81 61.18 197.1
+export DIE_AREA  = 0 0 65.34 198
+export CORE_AREA = 1.08 0.81 64.26 197.1
+
+export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/pin_keepout.tcl
