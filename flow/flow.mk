@@ -23,6 +23,10 @@ CTS_HOOKS       = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
                   flow/scripts/clock_balance.tcl
 ECO_FILES       = flow/eco.mk flow/scripts/eco.tcl
 
+# Detailed routing takes most of a level's run, so it gets eight threads. Its
+# result depends on the count, which stays fixed.
+ROUTE_CORES     = 8
+
 include flow/late.mk
 
 # -----------------------------------------------------------------------------
@@ -68,7 +72,7 @@ $(1)-grt: $(1)-cts
 $(1)-route: $(1)-grt
 	env $(LATE_STAGE_SETTINGS) \
 	$(STAGE) $(2) route grt 5_route.odb "" "$(call LAYOUT_FILES,$(2)) $(LATE_FILES)" \
-	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	    NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(1)-eco: $(1)-route
 	env $(LATE_STAGE_SETTINGS) \
