@@ -186,7 +186,7 @@ Item              Passes when
 inputs            every netlist, SPEF, SDC and library is present
 link              every cell other than taps and fillers has a timing view
 instances         four ``mju_slice`` and one ``mju_ingest`` are found
-parasitics        no driver is unannotated or partially annotated
+parasitics        every driver with a load is fully annotated
 clocks            clocks are propagated
 setup, hold       worst slack is at least 0 ps in the session
 port_names        every boundary crossing of a path maps to a partition port

@@ -81,10 +81,14 @@ flat-timing:
 flat-budgets:
 	$(FLAT_SETTINGS) scripts/flat_timing/budgets.sh
 
-# The placed stand-ins take the layout of a sign-off run folder
+# The placed stand-ins take the layout of a sign-off run folder.
+# VIEW_SOURCE=4_cts takes the databases after the clock tree, to be timed
+# with FLAT_CLOCKS=propagated.
+VIEW_SOURCE ?= 3_place
+
 flat-placed-views:
 	for level in mju_slice mju_ingest mju; do \
-	    VIEW_DATABASE=$(call RESULTS,$$level)/3_place.odb VIEW_FOLDER=$(PLACED_VIEWS)/$$level \
+	    VIEW_DATABASE=$(call RESULTS,$$level)/$(VIEW_SOURCE).odb VIEW_FOLDER=$(PLACED_VIEWS)/$$level \
 	    $(OPENROAD) flow/$$level/config.mk build/own_checks/work/$$level \
 	        build/own_checks/logs/views_$$level.log scripts/flat_timing/placed_views.tcl || exit 1; \
 	done

@@ -118,19 +118,47 @@ dict for {instance level} $instances {
     read_spef -path $instance $spef($level)
 }
 
+# A driver whose net has no load (the tree builder's dummy loads) has nothing
+# to annotate, so only loaded drivers count
+proc loaded {pin} {
+    set loads 0
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+        if {[[$connected next] is_load]} {
+            incr loads
+        }
+    }
+    $connected finish
+    return $loads
+}
+
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-set parsed [regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} \
-                $annotation -> unannotated partial]
+set parsed [regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers} \
+                $annotation -> unannotated listing partial]
 if {!$parsed} {
     result 0 parasitics "report_parasitic_annotation gave no counts: $annotation"
 } else {
-    result [expr {$unannotated == 0 && $partial == 0}] parasitics \
-        "$unannotated unannotated and $partial partially annotated drivers"
-    if {$unannotated || $partial} {
-        report_parasitic_annotation -report_unannotated > $out/unannotated.txt
+    set missing_loaded {}
+    set unloaded 0
+    foreach name [split [string trim $listing] \n] {
+        set name [string trim $name]
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            set pin [get_ports -quiet $name]
+        }
+        if {[llength $pin] != 1 || [loaded $pin]} {
+            lappend missing_loaded $name
+        } else {
+            incr unloaded
+        }
     }
+    result [expr {[llength $missing_loaded] == 0 && $partial == 0}] parasitics \
+        "[llength $missing_loaded] loaded drivers unannotated, $partial partially annotated, $unloaded drivers without a load left out"
+    set listing [open $out/unannotated.txt w]
+    puts $listing $annotation
+    close $listing
 }
 
 # -----------------------------------------------------------------------------

@@ -50,7 +50,7 @@ case $case_name in
         ln -s "$PWD/$top/layout/final.v" "$work/top/layout/final.v"
         awk '/^\*D_NET/ { nets++ } nets >= 1 && nets <= 200 { next } { print }' \
             "$top/parasitics/slow.spef" > "$work/top/parasitics/slow.spef"
-        expect "^FAIL parasitics: [1-9][0-9]* unannotated" FLAT_TOP="$work/top"
+        expect "^FAIL parasitics: [1-9][0-9]* loaded drivers unannotated" FLAT_TOP="$work/top"
         ;;
 
     # A partition's final netlist missing
