@@ -84,7 +84,27 @@ Run G4b is the slice's own global placement (3_3_place_gp) routed the same
 way. It already holds 17,142 of its units over bank 2, so the crossing comes
 from placement and not from the clock tree or the hold buffers.
 
-4. Next step
+4. Banks back to back
+=====================
+
+The two bank pairs now stand back to back (banks at x = 13.08, 63.80, 84.52
+and 135.24 um), so that the match stage of all four lanes has the 48 um east
+end to itself, beside the match ports, and no match word needs to cross a
+bank to reach the merge (``flow/mju_slice/floorplan.tcl``). The same
+two-round global route of the global placement (run G6) gave:
+
+=====  ==============================  ==================
+Run    Floorplan                       Overflow (units)
+=====  ==============================  ==================
+G4b    pairs apart, match in between   19,823
+G6     pairs back to back              3,619
+=====  ==============================  ==================
+
+What is left lies over the back-to-back pair (x = 60 to 100 um), mostly on
+M4, where the steps and insertions for lanes 2 and 3 and the match words of
+lanes 0 and 1 cross 37 um of banks.
+
+5. Next step
 ============
 
 Each lane's match words must stay beside their lane, and the merge must sit
@@ -95,7 +115,7 @@ router's margin). This needs a floorplan with the merge between banks 1 and
 2 or an RTL split of the match stage per lane pair, and it is the next work
 on the slice.
 
-5. Not checked
+6. Not checked
 ==============
 
 No detailed route of the slice has run, so the slice has no routed

@@ -28,12 +28,16 @@ set pin_groups {
 
 # One bank per lane, in lane order. The west bank of each pair is mirrored so
 # that both face the lane channel between them. Banks sit against the top of
-# the core, leaving the rows along the spine edge free under them.
+# the core, leaving the rows along the spine edge free under them. The two
+# pairs stand back to back, so that the match stage of all four lanes has
+# the east end to itself, beside the match ports. With the match words
+# between the pairs, the placer split them over bank 2 and the global route
+# overflowed there on M6.
 #   x (um)   y (um)  orientation
 set macro_master fakeram_256x128
 set macro_slots {
     {13.08   top     MY}
     {63.80   top     R0}
-    {114.52  top     MY}
-    {165.24  top     R0}
+    {84.52   top     MY}
+    {135.24  top     R0}
 }
