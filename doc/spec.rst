@@ -449,7 +449,8 @@ west channel       6 wide           port buffers
 ``u_ingest``       36 x 198         stream buffers at the west edge, window controller at the
                                     east edge
 slice              147 x 90         four banks 84 um tall with 2 um halos, in two pairs facing
-                                    shared lane channels, common logic between the pairs
+                                    shared lane channels, the pairs back to back, the match
+                                    stage at the east end
 spine              12 tall          ``bcast_``, ``ins_``, ``crd_``, ``dead_``, ring, scan and
                                     the ``clk`` trunk, ``match_`` of ``u_slice0`` and
                                     ``u_slice2`` in the east half
