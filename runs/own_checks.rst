@@ -3,9 +3,9 @@
    own_checks.rst - run record, flat timing and layout checks before routing
    ===========================================================================
 
-#############################################################
+##############################################################
 Run record: flat timing and layout checks on the placed levels
-#############################################################
+##############################################################
 
 1. Inputs
 =========
@@ -22,12 +22,19 @@ those databases predate ``28b5123`` (their slices still take
 clocks (``FLAT_VIEWS=placed``). Every figure of F1 is therefore an estimate
 from placement without parasitics from extraction.
 
+Run F2 timed the same kind of stand-ins written at 05:14 and 05:32 from the
+databases after the clock tree (``VIEW_SOURCE=4_cts``), with clocks
+propagated. They come from the slice's clock tree run at 05:13, the ingest's
+at 04:07 and the top's at 05:31, each from a working tree, and their
+parasitics are placement estimates.
+
 Run L1 measured the placed databases in build/ at about 04:00, which the
 flow had written from working trees between 03:36 and 03:56. Their 3_place databases
 stand in for the final ones (``LAYOUT_SOURCE=3_place``).
 
-The scripts were those of ``bc1db52`` for F1 and the flat selftests, and
-those of ``926b5e7`` for L1 and the layout selftests.
+The scripts were those of ``bc1db52`` for F1 and the flat selftests, those
+of ``926b5e7`` for L1 and the layout selftests, and those of ``7585f16`` for
+F2, L2 and the skew selftest.
 
 2. Flat timing (F1)
 ===================
@@ -107,20 +114,72 @@ of slices 1 to 3 (unloaded at the top), ``bcast_offset[3:0]`` and
 ``slice_id`` (tied off at the top), and ``dead1_valid`` to ``dead3_valid``
 of the ingest (constant).
 
-4. Port skew
-============
+4. Clock tree stage (F2)
+========================
 
-Port skew was not measured, because no level has a clock tree, and its
-selftest was not run for the same reason. A probe of the func session at SS
-with clocks propagated over the untreed clock nets crashed (exit 139) after
-the boundary paths were found. The helper that measures the clock arrival
-frees the path objects that ``find_timing_paths`` returned, so the port
-figures read freed memory. The arrivals are now taken first, and the probe
-then reached its verdict. Its figures (up to 37 ns from the mean) only show
-the untreed clock nets.
+The four sessions took 15 minutes 17 seconds, two at a time, for 215,364
+leaf cells. A func session took about 10 minutes, most of it in the clock
+arrival search over about 60,000 registers, which the top's SDC runs once
+for each clock and the script once more. Every loaded driver was annotated.
+The 4,510 drivers without a load are the tree builder's dummy loads, which
+the first version of the check counted as unannotated.
 
-5. Layout checks (L1)
-=====================
+==========  =================  ==================  =====================
+Session     Setup WNS / TNS    Hold WNS / TNS      Worst boundary slack
+==========  =================  ==================  =====================
+func, SS    -84.4 / -5,531.5   -12.3 / -83.8       -84.4 ps (setup)
+func, FF    +50.5 / 0 ps       -80.4 / -31,160.2   -78.8 ps (hold)
+shift, SS   +698.3 / 0 ps      -12.3 / -86.7       +4,245.1 ps (setup)
+shift, FF   +794.6 / 0 ps      -101.1 / -8,534.3   -78.8 ps (hold)
+==========  =================  ==================  =====================
+
+The worst setup path enters the ingest from a top input port. The top's own
+hold repair has put a chain of ten BUFx2 cells (about 300 ps) between the
+west ports and the ingest pins, so every west stream input of the ingest
+misses its 400 ps budget at 663.0 to 708.6 ps::
+
+    Startpoint: inner_key[13] (input port clocked by clk)
+    Endpoint: u_ingest/u_inner.in_key[13]$_DFF_P_
+                             -36.8   slack (VIOLATED)
+
+The worst hold path at FF is the top's own count handshake synchronizer
+(-80.4 ps), and the worst boundary hold path runs from the top's merge FIFO
+into ``u_slice1`` (-78.8 ps). The budget table gave 44 misses, 20 of them
+in hold. The worst hold misses against 0 ps are ``ring_out_data`` of
+``u_slice3`` (-56.1 ps) and the ingest's credit and dead-count inputs (-40.3
+to -54.1 ps).
+
+The port registers and their clock arrivals in the func session at SS are
+listed below, against the unit's mean arrival.
+
+==========  ========  =========  ==========  =========  ===========
+Instance    Clock     Registers  Mean (ps)   To unit    Worst (ps)
+==========  ========  =========  ==========  =========  ===========
+u_ingest    clk       817        1,142.3     +48.9      +76.1
+u_ingest    ring_clk  18         909.4       +188.4     +230.9
+u_slice0    clk       492        1,068.2     -25.2      -38.9
+u_slice0    ring_clk  114        712.8       -8.3       -13.9
+u_slice1    clk       492        1,112.9     +19.5      +74.1
+u_slice1    ring_clk  114        591.2       -129.8     -135.6
+u_slice2    clk       492        1,066.7     -26.7      -40.4
+u_slice2    ring_clk  114        708.7       -12.3      -18.0
+u_slice3    clk       492        1,110.5     +17.1      +71.7
+u_slice3    ring_clk  114        588.5       -132.5     -138.3
+==========  ========  =========  ==========  =========  ===========
+
+Every partition misses the 30 ps limit on ``clk``, and the ingest and the
+east slices miss it on ``ring_clk`` by more than 100 ps. The skew selftest
+(the register behind ``bcast_valid`` clocked through six buffers) failed
+the check on that register in all four slices, at 130.1 to 177.3 ps.
+
+A first probe with clocks propagated, on the placed stand-ins of F1,
+crashed (exit 139) after the boundary paths were found. The helper that
+measures the clock arrival frees the path objects that ``find_timing_paths``
+returned, so the port figures read freed memory. The arrivals are now taken
+first.
+
+5. Layout checks (L1, L2)
+=========================
 
 The layout checks took 45 seconds for the three levels. Their figures are
 listed below.
@@ -133,7 +192,12 @@ mju_ingest  55.3%              55.3%              12.8%        none
 mju         53.8%              53.8%              6.3%         1.20 to 12.01 um, 2 over
 ==========  =================  =================  ===========  ===========================
 
-The channel between the slice columns measures 12.01 um in both rows,
+Run L2 measured the databases after the clock tree at 06:20, at
+``7585f16``. The slice is at 61.7%, the ingest at 55.5% of its new outline
+and the top's column at 53.8%. The SLVT share is 7.9%, 12.3% and 5.3%, and
+every plain channel of the top's new floorplan is at most 12 um.
+
+The channel between the slice columns measures 12.01 um in both rows of L1,
 because the placement grid rounds the 12 um of the floorplan up. The first
 version of the check took a gap that held a register file for the east
 column. The top's later placement keeps both register files beside
@@ -144,9 +208,10 @@ partitions, as in the utilization.
 6. Selftests
 ============
 
-Every selftest that can run before routing failed its check on the bad
-input with the expected line, as listed below. The four flat selftests took
-7 minutes and the three layout selftests about one minute.
+Every selftest failed its check on the bad input with the expected line,
+as listed below. The four flat selftests took 7 minutes, the three layout
+selftests about one minute, and the skew selftest, on the stand-ins of F2,
+8 minutes 40 seconds.
 
 =====================  ===========================================  ==================================================
 Selftest               Bad input                                    Line
@@ -158,7 +223,7 @@ flat budget            slice step input budget 0 ps                 ``FAIL budge
 layout slvt            every slice cell swapped to SLVT             ``FAIL slvt: 100.0% of 28036 cells``
 layout channel         ``u_slice0`` moved 6 um north                ``FAIL channel u_slice0 south to u_slice2 17.98 um``
 layout utilization     every fourth slice cell removed              ``FAIL utilization: 41.7%``
-flat skew              port register clocked through six buffers    not run, no clock tree
+flat skew              port register clocked through six buffers    ``FAIL port_skew: u_slice0 clk register ...``
 =====================  ===========================================  ==================================================
 
 The channel selftest first moved ``u_slice1`` east, which passed only
@@ -168,11 +233,11 @@ spine, which passes at 11.98 um.
 7. Not checked
 ==============
 
-Nothing here has run on a routed level, on extracted parasitics or with a
-clock tree, so flat timing, the budget table and the port skew remain open.
-The hold figures at the ports are optimistic by the wire between each port
-and its buffer inside the partition (Flegetonte-MJU Integration Notes,
-section 9.2). The shift-mode budgets are not compared. Flat timing counts
-the partition constraints from their SDC, so an exception that the SDC
-writes in a form the script does not read stops the session instead of
-being left out.
+Nothing here has run on a routed level or on extracted parasitics, so flat
+timing, the budget table and the port skew remain open until the whole
+sign-off runs exist. The hold figures at the ports are optimistic by the
+wire between each port and its buffer inside the partition
+(Flegetonte-MJU Integration Notes, section 9.2). The shift-mode budgets are
+not compared. Flat timing reads the partition constraints from their SDC,
+so an exception that the SDC writes in a form the script does not read
+stops the session instead of being left out.

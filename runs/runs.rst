@@ -29,6 +29,7 @@ R1     mju_slice   place     ``3a9956a``            0.0       0.0         -12.9 
 R2     mju_ingest  place     ``3a9956a``            -2.7      -2.7        -2.3       n/a       n/a    34,479
 R3     mju         place     ``3a9956a``            -35.8     -87.8       +7.0       n/a       n/a    16,716
 F1     flat        place     ``bc1db52``            -6.8      -12.6       -12.9      n/a       n/a    188,223
+F2     flat        cts       ``7585f16``            -84.4     -5,531.5    -80.4      n/a       n/a    215,364
 =====  ==========  ========  =====================  ========  ==========  =========  ========  =====  ========
 
 Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of
@@ -48,9 +49,10 @@ branches at the top, 99.12% and 99.13% in the slice and 100% and 99.21% in
 the ingest, and its mutant score is 27 of 30 and 19 of 20 in control
 (runs/coverage.rst). The function lane of CI with coverage took 6 min 31 s.
 
-Run F1 times the assembled unit flat from the placed levels, with
-placement-estimated parasitics and ideal clocks. Its hold figures are at FF
-(runs/own_checks.rst).
+Runs F1 and F2 time the assembled unit flat with placement-estimated
+parasitics, F1 from the placed levels with ideal clocks and F2 from the
+levels after the clock tree with clocks propagated. Their hold figures are
+at FF (runs/own_checks.rst).
 
 The records of the runs that decided something are runs/partitions.rst,
 runs/top.rst, runs/lanes.rst, runs/mutants.rst, runs/coverage.rst and
