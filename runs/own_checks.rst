@@ -3,9 +3,9 @@
    own_checks.rst - run record, flat timing and layout checks before routing
    ===========================================================================
 
-#######################################################
+########################################################
 Run record: flat timing and layout checks before routing
-#######################################################
+########################################################
 
 1. Inputs
 =========
