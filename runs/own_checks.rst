@@ -193,7 +193,8 @@ mju         53.8%              53.8%              6.3%         1.20 to 12.01 um,
 ==========  =================  =================  ===========  ===========================
 
 Run L2 measured the databases after the clock tree at about 06:00, at
-``7585f16``. The slice is at 61.7%, the ingest at 55.5% of its new outline
+``7585f16``, which the flow had written at 05:13 (slice), 05:51 (ingest)
+and 05:31 (top). The slice is at 61.7%, the ingest at 55.5% of its new outline
 and the top's column at 53.8%. The SLVT share is 7.9%, 12.3% and 5.3%, and
 every plain channel of the top's new floorplan is at most 12 um.
 
