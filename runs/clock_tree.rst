@@ -79,9 +79,14 @@ mju_slice   T3     T2 + branch balance        8,561      11,238          -47.8  
 mju_slice   T4     T3 + grouped stitching     1,387      1,879           -61.9         -1.1
 mju_ingest  T5     SRAM buffer                2,256      3,327           -18.6         +3.7
 mju_ingest  T6     T5 + grouped stitching     682        1,436           -27.5         +4.9
+mju_slice   T7     T4 + 30 ps input minimum   1,388      2,468           -25.4         +4.5
 ==========  =====  =========================  =========  ==============  ============  ==============
 
-Setup after the tree is limited by input ports, where hold buffers were added
+Run T7 added the 30 ps minimum input delay of the slice's inputs from the
+other partitions (runs/slice_congestion.rst), and every hold miss was then
+repaired. Its one failing endpoint is the ``crd_pass`` output.
+
+In run T4, setup after the tree was limited by input ports, where hold buffers were added
 for the 0 ps minimum input delay and the 664 ps budget leaves 225 ps inside.
 The worst slice path after T4 runs from ``bcast_upper[27]`` through four hold
 buffers (165 ps) into ``input_upper[27]``, -69.3 ps. Global routing repairs

@@ -29,6 +29,18 @@ R1     mju_slice   place     ``3a9956a``            0.0       0.0         -12.9 
 R2     mju_ingest  place     ``3a9956a``            -2.7      -2.7        -2.3       n/a       n/a    34,479
 R3     mju         place     ``3a9956a``            -35.8     -87.8       +7.0       n/a       n/a    16,716
 F1     flat        place     ``bc1db52``            -6.8      -12.6       -12.9      n/a       n/a    188,223
+T1     mju_slice   cts       ``28b5123`` + changes  n/a       n/a         -73.8      n/a       n/a    stopped
+T4     mju_slice   cts       ``944a09b``            -61.9     -4,599.2    -1.1       n/a       n/a    n/a
+T6     mju_ingest  cts       ``944a09b``            -27.5     -60.0       +4.9       n/a       n/a    n/a
+T7     mju_slice   cts       ``bd91c4a``            -25.4     -25.4       +4.5       n/a       n/a    n/a
+G1     mju_ingest  grt       ``fcf9dc1``            -33.8     -41.7       +5.0       0         n/a    n/a
+D1     mju_ingest  route     ``e99f70f``            n/a       n/a         n/a        n/a       failed n/a
+G3     mju_slice   grt       ``bd91c4a``            n/a       n/a         n/a        stopped   n/a    n/a
+G4     mju_slice   grt (2)   ``bd91c4a``            n/a       n/a         n/a        28,502    n/a    n/a
+G6     mju_slice   grt (2)   ``b333011``            n/a       n/a         n/a        3,619     n/a    n/a
+P8     mju_slice   place     ``b333011``            -19.1     -19.1       n/a        n/a       n/a    n/a
+P9     mju_ingest  place     ``30594ae``            +3.0      0.0         n/a        n/a       n/a    n/a
+G7     mju_ingest  grt       ``30594ae``            -23.9     -77.8       +4.2       0         n/a    n/a
 F2     flat        cts       ``7585f16``            -84.4     -5,531.5    -80.4      n/a       n/a    215,364
 =====  ==========  ========  =====================  ========  ==========  =========  ========  =====  ========
 
@@ -54,6 +66,16 @@ parasitics, F1 from the placed levels with ideal clocks and F2 from the
 levels after the clock tree with clocks propagated. Their hold figures are
 at FF (runs/own_checks.rst).
 
+Runs T1 to T7 are the clock tree stage of the partitions (runs/clock_tree.rst).
+Runs G3 to G6 are the global routes of the slice, where "grt (2)" is a
+global route of two rounds only that measures the overflow
+(runs/slice_congestion.rst). Run D1 is the ingest's first detailed route,
+which stopped with DRT-0255 at the register file pins, and which the
+ingest's pin keep-outs of ``850d87b`` and ``30594ae`` answer. Hold figures
+of the tree and route stages are at FF with the 5 ps repair margin, from the
+flow's own estimate of parasitics.
+
 The records of the runs that decided something are runs/partitions.rst,
+runs/clock_tree.rst, runs/slice_congestion.rst,
 runs/top.rst, runs/lanes.rst, runs/mutants.rst, runs/coverage.rst and
 runs/own_checks.rst.
