@@ -42,12 +42,13 @@ modes      = ["func"]
 input_pct  = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
-# Scan ports carry data only in shift, and keep half the period in function
+# Scan ports carry data only in shift, and keep half the core period in
+# function, the ring-domain chain tail too
 [[timing.port]]
-name       = ["scan_*"]
-modes      = ["func"]
-input_pct  = [0.0, 50.0]
-output_pct = [0.0, 50.0]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
 
 [[timing.port]]
 name      = ["*"]
