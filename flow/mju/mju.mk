@@ -6,8 +6,13 @@
 # Abstracts
 # -----------------------------------------------------------------------------
 
-# Partitions are abstracted from their placed databases until they are routed
-ABSTRACT_SOURCE ?= 3_place
+# Routed partitions give the views. Earlier stages serve while they are not
+# routed yet, 3_place without a clock tree and 4_cts with one.
+ABSTRACT_SOURCE ?= 6_final
+
+ABSTRACT_TARGETS_3_place = slice-place ingest-place
+ABSTRACT_TARGETS_4_cts   = slice-cts ingest-cts
+ABSTRACT_TARGETS_6_final = slice-final ingest-final
 
 ABSTRACT_VIEWS = $(foreach level,mju_ingest mju_slice, \
                      build/abstracts/$(level).lef \
@@ -28,7 +33,7 @@ build/abstracts/%.lef: build/abstracts/%_slow.lib
 	test -f $@
 
 .PHONY: abstracts abstract-views
-abstracts: slice-place ingest-place
+abstracts: $(ABSTRACT_TARGETS_$(ABSTRACT_SOURCE))
 	$(MAKE) --no-print-directory abstract-views
 
 abstract-views: $(ABSTRACT_VIEWS)
@@ -38,11 +43,32 @@ abstract-views: $(ABSTRACT_VIEWS)
 # -----------------------------------------------------------------------------
 
 MJU_RESULTS = $(call RESULTS,mju)
-MJU_FILES   = flow/scripts/stage.sh flow/flow.mk flow/common.mk flow/mju/config.mk \
-              flow/mju/mju.mk $(wildcard flow/mju/*.tcl) $(wildcard flow/scripts/*.tcl) \
-              constraints/mju_func.sdc constraints/mju_top_ports.tcl
+MJU_SHARED  = flow/scripts/stage.sh flow/flow.mk flow/common.mk \
+              flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
+MJU_FILES   = $(MJU_SHARED) flow/mju/config.mk flow/mju/floorplan.tcl \
+              flow/mju/pins.tcl flow/mju/channels.tcl flow/mju/pdn.tcl flow/mju/global_place.tcl \
+              flow/mju/detail_place.tcl constraints/mju_func.sdc constraints/mju_top_ports.tcl
+MJU_CTS     = $(MJU_FILES) flow/mju/cts_pre.tcl flow/mju/cts_post.tcl flow/mju/clock_balance.tcl
+MJU_GRT     = $(MJU_CTS) flow/mju/mju.mk flow/mju/fastroute.tcl flow/mju/global_route_pre.tcl \
+              flow/mju/global_route.tcl \
+              flow/mju/channel_usage.tcl
+MJU_FINAL   = $(MJU_GRT) flow/mju/final_pre.tcl flow/mju/final_post.tcl
 
-.PHONY: mju-synth mju-floorplan mju-gpl mju-place mju-report
+PARTITION_GDS = $(foreach level,mju_ingest mju_slice,$(call RESULTS,$(level))/6_final.gds)
+
+# Settings of the routing and final stages reach ORFS through their
+# environment only, so that a change here leaves the earlier stages alone.
+# The kit's register files come without a layout.
+MJU_LATE = FASTROUTE_TCL=$(CURDIR)/flow/mju/fastroute.tcl \
+           PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/mju/global_route_pre.tcl \
+           POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/mju/global_route.tcl \
+           PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/mju/final_pre.tcl \
+           POST_FINAL_REPORT_TCL=$(CURDIR)/flow/mju/final_post.tcl \
+           GDS_ALLOW_EMPTY='fake.*' \
+           ADDITIONAL_GDS='$(addprefix $(CURDIR)/,$(PARTITION_GDS))'
+
+.PHONY: mju-synth mju-floorplan mju-gpl mju-place mju-cts mju-grt mju-route mju-final mju-gds
+.PHONY: mju-report mju-bumps
 
 mju-synth: abstracts
 	$(STAGE) mju synth - 1_synth.odb "$(SYNTH_VARIABLES)" \
@@ -64,6 +90,29 @@ mju-place: mju-gpl
 	$(STAGE) mju place gpl 3_place.odb "" "$(MJU_FILES)" \
 	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+mju-cts: mju-place
+	$(STAGE) mju cts place 4_cts.odb "" "$(MJU_CTS)" \
+	    do-cts
+
+mju-grt: mju-cts
+	env $(MJU_LATE) $(STAGE) mju grt cts 5_1_grt.odb "" "$(MJU_GRT)" \
+	    do-5_1_grt
+	cat build/mju/grt/channels.txt
+
+mju-route: mju-grt
+	env $(MJU_LATE) $(STAGE) mju route grt 5_route.odb "" "$(MJU_GRT)" \
+	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+mju-final: mju-route
+	env $(MJU_LATE) $(STAGE) mju final route 6_final.odb "" "$(MJU_FINAL)" \
+	    do-finish
+	cat build/mju/reports/asap7/mju/base/6_corners.rpt
+
+# The merged layout needs each partition's own
+mju-gds: mju-final $(PARTITION_GDS)
+	env $(MJU_LATE) $(STAGE) mju gds final 6_final.gds "" "$(MJU_FINAL) $(PARTITION_GDS)" \
+	    do-gds
+
 mju-report: mju-place
 	DB_FILE=$(MJU_RESULTS)/3_place.odb SDC_FILE=constraints/mju_func.sdc REPORT_DIR=build/mju/place \
 	    $(OPENROAD) flow/mju/config.mk build/mju build/mju/logs/place_report.log \
@@ -72,3 +121,8 @@ mju-report: mju-place
 	    $(OPENROAD) flow/mju/config.mk build/mju build/mju/logs/floorplan_report.log \
 	    flow/mju/report_floorplan.tcl
 	cat build/mju/place/summary.txt build/mju/place/floorplan.txt
+
+# The sign-off power sources sit on the M9 straps, so they follow the grid
+mju-bumps: mju-floorplan
+	DB_FILE=$(MJU_RESULTS)/2_floorplan.odb BUMPS_FILE=signoff/mju_bumps.toml \
+	    $(OPENROAD) flow/mju/config.mk build/mju build/mju/logs/bumps.log flow/mju/bumps.tcl

@@ -1,0 +1,15 @@
+# =============================================================================
+# global_route_pre.tcl - clock nets on the default rule
+# =============================================================================
+
+# The tree's non-default rule made the global router charge about 200 tracks
+# a grid cell to the clock root nets, which then overflowed the ingest
+# channel on their own. The clock nets route on the default rule instead.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+}
+utl::info FLW 971 "$cleared clock nets taken off their non-default rule"
