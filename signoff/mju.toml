@@ -2,7 +2,9 @@
 # mju.toml - sign-off configuration of mju
 # =============================================================================
 
-include = "signoff/mju.limits.toml"
+# The power sources are the modelled bumps' feed points on the M9 straps,
+# written by flow/mju/bumps.tcl from the floorplan ('make mju-bumps')
+include = ["signoff/mju.limits.toml", "signoff/mju_bumps.toml"]
 design  = "designs/mju.json"
 
 [files]
@@ -69,11 +71,19 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 name  = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
 
+# The partitions' views are those the top was built with, one Liberty file
+# a corner, each written in a session of its own from the routed database
 [[macro]]
 name = "mju_ingest"
+lef  = "build/abstracts/mju_ingest.lef"
+gds  = "build/mju_ingest/results/asap7/mju_ingest/base/6_final.gds"
+lib  = { slow = "build/abstracts/mju_ingest_slow.lib", fast = "build/abstracts/mju_ingest_fast.lib" }
 
 [[macro]]
 name = "mju_slice"
+lef  = "build/abstracts/mju_slice.lef"
+gds  = "build/mju_slice/results/asap7/mju_slice/base/6_final.gds"
+lib  = { slow = "build/abstracts/mju_slice_slow.lib", fast = "build/abstracts/mju_slice_fast.lib" }
 
 # -----------------------------------------------------------------------------
 # Scan
