@@ -289,4 +289,6 @@ build/signoff/mju_slice_whole and build/signoff/mju_ingest_whole), and
 routed, ``make flat-placed-views`` writes each placed level's netlist and
 placement-estimated SPEF in the same layout, ``FLAT_VIEWS=placed`` times
 those with ideal clocks, and ``LAYOUT_SOURCE=3_place`` measures the placed
-databases. Figures from those inputs are estimates.
+databases. With ``VIEW_SOURCE=4_cts`` the views come from the databases after
+the clock tree and are timed with ``FLAT_CLOCKS=propagated``. Figures from
+those inputs are estimates.
