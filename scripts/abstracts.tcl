@@ -14,7 +14,14 @@ set folder   $::env(ABSTRACT_FOLDER)
 # Only one corner is loaded, because with several the fast view gets the slow
 # clock-to-output and hides hold misses at the top. The lists are the
 # partition's own flow settings for that corner, its SRAM view included.
-foreach library $::env([string toupper $corner]_LIB_FILES) {
+# The typical view serves sign-off's power run, which the flow's two corners
+# do not cover.
+if {$corner eq "typical"} {
+    set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+} else {
+    set libraries $::env([string toupper $corner]_LIB_FILES)
+}
+foreach library $libraries {
     read_liberty $library
 }
 

@@ -72,18 +72,19 @@ name  = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
 
 # The partitions' views are those the top was built with, one Liberty file
-# a corner, each written in a session of its own from the routed database
+# a corner, each written in a session of its own from the routed database.
+# Only the power run reads the typical one.
 [[macro]]
 name = "mju_ingest"
 lef  = "build/abstracts/mju_ingest.lef"
 gds  = "build/mju_ingest/results/asap7/mju_ingest/base/6_final.gds"
-lib  = { slow = "build/abstracts/mju_ingest_slow.lib", fast = "build/abstracts/mju_ingest_fast.lib" }
+lib  = { slow = "build/abstracts/mju_ingest_slow.lib", fast = "build/abstracts/mju_ingest_fast.lib", typical = "build/abstracts/mju_ingest_typical.lib" }
 
 [[macro]]
 name = "mju_slice"
 lef  = "build/abstracts/mju_slice.lef"
 gds  = "build/mju_slice/results/asap7/mju_slice/base/6_final.gds"
-lib  = { slow = "build/abstracts/mju_slice_slow.lib", fast = "build/abstracts/mju_slice_fast.lib" }
+lib  = { slow = "build/abstracts/mju_slice_slow.lib", fast = "build/abstracts/mju_slice_fast.lib", typical = "build/abstracts/mju_slice_typical.lib" }
 
 # -----------------------------------------------------------------------------
 # Scan

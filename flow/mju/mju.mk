@@ -16,7 +16,7 @@ ABSTRACT_TARGETS_6_final = slice-final ingest-final
 
 ABSTRACT_VIEWS = $(foreach level,mju_ingest mju_slice, \
                      build/abstracts/$(level).lef \
-                     build/abstracts/$(level)_slow.lib build/abstracts/$(level)_fast.lib)
+                     $(foreach corner,slow fast typical,build/abstracts/$(level)_$(corner).lib))
 
 # $(1) level, $(2) corner
 define ABSTRACT_RULE
@@ -27,7 +27,7 @@ build/abstracts/$(1)_$(2).lib: $(call RESULTS,$(1))/$(ABSTRACT_SOURCE).odb scrip
 endef
 
 $(foreach level,mju_ingest mju_slice, \
-    $(foreach corner,slow fast,$(eval $(call ABSTRACT_RULE,$(level),$(corner)))))
+    $(foreach corner,slow fast typical,$(eval $(call ABSTRACT_RULE,$(level),$(corner)))))
 
 build/abstracts/%.lef: build/abstracts/%_slow.lib
 	test -f $@
