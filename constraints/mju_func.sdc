@@ -39,9 +39,10 @@ source $mju_root/constraints/mju_top_ports.tcl
 
 # The lockup latch ahead of chain 3's ring-domain tail exists once the chains
 # are stitched. Its path ends on a scan input, which carries data only in
-# shift mode, where both clocks are in phase.
+# shift mode, where both clocks are in phase. With scan_en held low the path
+# does not exist, so the bound is set only where the flow leaves it free.
 set lockup [get_pins -quiet scan_lockup*/Q]
-if {[llength $lockup]} {
+if {[llength $lockup] && [info exists ::env(SCAN_EN_FREE)]} {
     # Idle scan path into the ring domain, bounded like the handshakes
     set_max_delay $ring_period -ignore_clock_latency -from [get_clocks clk] -through $lockup \
         -to [get_clocks ring_clk]

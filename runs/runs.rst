@@ -42,6 +42,12 @@ P8     mju_slice   place     ``b333011``            -19.1     -19.1       n/a   
 P9     mju_ingest  place     ``30594ae``            +3.0      0.0         n/a        n/a       n/a    n/a
 G7     mju_ingest  grt       ``30594ae``            -23.9     -77.8       +4.2       0         n/a    n/a
 F2     flat        cts       ``7585f16``            -84.4     -5,531.5    -80.4      n/a       n/a    215,364
+K1     mju         place     ``524d3ab`` + changes  -4.6      -28.9       n/a        n/a       n/a    16,297
+K2     mju         place     ``ddd9f93`` + changes  +21.6     0.0         n/a        n/a       n/a    n/a
+K3     mju         cts, grt  ``ddd9f93`` + changes  -25.3     -599.8      -57.0      GRT-0232  n/a    n/a
+K4     mju         place     ``ff1f950`` + changes  -1.3      -1.3        n/a        n/a       n/a    15,677
+K5     mju         cts       ``ff1f950`` + changes  -42.3     -282.3      -43.1      n/a       n/a    n/a
+K6     mju         grt       ``ff1f950`` + changes  n/a       n/a         n/a        1,159     n/a    n/a
 =====  ==========  ========  =====================  ========  ==========  =========  ========  =====  ========
 
 Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of
@@ -74,6 +80,11 @@ which stopped with DRT-0255 at the register file pins, and which the
 ingest's pin keep-outs of ``850d87b`` and ``30594ae`` answer. Hold figures
 of the tree and route stages are at FF with the 5 ps repair margin, from the
 flow's own estimate of parasitics.
+
+Runs K1 to K6 take the top from placement to global route over views of the
+partitions' ``4_cts`` databases, so their figures are estimates. K3 stopped
+in global route with GRT-0232 after repair, and K6 ended with 1,159 overflow
+(GRT-0116) in the ingest channel (runs/top.rst).
 
 The records of the runs that decided something are runs/partitions.rst,
 runs/clock_tree.rst, runs/slice_congestion.rst,

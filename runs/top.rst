@@ -1,11 +1,11 @@
 ..
    ===========================================================================
-   top.rst - run record, placement of the top level
+   top.rst - run record, top level from placement to global route
    ===========================================================================
 
-###################################
-Run record: placement of the top
-###################################
+###############################################
+Run record: the top from placement to global route
+###############################################
 
 The top was placed (run P6) over abstracts of the placed partitions, with a
 LEF view and a Liberty view per corner for each, written in one OpenROAD
@@ -45,28 +45,188 @@ The partition paths inside the abstracts are not timed here. The top's
 slack leaves them out, and flat timing across the levels has not been run.
 
 The clean rebuild R3 at ``3a9956a`` gave -35.8 ps (TNS -87.8 ps, 14
-endpoints), all on the write data of the outer store's register files. The
-capture flops of ``orec_`` sit by their pins at the north end of the east
-column, and the write data crosses the column through a chain of eight
-buffers to the register file in its middle::
+endpoints), all on the write data of the outer store's register files. A
+later run from the working tree after ``2b61fb0`` gave -6.8 ps on the same
+path. The runs below took the top on to the clock tree and global route.
 
-    Startpoint: u_store.input_record[78]$_DFF_P_
-    Endpoint: u_store.u_key_store.u_macro (fakeregfile_128x64, wdata_in[14])
-                             -35.8   slack (VIOLATED)
+1. Outer store write path
+=========================
 
-The next run places the register files at the north end of the column, next
-to the ``orec_`` pins, or gives the write data a second register stage, which
-the store's 128 entries allow without a change of function.
+With the register files on the east edge either side of the spine's axis,
+the capture flops of ``orec_`` sat by their pins at the north end of the east
+column and the write data crossed the column. Run K1 placed the register
+files at the north end of the column instead, beside the entry of the outer
+records, and the path still missed. Its wire buffers ran west along the north
+channel and back::
 
-A later run from the working tree after ``2b61fb0`` pulled the netlist's own
-inverters into the east column and gave -6.8 ps (TNS -12.6 ps, 4 endpoints)
-on the same store write data path, with the die at 526.77 x 205.2 um and the
-east column at 54.4% utilization. It is not yet confirmed by a clean rebuild.
+    u_store.input_record[61]$_DFF_P_/QN   _18030_/Y (498 um, 167 um)
+    wire9737/Y  (429, 201)   wire9736/Y  (289, 166)   place7855/Y (197, 200)
+    place7854/Y (291, 162)   place7853/Y (410, 203)
+    u_store.u_payload_store.u_macro/wdata_in[61]   -4.6 slack (VIOLATED)
 
-Two limits of these runs are open. The partition views come from placed
-databases without a clock tree, so their clock-to-output is about 365 ps
-early and every boundary slack at the top is optimistic until views from the
-clock tree stage exist. The four low bits of ``bcast_offset`` are constant at
-the ingest, which steps the offset in multiples of 16, so its view has no
-arcs for them and 16 slice inputs are unconstrained at the top. Both stand in
-signoff/pending.
+The timing-driven placer had buffered the net while its flops still lay over
+the channels, pulled there by the ingest's ``orec_`` pins. The hook that pulls
+stray logic into the column kept every buffer in place. It now moves a
+buffer too unless its chain of repeaters reaches a port or a partition pin,
+where a repeater is needed. Run K2 met timing at placement.
+
+================  ===========  ===========
+Run               WNS at SS    TNS at SS
+================  ===========  ===========
+K1 (files north)  -4.6 ps      -28.9 ps
+K2 (buffers too)  +21.6 ps     0.0 ps
+================  ===========  ===========
+
+Both runs use partition views written from ``4_cts`` of the partitions at
+the time, so the boundary arcs carry the partitions' clock trees.
+
+2. Clock tree
+=============
+
+The partition views give each clock pin its insertion delay as earliest and
+latest clock tree path (``min_clock_tree_path``, ``max_clock_tree_path``),
+and the tree builder reads them unless it is run with ``-no_insertion_delay``.
+It puts the partitions and the 29 clock gates on a macro tree, the top's
+registers on a register tree behind it, and balances the two with delay
+buffers. On the trial T1 it stacked them in chains::
+
+    [INFO CTS-0033] Balancing latency for clock clk
+    [INFO CTS-0036]  inserted 975 delay buffers
+
+which took the top's registers to about 7 ns of latency. The tree is now
+built with ``-no_insertion_delay``. Before the tree, ``clk`` is split at the
+port into two delay lines of BUFx2 cells, one to the partitions' clock pins,
+placed by the port, and one to the top's registers and clock gates, placed
+where the east column meets the south channel. After the tree the post hook
+measures each partition's clock pin arrival plus the mean of its view's
+earliest and latest tree path, compares it with the mean clock arrival of
+the top's registers, and moves stages between the lines until the two agree
+within half a stage at SS. In run K5 the top's line took 15 stages::
+
+    [INFO FLW-0964] clk: offset 238.5 ps, lines of 1 stages to the partitions and 1 to the top, shift 12
+    [INFO FLW-0964] clk: offset -5.8 ps, lines of 1 stages to the partitions and 15 to the top, shift 0
+
+After repair the offsets of the partitions' register mean from the top's
+were as listed below (positive where the partition's registers are later).
+
+==========  ===========  ===========
+Partition   SS (ps)      FF (ps)
+==========  ===========  ===========
+u_ingest    +25.0        +108.9
+u_slice0    -38.2        +48.9
+u_slice1    -3.9         +90.4
+u_slice2    -39.4        +47.7
+u_slice3    -5.9         +88.4
+==========  ===========  ===========
+
+The lines are balanced at SS only. A BUFx2 stage takes about 20 ps at SS and
+9 ps at FF, while the partitions' trees, with more wire, shrink less at FF,
+so at FF the partitions' registers are 50 to 110 ps later than the top's.
+That adds to the hold requirement of every path from the top into a
+partition. The register files' clock pins hang on the leaf of the register
+behind their read address or, for the write port, behind the write enable,
+because the write address flops are gated. They arrive 80 to 115 ps before
+the top's register mean at SS.
+
+Repair after the tree (``SKIP_CTS_REPAIR_TIMING`` = 1, the constraints read
+again with ``::clock_tree_built`` set) left setup at -42.3 ps (TNS
+-282.3 ps) and hold at -43.1 ps, with 4,279 hold buffers and RSZ-0064
+(hold not met within the margin). The stock metrics report was switched off
+(``SKIP_REPORT_METRICS`` = 1): with ``scan_en`` gating the clock ahead of the
+budgets' reference pins, its ``report_checks -from`` the inputs had not ended
+after ten minutes.
+
+3. Global route
+===============
+
+The first global route (run K3, partition views of the same time) met the
+capacity with no overflow after 21 extra iterations, and then stopped after
+repair added 259 buffers::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The congestion reports of the next attempt showed why. The clock root nets
+carried the tree's non-default rule (double spacing), and the router charged
+them about 200 tracks a grid cell. One of them, from the port to the
+partitions' line, alone held 5,803 of the overflow in the ingest channel::
+
+    violation type: Vertical congestion
+        srcs: net:net10164
+        comment: capacity:0 usage:200 overflow:200
+
+A pre-route hook now takes the 75 clock nets off their rule, and the top's
+own layer settings derate only M2 by 25% and M3 to M7 by 10%. Run K6 then
+started from 12,448 overflow at the fifth iteration instead of 57,064, but
+ended with overflow after 30::
+
+    Total          3375550        957364           28.36%             7 /  8 / 1159
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+All that is left lies where the ingest meets the slices. Of the 184 overflow
+in the last congestion report, 90 are in the 10 um ingest channel, 41 at the
+ingest's east edge and 30 at the west slices' west edge, and none in the
+spine or the north channel. The nets are the broadcast and insertion buses
+(``bcast_upper``, ``ins_key``, ``ins_payload``, ``bcast_seq``,
+``bcast_lower``) and the returns ``dead_count`` and ``crd_lane``. Both pin
+walls carry their pins on every second M4 track, so each must be reached on
+M4 or M2 across a channel that runs north to south on M3, M5 and M7. This is
+the result of design review item DR-6 at global route: the spine halves have
+room, the ingest channel does not.
+
+Detailed routing was not started, because the global route overflowed and
+the clock tree stage left setup and hold open. The candidate fixes are a
+wider ingest channel (the specification allows 12 um), pins on every fourth
+track over a longer stretch of the ingest's east edge and the slices' west
+edge, or the insertion bus on M6 over the spine. None of them was run.
+
+4. Runs
+=======
+
+The runs of this record are listed below. The views are those of the
+partitions' ``4_cts`` databases at the time of each run, so every top figure
+is an estimate over partition models. Hold is at FF with the 5 ps repair
+margin.
+
+====  ==========================  =======  ===========  ==========  ===========
+Run   Stage and change            Commit   WNS SS (ps)  TNS (ps)    Hold (ps)
+====  ==========================  =======  ===========  ==========  ===========
+T1    tree, builder's balancing   28b5123  n/a          n/a         n/a
+K1    place, files north          524d3ab  -4.6         -28.9       n/a
+K2    place, buffers follow       ddd9f93  +21.6        0.0         n/a
+K3    tree and global route       ddd9f93  -25.3        -599.8      -57.0
+K4    place, newer views          ff1f950  -1.3         -1.3        n/a
+K5    tree                        ff1f950  -42.3        -282.3      -43.1
+K6    global route, rule cleared  ff1f950  n/a          n/a         n/a
+====  ==========================  =======  ===========  ==========  ===========
+
+Every run was started from the working tree on top of the commit listed,
+with the change of its row, and T1 from a placement of the earlier RTL. Run
+K6 ran the global route stage alone on the database of K5, through the stage
+script without make's chain, because the partitions' views changed again
+while it waited. K3 ended with GRT-0232 and K6 with 1,159 overflow
+(GRT-0116).
+
+An early sign-off run (``signoff run signoff/mju.toml --early`` on the
+database of K5, with the partitions' views as macros) gave SIGNOFF PARTIAL
+with lock, placement, exceptions, constrained and sdc passing. Its
+constrained check found no unconstrained endpoint, so the 16 slice inputs
+of the former ``bcast_offset`` are gone with ``bcast_step``. Its first
+attempt failed exceptions, because the bound on the scan lockup path into
+the ring domain matched no path with ``scan_en`` held low::
+
+    fail paths: 2 of 12 exceptions match no path in any mode: set_max_delay at constraints/mju_func.sdc:46
+
+That bound is now set only where the flow leaves ``scan_en`` free.
+
+5. Not done
+===========
+
+The top has not been routed in detail, so there is no fill, merged GDS,
+final report, extracted timing, layout picture of the routed top or sign-off
+run. The partitions have no routed database yet, so the views from
+``6_final`` with extracted parasitics were not written or used. The final
+report's hooks (``set_layer_rc`` on M8 and M9, ``read_spef`` for each
+corner) and the GDS merge with the partitions' layouts have not been run.
+The floorplan check of the flow reports the south slices' MX orientation as
+a failure, a rule written for the partitions' SRAMs, and the top's
+placement keeps it.
