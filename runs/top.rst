@@ -173,6 +173,21 @@ M4 or M2 across a channel that runs north to south on M3, M5 and M7. This is
 the result of design review item DR-6 at global route: the spine halves have
 room, the ingest channel does not.
 
+The channel use of K6's global route, counted as for placement from the
+route guides that cross each channel, is listed below. The ingest channel's
+cut shows 59%, so its overflow comes from the two pin walls at its sides and
+not from the wires along it.
+
+==================  =====  ======  =====
+Channel             Nets   Tracks  Usage
+==================  =====  ======  =====
+spine, west half    203    746     27%
+spine, east half    317    746     42%
+north channel       233    448     52%
+ingest channel      265    447     59%
+column channel      500    768     65%
+==================  =====  ======  =====
+
 Detailed routing was not started, because the global route overflowed and
 the clock tree stage left setup and hold open. The candidate fixes are a
 wider ingest channel (the specification allows 12 um), pins on every fourth
