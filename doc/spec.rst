@@ -497,22 +497,23 @@ spine and the north channel are unchanged.
 The first synthesis gave 27,605 cells for the slice, 34,894 for the ingest
 and 13,813 for the top (ORFS synthesis, LANES = 4), so the outlines were set
 again at 54% of the synthesized cell area, as listed below. The die is then
-526.77 x 205.2 um, which keeps the dataflow row about two and a half times as
+531.85 x 205.2 um, which keeps the dataflow row about two and a half times as
 wide as tall, and the channels stay at 6 to 12 um. Two channels are added to the plan's:
 a 6 um south channel, which carries ``clk`` and ``rst_n`` past the
-full-height ingest, and a 6.92 um channel between the ingest and the west
+full-height ingest, and a 12 um channel between the ingest and the west
 slices, which reaches the slices' west-edge pins. The ingest is 3.08 um
 wider than its cell area alone needs, for 4 um cell keep-outs in front of the
 pins of its four register files, which the detailed router could not reach
-with cells up to the 2 um halo. The channel east of it narrowed by the same
-amount, so the die is unchanged.
+with cells up to the 2 um halo. The top's global route overflowed in the
+channel east of the ingest at 10 um (runs/top.rst), so it is 12 um, the
+widest plain channel allowed, and the die grew to 531.85 um.
 
 ===========  =============  =============
 Level        Planned (um)   Set (um)
 ===========  =============  =============
 mju_slice    147 x 90       202.93 x 90
 mju_ingest   36 x 198       65.34 x 198
-mju (die)    378 x 198      526.77 x 205.2
+mju (die)    378 x 198      531.85 x 205.2
 ===========  =============  =============
 
 5.3 Spine tracks

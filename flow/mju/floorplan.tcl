@@ -21,7 +21,7 @@ set core_right [expr {[[$block getCoreArea] xMax] / double($dbu)}]
 set west_channel         6.0
 set south_channel        6.0
 set spine               12.0
-set ingest_channel       6.92
+set ingest_channel      12.0
 set column_channel      12.0
 set widest_plain        12.0
 
