@@ -9,8 +9,8 @@ Flegetonte-MJU Run Table
 
 Each row is one run of the flow in build/, at SS with 5% OCV, 25 ps setup
 uncertainty and scan flops in place. Placement figures use ideal clocks, so
-hold is only an estimate before the clock tree. No run has been routed yet,
-so the overflow and DRC columns are empty. The commit is the last one before
+hold is only an estimate before the clock tree. No run has been routed in
+detail yet, so the DRC column is empty. The commit is the last one before
 the run started; runs made from a working tree with changes not yet committed
 say so.
 
@@ -41,6 +41,11 @@ G6     mju_slice   grt (2)   ``b333011``            n/a       n/a         n/a   
 P8     mju_slice   place     ``b333011``            -19.1     -19.1       n/a        n/a       n/a    n/a
 P9     mju_ingest  place     ``30594ae``            +3.0      0.0         n/a        n/a       n/a    n/a
 G7     mju_ingest  grt       ``30594ae``            -23.9     -77.8       +4.2       0         n/a    n/a
+P10    mju_slice   place     ``5039823``            -13.2     -13.2       -13.4      n/a       n/a    27,941
+P11    mju_ingest  place     ``5039823``            +0.2      0.0         -2.3       n/a       n/a    34,355
+T9     mju_slice   cts       ``5039823``            -30.1     -81.1       +3.6       n/a       n/a    n/a
+T10    mju_ingest  cts       ``5039823``            -27.5     -89.9       +4.9       n/a       n/a    n/a
+C3     all         CI        ``5039823``            n/a       n/a         n/a        n/a       n/a    n/a
 F2     flat        cts       ``7585f16``            -84.4     -5,531.5    -80.4      n/a       n/a    215,364
 K1     mju         place     ``524d3ab`` + changes  -4.6      -28.9       n/a        n/a       n/a    16,297
 K2     mju         place     ``ddd9f93`` + changes  +21.6     0.0         n/a        n/a       n/a    n/a
@@ -71,6 +76,13 @@ Runs F1 and F2 time the assembled unit flat with placement-estimated
 parasitics, F1 from the placed levels with ideal clocks and F2 from the
 levels after the clock tree with clocks propagated. Their hold figures are
 at FF (runs/own_checks.rst).
+
+Runs P10, P11, T9 and T10 are the partitions with the bank pairs back to
+back in the slice, the register file keep-outs in the ingest and every SRAM
+on the M4 track grid, the state of ``5039823``. Their global and detailed
+routes had not finished when this table was written. Run C3 is ``make ci``
+in a clean clone of ``5039823`` with an empty HOME: 13 passed, 0 failed, in
+22 minutes.
 
 Runs T1 to T7 are the clock tree stage of the partitions (runs/clock_tree.rst).
 Runs G3 to G6 are the global routes of the slice, where "grt (2)" is a

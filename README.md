@@ -11,31 +11,41 @@ window slices `u_slice0` to `u_slice3` that hold a 4,096-record window in 16
 banks and compare 16 pairs a cycle. The top merges the matches, finishes the
 as-of reduction and sends one 256-bit joined pair a cycle.
 
-![Placed top level over the placed partitions](runs/images/mju_place.png)
+![Placed slice with its four banks, the two pairs back to back and the match stage at the east end](runs/images/mju_slice_place.png)
 
-The design is not signed off. This state is the trial netlist: the full-size
-RTL and testbench, constraints by mode, and every level placed with scan flops
-at the real clock. No level has been routed, so no whole sign-off run exists.
+The design is not signed off, and no level has a routed database or GDS
+yet. Every level is placed with scan flops at the real clock and has been
+taken through its clock tree. The ingest's global route is clean and its
+detailed route has run into pin access at its register files, which the
+latest floorplan answers. The slice's global route overflowed over its
+banks, which the latest floorplan reduces from 19,823 to 3,619 units at
+global placement. The top's global route overflowed in the channel east of
+the ingest, which is now 12 um wide. The partition runs of the latest
+commits were still in progress when this state was recorded, and the RTL is
+not frozen (see Open items).
 
 ## Targets and measured results
 
-Figures come from the runs named in the last column (runs/runs.rst).
+Figures come from the runs named in the last column (runs/runs.rst). Timing
+before routing uses the flow's estimate of parasitics and the SRAMs'
+typical-only views, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compare rate, sustained as-of | at least 3.96 a lane a cycle | 3.9935 | bench `test=workload`, `9a40f6d` |
-| First pair after acceptance | at most 20 cycles | 15 | bench `test=workload`, `9a40f6d` |
-| Bench mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | CI function lane, `128dbc5` |
+| Compare rate, sustained as-of | at least 3.96 a lane a cycle | 3.9935 | CI dry run at `5039823` (`make ci`, 13 passed) |
+| First pair after acceptance | at most 20 cycles | 15 | CI dry run at `5039823` |
+| Bench mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | CI function lane, `128dbc5` |
 | Bench coverage | 90% of lines and of branches | 99.68% and 99.27% | CI function lane, `128dbc5` |
-| Setup at SS, placed, `mju_slice` | 0 ps (trial target about -45 ps) | 0.0 ps | R1, `make slice-place` at `3a9956a` |
-| Setup at SS, placed, `mju_ingest` | 0 ps | -2.7 ps | R2, `make ingest-place` at `3a9956a` |
-| Setup at SS, placed, `mju` | 0 ps | -35.8 ps (outer store write data) | R3, `make mju-place` at `3a9956a` |
-| Hold at FF | 0 ps | not measured after a clock tree | open |
-| SLVT share | at most 35% of cells | slice 7.9%, ingest 9.8%, top 6.5% | R1 to R3 |
-| Starting utilization | 54% in every level | 54% set in every level | flow settings, `make slice-check` |
+| Setup at SS, placed, `mju_slice` | 0 ps | -13.2 ps (`crd_pass`) | `make slice-report` at `126e0cb` |
+| Setup at SS, placed, `mju_ingest` | 0 ps | +0.2 ps | `make ingest-report` at `126e0cb` |
+| Setup at SS, after the tree, `mju_slice` | 0 ps | -30.1 ps, hold at FF +3.6 ps | clock tree stage at `5039823` |
+| Setup at SS, after the tree, `mju_ingest` | 0 ps | -27.5 ps, hold at FF +4.9 ps | clock tree stage at `5039823` |
+| Setup and hold, top after the tree | 0 ps | -42.3 ps, -43.1 ps | K5 (runs/top.rst) |
+| SLVT share | at most 35% of cells | slice 8.0%, ingest 12.8% | placement reports at `126e0cb` |
+| Starting utilization | 54% in every level | slice 55.9%, ingest 55.2% at global placement | `make slice-check`, `make ingest-check` at `126e0cb` |
 | Plain channels | at most 12 um | 6 to 12 um | flow/mju/floorplan.tcl |
-| Static IR drop | 3% in all (2% top, 1% each partition) | not run | open |
-| Flat timing across levels | targets above | not run | open |
+| Static IR drop | 3% in all | not run | open |
+| Flat timing across levels | targets above | -84.4 ps setup at SS, -80.4 ps hold at FF, on views after the tree | F2 (runs/own_checks.rst) |
 | Sign-off (`signoff run`) | SIGNOFF PASS at every level | not run: no routed database | open |
 
 ## Using the repository
@@ -54,7 +64,7 @@ four-state reset check with its failing copy, `signoff run signoff/mju.toml
 --only lock,design,bench,mutants,coverage`, `mju_slice` through global placement with
 the floorplan, stage and scan shift checks, and `signoff run --early` on the
 placed slice, the ingest netlist and the top netlist. It prints `N passed,
-N failed` and takes about 25 minutes on 15 cores.
+N failed` and took 22 minutes on 15 cores in the dry run at `5039823`.
 
 Other entry points:
 
@@ -65,6 +75,10 @@ Other entry points:
 | `make slice-report`, `make ingest-report` | worst paths, utilization and SLVT share of a placed level |
 | `make xcheck` | four-state Icarus simulation of the RTL after reset |
 | `make scan-shift-slice`, `make scan-shift-ingest`, `make scan-shift-top` | gate-level flush of every scan chain of a placed level |
+| `make slice-final`, `make ingest-final` | a partition through clock tree, global and detailed route, the ECO stage, fill, final report and GDS |
+| `make mju-final` | the top over the partitions' views (`ABSTRACT_SOURCE` sets the partition stage they come from) |
+| `make signoff` | every level to GDS, the whole `signoff run` of each and the project's own checks (scripts/signoff.sh), for hours, outside CI |
+| `make flat-timing`, `make flat-budgets`, `make layout-checks` | flat timing of the assembled unit, the per-port budget table, utilization, SLVT share and channels |
 | `make model-test` | unit tests of the reference model |
 
 `build` may be a link to a folder outside the checkout. `designs/*.json` are
@@ -88,12 +102,22 @@ written by `scripts/designs.py`, and `tests/cases/directed.mem` by
 
 ## Open items
 
-- Clock trees, routing, GDS and a whole sign-off run of every level. The
-  first clock tree runs of the slice stopped in hold repair (RSZ-0060,
-  runs/partitions.rst).
-- Flat timing across the levels, the per-port budget table and IR drop.
+- No level is routed. The slice's global route overflowed over its banks
+  (runs/slice_congestion.rst), the ingest's detailed route stopped at its
+  register files' pins (DRT-0255, runs/clock_tree.rst and the run table),
+  and the top's global route overflowed east of the ingest (runs/top.rst).
+  The fixes of each are committed and their runs were not finished.
+- Whole sign-off runs, flat timing of the routed levels, the budget table on
+  extracted parasitics and IR drop wait for the routed databases.
+- The RTL is not frozen. The slice's match stage may still be split per lane
+  pair if its floorplan alone does not clear the route over the banks.
+- Setup after the tree misses by 25 to 30 ps on a few paths in each
+  partition (the slice's `crd_pass`, the ingest's `rst_n` into the stream
+  ready flops), which the global route repair and the ECO stage address.
 - The levels are larger than the cell estimates of the specification (slice
-  27,605, ingest 34,894, top 13,813 cells at synthesis), and the outline grew
-  from about 378 x 198 um to 526.77 x 205.2 um (runs/partitions.rst).
+  27,605, ingest 34,894, top 13,813 cells at synthesis), and the die grew
+  from about 378 x 198 um to 531.85 x 205.2 um (runs/partitions.rst,
+  doc/spec.rst).
 - The slice keeps four lanes although three come nearer its cell estimate
   (runs/lanes.rst).
+- The open rows with their figures are in signoff/pending.
