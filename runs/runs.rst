@@ -47,7 +47,7 @@ T9     mju_slice   cts       ``5039823``            -30.1     -81.1       +3.6  
 T10    mju_ingest  cts       ``5039823``            -27.5     -89.9       +4.9       n/a       n/a    n/a
 D2     mju_ingest  route     ``30594ae``            n/a       n/a         n/a        n/a       failed n/a
 G8     mju_ingest  grt       ``5039823``            -27.2     -111.7      +5.1       0         n/a    n/a
-G9     mju_slice   grt       ``5039823``            n/a       n/a         n/a        not met   n/a    n/a
+G9     mju_slice   grt       ``5039823``            n/a       n/a         n/a        stopped   n/a    n/a
 C3     all         CI        ``5039823``            n/a       n/a         n/a        n/a       n/a    n/a
 F2     flat        cts       ``7585f16``            -84.4     -5,531.5    -80.4      n/a       n/a    215,364
 K1     mju         place     ``524d3ab`` + changes  -4.6      -28.9       n/a        n/a       n/a    16,297
@@ -88,8 +88,9 @@ files' pin edge, although the keep-outs were in place. Those pins stood
 32 nm off the M4 track grid. From ``5039823`` every SRAM is placed so that
 its pins lie on the tracks, and the ingest's next detailed route (D3) passed
 its first round's 70% point with no DRT-0255 when this table was written.
-Run G9, the slice with its pairs back to back, was still in its second set
-of extra rounds of global routing then. Run C3 is ``make ci``
+Run G9, the slice with its pairs back to back, did not converge either: it
+dropped the non-default rule of two clock nets and was stopped in its third
+set of 30 extra rounds. Run C3 is ``make ci``
 in a clean clone of ``5039823`` with an empty HOME: 13 passed, 0 failed, in
 22 minutes.
 

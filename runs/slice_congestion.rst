@@ -102,7 +102,10 @@ G6     pairs back to back              3,619
 
 What is left lies over the back-to-back pair (x = 60 to 100 um), mostly on
 M4, where the steps and insertions for lanes 2 and 3 and the match words of
-lanes 0 and 1 cross 37 um of banks.
+lanes 0 and 1 cross 37 um of banks. The full global route of this floorplan after its
+clock tree (run G9, at ``5039823``) did not converge: it spent two sets of 30
+extra rounds, dropped the non-default rule of two clock nets and was stopped
+in the third.
 
 5. Next step
 ============
@@ -111,8 +114,11 @@ Each lane's match words must stay beside their lane, and the merge must sit
 where the four lanes' heads meet. Bank 2 would then carry the buses to lanes
 2 and 3, two lanes' heads and the merged word, roughly 880 bits against
 roughly 890 M6 tracks (84 um at 0.064 um less 32% for the grid and the
-router's margin). This needs a floorplan with the merge between banks 1 and
-2 or an RTL split of the match stage per lane pair, and it is the next work
+router's margin). Back to back, the pairs still send the buses of lanes 2 and 3 and the
+words of lanes 0 and 1 over 37 um of banks. What remains is a split of the
+match stage per lane pair in the RTL, so that each pair's words are merged
+beside it and only one merged word a pair crosses the banks, or a slice
+outline with more room under the banks for M2 and M4. This is the next work
 on the slice.
 
 6. Not checked
