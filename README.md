@@ -15,14 +15,16 @@ as-of reduction and sends one 256-bit joined pair a cycle.
 
 The design is not signed off, and no level has a routed database or GDS
 yet. Every level is placed with scan flops at the real clock and has been
-taken through its clock tree. The ingest's global route is clean and its
-detailed route has run into pin access at its register files, which the
-latest floorplan answers. The slice's global route overflowed over its
-banks, which the latest floorplan reduces from 19,823 to 3,619 units at
-global placement. The top's global route overflowed in the channel east of
-the ingest, which is now 12 um wide. The partition runs of the latest
-commits were still in progress when this state was recorded, and the RTL is
-not frozen (see Open items).
+taken through its clock tree. The ingest's global route is clean. Its
+detailed route had stopped at its register files' pins, which stood off the
+M4 track grid; with every SRAM now placed on the grid, the route of
+`5039823` passed its first round with no such error and was still running
+when this state was recorded. The slice's global route overflows over its
+banks. Back-to-back bank pairs cut the overflow at global placement from
+19,823 to 3,619 units, but the full route still did not converge, so the
+slice's match stage needs more work. The top's global route overflowed in
+the channel east of the ingest, which is now 12 um wide. The RTL is not
+frozen (see Open items).
 
 ## Targets and measured results
 
@@ -102,11 +104,10 @@ written by `scripts/designs.py`, and `tests/cases/directed.mem` by
 
 ## Open items
 
-- No level is routed. The slice's global route overflowed over its banks
-  (runs/slice_congestion.rst), the ingest's detailed route stopped at its
-  register files' pins (DRT-0255, runs/clock_tree.rst and the run table),
-  and the top's global route overflowed east of the ingest (runs/top.rst).
-  The fixes of each are committed and their runs were not finished.
+- No level is routed. The slice's global route overflows over its banks
+  even with the pairs back to back (runs/slice_congestion.rst), the
+  ingest's detailed route of `5039823` had not finished, and the top's
+  global route overflowed east of the ingest (runs/top.rst).
 - Whole sign-off runs, flat timing of the routed levels, the budget table on
   extracted parasitics and IR drop wait for the routed databases.
 - The RTL is not frozen. The slice's match stage may still be split per lane
