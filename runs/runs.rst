@@ -49,6 +49,7 @@ D2     mju_ingest  route     ``30594ae``            n/a       n/a         n/a   
 G8     mju_ingest  grt       ``5039823``            -27.2     -111.7      +5.1       0         n/a    n/a
 G9     mju_slice   grt       ``5039823``            n/a       n/a         n/a        stopped   n/a    n/a
 C3     all         CI        ``5039823``            n/a       n/a         n/a        n/a       n/a    n/a
+C4     all         CI        ``f55c24f``            n/a       n/a         n/a        n/a       n/a    n/a
 F2     flat        cts       ``7585f16``            -84.4     -5,531.5    -80.4      n/a       n/a    215,364
 K1     mju         place     ``524d3ab`` + changes  -4.6      -28.9       n/a        n/a       n/a    16,297
 K2     mju         place     ``ddd9f93`` + changes  +21.6     0.0         n/a        n/a       n/a    n/a
@@ -92,7 +93,8 @@ Run G9, the slice with its pairs back to back, did not converge either: it
 dropped the non-default rule of two clock nets and was stopped in its third
 set of 30 extra rounds. Run C3 is ``make ci``
 in a clean clone of ``5039823`` with an empty HOME: 13 passed, 0 failed, in
-22 minutes.
+22 minutes. Run C4 repeated it at ``f55c24f``, after the top's and the
+documents' last changes: 13 passed, 0 failed, in 20 minutes.
 
 Runs T1 to T7 are the clock tree stage of the partitions (runs/clock_tree.rst).
 Runs G3 to G6 are the global routes of the slice, where "grt (2)" is a

@@ -66,7 +66,7 @@ four-state reset check with its failing copy, `signoff run signoff/mju.toml
 --only lock,design,bench,mutants,coverage`, `mju_slice` through global placement with
 the floorplan, stage and scan shift checks, and `signoff run --early` on the
 placed slice, the ingest netlist and the top netlist. It prints `N passed,
-N failed` and took 22 minutes on 15 cores in the dry run at `5039823`.
+N failed` and took 20 minutes on 15 cores in the dry run at `f55c24f`.
 
 Other entry points:
 
