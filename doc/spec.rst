@@ -606,9 +606,7 @@ function they get half the period, which lets a chain end away from its port. Th
 inputs from the ingest and the top (``bcast_``, ``ins_``, ``match_ready``,
 ``rst_n``) get a minimum input delay of 30 ps, the least clock-to-output and
 port buffer delay of the register that drives them at FF. With 0 ps, every
-such input took up to five hold buffers at the west edge. The per-port table that compares each budget
-with its flat arrival needs flat timing of the routed levels, which has not
-been run.
+such input took up to five hold buffers at the west edge. The per-port table that compares each budget with its flat arrival has run only on views of the placed levels and of the clock tree stage (runs F1 and F2), so it is an estimate until the levels are routed.
 
 5.6 Utilization
 ---------------
