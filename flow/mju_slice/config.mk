@@ -40,3 +40,13 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export START_UTILIZATION = 54
 export DIE_AREA  = 0 0 202.93 90
 export CORE_AREA = 1.08 0.81 201.85 89.1
+export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+# Lane data registers are placed beside their bank pins before global
+# placement and released after it (runs/slice_congestion.rst).
+export PRE_GLOBAL_PLACE_TCL  = $(LEVEL_DIR)/lane_placement.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/lane_release.tcl

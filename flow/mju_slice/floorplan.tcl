@@ -29,15 +29,14 @@ set pin_groups {
 # One bank per lane, in lane order. The west bank of each pair is mirrored so
 # that both face the lane channel between them. Banks sit against the top of
 # the core, leaving the rows along the spine edge free under them. The two
-# pairs stand back to back, so that the match stage of all four lanes has
-# the east end to itself, beside the match ports. With the match words
-# between the pairs, the placer split them over bank 2 and the global route
-# overflowed there on M6.
+# pairs stand back to back, and each lane channel is 40 um wide, since it
+# holds its two lanes' data registers and word FIFOs (lane_placement.tcl).
+# The east end keeps the pass FIFO and the merge, beside the match ports.
 #   x (um)   y (um)  orientation
 set macro_master fakeram_256x128
 set macro_slots {
     {13.08   top     MY}
-    {63.80   top     R0}
-    {84.52   top     MY}
-    {135.24  top     R0}
+    {69.80   top     R0}
+    {90.52   top     MY}
+    {147.24  top     R0}
 }
