@@ -50,8 +50,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Buffer removal crashed on the routed ingest (signal 11 in
+# Resizer::stitchTrees), so the repair keeps every buffer.
 repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -repair_tns 100 -max_buffer_percent 5 -verbose
+    -repair_tns 100 -max_buffer_percent 5 -skip_buffer_removal -verbose
 detailed_placement
 check_placement -verbose
 
