@@ -4,6 +4,9 @@
 
 ECO_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/scripts/eco.tcl
 
+# Repair after routing, off until its detailed route is understood
+export ECO_REPAIR ?= 0
+
 .PHONY: do-eco
 do-eco:
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)

@@ -9,55 +9,68 @@ Flegetonte-MJU Run Table
 
 Each row is one run of the flow in build/, at SS with 5% OCV, 25 ps setup
 uncertainty and scan flops in place. Placement figures use ideal clocks, so
-hold is only an estimate before the clock tree. No run has been routed in
-detail yet, so the DRC column is empty. The commit is the last one before
+hold is only an estimate before the clock tree. Only the ingest has been
+routed in detail (D3), so the DRC column is empty elsewhere. The commit is the last one before
 the run started; runs made from a working tree with changes not yet committed
 say so.
 
-=====  ==========  ========  =====================  ========  ==========  =========  ========  =====  ========
-Run    Level       Stage     Commit                 WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Cells
-=====  ==========  ========  =====================  ========  ==========  =========  ========  =====  ========
-P1     mju_slice   place     ``f266611`` + changes  -2,087.7  -68,874.5   -13.1      n/a       n/a    27,859
-P2     mju_ingest  place     ``a134e21`` + changes  -551.1    -491,977.1  -6.9       n/a       n/a    34,153
-P3     mju_ingest  place     ``6b15638`` + changes  -195.6    -138,789.8  -5.2       n/a       n/a    33,944
-P4     mju_slice   place     ``0f43430`` + changes  0.0       0.0         -12.9      n/a       n/a    28,259
-P5     mju_ingest  place     ``4b4c825`` + changes  -0.1      -0.1        -2.3       n/a       n/a    34,802
-P6     mju         place     ``6c07d33`` + changes  +16.6     0.0         +5.6       n/a       n/a    15,722
-C1     mju_slice   gpl (CI)  ``6c07d33``            n/a       n/a         n/a        n/a       n/a    n/a
-C2     all         CI        ``a81af73``            n/a       n/a         n/a        n/a       n/a    n/a
-R1     mju_slice   place     ``3a9956a``            0.0       0.0         -12.9      n/a       n/a    28,259
-R2     mju_ingest  place     ``3a9956a``            -2.7      -2.7        -2.3       n/a       n/a    34,479
-R3     mju         place     ``3a9956a``            -35.8     -87.8       +7.0       n/a       n/a    16,716
-F1     flat        place     ``bc1db52``            -6.8      -12.6       -12.9      n/a       n/a    188,223
-T1     mju_slice   cts       ``28b5123`` + changes  n/a       n/a         -73.8      n/a       n/a    stopped
-T4     mju_slice   cts       ``944a09b``            -61.9     -4,599.2    -1.1       n/a       n/a    n/a
-T6     mju_ingest  cts       ``944a09b``            -27.5     -60.0       +4.9       n/a       n/a    n/a
-T7     mju_slice   cts       ``bd91c4a``            -25.4     -25.4       +4.5       n/a       n/a    n/a
-G1     mju_ingest  grt       ``fcf9dc1``            -33.8     -41.7       +5.0       0         n/a    n/a
-D1     mju_ingest  route     ``e99f70f``            n/a       n/a         n/a        n/a       failed n/a
-G3     mju_slice   grt       ``bd91c4a``            n/a       n/a         n/a        stopped   n/a    n/a
-G4     mju_slice   grt (2)   ``bd91c4a``            n/a       n/a         n/a        28,502    n/a    n/a
-G6     mju_slice   grt (2)   ``b333011``            n/a       n/a         n/a        3,619     n/a    n/a
-P8     mju_slice   place     ``b333011``            -19.1     -19.1       n/a        n/a       n/a    n/a
-P9     mju_ingest  place     ``30594ae``            +3.0      0.0         n/a        n/a       n/a    n/a
-G7     mju_ingest  grt       ``30594ae``            -23.9     -77.8       +4.2       0         n/a    n/a
-P10    mju_slice   place     ``5039823``            -13.2     -13.2       -13.4      n/a       n/a    27,941
-P11    mju_ingest  place     ``5039823``            +0.2      0.0         -2.3       n/a       n/a    34,355
-T9     mju_slice   cts       ``5039823``            -30.1     -81.1       +3.6       n/a       n/a    n/a
-T10    mju_ingest  cts       ``5039823``            -27.5     -89.9       +4.9       n/a       n/a    n/a
-D2     mju_ingest  route     ``30594ae``            n/a       n/a         n/a        n/a       failed n/a
-G8     mju_ingest  grt       ``5039823``            -27.2     -111.7      +5.1       0         n/a    n/a
-G9     mju_slice   grt       ``5039823``            n/a       n/a         n/a        stopped   n/a    n/a
-C3     all         CI        ``5039823``            n/a       n/a         n/a        n/a       n/a    n/a
-C4     all         CI        ``f55c24f``            n/a       n/a         n/a        n/a       n/a    n/a
-F2     flat        cts       ``7585f16``            -84.4     -5,531.5    -80.4      n/a       n/a    215,364
-K1     mju         place     ``524d3ab`` + changes  -4.6      -28.9       n/a        n/a       n/a    16,297
-K2     mju         place     ``ddd9f93`` + changes  +21.6     0.0         n/a        n/a       n/a    n/a
-K3     mju         cts, grt  ``ddd9f93`` + changes  -25.3     -599.8      -57.0      GRT-0232  n/a    n/a
-K4     mju         place     ``ff1f950`` + changes  -1.3      -1.3        n/a        n/a       n/a    15,677
-K5     mju         cts       ``ff1f950`` + changes  -42.3     -282.3      -43.1      n/a       n/a    n/a
-K6     mju         grt       ``ff1f950`` + changes  n/a       n/a         n/a        1,159     n/a    n/a
-=====  ==========  ========  =====================  ========  ==========  =========  ========  =====  ========
+=====  ==========  ========  =====================  ========  ==========  =========  ========  ======  ========
+Run    Level       Stage     Commit                 WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC     Cells
+=====  ==========  ========  =====================  ========  ==========  =========  ========  ======  ========
+P1     mju_slice   place     ``f266611`` + changes  -2,087.7  -68,874.5   -13.1      n/a       n/a     27,859
+P2     mju_ingest  place     ``a134e21`` + changes  -551.1    -491,977.1  -6.9       n/a       n/a     34,153
+P3     mju_ingest  place     ``6b15638`` + changes  -195.6    -138,789.8  -5.2       n/a       n/a     33,944
+P4     mju_slice   place     ``0f43430`` + changes  0.0       0.0         -12.9      n/a       n/a     28,259
+P5     mju_ingest  place     ``4b4c825`` + changes  -0.1      -0.1        -2.3       n/a       n/a     34,802
+P6     mju         place     ``6c07d33`` + changes  +16.6     0.0         +5.6       n/a       n/a     15,722
+C1     mju_slice   gpl (CI)  ``6c07d33``            n/a       n/a         n/a        n/a       n/a     n/a
+C2     all         CI        ``a81af73``            n/a       n/a         n/a        n/a       n/a     n/a
+R1     mju_slice   place     ``3a9956a``            0.0       0.0         -12.9      n/a       n/a     28,259
+R2     mju_ingest  place     ``3a9956a``            -2.7      -2.7        -2.3       n/a       n/a     34,479
+R3     mju         place     ``3a9956a``            -35.8     -87.8       +7.0       n/a       n/a     16,716
+F1     flat        place     ``bc1db52``            -6.8      -12.6       -12.9      n/a       n/a     188,223
+T1     mju_slice   cts       ``28b5123`` + changes  n/a       n/a         -73.8      n/a       n/a     stopped
+T4     mju_slice   cts       ``944a09b``            -61.9     -4,599.2    -1.1       n/a       n/a     n/a
+T6     mju_ingest  cts       ``944a09b``            -27.5     -60.0       +4.9       n/a       n/a     n/a
+T7     mju_slice   cts       ``bd91c4a``            -25.4     -25.4       +4.5       n/a       n/a     n/a
+G1     mju_ingest  grt       ``fcf9dc1``            -33.8     -41.7       +5.0       0         n/a     n/a
+D1     mju_ingest  route     ``e99f70f``            n/a       n/a         n/a        n/a       failed  n/a
+G3     mju_slice   grt       ``bd91c4a``            n/a       n/a         n/a        stopped   n/a     n/a
+G4     mju_slice   grt (2)   ``bd91c4a``            n/a       n/a         n/a        28,502    n/a     n/a
+G6     mju_slice   grt (2)   ``b333011``            n/a       n/a         n/a        3,619     n/a     n/a
+P8     mju_slice   place     ``b333011``            -19.1     -19.1       n/a        n/a       n/a     n/a
+P9     mju_ingest  place     ``30594ae``            +3.0      0.0         n/a        n/a       n/a     n/a
+G7     mju_ingest  grt       ``30594ae``            -23.9     -77.8       +4.2       0         n/a     n/a
+P10    mju_slice   place     ``5039823``            -13.2     -13.2       -13.4      n/a       n/a     27,941
+P11    mju_ingest  place     ``5039823``            +0.2      0.0         -2.3       n/a       n/a     34,355
+T9     mju_slice   cts       ``5039823``            -30.1     -81.1       +3.6       n/a       n/a     n/a
+T10    mju_ingest  cts       ``5039823``            -27.5     -89.9       +4.9       n/a       n/a     n/a
+D2     mju_ingest  route     ``30594ae``            n/a       n/a         n/a        n/a       failed  n/a
+G8     mju_ingest  grt       ``5039823``            -27.2     -111.7      +5.1       0         n/a     n/a
+G9     mju_slice   grt       ``5039823``            n/a       n/a         n/a        stopped   n/a     n/a
+C3     all         CI        ``5039823``            n/a       n/a         n/a        n/a       n/a     n/a
+C4     all         CI        ``f55c24f``            n/a       n/a         n/a        n/a       n/a     n/a
+F2     flat        cts       ``7585f16``            -84.4     -5,531.5    -80.4      n/a       n/a     215,364
+K1     mju         place     ``524d3ab`` + changes  -4.6      -28.9       n/a        n/a       n/a     16,297
+K2     mju         place     ``ddd9f93`` + changes  +21.6     0.0         n/a        n/a       n/a     n/a
+K3     mju         cts, grt  ``ddd9f93`` + changes  -25.3     -599.8      -57.0      GRT-0232  n/a     n/a
+K4     mju         place     ``ff1f950`` + changes  -1.3      -1.3        n/a        n/a       n/a     15,677
+K5     mju         cts       ``ff1f950`` + changes  -42.3     -282.3      -43.1      n/a       n/a     n/a
+K6     mju         grt       ``ff1f950`` + changes  n/a       n/a         n/a        1,159     n/a     n/a
+G10a   mju_slice   grt (15)  ``49aaf15`` + changes  n/a       n/a         n/a        3,275     n/a     n/a
+G10b   mju_slice   grt (15)  ``49aaf15`` + changes  n/a       n/a         n/a        867       n/a     n/a
+G10c   mju_slice   grt (15)  ``49aaf15`` + changes  n/a       n/a         n/a        6         n/a     n/a
+T11    mju_slice   cts       ``49aaf15`` + changes  -38.8     -296.0      -1.4       n/a       n/a     n/a
+G11    mju_slice   grt       ``49aaf15`` + changes  n/a       n/a         n/a        stopped   n/a     n/a
+P12    mju_slice   place     ``49aaf15`` + changes  -29.1     -64.0       n/a        n/a       n/a     n/a
+T12    mju_slice   cts       ``49aaf15`` + changes  -39.8     -1,338.3    +1.5       n/a       n/a     n/a
+D3     mju_ingest  route     ``5039823``            -12.0     n/a         -14.3      0         0       n/a
+E1     mju_ingest  eco       ``7b3011e``            n/a       n/a         n/a        n/a       failed  n/a
+E2     mju_ingest  eco       ``49aaf15`` + changes  n/a       n/a         n/a        n/a       n/a     n/a
+K7     mju         grt       ``b2da41e`` + changes  n/a       n/a         n/a        GRT-0232  n/a     n/a
+K8     mju         cts       ``b2da41e`` + changes  n/a       n/a         -144.1     n/a       n/a     n/a
+K9     mju         cts       ``49aaf15`` + changes  n/a       n/a         -144.1     n/a       n/a     n/a
+=====  ==========  ========  =====================  ========  ==========  =========  ========  ======  ========
 
 Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of
 the top's own cells (P6). The SLVT share was 7.9% (P4), 11.1% (P5) and 6.1%
@@ -109,6 +122,22 @@ Runs K1 to K6 take the top from placement to global route over views of the
 partitions' ``4_cts`` databases, so their figures are estimates. K3 stopped
 in global route with GRT-0232 after repair, and K6 ended with 1,159 overflow
 (GRT-0116) in the ingest channel (runs/top.rst).
+
+Runs G10a to G10c are global routes of 15 rounds on the slice's global
+placement with its lane registers held beside the banks, T11 and G11 the
+clock tree and global route of that placement at 202.93 um, and P12 and T12
+the slice at 205.09 um (runs/slice_congestion.rst). G11 was stopped after 25
+extra rounds with 1,437 units of overflow over bank 2. Run D3, the ingest's
+detailed route of ``5039823``, ended with no violation after 1 h 18 min on 8
+threads; its setup and hold are from the ECO stage's own extraction
+(OpenRCX, both corners), at SS and FF. The ECO stage then crashed in
+repair_timing's buffer removal (E1, signal 11), and with buffer removal left
+out its detailed route stood at 817,716 violations at 70% of its first round
+and was stopped (E2). The stage now keeps the routed database unless
+ECO_REPAIR=1. Runs K7 to K9 are the top over views from the partitions'
+``4_cts`` databases: K7 stopped after repair with GRT-0232 on scan nets over
+``u_slice1``, K8 and K9 stopped in the tree's hold repair with RSZ-0060
+after 4,694 buffers (runs/top.rst).
 
 The records of the runs that decided something are runs/partitions.rst,
 runs/clock_tree.rst, runs/slice_congestion.rst,

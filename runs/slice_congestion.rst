@@ -107,21 +107,79 @@ clock tree (run G9, at ``5039823``) did not converge: it spent two sets of 30
 extra rounds, dropped the non-default rule of two clock nets and was stopped
 in the third.
 
-5. Next step
+5. Nets across the banks
+========================
+
+A count of the nets whose pins lie on both sides of a vertical cut, with
+buffers and inverters followed through to the logic they join, showed why
+G9 did not converge. Over the back-to-back pair (cut at x = 80 um) the
+placed database of run P10 had 909 such nets and its global placement up
+to 1,260, against about 1,080 horizontal tracks after derating (M6 over the
+84 um of bank, M2 and M4 in the rows under the banks). By the register
+names at the cut:
+
+====================================  =====
+Nets at x = 80 um (P10)               Count
+====================================  =====
+lane records, lanes 0 and 1           271
+lane SRAM write data                  227
+lane read data registers              125
+other logic                           286
+====================================  =====
+
+The write registers of lanes 2 and 3 (median x = 47 to 55 um) sat in the
+channel of lanes 0 and 1, 50 to 90 um from their banks' pins, and the word
+FIFOs of lanes 0 and 1 stood in the channel of lanes 2 and 3. The placer has
+no reason to prefer either side: a 128-bit register between the insertion
+bus and a bank costs the same wire length on both.
+
+6. Lane registers beside their pins
+===================================
+
+``flow/mju_slice/lane_placement.tcl`` now places, before global placement,
+each lane's read data, record, bypass, write data and waiting registers in
+columns beside the bank pins that they serve, one bit a row at the pin's
+height, and each lane's word FIFO (head and seven entries) in four columns
+behind them, two rows a bit. ``lane_release.tcl`` frees them after global
+placement. The lane channels are 40 um wide (banks at x = 13.08, 69.80,
+90.52 and 147.24 um), and M6 is derated by 10% rather than 25%
+(``flow/mju_slice/fastroute.tcl``), since it carries long straight wires
+over the banks. Global routes of 15 rounds on the global placement gave:
+
+=====  ===========================================  ==================
+Run    Placement                                    Overflow (units)
+=====  ===========================================  ==================
+G10a   lane registers held, FIFOs free, M6 at 25%   3,275
+G10b   same, M6 at 10%                              867
+G10c   FIFOs held too, two rows a bit, M6 at 10%    6
+=====  ===========================================  ==================
+
+In G10b the rest lay in the FIFO of lane 2, where eight flops a bit in one
+row left no room for the read multiplexers. With G10c the cut over the
+back-to-back pair came to 900 nets, of which 205 are the lane records of
+lanes 0 and 1 on their way to the as-of selection in the east end, and the
+cut over bank 3 fell from 890 to 690.
+
+The full flow of that placement (``7b3011e``, slice 202.93 um wide) met its
+clock tree at -38.8 ps setup and -1.4 ps hold with 2,594 hold buffers, but
+its global route after the tree (G11) did not converge. The congestion
+reports of its extra rounds gave 23,209, 1,033, 953, 16,363 and 1,437 units
+after 5, 10, 15, 20 and 25 rounds, and it was stopped. The overflow lay over
+bank 2 (x = 90 to 110 um, y = 30 to 90 um), mostly horizontal. The clock
+tree and its hold buffers therefore add what the global placement could
+still carry. The slice is now 205.09 um wide, because the global placement
+with the held registers came to 56.2% utilization at 202.93 um (55.2% now).
+
+7. Next step
 ============
 
-Each lane's match words must stay beside their lane, and the merge must sit
-where the four lanes' heads meet. Bank 2 would then carry the buses to lanes
-2 and 3, two lanes' heads and the merged word, roughly 880 bits against
-roughly 890 M6 tracks (84 um at 0.064 um less 32% for the grid and the
-router's margin). Back to back, the pairs still send the buses of lanes 2 and 3 and the
-words of lanes 0 and 1 over 37 um of banks. What remains is a split of the
-match stage per lane pair in the RTL, so that each pair's words are merged
-beside it and only one merged word a pair crosses the banks, or a slice
-outline with more room under the banks for M2 and M4. This is the next work
-on the slice.
+The lane records of lanes 0 and 1 cross three banks to the as-of selection,
+and the merge of the FIFO heads takes two lanes' words over the banks as
+well. Selecting the as-of candidate and merging the heads per lane pair in
+the channel, in the RTL, would leave one word a pair over the banks. The
+alternative is a slice with more rows under the banks.
 
-6. Not checked
+8. Not checked
 ==============
 
 No detailed route of the slice has run, so the slice has no routed

@@ -233,7 +233,60 @@ the ring domain matched no path with ``scan_en`` held low::
 
 That bound is now set only where the flow leaves ``scan_en`` free.
 
-5. Not done
+5. Global route with a 12 um ingest channel
+===========================================
+
+Run K7 took the top from synthesis to global route over views written from
+the partitions' ``4_cts`` databases of ``5039823``, with the ingest channel
+12 um wide. The first global route converged with no overflow (usage
+22.5%), so the wider channel answered K6. The stage then stopped in the
+incremental route after repair::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The 312 gcells in its report have no vertical capacity and one wire each,
+over ``u_slice1``. The wires are scan nets from the north edge, where
+``scan_in`` of each slice stood above that slice, to the slice's pins at the
+spine: over a slice only M7 is left, and its straps fill some gcell columns.
+The ports of the slices' chains now stand above the channel between the
+north slices (``flow/mju/pins.tcl``). No global route has run with them.
+
+6. Hold after the tree
+======================
+
+Runs K8 and K9 repeated the clock tree stage on the same views and stopped
+in hold repair::
+
+    [INFO RSZ-0046] Found 2855 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -144.056 | -99747.258 | u_slice3/match_ready
+    [ERROR RSZ-0060] Max buffer count reached.
+
+after 4,694 hold buffers, at -56 ps on the ingest's west inputs. The views
+put each partition's registers 900 to 980 ps after the clock port at SS,
+600 to 700 ps of which is the top's tree to the partitions' clock pins, and
+the top's own registers are delayed to match by a line of BUFx2 stages.
+Those shrink from SS to FF by more than the partitions' trees, which carry
+more wire. Balanced at SS (K8), the partitions' registers were 52 to 116 ps
+later than the top's at FF; balanced on the mean of the two corners (K9,
+``flow/mju/cts_post.tcl``), -10 to -87 ps at SS and +22 to +87 ps at FF:
+
+==========  ============  ============
+Partition   K9 SS (ps)    K9 FF (ps)
+==========  ============  ============
+u_ingest    -10.0         +86.7
+u_slice0    -85.5         +24.3
+u_slice1    -44.3         +65.8
+u_slice2    -87.4         +22.4
+u_slice3    -46.1         +63.9
+==========  ============  ============
+
+The spread between the partitions comes from the top's tree (605 to 694 ps
+at the clock pins at SS), and the corner gap from the delay line. A shorter
+tree to the partition pins, and delay stages that carry wire as the
+partitions' trees do, are the next work on the top's clock. Neither was
+run.
+
+7. Not done
 ===========
 
 The top has not been routed in detail, so there is no fill, merged GDS,

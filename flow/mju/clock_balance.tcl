@@ -56,8 +56,10 @@ proc report_partition_balance {clock} {
 # Delay lines
 # -----------------------------------------------------------------------------
 
+# A BUFx2 stage takes about 20 ps at SS and 9 ps at FF, so 14.5 ps on the
+# mean of the two corners.
 set ::delay_cell     BUFx2_ASAP7_75t_L
-set ::delay_stage_ps 20.0
+set ::delay_stage_ps 14.5
 
 # Move the given pins of a clock net behind a chain of buffers placed at one
 # location. The chain's output net takes the line's name.

@@ -50,8 +50,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfil
 # Floorplan
 # -----------------------------------------------------------------------------
 
-export DIE_AREA  = 0 0 531.85 205.2
-export CORE_AREA = 1.08 1.08 530.77 204.12
+export DIE_AREA  = 0 0 536.17 205.2
+export CORE_AREA = 1.08 1.08 535.09 204.12
 
 export FOOTPRINT_TCL        = $(LEVEL_DIR)/floorplan.tcl
 export IO_CONSTRAINTS       = $(LEVEL_DIR)/pins.tcl

@@ -157,15 +157,37 @@ spread_ports $ring_ports M5 south [list [list [expr {$column_left + 1.0}] [expr 
 # North: scan
 # -----------------------------------------------------------------------------
 
-# Each partition's chains enter and leave above it, and the top's own chains
-# and scan_en above the east column
+# The ingest's chains enter and leave above it, and the top's own chains
+# and scan_en above the east column. The slices' chains reach their pins at
+# the spine through the channel between the north slices, because a wire
+# above a slice has only M7, whose straps leave some columns without a
+# track.
 set groups [dict create]
 foreach port [concat scan_en [ports_matching scan_in*] [ports_matching scan_out*]] {
-    dict lappend groups [partition_of $port] $port
+    set partition [partition_of $port]
+    if {$partition ne "" && [[$partition getMaster] getName] eq "mju_slice"} {
+        set partition slices
+    }
+    dict lappend groups $partition $port
 }
+set slices {}
+foreach instance [$block getInsts] {
+    if {[[$instance getMaster] getName] eq "mju_slice"} {
+        lappend slices $instance
+    }
+}
+set north_slices [lsort -real -index 0 [lmap slice $slices {
+    set box [instance_box $slice]
+    if {[lindex $box 1] < $die_height / 2} {
+        continue
+    }
+    set box
+}]]
 dict for {partition ports} $groups {
     if {$partition eq ""} {
         set span [list [expr {$column_left + 1.0}] [expr {$die_width - 1.0}]]
+    } elseif {$partition eq "slices"} {
+        set span [list [expr {[lindex $north_slices 0 2] + 1.0}] [expr {[lindex $north_slices 1 0] - 1.0}]]
     } else {
         lassign [instance_box $partition] left bottom right top
         set span [list [expr {$left + 1.0}] [expr {$right - 1.0}]]

@@ -36,6 +36,15 @@ if {$setup_ps >= 0 && $hold_ps >= $::env(HOLD_SLACK_MARGIN)} {
     exit
 }
 
+# On the routed ingest the repair's detailed route stood at 817,716
+# violations at 70% of its first round, so the repair runs only with
+# ECO_REPAIR=1, and the routed database goes on unchanged otherwise.
+if {$::env(ECO_REPAIR) ne "1"} {
+    utl::info FLW 965 "repair left out (ECO_REPAIR=$::env(ECO_REPAIR)), routed database kept"
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    exit
+}
+
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
@@ -81,9 +90,8 @@ dict for {name net} $touched {
 utl::info FLW 963 "[dict size $touched] nets rerouted"
 
 global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
