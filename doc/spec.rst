@@ -497,7 +497,7 @@ spine and the north channel are unchanged.
 The first synthesis gave 27,605 cells for the slice, 34,894 for the ingest
 and 13,813 for the top (ORFS synthesis, LANES = 4), so the outlines were set
 again at 54% of the synthesized cell area, as listed below. The die is then
-531.85 x 205.2 um, which keeps the dataflow row about two and a half times as
+536.17 x 205.2 um, which keeps the dataflow row about two and a half times as
 wide as tall, and the channels stay at 6 to 12 um. Two channels are added to the plan's:
 a 6 um south channel, which carries ``clk`` and ``rst_n`` past the
 full-height ingest, and a 12 um channel between the ingest and the west
@@ -506,14 +506,17 @@ wider than its cell area alone needs, for 4 um cell keep-outs in front of the
 pins of its four register files, which the detailed router could not reach
 with cells up to the 2 um halo. The top's global route overflowed in the
 channel east of the ingest at 10 um (runs/top.rst), so it is 12 um, the
-widest plain channel allowed, and the die grew to 531.85 um.
+widest plain channel allowed, and the die grew to 531.85 um. The slice is
+2.16 um wider than at first, because its global placement with the lane
+registers held beside the banks came to 56.2% (runs/slice_congestion.rst),
+and the die is 536.17 um wide with it.
 
 ===========  =============  =============
 Level        Planned (um)   Set (um)
 ===========  =============  =============
-mju_slice    147 x 90       202.93 x 90
+mju_slice    147 x 90       205.09 x 90
 mju_ingest   36 x 198       65.34 x 198
-mju (die)    378 x 198      531.85 x 205.2
+mju (die)    378 x 198      536.17 x 205.2
 ===========  =============  =============
 
 5.3 Spine tracks

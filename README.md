@@ -13,18 +13,19 @@ as-of reduction and sends one 256-bit joined pair a cycle.
 
 ![Placed slice with its four banks, the two pairs back to back and the match stage at the east end](runs/images/mju_slice_place.png)
 
-The design is not signed off, and no level has a routed database or GDS
-yet. Every level is placed with scan flops at the real clock and has been
-taken through its clock tree. The ingest's global route is clean. Its
-detailed route had stopped at its register files' pins, which stood off the
-M4 track grid; with every SRAM now placed on the grid, the route of
-`5039823` passed its first round with no such error and was still running
-when this state was recorded. The slice's global route overflows over its
-banks. Back-to-back bank pairs cut the overflow at global placement from
-19,823 to 3,619 units, but the full route still did not converge, so the
-slice's match stage needs more work. The top's global route overflowed in
-the channel east of the ingest, which is now 12 um wide. The RTL is not
-frozen (see Open items).
+The design is not signed off. The ingest is routed in detail with no
+violation (run D3 of `5039823`, setup -12.0 ps at SS and hold -14.3 ps at FF
+from its extracted parasitics), and its finishing stage and GDS were running
+when this state was recorded, so no whole sign-off run exists yet at any
+level. The ECO stage keeps the routed database as it is, because its repair
+route failed (runs E1, E2). The slice now holds each lane's data registers
+and word FIFO beside its bank pins during global placement, which cut a
+15-round global route of its placement from 3,275 to 6 units of overflow,
+but the global route after the clock tree still did not converge (G11,
+runs/slice_congestion.rst). The top's global route converged with the 12 um
+ingest channel, and its clock tree stage now stops in hold repair at the
+partition boundaries (-144.1 ps, runs/top.rst). The RTL is not frozen (see
+Open items).
 
 ## Targets and measured results
 
@@ -40,15 +41,16 @@ typical-only views, so it is an estimate.
 | Bench coverage | 90% of lines and of branches | 99.68% and 99.27% | CI function lane, `128dbc5` |
 | Setup at SS, placed, `mju_slice` | 0 ps | -13.2 ps (`crd_pass`) | `make slice-report` at `126e0cb` |
 | Setup at SS, placed, `mju_ingest` | 0 ps | +0.2 ps | `make ingest-report` at `126e0cb` |
-| Setup at SS, after the tree, `mju_slice` | 0 ps | -30.1 ps, hold at FF +3.6 ps | clock tree stage at `5039823` |
+| Setup at SS, after the tree, `mju_slice` | 0 ps | -39.8 ps, hold at FF +1.5 ps | T12, `659bb0b` |
+| Setup and hold, routed `mju_ingest` | 0 ps | -12.0 ps at SS, -14.3 ps at FF, 0 DRC violations in routing | D3 at `5039823` (ECO stage's extraction) |
 | Setup at SS, after the tree, `mju_ingest` | 0 ps | -27.5 ps, hold at FF +4.9 ps | clock tree stage at `5039823` |
-| Setup and hold, top after the tree | 0 ps | -42.3 ps, -43.1 ps | K5 (runs/top.rst) |
+| Setup and hold, top after the tree | 0 ps | -42.3 ps, -43.1 ps (K5); hold repair stopped at -144.1 ps (K9) | runs/top.rst |
 | SLVT share | at most 35% of cells | slice 8.0%, ingest 12.8% | placement reports at `126e0cb` |
-| Starting utilization | 54% in every level | slice 55.9%, ingest 55.2% at global placement | `make slice-check`, `make ingest-check` at `126e0cb` |
+| Starting utilization | 54% in every level | slice 55.2% (`659bb0b`), ingest 55.2% (`126e0cb`) at global placement | `make slice-check`, `make ingest-check` |
 | Plain channels | at most 12 um | 6 to 12 um | flow/mju/floorplan.tcl |
 | Static IR drop | 3% in all | not run | open |
 | Flat timing across levels | targets above | -84.4 ps setup at SS, -80.4 ps hold at FF, on views after the tree | F2 (runs/own_checks.rst) |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | not run: no routed database | open |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | not run: no level had its GDS in time | open |
 
 ## Using the repository
 
@@ -104,10 +106,13 @@ written by `scripts/designs.py`, and `tests/cases/directed.mem` by
 
 ## Open items
 
-- No level is routed. The slice's global route overflows over its banks
-  even with the pairs back to back (runs/slice_congestion.rst), the
-  ingest's detailed route of `5039823` had not finished, and the top's
-  global route overflowed east of the ingest (runs/top.rst).
+- Only the ingest is routed (D3). The slice's global route after the clock
+  tree overflows over bank 2 even with its lane registers and word FIFOs
+  placed beside the banks (runs/slice_congestion.rst), and the next step is a
+  per-pair as-of selection and head merge in the RTL. The top's tree stops
+  in hold repair at the partition boundaries (runs/top.rst).
+- The ECO stage's repair is off (ECO_REPAIR=0), since its detailed route
+  failed on the routed ingest (E2).
 - Whole sign-off runs, flat timing of the routed levels, the budget table on
   extracted parasitics and IR drop wait for the routed databases.
 - The RTL is not frozen. The slice's match stage may still be split per lane
@@ -117,7 +122,7 @@ written by `scripts/designs.py`, and `tests/cases/directed.mem` by
   ready flops), which the global route repair and the ECO stage address.
 - The levels are larger than the cell estimates of the specification (slice
   27,605, ingest 34,894, top 13,813 cells at synthesis), and the die grew
-  from about 378 x 198 um to 531.85 x 205.2 um (runs/partitions.rst,
+  from about 378 x 198 um to 536.17 x 205.2 um, the slice to 205.09 x 90 um (runs/partitions.rst,
   doc/spec.rst).
 - The slice keeps four lanes although three come nearer its cell estimate
   (runs/lanes.rst).
