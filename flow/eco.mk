@@ -2,22 +2,50 @@
 # eco.mk - ECO step, read by ORFS beside its own Makefile
 # =============================================================================
 
-ECO_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/scripts/eco.tcl
+ECO_TCL   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/scripts/eco.tcl
+ECO_RETRY := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/scripts/eco_pins.sh
 
-# Repair after routing, where a level asks for it
-export ECO_REPAIR ?= 0
+# Repair after routing, by level. The setting lives here, not in late.mk,
+# so that changing it reruns only this stage. The slice's repair (1,380 hold
+# buffers, 3,987 nets unrouted) met a new pin without access point in each
+# attempt, and its second attempt's detailed route stood at 36,774
+# violations after its first round, so the slice keeps its routed database.
+# The top's repair in the same scheme stood at 41,923 violations at 90% of
+# its first round, so it is off there too until the repair's route is solved.
+ECO_REPAIR_mju_slice ?= 0
+ECO_REPAIR_mju       ?= 0
+export ECO_REPAIR ?= $(or $(ECO_REPAIR_$(DESIGN_NAME)),1)
+
+# The stage runs on as many threads as detailed routing
+ECO_CORES ?= 8
+ECO_CMD    = $(OPENROAD_EXE) -exit -no_init -threads $(ECO_CORES)
+
+# Attempts of the repair session. The router of a session that reads routed
+# wires can stop with DRT-1231 at a pin that the repair did not touch; the
+# nets of those pins then lose their wires as well in the next attempt, which
+# repeats the same repair.
+ECO_ATTEMPTS ?= 4
 
 # The measuring session leaves a marker when a repair is to follow
 .PHONY: do-eco
 do-eco:
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
-	rm -f $(RESULTS_DIR)/5_4_eco.repair
-	$(OPENROAD_CMD) $(ECO_TCL) > $(LOG_DIR)/5_4_eco.log 2>&1 || (tail -n 40 $(LOG_DIR)/5_4_eco.log; exit 1)
+	rm -f $(RESULTS_DIR)/5_4_eco.repair $(RESULTS_DIR)/5_4_eco_pins.txt
+	$(ECO_CMD) $(ECO_TCL) > $(LOG_DIR)/5_4_eco.log 2>&1 || (tail -n 40 $(LOG_DIR)/5_4_eco.log; exit 1)
 	grep FLW-096 $(LOG_DIR)/5_4_eco.log
 	if [ -f $(RESULTS_DIR)/5_4_eco.repair ]; then \
-	    if ! ECO_PHASE=repair $(OPENROAD_CMD) $(ECO_TCL) > $(LOG_DIR)/5_5_eco_repair.log 2>&1; then \
-	        tail -n 40 $(LOG_DIR)/5_5_eco_repair.log; \
-	        exit 1; \
-	    fi; \
-	    grep FLW-0964 $(LOG_DIR)/5_5_eco_repair.log; \
+	    cp $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_4_eco_routed.odb; \
+	    attempt=1; \
+	    while :; do \
+	        log=$(LOG_DIR)/5_5_eco_repair_$$attempt.log; \
+	        if ECO_PHASE=repair $(ECO_CMD) $(ECO_TCL) > $$log 2>&1; then \
+	            grep FLW-0964 $$log; \
+	            break; \
+	        fi; \
+	        tail -n 20 $$log; \
+	        if [ $$attempt -ge $(ECO_ATTEMPTS) ] || ! $(ECO_RETRY) $$log $(RESULTS_DIR)/5_4_eco_pins.txt; then \
+	            exit 1; \
+	        fi; \
+	        attempt=$$((attempt + 1)); \
+	    done; \
 	fi

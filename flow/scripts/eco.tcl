@@ -10,7 +10,7 @@
 set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "measure"}]
 source $::env(SCRIPTS_DIR)/load.tcl
 if {$phase eq "repair"} {
-    load_design 5_route.odb 5_route.sdc
+    load_design 5_4_eco_routed.odb 5_route.sdc
 } else {
     load_design 5_3_fillcell.odb 5_route.sdc
 }
@@ -77,6 +77,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Slew and capacitance first: the routed slice's worst paths ran through
+# detoured nets driven at up to 487 ps of slew.
+repair_design -verbose
+
 # Buffer removal crashed on the routed ingest (signal 11 in
 # Resizer::stitchTrees), so the repair keeps every buffer.
 repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
@@ -101,7 +105,21 @@ foreach inst [$block getInsts] {
 if {[llength $added] > 0} {
     set_placement_padding -instances [get_cells $added] -left 1 -right 1
 }
-detailed_placement
+# Where the padded cells find no room (61 of the slice's 1,380 hold buffers),
+# they go without padding, and then with every cell free
+if {[catch {detailed_placement} message]} {
+    utl::warn FLW 970 "legalization with padding failed ($message), again without"
+    if {[llength $added] > 0} {
+        set_placement_padding -instances [get_cells $added] -left 0 -right 0
+    }
+    if {[catch {detailed_placement} message]} {
+        utl::warn FLW 971 "legalization with locked cells failed ($message), again with every cell free"
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        detailed_placement
+    }
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -122,21 +140,57 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Pins that a former attempt's router found without access point: their nets
+# lose their wires too (eco_pins.sh writes the list)
+set pins_file $::env(RESULTS_DIR)/5_4_eco_pins.txt
+set extra 0
+if {[file exists $pins_file]} {
+    set stream [open $pins_file]
+    foreach pin [split [string trim [read $stream]] "\n"] {
+        set pin [string trim $pin]
+        set cut [string last "/" $pin]
+        set name [string range $pin 0 [expr {$cut - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {"\\" ""} $name]]
+        }
+        if {$inst eq "NULL"} {
+            utl::error FLW 968 "pin $pin of the access list: no such instance"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            utl::error FLW 969 "pin $pin of the access list: no such pin or no net"
+        }
+        set net [$iterm getNet]
+        if {![dict exists $touched [$net getName]]} {
+            dict set touched [$net getName] $net
+            incr extra
+        }
+    }
+    close $stream
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-utl::info FLW 963 "[dict size $touched] nets rerouted"
+utl::info FLW 963 "[dict size $touched] nets rerouted, $extra of them for pin access"
 
-global_route -end_incremental
+# The slice's global route keeps its overflow, which detailed routing
+# resolves. Without -allow_congestion the incremental route adds the nets
+# across the congested cells and routes again up to 30 times (over 20 minutes
+# on one thread on the slice), and it stopped the ingest's repair with
+# GRT-0116. The route flags are set anew by each global_route call, so they
+# stand here. Its maze rounds are cut to five: the ECO's nets only need
+# guides that detailed routing can follow.
+global_route -end_incremental -allow_congestion -congestion_iterations 5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # In a session that reads routed wires, the router stopped with DRT-1231 at
 # pins that the repair had not touched (the routed ingest and top), and a
 # second route in the same session stood at 417 and 41,923 violations. The
-# repair stays off at every level until this is solved.
+# stage then runs again with those pins' nets unrouted as well (eco.mk).
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
