@@ -58,10 +58,17 @@ set store_height  [expr {[[[lindex $stores 0] getMaster] getHeight] / double($db
 # Regions
 # -----------------------------------------------------------------------------
 
+# place_macro rounds a location up to the 48 nm grid, which widened the
+# ingest channel to 12.04 um in K15, over the limit of 12 um. The slice
+# columns are rounded down to the grid here, so that no channel grows.
+proc grid_floor {value} {
+    return [expr {floor($value / 0.048 + 1e-6) * 0.048}]
+}
+
 set ingest_x  $west_channel
 set ingest_y  $south_channel
-set west_x    [expr {$ingest_x + $ingest_width + $ingest_channel}]
-set east_x    [expr {$west_x + $slice_width + $column_channel}]
+set west_x    [grid_floor [expr {$ingest_x + $ingest_width + $ingest_channel}]]
+set east_x    [grid_floor [expr {$west_x + $slice_width + $column_channel}]]
 set column_x  [expr {$east_x + $slice_width}]
 set south_y   $south_channel
 set north_y   [expr {$south_y + $slice_height + $spine}]
