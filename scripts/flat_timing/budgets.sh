@@ -13,7 +13,7 @@ ingest=${FLAT_INGEST:-build/signoff/mju_ingest_whole}
 # its log, so the tables cost no second run
 inputs=()
 for folder in "$top" "$slice" "$ingest"; do
-    inputs+=("$folder/layout/final.v" "$folder/parasitics/slow.spef" "$folder/parasitics/fast.spef")
+    inputs+=("$folder/layout/final.v" "$folder/parasitics/SS.spef" "$folder/parasitics/FF.spef")
 done
 inputs+=(constraints/mju_func.sdc constraints/mju_slice_func.sdc constraints/mju_ingest_func.sdc
          constraints/mju_top_ports.tcl scripts/flat_timing/flat.tcl scripts/flat_timing/partition_sdc.tcl)

@@ -41,10 +41,12 @@ set levels [list \
     mju_slice    $::env(FLAT_SLICE)   $::env(FLAT_SLICE_SDC) \
     mju_ingest   $::env(FLAT_INGEST)  $::env(FLAT_INGEST_SDC)]
 
+# Sign-off names its extractions by corner: SS.spef and FF.spef
+set spef_name [dict get {slow SS fast FF} $corner]
 set missing {}
 foreach {level folder sdc} $levels {
     set netlist($level) $folder/layout/final.v
-    set spef($level)    $folder/parasitics/$corner.spef
+    set spef($level)    $folder/parasitics/$spef_name.spef
     foreach file [list $netlist($level) $spef($level) $sdc] {
         if {$file ne "" && ![file readable $file]} {
             lappend missing $file

@@ -15,5 +15,5 @@ write_verilog $out/layout/final.v
 
 # Placement estimates stand in for extraction until the level is routed. The
 # kit has one RC set, so both corners get the same file.
-estimate_parasitics -placement -spef_file $out/parasitics/slow.spef
-file copy -force $out/parasitics/slow.spef $out/parasitics/fast.spef
+estimate_parasitics -placement -spef_file $out/parasitics/SS.spef
+file copy -force $out/parasitics/SS.spef $out/parasitics/FF.spef

@@ -49,7 +49,7 @@ case $case_name in
         mkdir -p "$work/top/layout" "$work/top/parasitics"
         ln -s "$PWD/$top/layout/final.v" "$work/top/layout/final.v"
         awk '/^\*D_NET/ { nets++ } nets >= 1 && nets <= 200 { next } { print }' \
-            "$top/parasitics/slow.spef" > "$work/top/parasitics/slow.spef"
+            "$top/parasitics/SS.spef" > "$work/top/parasitics/SS.spef"
         expect "^FAIL parasitics: [1-9][0-9]* loaded drivers unannotated" FLAT_TOP="$work/top"
         ;;
 
@@ -75,7 +75,7 @@ case $case_name in
             || { tail -n 5 "$work/late_clock.log"; echo "FAIL selftest skew: no late copy"; exit 1; }
         register=$(sed -n 's/^late_clock: \(.*\) behind .*/\1/p' "$work/late_clock.log")
         mkdir -p "$work/slice/parasitics"
-        ln -s "$PWD/$slice/parasitics/slow.spef" "$work/slice/parasitics/slow.spef"
+        ln -s "$PWD/$slice/parasitics/SS.spef" "$work/slice/parasitics/SS.spef"
         expect "^FAIL port_skew: u_slice[0-3] clk register u_slice[0-3]/$(printf '%s' "$register" | sed 's/[][$.*]/\\&/g') " \
             FLAT_SLICE="$work/slice"
         ;;
