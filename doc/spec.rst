@@ -677,15 +677,15 @@ sinks of the register tree in their level, with no separate macro tree.
 ``ring_clk`` has its own tree from the south port to the ring node of every
 level.
 
-The partitions' register arrivals at the top stand as follows (run K14,
-the top's clock tree stage over the views of the routed partitions, on
-placement parasitics):
+The partitions' register arrivals at the top stand as follows (run K15,
+the top's clock tree stage over the views of the routed partitions D8 and
+D9, on placement parasitics):
 
 =============  ================  ================  ================
 Partition      Pin SS (ps)       Offset SS (ps)    Offset FF (ps)
 =============  ================  ================  ================
-u_ingest       485.7             -12.2             -24.4
-u_slice0 to 3  446.5 to 447.7    -11.1 to -9.8     -13.5 to -11.8
+u_ingest       510.2             +13.1             -12.5
+u_slice0 to 3  469.4 to 470.5    +1.0 to +2.2      -7.7 to -6.2
 =============  ================  ================  ================
 
 The offset is a partition's register mean less the top's. The top's port

@@ -178,3 +178,6 @@ views of the routed partitions (K14, clock tree stage at +0.2 ps setup and
 +5.0 ps hold after the slice branches took delay stages) was in detailed
 routing when this record was written, so the top has no final sign-off run,
 and flat timing and the budget table have not run on routed levels.
+
+K14 was not finished: the build folder was empty at the start of the next
+pass, which rebuilt every level and is recorded in runs/second_pass.rst.

@@ -9,8 +9,8 @@ Flegetonte-MJU Run Table
 
 Each row is one run of the flow in build/, at SS with 5% OCV, 25 ps setup
 uncertainty and scan flops in place. Placement figures use ideal clocks, so
-hold is only an estimate before the clock tree. Only the ingest has been
-routed in detail (D3), so the DRC column is empty elsewhere. The commit is the last one before
+hold is only an estimate before the clock tree. The DRC column counts the
+detailed router's violations at its end, for runs that routed in detail. The commit is the last one before
 the run started; runs made from a working tree with changes not yet committed
 say so.
 
@@ -80,6 +80,10 @@ D5     mju_ingest  route     ``efee224``            -9.7      -80.1       +6.9  
 K12    mju         route     ``efee224``            -275.9    -2,974.5    -150.0     0         0       n/a
 D6     mju_slice   route     ``4d99b58``            -559.8    n/a         -50.6      422       0       n/a
 D7     mju_slice   route     ``ffe6c89``            -559.7    n/a         -78.3      422       0       n/a
+D8     mju_slice   route     ``8a11627``            -559.7    n/a         -78.3      422       0       n/a
+D9     mju_ingest  eco       ``8911cd0``            -4.0      n/a         +6.8       0         0       n/a
+K15    mju         route     ``8911cd0``            -208.1    n/a         -194.6     0         0       n/a
+F3     flat        route     ``510d362`` + changes  -559.7    -289,208.1  -194.6     n/a       n/a     192,638
 =====  ==========  ========  =====================  ========  ==========  =========  ========  ======  ========
 
 Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of
@@ -157,7 +161,15 @@ rebuild over the views of the routed partitions (K14) met +0.2 ps setup and
 +5.0 ps hold at its clock tree stage and was in detailed routing when this
 table was written.
 
-The records of the runs that decided something are runs/partitions.rst,
+Runs D8, D9 and K15 are the second full pass, rebuilt in an empty build
+folder, and S3, S4 and S5 their whole sign-off runs (runs/second_pass.rst).
+D8 and D9 figures come from the ECO stage's extraction (D9 after its
+repair), K15's from the same stage's measurement with the repair off. F3 is
+flat timing of those three levels from the sign-off runs' netlists and
+extractions; its changes are the extraction file names of
+scripts/flat_timing, committed after the run.
+
+The records of the runs that decided something are runs/second_pass.rst, runs/partitions.rst,
 runs/clock_tree.rst, runs/slice_congestion.rst,
 runs/top.rst, runs/lanes.rst, runs/mutants.rst, runs/coverage.rst and
 runs/own_checks.rst.

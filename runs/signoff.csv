@@ -1,30 +1,31 @@
 name,figure,value
 mju_ingest,bench_compare_rate,3.9935
 mju_ingest,bench_first_pair_cycles,15
-mju_ingest,cell_area_um2,6338.98
+mju_ingest,cell_area_um2,6349.21
 mju_ingest,core_area_um2,12401.6
 mju_ingest,die_area_um2,12937.3
 mju_ingest,excepted_endpoints,934
 mju_ingest,exceptions,12
-mju_ingest,hold_slack_ns,0.009801
+mju_ingest,hold_slack_ns,0.009833
 mju_ingest,max_delays_ns,4.889
 mju_ingest,period_ns,0.889
-mju_ingest,power_mw,62.3283
-mju_ingest,setup_slack_ns,-0.009675
+mju_ingest,power_mw,62.3479
+mju_ingest,setup_slack_ns,-0.006731
 mju_ingest,synth_cells,34993
 mju_ingest,timed_endpoints,32886
-mju_ingest,wire_length_um,246268
+mju_ingest,wire_length_um,246588
 mju_slice,bench_compare_rate,3.9935
 mju_slice,bench_first_pair_cycles,15
-mju_slice,cell_area_um2,6631.42
+mju_slice,cell_area_um2,6526.69
 mju_slice,core_area_um2,17912.1
 mju_slice,die_area_um2,18458.1
 mju_slice,excepted_endpoints,410
 mju_slice,exceptions,16
-mju_slice,hold_slack_ns,-0.050608
+mju_slice,hold_slack_ns,-0.090962
 mju_slice,max_delays_ns,4.889
 mju_slice,period_ns,0.889
-mju_slice,setup_slack_ns,-1.46069
+mju_slice,power_mw,41.5504
+mju_slice,setup_slack_ns,-1.46417
 mju_slice,synth_cells,27401
 mju_slice,timed_endpoints,47686
-mju_slice,wire_length_um,444004
+mju_slice,wire_length_um,431188

@@ -11,18 +11,20 @@ window slices `u_slice0` to `u_slice3` that hold a 4,096-record window in 16
 banks and compare 16 pairs a cycle. The top merges the matches, finishes the
 as-of reduction and sends one 256-bit joined pair a cycle.
 
-![Routed ingest partition](runs/images/mju_ingest_route.png)
+![Routed top over its five partitions (K15)](runs/images/mju_route.png)
 
-The design is not signed off. Every level has been taken from synthesis to
-a routed database and a GDS in one pass from an empty build folder, and the
-whole `signoff run` of each level has run once with its verdict recorded
-(runs/full_pass.rst, runs/signoff.csv). No level meets timing yet: the ingest
-misses setup by 9.7 ps, the slice by 559.7 ps on unrepaired detours, and
-the top's first build missed hold in `ring_clk` and at the ingest-to-slice
-boundary. The top's rebuild over the routed partitions' views (K14) was in
-detailed routing when this state was recorded, so the top has no final
-sign-off run and flat timing of the routed levels has not run. The RTL is frozen at `28b5123` (see RTL
-freeze below).
+The design is not signed off. Every level has been taken twice from
+synthesis to a routed database and a GDS from an empty build folder, and
+the whole `signoff run` of each level has run on the second pass with its
+verdict recorded (runs/second_pass.rst, runs/signoff.csv). No level meets
+timing yet. The ingest, repaired by the ECO stage, misses setup by 6.7 ps at
+SS and fails only `slack` (S4). The slice misses setup by 559.7 ps on
+detours that no repair after its tree has seen, and its west port registers
+are clocked late (S3). The top misses hold by 194.6 ps in its `ring_clk`
+tree, misses setup on its scan ports, and reads 12.6% IR drop at its
+register files (S5). The RTL is frozen at `28b5123` (see RTL freeze below).
+The routed partitions are in runs/images/mju_ingest_route.png and
+runs/images/mju_slice_route.png.
 
 ## Targets and measured results
 
@@ -32,19 +34,19 @@ on the partitions' abstract views, so both are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compare rate, sustained as-of | at least 3.96 a lane a cycle | 3.9935 | whole sign-off of `mju_ingest` (bench), S1 |
-| First pair after acceptance | at most 20 cycles | 15 | S1 |
+| Compare rate, sustained as-of | at least 3.96 a lane a cycle | 3.9935 | whole sign-off of `mju_ingest` (bench), S4 |
+| First pair after acceptance | at most 20 cycles | 15 | S4 |
 | Bench mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | CI function lane, `128dbc5` |
 | Bench coverage | 90% of lines and of branches | 99.68% and 99.27% | CI function lane, `128dbc5` |
-| Setup at SS, routed, extracted | 0 ps | ingest -9.7 ps, slice -559.7 ps, top -275.9 ps (scan inputs) | D5, D7, K12 |
-| Hold at FF, routed, extracted | 0 ps | ingest +6.9 ps, slice -78.3 ps, top -150.0 ps (`ring_clk`) | D5, D7, K12 |
-| Detailed route | no violation | 0 at every level | D5, D7, K12 |
-| SLVT share | at most 35% of cells | not run on the routed levels | open |
-| Starting utilization | 54% in every level | not run in this pass | open |
-| Plain channels | at most 12 um | not run in this pass | open |
-| Static IR drop | 3% in all | ingest passes its share (sign-off `ir`), top 12.4% at its register files | S1, top run over the tree-stage build |
-| Flat timing across levels | targets above | not run on the routed levels | open |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | ingest FAIL (slack only), slice FAIL before its clock fix, top not run on its final build | S1, S2 |
+| Setup at SS, routed, extracted | 0 ps | ingest -6.7 ps, slice -559.7 ps, top -208.0 ps (scan output) | S4, S3, S5 |
+| Hold at FF, routed, extracted | 0 ps | ingest +9.8 ps, slice -62.4 ps, top -194.6 ps (`ring_clk`) | S4, S3, S5 |
+| Detailed route | no violation | 0 at every level | D8, D9, K15 |
+| SLVT share | at most 35% of cells | slice 7.7%, ingest 10.4%, top 5.9% | layout checks on D8, D9, K15 |
+| Starting utilization | 54% in every level | slice 55.2%, ingest 52.0%, top 54.6% | layout checks on D8, D9, K15 |
+| Plain channels | at most 12 um | 12.04 um at the ingest channel, the rest 6.00 to 11.98 um | layout checks on K15 |
+| Static IR drop | 3% in all | ingest and slice pass their share (sign-off `ir`), top 12.6% at its register files | S4, S3, S5 |
+| Flat timing across levels | targets above | setup -559.7 ps at SS, hold -194.6 ps at FF; 42 setup and 34 hold budget rows over | F3 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | FAIL at every level | S3, S4, S5 |
 
 ## Using the repository
 
@@ -62,8 +64,9 @@ four-state reset check with its failing copy, `signoff run signoff/mju.toml
 --only lock,design,bench,mutants,coverage`, `mju_slice` through global placement with
 the floorplan, stage and scan shift checks, and `signoff run --early` on the
 placed slice, the ingest netlist and the top netlist. It prints `N passed,
-N failed` and took 10 min 36 s on 15 cores in the dry run of a clean clone
-at `4d99b58` with an empty HOME (13 passed, 0 failed).
+N failed` and took 8 min 46 s on 15 cores in the dry run of a clean clone
+at `8994c3b` with an empty HOME (13 passed, 0 failed), while a sign-off run
+shared the machine.
 
 Other entry points:
 
@@ -74,7 +77,7 @@ Other entry points:
 | `make slice-report`, `make ingest-report` | worst paths, utilization and SLVT share of a placed level |
 | `make xcheck` | four-state Icarus simulation of the RTL after reset |
 | `make scan-shift-slice`, `make scan-shift-ingest`, `make scan-shift-top` | gate-level flush of every scan chain of a placed level |
-| `make slice-final`, `make ingest-final` | a partition through clock tree, global and detailed route, the ECO stage (measurement only), fill, final report and GDS |
+| `make slice-final`, `make ingest-final` | a partition through clock tree, global and detailed route, the ECO stage (extraction, and repair where flow/eco.mk turns it on: the ingest), fill, final report and GDS |
 | `make mju-final`, `make mju-gds` | the top over the partitions' views (`ABSTRACT_SOURCE` sets the partition stage they come from), and its layout merged with theirs |
 | `make abstract-views` | each partition's LEF and its Liberty view for each corner, one OpenROAD session a corner |
 | `make signoff` | every level to GDS, the whole `signoff run` of each and the project's own checks (scripts/signoff.sh), for hours, outside CI |
@@ -109,20 +112,23 @@ message. Coverage and mutants run in CI from this freeze on.
 
 ## Open items
 
-- No level meets timing. The ingest misses setup by 9.7 ps on 24 endpoints.
-  The slice misses setup by 559.7 ps and hold by 78.3 ps (D7).
-- The top's `ring_clk` tree clocks its ring registers between 306 and
-  574 ps at FF, because the tree builder's long-wire repair put two buffers
-  on one leaf, and hold misses by 150.0 ps there. The ingest's registers lead
-  the slices' by 44 to 54 ps at FF, and the broadcast misses hold by 48.2 ps.
-  The top was balanced against the partitions' views from their clock tree
-  stage, which carry about 40 ps more latency than the routed partitions.
-- The ECO stage's repair is off at every level: its detailed route in a
-  session that reads routed wires stops with DRT-1231 at pins that no repair
-  touched (runs/full_pass.rst, section 5).
+- No level meets timing. The ingest misses setup by 6.7 ps on 14 endpoints
+  (S4). The slice misses setup by 559.7 ps and hold by 62.4 ps, has 875 pins
+  over the slew limit at SS, and its west port registers are clocked about
+  128 ps after its register mean at FF through one long branch (S3).
+- The ECO stage's repair routes on the ingest (its second attempt, after the
+  nets of two pins without access point were unrouted too) but not on the
+  slice, and it is off on the slice and the top (runs/second_pass.rst,
+  section 2).
+- The top's `ring_clk` tree returns from the die's centre to the registers
+  of `u_node` at the south edge through two long-wire buffers, and hold
+  misses by 194.6 ps there. The top has no repair after global route, and
+  93 of its pins are over the slew limit at SS.
 - The partitions' and the top's scan port budgets do not add up
-  (`scan_budget_sum`), which gives the top's -275.9 ps setup.
-- The slice's global route keeps 422 units of overflow, which its detailed
-  route resolves, and its tree has 157 clock pins over the 60 ps slew limit at
-  TT.
+  (`scan_budget_sum`), which gives the top's scan setup misses.
+- The top's register files read 12.6% IR drop: their M4 supply pins meet
+  only one or two M5 straps each.
+- The ingest channel is 12.04 um wide in K15; the floorplan now rounds the
+  slice columns down to the placement grid (11.99 um at the floorplan stage),
+  not yet built through.
 - The open rows with their figures are in signoff/pending.
