@@ -169,10 +169,15 @@ clocks       FAIL: port skew 108.7 ps at SS against 44.45 ps (``u_output.pair_va
              269 port registers), clock slew 176.7 ps at TT (197 of 5,356 pins)
 ir           FAIL: 12.6% on VDD and 6.7% on VSS at ``u_store.u_key_store.u_macro``
 lvs, macros  PASS (the 4 shorts and the LEF mismatch of the first pass are gone)
-others       PASS: every other check that applies, drc still running (see below)
+levels       FAIL: the partitions' own runs S3 and S4 say FAIL
+drc          PASS, on 227 of the die's 1,134 windows, in 68 min
+others       PASS: the other checks that apply (24 passed in all)
 ===========  ===============================================================================
 
-The run's drc check was still running when this table was written.
+The verdict is SIGNOFF FAIL, 24 checks passed; ir, slack, clocks,
+electrical and levels failed. The run took about 75 minutes on 4 jobs.
+From S5 on, the failing checks of each level stand in signoff/pending as
+rows keyed by level and check.
 
 The ``ir`` check reads the drop at the two register files of the east
 column: each draws 6.2 mW (``power`` check, instances.tsv) through M4 supply

@@ -46,7 +46,7 @@ on the partitions' abstract views, so both are estimates.
 | Plain channels | at most 12 um | 12.04 um at the ingest channel, the rest 6.00 to 11.98 um | layout checks on K15 |
 | Static IR drop | 3% in all | ingest and slice pass their share (sign-off `ir`), top 12.6% at its register files | S4, S3, S5 |
 | Flat timing across levels | targets above | setup -559.7 ps at SS, hold -194.6 ps at FF; 42 setup and 34 hold budget rows over | F3 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | FAIL at every level | S3, S4, S5 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | FAIL at every level: ingest slack only; slice slack, clocks, electrical; top ir, slack, clocks, electrical, levels | S4, S3, S5 |
 
 ## Using the repository
 
