@@ -20,7 +20,7 @@ FLOORPLAN_HOOKS = flow/scripts/place_pins.tcl flow/scripts/place_macros.tcl \
 GPL_HOOKS       = flow/scripts/scan_stitch.tcl
 PLACE_HOOKS     = flow/scripts/place_repair.tcl
 CTS_HOOKS       = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
-                  flow/scripts/clock_balance.tcl
+                  flow/scripts/clock_leaves.tcl flow/scripts/clock_balance.tcl
 ECO_FILES       = flow/eco.mk flow/scripts/eco.tcl flow/scripts/eco_pins.sh
 
 # Detailed routing takes most of a level's run, so it gets eight threads. Its

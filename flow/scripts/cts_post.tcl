@@ -79,6 +79,12 @@ foreach tap $::macro_clock_taps {
 utl::info FLW 943 "$count macro clock pins joined the register tree, $::gates_passed clock gates passed"
 global_connect
 
+# Long leaf wires: registers above the leaves, leaf buffers away from their
+# registers (clock_leaves.tcl), legalized before the branches are measured
+source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
+detailed_placement
+global_connect
+
 # Port budgets count from the mean register clock arrival once the tree
 # exists, so the constraints are read again.
 set ::clock_tree_built 1
