@@ -89,14 +89,29 @@ exceptions    two exceptions read as having no reason, at lines that the
               was not run again before landing.
 ============  ==============================================================
 
-The ingest's whole run (S7, on D11) was started and had not ended at
-landing.
+The ingest's whole run S7 on D11 (``signoff run signoff/mju_ingest.toml
+--record``, 1,873 s) gave SIGNOFF FAIL with 25 checks passed. Setup and
+hold now pass at every corner and mode (+6.2 ps and +8.0 ps), and the
+remaining failures are listed below.
+
+============  ==============================================================
+Check         Finding
+============  ==============================================================
+slack         only the pending row, which nothing under it fails any more
+clocks        clock slew 103.4 ps at TT on one pin,
+              ``u_ring.u_config_xfer.held_data[36]``, a register that the
+              tree builder hung on a ring_clk net one level above the leaves,
+              52 um from its buffer
+exceptions    the run read the ingest's function constraints while their
+              scan exceptions were being edited. A run of the check alone
+              on the committed constraints (``--only exceptions``) passed 3
+              of 3 items.
+============  ==============================================================
 
 5. Not run
 ==========
 
 * The top over the routed partitions, its sign-off, flat timing and the
   budget table on the third pass.
-* The whole sign-off run of D11 (S7) had not ended at landing.
 * The layout checks on the final databases of D10 and D11, and the scan
   shift flush of the new netlists.
