@@ -704,7 +704,10 @@ therefore not needed. It stays the fallback if the global route of the
 
 The west strip leaves 3 um of rows beside bank 0, so the port registers of
 the west pins stand in the rows under bank 0 as well, within 30 um of their
-pins.
+pins. The registers that drive the west outputs (``crd_`` and ``dead_``)
+are held beside their pins through global placement, because their logic
+sits at the east end and an output keeps only 200 ps inside the slice
+(section 5.5).
 
 6. Power plan
 =============
@@ -763,6 +766,14 @@ line and its clock gates, and the ``ring_clk`` tree. SRAM clock pins are
 sinks of the register tree in their level, with no separate macro tree.
 ``ring_clk`` has its own tree from the south port to the ring node of every
 level.
+
+The tree builder leaves two kinds of long leaf wire in the partitions, and
+each partition's tree is corrected after it is built. A register hung on a
+net one level above the leaves moves to the nearest leaf net of that net.
+A leaf whose registers span more than 50 um (width plus height) is split in
+two behind a copy of its buffer, and a leaf buffer more than 12 um from the
+centre of its registers moves there. The gated trees of the slice's pass
+FIFO, whose registers spread over the east end, needed all three.
 
 The partitions' register arrivals at the top stand as follows (run K15,
 the top's clock tree stage over the views of the routed partitions D8 and

@@ -27,20 +27,26 @@ ECO_CMD    = $(OPENROAD_EXE) -exit -no_init -threads $(ECO_CORES)
 # repeats the same repair.
 ECO_ATTEMPTS ?= 4
 
+# Repair rounds. A round whose extraction still misses leaves the marker,
+# and the next round repairs its database from that extraction.
+ECO_ROUNDS ?= 2
+
 # The measuring session leaves a marker when a repair is to follow
 .PHONY: do-eco
 do-eco:
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
-	rm -f $(RESULTS_DIR)/5_4_eco.repair $(RESULTS_DIR)/5_4_eco_pins.txt
+	rm -f $(RESULTS_DIR)/5_4_eco.repair $(RESULTS_DIR)/5_4_eco_pins.txt $(RESULTS_DIR)/5_eco_*.spef
 	$(ECO_CMD) $(ECO_TCL) > $(LOG_DIR)/5_4_eco.log 2>&1 || (tail -n 40 $(LOG_DIR)/5_4_eco.log; exit 1)
 	grep FLW-096 $(LOG_DIR)/5_4_eco.log
-	if [ -f $(RESULTS_DIR)/5_4_eco.repair ]; then \
+	round=1; \
+	while [ -f $(RESULTS_DIR)/5_4_eco.repair ] && [ $$round -le $(ECO_ROUNDS) ]; do \
 	    cp $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_4_eco_routed.odb; \
+	    rm -f $(RESULTS_DIR)/5_4_eco_pins.txt; \
 	    attempt=1; \
 	    while :; do \
-	        log=$(LOG_DIR)/5_5_eco_repair_$$attempt.log; \
-	        if ECO_PHASE=repair $(ECO_CMD) $(ECO_TCL) > $$log 2>&1; then \
-	            grep FLW-0964 $$log; \
+	        log=$(LOG_DIR)/5_5_eco_repair_$${round}_$$attempt.log; \
+	        if ECO_PHASE=repair ECO_ROUND=$$round $(ECO_CMD) $(ECO_TCL) > $$log 2>&1; then \
+	            grep "FLW-0964\|FLW-0974" $$log; \
 	            break; \
 	        fi; \
 	        tail -n 20 $$log; \
@@ -49,4 +55,6 @@ do-eco:
 	        fi; \
 	        attempt=$$((attempt + 1)); \
 	    done; \
-	fi
+	    round=$$((round + 1)); \
+	done; \
+	rm -f $(RESULTS_DIR)/5_4_eco.repair

@@ -13,8 +13,11 @@ LATE_STAGE_SETTINGS = \
 # slice's former outline (205.09 x 90 um) kept overflow over its banks, and it
 # skipped that repair then (runs/slice_floorplan.rst). Its routed hold came
 # out below the global route estimate as the ingest's did, so its hold margin
-# is the same 20 ps.
-LATE_SETTINGS_mju_slice  = HOLD_SLACK_MARGIN=20
+# is the same 20 ps. D10 lost 51.5 ps of setup from global route to the
+# routed extraction, on long buffered nets of 60 to 118 loads whose slew
+# reached 409 ps, so setup is repaired with a 40 ps margin and slew and
+# capacitance with 20%.
+LATE_SETTINGS_mju_slice  = HOLD_SLACK_MARGIN=20 SETUP_SLACK_MARGIN=40 SLEW_MARGIN=20 CAP_MARGIN=20
 LATE_SETTINGS_mju_ingest =
 
 LATE_FILES = flow/late.mk flow/scripts/grt_pre.tcl

@@ -173,3 +173,57 @@ foreach bank [$block getInsts] {
     }
 }
 utl::info FLW 933 "$placed lane and word FIFO registers placed beside their bank pins"
+
+# -----------------------------------------------------------------------------
+# Output registers at their pins
+# -----------------------------------------------------------------------------
+
+# An output keeps 200 ps inside the slice after its budget, and crd_pass and
+# dead_count, whose registers the placer left between their logic at the
+# east end and their pins on the west edge, missed it by up to 31.5 ps in
+# the whole sign-off run S6. Each register that drives a west output,
+# directly or through an inverter or a buffer, is held beside its pin, and
+# the internal path takes the distance instead. The match outputs on the
+# east edge leave the merge beside their pins already.
+proc port_register {net} {
+    for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match SDFH* $master] || [string match DFF* $master]} {
+            return $driver
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+set core [$block getCoreArea]
+set held 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [regexp {^(scan_out|ring_out)} [$bterm getName]]} {
+        continue
+    }
+    set port_flop [port_register [$bterm getNet]]
+    if {$port_flop eq "" || [$port_flop getPlacementStatus] eq "FIRM"} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box xMax] > [$core xMin]} {
+        continue
+    }
+    place_register $port_flop [$core xMin] $pin_y 1
+    incr held
+}
+utl::info FLW 935 "$held output registers held beside their pins"

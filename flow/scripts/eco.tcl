@@ -9,6 +9,7 @@
 # database of its own session.
 set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "measure"}]
 source $::env(SCRIPTS_DIR)/load.tcl
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 if {$phase eq "repair"} {
     load_design 5_4_eco_routed.odb 5_route.sdc
 } else {
@@ -56,11 +57,14 @@ if {$phase ne "repair"} {
     exit
 }
 
+# Each round starts from the extraction of the database that it repairs:
+# the routed one first, then the result of the round before
 file delete $::env(RESULTS_DIR)/5_4_eco.repair
+set source_spef [expr {$round == 1 ? "5_routed.spef" : "5_eco_[expr {$round - 1}].spef"}]
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_routed.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$source_spef
 }
-utl::info FLW 967 [format "repair from: setup %.1f ps, hold %.1f ps" \
+utl::info FLW 967 [format "repair round %d from: setup %.1f ps, hold %.1f ps" $round \
     [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # -----------------------------------------------------------------------------
@@ -200,5 +204,14 @@ check_placement -verbose
 # patches
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
-lassign [extract 5_eco] setup_ps hold_ps
-utl::info FLW 964 [format "after repair: setup %.1f ps, hold %.1f ps" $setup_ps $hold_ps]
+# New and rerouted nets had no extracted parasitics during the repair, and
+# on D10 the slice's repair read +10.1 ps where its extraction read -97.0 ps.
+# A miss left after a round is repaired again from the new extraction.
+lassign [extract 5_eco_$round] setup_ps hold_ps
+file copy -force $::env(RESULTS_DIR)/5_eco_$round.spef $::env(RESULTS_DIR)/5_eco.spef
+utl::info FLW 964 [format "after repair round %d: setup %.1f ps, hold %.1f ps" $round $setup_ps $hold_ps]
+if {$setup_ps < 0 || $hold_ps < 0} {
+    set marker [open $::env(RESULTS_DIR)/5_4_eco.repair w]
+    close $marker
+    utl::info FLW 974 "round $round left a miss"
+}
