@@ -17,6 +17,10 @@ export ECO_REPAIR ?= $(or $(ECO_REPAIR_$(DESIGN_NAME)),1)
 # extraction, so setup is repaired with a margin.
 export ECO_SETUP_MARGIN ?= 10
 
+# Inputs repaired for hold at the shift mode's minimum delay of 0, by level
+ECO_HOLD_ZERO_INPUTS_mju_slice = bcast_* ins_* match_ready rst_n
+export ECO_HOLD_ZERO_INPUTS ?= $(ECO_HOLD_ZERO_INPUTS_$(DESIGN_NAME))
+
 # The stage runs on as many threads as detailed routing
 ECO_CORES ?= 8
 ECO_CMD    = $(OPENROAD_EXE) -exit -no_init -threads $(ECO_CORES)
@@ -29,7 +33,7 @@ ECO_ATTEMPTS ?= 4
 
 # Repair rounds. A round whose extraction still misses leaves the marker,
 # and the next round repairs its database from that extraction.
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 3
 
 # The measuring session leaves a marker when a repair is to follow
 .PHONY: do-eco

@@ -21,6 +21,14 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Inputs whose function mode minimum delay stands above the shift mode's 0
+# are held to 0 here, so that one repair meets hold in both modes. The
+# slice's inputs from other partitions missed shift hold by 18.6 ps at FF in
+# the sign-off of D12 with their function mode's 30 ps.
+if {[info exists ::env(ECO_HOLD_ZERO_INPUTS)] && $::env(ECO_HOLD_ZERO_INPUTS) ne ""} {
+    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports $::env(ECO_HOLD_ZERO_INPUTS)]
+}
+
 # Extracted parasitics for both corners, from the one set of rules
 proc extract {name} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -43,7 +51,11 @@ if {$phase ne "repair"} {
     lassign [extract 5_routed] setup_ps hold_ps
     utl::info FLW 961 [format "routed: setup %.1f ps, hold %.1f ps" $setup_ps $hold_ps]
 
-    if {$setup_ps >= $::env(ECO_SETUP_MARGIN) && $hold_ps >= $::env(HOLD_SLACK_MARGIN)} {
+    set slew_misses [sta::max_slew_violation_count]
+    set cap_misses  [sta::max_capacitance_violation_count]
+    utl::info FLW 975 "routed: $slew_misses slew and $cap_misses capacitance misses"
+    if {$setup_ps >= $::env(ECO_SETUP_MARGIN) && $hold_ps >= $::env(HOLD_SLACK_MARGIN)
+        && $slew_misses == 0 && $cap_misses == 0} {
         utl::info FLW 962 "nothing to repair"
         exit
     }
@@ -206,11 +218,17 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
 # New and rerouted nets had no extracted parasitics during the repair, and
 # on D10 the slice's repair read +10.1 ps where its extraction read -97.0 ps.
-# A miss left after a round is repaired again from the new extraction.
+# A round that leaves setup under its margin, a hold miss or a slew or
+# capacitance miss is repaired again from the new extraction. Sign-off read
+# the slice of D12 5.3 ps below this extraction after a round that ended at
+# +2.6 ps, with one slew pin over that a rerouted net had left.
 lassign [extract 5_eco_$round] setup_ps hold_ps
 file copy -force $::env(RESULTS_DIR)/5_eco_$round.spef $::env(RESULTS_DIR)/5_eco.spef
-utl::info FLW 964 [format "after repair round %d: setup %.1f ps, hold %.1f ps" $round $setup_ps $hold_ps]
-if {$setup_ps < 0 || $hold_ps < 0} {
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses  [sta::max_capacitance_violation_count]
+utl::info FLW 964 [format "after repair round %d: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+    $round $setup_ps $hold_ps $slew_misses $cap_misses]
+if {$setup_ps < $::env(ECO_SETUP_MARGIN) || $hold_ps < 0 || $slew_misses > 0 || $cap_misses > 0} {
     set marker [open $::env(RESULTS_DIR)/5_4_eco.repair w]
     close $marker
     utl::info FLW 974 "round $round left a miss"
