@@ -53,10 +53,12 @@ same targets hold flat as at each level.
 The pin maps give every signal pin of a level with its edge, layer and
 centre, the supply straps and the placement of every macro and partition
 (Flegetonte-MJU Pin Map, mju, mju_ingest and mju_slice, in doc/pins).
-``make pin-maps`` writes them from the final databases. No map is in the
-repository yet, because the partitions' outlines changed after the top's
-last routed run, and the maps are to be written once the top is routed
-over the new partitions. The map of ``mju`` gives the pins that the accelerator connects
+``make pin-maps`` writes them from the final databases. The maps of
+``mju_slice`` and ``mju_ingest`` in doc/pins were written from the routed
+partitions of the fourth pass (``make pin-maps PIN_LEVELS="mju_slice
+mju_ingest"``), whose pins the later ECO stages do not move. The map of
+``mju`` is written once the top is routed over the new partitions. The map
+of ``mju`` gives the pins that the accelerator connects
 and, in its section 4, the placement of the five partitions and the two
 register files of the outer store. The partition maps are in each
 partition's own frame, so the south-edge pins of ``u_slice2`` and

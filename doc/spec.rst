@@ -631,9 +631,11 @@ their hold is, against half the period. In shift the tester takes half of
 the 10 ns period at the top's scan ports and the top's wire up to 1 ns, so
 each partition's scan port keeps 4 ns inside (a 6 ns input or output delay). The slice's
 inputs from the ingest and the top (``bcast_``, ``ins_``, ``match_ready``,
-``rst_n``) get a minimum input delay of 30 ps, the least clock-to-output and
-port buffer delay of the register that drives them at FF. With 0 ps, every
-such input took up to five hold buffers at the west edge. The per-port table that compares each budget with its flat arrival has run only on views of the placed levels and of the clock tree stage (runs F1 and F2), so it is an estimate until the levels are routed.
+``rst_n``) get a minimum input delay of 30 ps in function mode, the least
+clock-to-output and port buffer delay of the register that drives them at
+FF. With 0 ps, every such input took up to five hold buffers at the west
+edge. Shift mode gives every port half the tester's period with a minimum of
+0 ps, so the ECO stage repairs the hold of those inputs at 0 ps. The per-port table that compares each budget with its flat arrival has run only on views of the placed levels and of the clock tree stage (runs F1 and F2), so it is an estimate until the levels are routed.
 
 5.6 Utilization
 ---------------

@@ -25,9 +25,11 @@ handoff: handoff-inputs
 # -----------------------------------------------------------------------------
 
 # Each level's map is read from its final database into doc/pins
+PIN_LEVELS ?= mju_slice mju_ingest mju
+
 pin-maps:
 	mkdir -p doc/pins
-	for level in mju_slice mju_ingest mju; do \
+	for level in $(PIN_LEVELS); do \
 	    database=$(call RESULTS,$$level)/6_final.odb; \
 	    test -s $$database || { echo "FAIL pin-maps: missing input $$database"; exit 1; }; \
 	    PIN_LEVEL=$$level PIN_DATABASE=$$database PIN_FILE=doc/pins/$$level.rst \
