@@ -635,7 +635,7 @@ inputs from the ingest and the top (``bcast_``, ``ins_``, ``match_ready``,
 clock-to-output and port buffer delay of the register that drives them at
 FF. With 0 ps, every such input took up to five hold buffers at the west
 edge. Shift mode gives every port half the tester's period with a minimum of
-0 ps, so the ECO stage repairs the hold of those inputs at 0 ps. The per-port table that compares each budget with its flat arrival has run only on views of the placed levels and of the clock tree stage (runs F1 and F2), so it is an estimate until the levels are routed.
+0 ps, at which those inputs miss hold (a listed miss, signoff/pending). The per-port table that compares each budget with its flat arrival has run only on views of the placed levels and of the clock tree stage (runs F1 and F2), so it is an estimate until the levels are routed.
 
 5.6 Utilization
 ---------------

@@ -17,10 +17,6 @@ export ECO_REPAIR ?= $(or $(ECO_REPAIR_$(DESIGN_NAME)),1)
 # extraction, so setup is repaired with a margin.
 export ECO_SETUP_MARGIN ?= 10
 
-# Inputs repaired for hold at the shift mode's minimum delay of 0, by level
-ECO_HOLD_ZERO_INPUTS_mju_slice = bcast_* ins_* match_ready rst_n
-export ECO_HOLD_ZERO_INPUTS ?= $(ECO_HOLD_ZERO_INPUTS_$(DESIGN_NAME))
-
 # The stage runs on as many threads as detailed routing
 ECO_CORES ?= 8
 ECO_CMD    = $(OPENROAD_EXE) -exit -no_init -threads $(ECO_CORES)

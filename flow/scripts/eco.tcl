@@ -21,14 +21,6 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Inputs whose function mode minimum delay stands above the shift mode's 0
-# are held to 0 here, so that one repair meets hold in both modes. The
-# slice's inputs from other partitions missed shift hold by 18.6 ps at FF in
-# the sign-off of D12 with their function mode's 30 ps.
-if {[info exists ::env(ECO_HOLD_ZERO_INPUTS)] && $::env(ECO_HOLD_ZERO_INPUTS) ne ""} {
-    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports $::env(ECO_HOLD_ZERO_INPUTS)]
-}
-
 # Extracted parasitics for both corners, from the one set of rules
 proc extract {name} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
