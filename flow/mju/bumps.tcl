@@ -11,10 +11,12 @@ set die   [$block getDieArea]
 # Bump array
 # -----------------------------------------------------------------------------
 
-# Each rail has a bump on every other one of its M9 straps, 48 um apart, and
-# the VSS bumps sit between the VDD ones. Rows are 48 um apart too. A bump's
-# 16 um pad feeds the strap under it at three points along the pad.
+# Each rail has a bump column every 48 um, on the M9 strap nearest to it,
+# and the VSS columns sit halfway between the VDD ones. Rows are 48 um apart
+# too. A bump's 16 um pad feeds the strap under it at three points along the
+# pad.
 #   setting        value (um)
+set bump_pitch     48.0
 set row_pitch      48.0
 set first_row      30.0
 set pad_step        6.0
@@ -40,20 +42,21 @@ puts $output "# ================================================================
 puts $output ""
 puts $output "\[power\]"
 
-foreach {net first} {VDD 0 VSS 1} {
+#   rail  first column from the rail's first strap (um)
+foreach {net skip} {VDD 0.0 VSS 24.0} {
     set straps [strap_centres $block $net M9]
     if {[llength $straps] < 2} {
         error "bumps: $net has no M9 straps"
     }
     set points {}
-    foreach centre [lrange $straps $first end] {
-        if {[incr index($net)] % 2 == 0} {
-            continue
-        }
+    set last [lindex $straps end]
+    for {set column [expr {[lindex $straps 0] + $skip * $dbu}]} {$column <= $last} \
+            {set column [expr {$column + $bump_pitch * $dbu}]} {
+        set nearest [lindex [lsort -real -index 0 [lmap centre $straps {list [expr {abs($centre - $column)}] $centre}]] 0 1]
         for {set y $first_row} {$y < $height} {set y [expr {$y + $row_pitch}]} {
             foreach step [list -$pad_step 0.0 $pad_step] {
                 lappend points [format {["M9", %.3f, %.3f]} \
-                                    [expr {$centre / double($dbu)}] [expr {$y + $step}]]
+                                    [expr {$nearest / double($dbu)}] [expr {$y + $step}]]
             }
         }
     }

@@ -3,10 +3,51 @@
 # =============================================================================
 
 # Register file clock pins on the register tree
+# Each pin gets a buffer of its own beside the file, fed from the net two
+# tree buffers ahead of its register's leaf. Hung on the leaf net itself,
+# the two files' pins stretched one leaf of the free tree over 90 um of the
+# column, and its registers saw up to 102 ps of clock slew at TT. Fed one
+# level up, the files were clocked 40 to 50 ps after the top's register
+# mean and their write data missed hold by 28.8 ps.
+proc tree_net_above {net} {
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal] && [string match BUF* [[[$candidate getInst] getMaster] getName]]} {
+            return [[[$candidate getInst] findITerm A] getNet]
+        }
+    }
+    return $net
+}
+
+set block  [ord::get_db_block]
+set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set count  0
 foreach tap $::register_file_taps {
     lassign $tap iterm register
-    $iterm connect [[$register findITerm CLK] getNet]
+    set source [tree_net_above [tree_net_above [[$register findITerm CLK] getNet]]]
+
+    set name  register_file_clock_[incr count]
+    set inst  [odb::dbInst_create $block $master ${name}_buffer]
+    set net   [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $source
+    [$inst findITerm Y] connect $net
+    $iterm connect $net
+
+    # Placed 4 um west of the file's pin edge
+    set pin [$iterm getBBox]
+    $inst setLocation [expr {[[[$iterm getInst] getBBox] xMin] - 4 * [$block getDbUnitsPerMicron]}] [$pin yMin]
+    $inst setPlacementStatus PLACED
 }
+global_connect
+
+# Long leaf wires
+# Leaf buffers stood up to 71 um from their registers, and the leaves of
+# the output stage spanned up to 143 um of the column's height. On the tree
+# stage of K19 this cut the clk register pins over 60 ps at SS from 119
+# (150.6 ps) to 26 (110.9 ps), before the balance and repair.
+source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
+detailed_placement
+global_connect
 
 # -----------------------------------------------------------------------------
 # Balance against the partitions
@@ -14,47 +55,32 @@ foreach tap $::register_file_taps {
 
 # A partition's registers see its clock pin's arrival plus the insertion
 # delay of its own tree, which its view gives as the earliest and latest
-# clock tree path. The top's line is set so that the top's register mean
-# meets the slices' registers, and the ingest's line so that its registers
-# meet the slices', each on the mean of the slow and fast corners.
+# clock tree path. The top's lines are set so that the top's gated and free
+# registers each meet the slices' registers, and the ingest's line so that
+# its registers meet the slices', each on the mean of the slow and fast
+# corners. The gates are then balanced among themselves and the lines set
+# again.
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 source $::env(MJU_ROOT)/flow/mju/clock_balance.tcl
 estimate_parasitics -placement
 
-for {set round 0} {$round < 6} {incr round} {
-    set offsets [report_partition_balance clk]
-    set slices  [mean_offset $offsets u_slice*]
-    set ingest  [mean_offset $offsets u_ingest]
-    set top_change    [expr {int(round($slices / $::delay_stage_ps))}]
-    set ingest_change [expr {int(round(($slices - $ingest) / $::delay_stage_ps))}]
-    utl::info FLW 964 [format "clk: slices %.1f ps, ingest %.1f ps, lines of %d stages to the top and %d to the ingest, change %d and %d" \
-        $slices $ingest [llength [delay_stages clk_top]] [llength [delay_stages clk_ingest]] \
-        $top_change $ingest_change]
-    if {$top_change == 0 && $ingest_change == 0} {
+set clock_groups [list clk_top [list except $::free_registers] clk_free [list only $::free_registers]]
+balance_lines clk $clock_groups clk_ingest {clk_west clk_east}
+for {set pass 0} {$pass < 3} {incr pass} {
+    if {![balance_gates clk]} {
         break
     }
-
-    # Over the views of the routed partitions the slices stood 84.8 ps ahead
-    # of the top's registers with the top's line at one stage, so the
-    # branches to the slice pairs take the rest.
-    set shortest [expr {1 - [llength [delay_stages clk_top]]}]
-    if {$top_change < $shortest} {
-        set slice_change [expr {$shortest - $top_change}]
-        trim_delay_line clk_west $slice_change
-        trim_delay_line clk_east $slice_change
-        set top_change $shortest
-    }
-    trim_delay_line clk_top    $top_change
-    trim_delay_line clk_ingest $ingest_change
-    estimate_parasitics -placement
 }
+balance_lines clk $clock_groups clk_ingest {clk_west clk_east}
+balance_lines ring_clk {ring_top {all {}}} ring_ingest {ring_west ring_east}
 
 # Port budgets count from the mean register clock arrival once the tree
 # exists, so the constraints are read again
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_partition_balance clk
+report_partition_balance ring_clk
 report_register_file_clocks clk
 
 # -----------------------------------------------------------------------------
@@ -68,6 +94,7 @@ global_connect
 estimate_parasitics -placement
 
 report_partition_balance clk
+report_partition_balance ring_clk
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

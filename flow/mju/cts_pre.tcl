@@ -102,20 +102,23 @@ foreach inst [$block getInsts] {
 # one by the port and one in the east column, put its root between them and
 # took the partitions' branch 500 um east and back (runs/top.rst).
 # The partitions' clock is therefore built here by hand, and the tree
-# builder only builds the trees behind the top's line and of ring_clk. A
-# spine runs from the port through the south and west channels into the
-# centre channel and splits between the slice columns into two equal
-# branches, one to each slice pair. The ingest takes a line from the port,
-# and the top's registers a line from the split to the east column. The
-# post hook sets the length of both lines.
+# builder only builds the trees behind the top's lines. A spine runs from
+# the port through the south and west channels into the centre channel and
+# splits between the slice columns into two equal branches, one to each
+# slice pair. The ingest takes a line from the port. The top's clock gates
+# and its free registers take a line each from the split to the east
+# column, because the gated registers sit an ICG and a subtree after the
+# free ones. The post hook sets the length of every line.
 source $::env(MJU_ROOT)/flow/mju/clock_balance.tcl
 
 set source [[$block findBTerm clk] getNet]
 set ingest_pins {}
 set west_pins   {}
 set east_pins   {}
-set top_pins    {}
+set gate_pins   {}
+set free_pins   {}
 set slice_pins  {}
+set ::free_registers {}
 foreach iterm [$source getITerms] {
     set inst   [$iterm getInst]
     set master [[$inst getMaster] getName]
@@ -124,8 +127,11 @@ foreach iterm [$source getITerms] {
         set ingest_box [$inst getBBox]
     } elseif {$master eq "mju_slice"} {
         lappend slice_pins $iterm
+    } elseif {[string match ICG* $master]} {
+        lappend gate_pins $iterm
     } else {
-        lappend top_pins $iterm
+        lappend free_pins $iterm
+        dict set ::free_registers [plain_name [$inst getName]] 1
     }
 }
 
@@ -170,17 +176,89 @@ foreach iterm $slice_pins {
 }
 set ingest_x [expr {[[[lindex $ingest_pins 0] getBBox] xMin] / double($scale)}]
 
+# Channel between the slice columns (um)
+set column_left  1e9
+set column_right 0
+foreach iterm $slice_pins {
+    set box [[$iterm getInst] getBBox]
+    if {[[$iterm getBBox] xMin] / double($scale) < $split_x} {
+        set column_right [expr {max($column_right, [$box xMax])}]
+    } else {
+        set column_left [expr {min($column_left, [$box xMin])}]
+    }
+}
+set column_x [expr {($column_left + $column_right) / 2.0 / $scale}]
+
+set top_points [list [list [lindex $pair_x 1] $centre_y] \
+                    [list $top_x [expr {$centre_y - 20}]] [list $top_x [expr {$centre_y + 20}]]]
 set split [build_delay_line clk_split $source {} [list     [list $west_x $south_y] [list $west_x $centre_y]     [list [lindex $pair_x 0] $centre_y] [list $split_x $centre_y]]]
 build_delay_line clk_west   $split  $west_pins   [list [list [lindex $pair_x 0] $centre_y]]
 build_delay_line clk_east   $split  $east_pins   [list [list [lindex $pair_x 1] $centre_y]]
-build_delay_line clk_top    $split  $top_pins    [list [list [lindex $pair_x 1] $centre_y] \
-    [list $top_x [expr {$centre_y - 20}]] [list $top_x [expr {$centre_y + 20}]]]
+build_delay_line clk_top    $split  $gate_pins   $top_points
+build_delay_line clk_free   $split  $free_pins   $top_points
 build_delay_line clk_ingest $source $ingest_pins [list [list $ingest_x $south_y] \
     [list [expr {$ingest_x + 30}] $south_y]]
 
-# The tree builder starts from the top's line, ring_clk and every clock
-# gate's output, and leaves the spine and the partition lines alone
-set roots {clk_top ring_clk}
+# -----------------------------------------------------------------------------
+# Ring clock
+# -----------------------------------------------------------------------------
+
+# The ring_clk port is on the south edge and the top's ring registers sit
+# beside it, while the partitions' ring_clk pins lie up to 470 um away. One
+# tree over both put its root at the die's centre and brought the top's
+# leaf back to the south edge through the tree builder's long-wire buffers
+# (285.8 ps at FF, hold -194.6 ps in S5). The ring is built like clk: a
+# line along the south channel to the channel between the slice columns,
+# from there a line up to the centre channel with a branch to each slice
+# pair, and a line of its own to the ingest. The top's registers get a tree
+# of their own behind a line at the port, which the post hook sets against
+# the slices. The ingest's line has wider stages than the others, because
+# the ingest's own tree is about 45 ps slower than a slice's, and a line
+# that the post hook shortens leaves its last stage to drive the rest.
+#   setting       value (um)
+set ring_stage_um     70.0
+set ring_ingest_um   120.0
+set ring_source [[$block findBTerm ring_clk] getNet]
+set ring_ingest_pins {}
+set ring_west_pins   {}
+set ring_east_pins   {}
+set ring_top_pins    {}
+foreach iterm [$ring_source getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    set x [expr {[[$iterm getBBox] xMin] / double($scale)}]
+    if {$master eq "mju_ingest"} {
+        lappend ring_ingest_pins $iterm
+        set ring_ingest_x $x
+    } elseif {$master eq "mju_slice" && $x < $split_x} {
+        lappend ring_west_pins $iterm
+    } elseif {$master eq "mju_slice"} {
+        lappend ring_east_pins $iterm
+    } else {
+        lappend ring_top_pins $iterm
+    }
+}
+set port_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+set port_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $scale}]
+set port_point   [list $port_x $south_y]
+set column_point [list $column_x $south_y]
+
+set ring_south [build_delay_line ring_south $ring_source {} \
+    [concat [list $port_point] [path_points [list $port_point $column_point] $ring_stage_um]]]
+build_delay_line ring_ingest $ring_source $ring_ingest_pins \
+    [concat [list $port_point] [path_points [list $port_point [list $ring_ingest_x $south_y]] $ring_ingest_um]]
+set ring_spine [build_delay_line ring_spine $ring_south {} \
+    [path_points [list $column_point [list $column_x $centre_y]] $ring_stage_um]]
+build_delay_line ring_west $ring_spine $ring_west_pins [list [list [lindex $pair_x 0] $centre_y]]
+build_delay_line ring_east $ring_spine $ring_east_pins [list [list [lindex $pair_x 1] $centre_y]]
+build_delay_line ring_top  $ring_source $ring_top_pins \
+    [list $port_point [list [expr {$port_x + 10}] [expr {$south_y + 10}]]]
+
+utl::info FLW 963 [format "clock lines: %d gates and %d free registers on clk, %d top registers on ring_clk" \
+    [llength $gate_pins] [llength $free_pins] [llength $ring_top_pins]]
+
+# The tree builder starts from the top's lines and every clock gate's
+# output, and leaves the spines and the partition lines alone
+set roots {clk_top clk_free ring_top}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         set gated [[$inst findITerm GCLK] getNet]
@@ -189,4 +267,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $roots " "]}"
+# Leaf clusters of up to 50 um gave leaf nets of 85 um after placement and
+# up to 72 ps of clock slew at TT, against 60 ps. Clusters are held to 30 um.
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -sink_clustering_max_diameter 30 -clk_nets {[join $roots " "]}"

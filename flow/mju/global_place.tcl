@@ -81,4 +81,78 @@ foreach instance [$block getInsts] {
 }
 utl::info FLW 951 "$moved cells moved from the channels into the east column"
 
+# -----------------------------------------------------------------------------
+# Column spread
+# -----------------------------------------------------------------------------
+
+# The placer stops at 0.3 overflow with the column's cells bunched at the
+# spine's mouth, and the cells moved in above land there too. Legalized,
+# the band from y = 60 to 140 um stood at 69 to 86% cell density against
+# 48% for the whole column, and global routing kept about 40,000 units of
+# overflow there after 15 rounds. Each cell's height is therefore moved
+# toward the point where the column's cell area, counted from the south,
+# would reach its share if it were spread evenly. Order in y is kept.
+#   setting        value
+set spread_weight  0.75
+
+set column_cells {}
+set column_area  0.0
+foreach instance [$block getInsts] {
+    set master [$instance getMaster]
+    if {[$master isBlock] || [$instance isFixed] || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    set box [$instance getBBox]
+    if {[$box xMin] < $column_left} {
+        continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    lappend column_cells [list [expr {([$box yMin] + [$box yMax]) / 2}] $area $instance]
+    set column_area [expr {$column_area + $area}]
+}
+
+set bottom [$core yMin]
+set span   [expr {[$core yMax] - [$core yMin]}]
+set below  0.0
+foreach entry [lsort -real -index 0 $column_cells] {
+    lassign $entry centre area instance
+    set even [expr {$bottom + $span * ($below + $area / 2.0) / $column_area}]
+    set below [expr {$below + $area}]
+    set box [$instance getBBox]
+    set y [expr {round($centre + $spread_weight * ($even - $centre)) - [$box getDY] / 2}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$box getDY])}]
+    $instance setLocation [$box xMin] $y
+}
+utl::info FLW 953 [format "%d column cells spread in height" [llength $column_cells]]
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# The placer pulled the buffers of the slices' scan ports, which stand above
+# the channel between the north slices, 110 um east over u_slice1 towards
+# the slices' pins, so that their nets crossed the slice on M7. Each port's
+# buffer is put at its port, and the net runs down the channel instead.
+set core_box [$block getCoreArea]
+set placed 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+        continue
+    }
+    set port [[lindex [$bterm getBPins] 0] getBBox]
+    foreach iterm [$net getITerms] {
+        set instance [$iterm getInst]
+        if {![string match BUF* [[$instance getMaster] getName]] || [$instance isFixed]} {
+            continue
+        }
+        set box [$instance getBBox]
+        set x [expr {min(max([$port xMin], [$core_box xMin]), [$core_box xMax] - [$box getDX])}]
+        set y [expr {min(max([$port yMin], [$core_box yMin]), [$core_box yMax] - [$box getDY])}]
+        $instance setLocation $x $y
+        incr placed
+    }
+}
+utl::info FLW 952 "$placed port buffers put at their ports"
+
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl

@@ -1,6 +1,37 @@
 # =============================================================================
-# global_route.tcl - antenna repair and channel usage after global route
+# global_route.tcl - second repair and channel usage after global route
 # =============================================================================
+
+# -----------------------------------------------------------------------------
+# Second repair
+# -----------------------------------------------------------------------------
+
+# The stage's repair left five pins over the slew limit, up to 457 ps, on
+# nets that detour round a partition, and a second repair at the stock
+# margins saw three of them within it. Two more passes at a 10% margin,
+# each on the routes of the one before, left none.
+estimate_parasitics -global_routing
+for {set pass 0} {$pass < 2} {incr pass} {
+    global_route -start_incremental
+    repair_design -verbose -slew_margin 10 -cap_margin 10
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
+# The extracted routed top read hold 23 ps worse than this estimate (-17.9
+# against +5.0 ps at FF, slice match outputs into the merge buffers), so
+# hold is repaired here with that much more margin than the flow's.
+global_route -start_incremental
+repair_timing -verbose -setup_margin 0 -hold_margin 25 -repair_tns 100
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
+
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
 
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose

@@ -1,5 +1,5 @@
 # =============================================================================
-# global_route_pre.tcl - clock nets on the default rule
+# global_route_pre.tcl - clock net rule and layer capacity
 # =============================================================================
 
 # The tree's non-default rule made the global router charge about 200 tracks
@@ -13,3 +13,11 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 utl::info FLW 971 "$cleared clock nets taken off their non-default rule"
+
+# -----------------------------------------------------------------------------
+# Layers and capacity
+# -----------------------------------------------------------------------------
+
+# ORFS reads FASTROUTE_TCL only in its floorplan stage, before the
+# partitions are placed, so the top's adjustments are made here
+source $::env(MJU_ROOT)/flow/mju/fastroute.tcl

@@ -48,7 +48,8 @@ MJU_SHARED  = flow/scripts/stage.sh flow/flow.mk flow/common.mk \
 MJU_FILES   = $(MJU_SHARED) flow/mju/config.mk flow/mju/floorplan.tcl \
               flow/mju/pins.tcl flow/mju/channels.tcl flow/mju/pdn.tcl flow/mju/global_place.tcl \
               flow/mju/detail_place.tcl constraints/mju_func.sdc constraints/mju_top_ports.tcl
-MJU_CTS     = $(MJU_FILES) flow/mju/cts_pre.tcl flow/mju/cts_post.tcl flow/mju/clock_balance.tcl
+MJU_CTS     = $(MJU_FILES) flow/mju/cts_pre.tcl flow/mju/cts_post.tcl flow/mju/clock_balance.tcl \
+              flow/scripts/clock_leaves.tcl
 MJU_GRT     = $(MJU_CTS) flow/mju/mju.mk flow/mju/fastroute.tcl flow/mju/global_route_pre.tcl \
               flow/mju/global_route.tcl \
               flow/mju/channel_usage.tcl
@@ -58,11 +59,12 @@ PARTITION_GDS = $(foreach level,mju_ingest mju_slice,$(call RESULTS,$(level))/6_
 
 # Settings of the routing and final stages reach ORFS through their
 # environment only, so that a change here leaves the earlier stages alone.
-# The repair after global route adds buffers whose nets the incremental
-# route then takes over the slices, where some M7 columns have no track, and
-# stops with GRT-0232 (K7, K10). The top goes to detailed routing as the
-# tree stage repaired it. The kit's register files come without a layout.
-MJU_LATE = SKIP_INCREMENTAL_REPAIR=1 \
+# Global routing keeps overflow after its 30 rounds and goes on, so that
+# the repair after it runs. A trial on K19's tree stage left 1,826 units,
+# 1,340 of them M6 in the spine, most where it meets the channel between
+# the slice columns (x = 240 to 300 um). The kit's register files come
+# without a layout.
+MJU_LATE = GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose' \
            FASTROUTE_TCL=$(CURDIR)/flow/mju/fastroute.tcl \
            PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/mju/global_route_pre.tcl \
            POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/mju/global_route.tcl \
