@@ -91,6 +91,12 @@ G16    mju_ingest  grt       ``194666e`` + changes  -45.0     -123.0      +2.1  
 K16    mju         place     ``b242b4a`` + changes  +4.6      0.0         n/a        n/a       n/a     n/a
 D10    mju_slice   eco       ``fe23726``            -97.0     n/a         +4.2       0         0       n/a
 D11    mju_ingest  eco       ``ac91ab6``            +9.6      n/a         +7.0       0         0       n/a
+K17    mju         cts       ``5eee5d2`` + changes  -24.3     -477.9      +5.0       n/a       n/a     n/a
+K18    mju         grt       ``5eee5d2`` + changes  -12.0     -228.8      +2.2       stopped   n/a     n/a
+K19    mju         grt       ``5eee5d2`` + changes  -2.5      -6.9        +4.7       3,593     n/a     n/a
+K20    mju         grt       ``5eee5d2`` + changes  -2.5      -6.9        +4.7       3,353     n/a     n/a
+K21    mju         grt       ``5eee5d2`` + changes  -13.8     -41.7       +3.1       3,776     n/a     n/a
+D12    mju_slice   eco       ``a0b3a32``            +2.6      n/a         +5.1       0         0       n/a
 =====  ==========  ========  =====================  ========  ==========  =========  ========  ======  ========
 
 Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of
@@ -183,7 +189,16 @@ and +7.1 ps, each by the ECO stage's extraction. K16 is the top's placement
 over views of the two partitions' placed databases, a trial of the new
 outline, and no top was routed over them.
 
-The records of the runs that decided something are runs/third_pass.rst,
+Runs D12 and D13 are the fourth pass, rebuilt from the floorplan with the
+clock leaf repair, the slice's output registers at their pins, its repair
+margins and the ECO stage's repair rounds (runs/fourth_pass.rst). D12's
+figures are the ECO stage's extraction after its second round; before its
+ECO it stood at -32.5 ps and -3.4 ps. K17 to K21 took the top to its tree
+stage and global route over the new partitions, and their WNS, TNS and hold
+are the tree stage's (runs/top_outline.rst).
+
+The records of the runs that decided something are runs/fourth_pass.rst,
+runs/top_outline.rst, runs/third_pass.rst,
 runs/slice_floorplan.rst, runs/second_pass.rst, runs/partitions.rst,
 runs/clock_tree.rst, runs/slice_congestion.rst,
 runs/top.rst, runs/lanes.rst, runs/mutants.rst, runs/coverage.rst and

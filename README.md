@@ -13,18 +13,20 @@ as-of reduction and sends one 256-bit joined pair a cycle.
 
 ![Routed top over its five partitions (K15)](runs/images/mju_route.png)
 
-The design is not signed off. The slice's floorplan was redesigned at
-171.50 x 108 um, with full-width rows above and below its banks, and the
-ingest now spans the die's height at 56.92 x 228.15 um; the top's outline
-follows at 456.40 x 241.11 um (doc/spec.rst, sections 5.2 and 5.7). Both
-partitions were rebuilt and routed with no violation at the new outlines
-(D10, D11, runs/third_pass.rst). By the ECO stage's extraction the ingest
-meets setup (+9.6 ps) and hold (+7.0 ps). The slice's whole sign-off run
-(S6) passes function hold and port skew and misses setup by 97.0 ps, clock
-slew at its pass FIFO and 119 slew pins. The ingest's whole run and the
-top's rebuild over the new partitions have not run, so the ingest's and the
-top's verdicts below are those of the second pass (S4, S5). The picture above is K15 over the old outlines.
-The RTL is frozen at `28b5123` (see RTL freeze below).
+The design is not signed off. Both partitions were rebuilt at their new
+outlines (slice 171.50 x 108 um, ingest 56.92 x 228.15 um) with a repair of
+the clock tree's long leaf wires, and the slice also with its west output
+registers at their pins, repair margins after global route and an ECO stage
+that repairs again from each round's extraction (runs/fourth_pass.rst). The
+slice's whole sign-off run S8 on D12 passes 24 checks, clocks and port skew
+included, and misses setup by 2.6 ps on one endpoint, one slew pin, and
+shift hold on its inputs from other partitions (-18.6 ps at FF). The
+ingest's last whole run (S7, D11) passed setup and hold and failed one
+clock slew pin, which the leaf repair removes on the tree stage's estimate.
+The top reached its tree stage and global route over the new partitions
+(K17 to K21, runs/top_outline.rst) and is not routed: 3,353 units of
+overflow remain in the spine. The picture above is K15 over the old
+outlines. The RTL is frozen at `28b5123` (see RTL freeze below).
 
 ## Targets and measured results
 
@@ -38,15 +40,15 @@ on the partitions' abstract views, so both are estimates.
 | First pair after acceptance | at most 20 cycles | 15 | S4 |
 | Bench mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | CI function lane, `128dbc5` |
 | Bench coverage | 90% of lines and of branches | 99.68% and 99.27% | CI function lane, `128dbc5` |
-| Setup at SS, routed, extracted | 0 ps | slice -97.0 ps (sign-off); ingest +9.6 ps (ECO stage extraction); top -208.0 ps over the old outlines | S6, D11, S5 |
-| Hold at FF, routed, extracted | 0 ps | slice: function passes, shift -17.6 ps (sign-off); ingest +7.0 ps (ECO stage extraction); top -194.6 ps (`ring_clk`) over the old outlines | S6, D11, S5 |
-| Detailed route | no violation | 0 at the slice and the ingest (new outlines), 0 at the top (old outlines) | D10, D11, K15 |
-| SLVT share | at most 35% of cells | slice 7.7%, ingest 10.4%, top 5.9% | layout checks on D8, D9, K15 |
-| Starting utilization | 54% in every level | slice 55.4% (D10), ingest 55.4% (D11), top 53.7% (K16) | floorplan and layout checks |
+| Setup at SS, routed, extracted | 0 ps | slice -2.6 ps (sign-off, 1 endpoint); ingest +6.2 ps (sign-off); top not routed at the new outlines (-208.0 ps in K15 over the old ones) | S8, S7, S5 |
+| Hold at FF, routed, extracted | 0 ps | slice: function passes, shift -18.6 ps on the inputs from other partitions (sign-off); ingest +8.0 ps (sign-off); top not routed at the new outlines | S8 and its shift rerun, S7 |
+| Detailed route | no violation | 0 at the slice and the ingest (new outlines); the top is not routed at them (3,353 units of global route overflow) | D12, D11, K20 |
+| SLVT share | at most 35% of cells | slice 9.8%, ingest 10.4%, top 5.9% | layout checks on D12, D9, K15 |
+| Starting utilization | 54% in every level | slice 55.4% (D12), ingest 55.4% (D11), top 53.7% (K16) | floorplan and layout checks |
 | Plain channels | at most 12 um | 6.00 to 12.00 um on the top's new floorplan, not yet routed; 12.04 um in K15 | layout checks on K16 (floorplan), K15 |
 | Static IR drop | 3% in all | ingest and slice pass their share (sign-off `ir`), top 12.6% at its register files | S4, S3, S5 |
 | Flat timing across levels | targets above | setup -559.7 ps at SS, hold -194.6 ps at FF; 42 setup and 34 hold budget rows over | F3 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | FAIL at every level: slice slack, clocks (slew), electrical, exceptions (S6, new outline); ingest slack only (S4, old outline); top ir, slack, clocks, electrical, levels (S5, old outlines) | S6, S4, S5 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | FAIL at every level: slice slack and electrical open, sdc failed on the shift inputs' 30 ps minimum since taken back (S8); ingest clocks (one pin) and exceptions, read while the constraints were edited and passing alone since (S7); top ir, slack, clocks, electrical, levels over the old outlines (S5) | S8, S7, S5 |
 
 ## Using the repository
 
@@ -84,7 +86,7 @@ Other entry points:
 | `make flat-timing`, `make flat-budgets`, `make layout-checks` | flat timing of the assembled unit, the per-port budget table, utilization, SLVT share and channels |
 | `make model-test` | unit tests of the reference model |
 | `make handoff` | the hand-off views of every level into build/handoff (doc/handoff.rst) |
-| `make pin-maps` | the pin maps of doc/pins from the final databases (not yet written: the top is not routed over the new partitions) |
+| `make pin-maps` | the pin maps of doc/pins from the final databases (`PIN_LEVELS` selects the levels; the partitions' maps are written, the top's waits for its route) |
 
 `build` may be a link to a folder outside the checkout. `designs/*.json` are
 written by `scripts/designs.py`, and `tests/cases/directed.mem` by
@@ -114,14 +116,15 @@ message. Coverage and mutants run in CI from this freeze on.
 
 ## Open items
 
-- The whole sign-off run of the rebuilt ingest (D11), and
-  the top's rebuild, sign-off and flat timing over them, have not run.
-- The slice misses setup by 97.0 ps after its ECO repair, on the match
-  merge from lane 1's word head to `match_payload`, with the capture clock
-  44 ps ahead of the launch. Before the repair's reroute it missed by
-  51.2 ps (runs/third_pass.rst).
-- The top's `ring_clk` tree, its repair after global route, its port skew
-  and its register files' IR drop (12.6%) stand as in S5; a reworked tree
-  and power grid for them were written outside the main line and have not
-  landed.
+- The top is not routed over the new partitions: its global route keeps
+  3,353 units of overflow in the spine where it meets the channel between
+  the slice columns, and the repair after global route stops with GRT-0232
+  while overflow remains (runs/top_outline.rst). Its sign-off, flat timing
+  and the budget table therefore have not run on the new outlines.
+- The slice misses setup by 2.6 ps on one endpoint and has one slew pin
+  over its limit (S8); the ECO stage's further rounds, committed since,
+  have not run to their end on it.
+- Shift hold on the slice's inputs from other partitions (-18.6 ps at FF):
+  their hold buffers find no room at the west edge.
+- The rebuilt ingest (D13) has no whole sign-off run.
 - The open rows with their figures are in signoff/pending.
