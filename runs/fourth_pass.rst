@@ -134,9 +134,13 @@ That run was stopped and the zero-delay hold repair taken out again
 (``7a55929``), so shift hold on those inputs stays a listed miss. The
 slice's ECO stage with the committed rounds has not run to its end, and its
 build folder keeps D12 as S8 judged it. The ingest's ECO (D13) from the
-committed stage was in its first round's third routing attempt at landing:
-routed at +1.7 ps setup and +6.8 ps hold, with 56 slew misses by the stage's
-own count against none in S7's electrical check.
+committed stage routed at +1.7 ps setup and +6.8 ps hold, with 56 slew
+misses by the stage's own count. Its first round needed three routing
+attempts (DRT-1231 at two ``SE`` pins) and read +10.2 ps setup, +6.8 ps hold
+and 35 slew misses, so a second round was running at landing. S7's
+electrical check found no slew pin over the limit on D11, so the stage's
+count and sign-off's differ; why was not examined, and the stage may spend
+its rounds on misses that sign-off does not see.
 
 6. Not run
 ==========
