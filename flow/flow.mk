@@ -15,7 +15,7 @@ SYNTH_VARIABLES = DESIGN_NAME VERILOG_FILES ASAP7_USE_VT CORNER \
                   ADDER_MAP_FILE SYNTH_ARGS SYNTH_HIERARCHICAL
 LAYOUT_FILES    = flow/scripts/stage.sh flow/common.mk flow/$(1)/config.mk \
                   $(sort $(wildcard flow/$(1)/*.tcl)) constraints/$(1)_func.sdc
-FLOORPLAN_HOOKS = flow/scripts/place_pins.tcl flow/scripts/place_macros.tcl \
+FLOORPLAN_HOOKS = flow/scripts/place_pins.tcl flow/scripts/place_macros.tcl flow/scripts/pin_keepout.tcl \
                   flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl
 GPL_HOOKS       = flow/scripts/scan_stitch.tcl
 PLACE_HOOKS     = flow/scripts/place_repair.tcl

@@ -64,3 +64,11 @@ foreach row [$block getRows] {
     incr cut
 }
 utl::info FLW 941 "$cut spine rows cut back from the east column"
+
+# Register file pins
+# The capped route of K24 had few violations beside the register files'
+# pins, where its cells stood at about 30% density; spread evenly across
+# the column they would stand there at its 59%, which in the ingest left
+# pins without access. The same keep-out as in the ingest goes in front of
+# them.
+source $::env(FLOW_SCRIPTS)/pin_keepout.tcl

@@ -91,7 +91,10 @@ utl::info FLW 951 "$moved cells moved from the channels into the east column"
 # 48% for the whole column, and global routing kept about 40,000 units of
 # overflow there after 15 rounds. Each cell's height is therefore moved
 # toward the point where the column's cell area, counted from the south,
-# would reach its share if it were spread evenly. Order in y is kept.
+# would reach its share of the column's rows. The rows beside the register
+# files are half as wide as those below them, so the share is counted in
+# row area and not in height: counted in height, K24's rows beside the
+# files stood at 66 to 99% against 50 to 65% below. Order in y is kept.
 #   setting        value
 set spread_weight  0.75
 
@@ -111,19 +114,110 @@ foreach instance [$block getInsts] {
     set column_area [expr {$column_area + $area}]
 }
 
-set bottom [$core yMin]
-set span   [expr {[$core yMax] - [$core yMin]}]
-set below  0.0
+# The column's rows from the south, each with its area
+set column_rows {}
+set rows_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $column_left} {
+        continue
+    }
+    set area [expr {double([$box dx]) * [$box dy]}]
+    lappend column_rows [list [$box yMin] [$box yMax] $area]
+    set rows_area [expr {$rows_area + $area}]
+}
+set column_rows [lsort -integer -index 0 $column_rows]
+if {![llength $column_rows]} {
+    error "global_place: the east column has no rows"
+}
+
+# Cells are taken from the south, so the row that reaches a cell's share
+# only moves north
+set below   0.0
+set reached 0.0
+set index   0
 foreach entry [lsort -real -index 0 $column_cells] {
     lassign $entry centre area instance
-    set even [expr {$bottom + $span * ($below + $area / 2.0) / $column_area}]
-    set below [expr {$below + $area}]
+    set target [expr {$rows_area * ($below + $area / 2.0) / $column_area}]
+    set below  [expr {$below + $area}]
+    while {$index < [llength $column_rows] - 1
+           && $reached + [lindex $column_rows $index 2] < $target} {
+        set reached [expr {$reached + [lindex $column_rows $index 2]}]
+        incr index
+    }
+    lassign [lindex $column_rows $index] row_bottom row_top row_area
+    set even [expr {$row_bottom + ($row_top - $row_bottom) * min(1.0, ($target - $reached) / $row_area)}]
     set box [$instance getBBox]
     set y [expr {round($centre + $spread_weight * ($even - $centre)) - [$box getDY] / 2}]
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$box getDY])}]
     $instance setLocation [$box xMin] $y
 }
 utl::info FLW 953 [format "%d column cells spread in height" [llength $column_cells]]
+
+# The placer also leaves the column's cells against its west edge: in K24,
+# after the cells from the channels had been put there, legalization packed
+# x = 432 to 444 um to 90 to 100% of its rows from y = 68 to 240 um while
+# x = 444 to 455 um held 5 to 20% below the register files. The detailed
+# route left 24,000 violations on M2 to M4 in the packed strip and almost
+# none elsewhere. Each band of rows is therefore spread across the width
+# that its rows leave, in the placer's order in x: a cell goes where the
+# band's cell area, counted from the west, reaches its share.
+#   setting        value (um)
+set band_height    2.70
+
+set band_step [expr {round($band_height * [$block getDbUnitsPerMicron])}]
+array unset band_cells
+array unset band_area
+foreach entry $column_cells {
+    set instance [lindex $entry 2]
+    set box [$instance getBBox]
+    set band [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $band_step}]
+    lappend band_cells($band) $instance
+}
+
+# A band's width ends at the first row end that any of its rows reaches, so
+# that the register files' halos and keep-outs stay clear
+array unset band_right
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $column_left} {
+        continue
+    }
+    set first [expr {([$box yMin] - [$core yMin]) / $band_step}]
+    set last  [expr {([$box yMax] - 1 - [$core yMin]) / $band_step}]
+    for {set band $first} {$band <= $last} {incr band} {
+        if {![info exists band_right($band)] || [$box xMax] < $band_right($band)} {
+            set band_right($band) [$box xMax]
+        }
+    }
+}
+
+set spread_x 0
+foreach band [array names band_cells] {
+    if {![info exists band_right($band)]} {
+        continue
+    }
+    set right $band_right($band)
+    set width [expr {$right - $column_left}]
+    set ordered {}
+    set total 0.0
+    foreach instance $band_cells($band) {
+        set box [$instance getBBox]
+        set dx  [$box getDX]
+        lappend ordered [list [expr {([$box xMin] + [$box xMax]) / 2}] $dx $instance]
+        set total [expr {$total + $dx}]
+    }
+    set west 0.0
+    foreach entry [lsort -integer -index 0 $ordered] {
+        lassign $entry centre dx instance
+        set x [expr {round($column_left + $width * ($west + $dx / 2.0) / $total - $dx / 2.0)}]
+        set x [expr {min(max($x, $column_left), $right - $dx)}]
+        set west [expr {$west + $dx}]
+        $instance setLocation $x [[$instance getBBox] yMin]
+        incr spread_x
+    }
+}
+utl::info FLW 955 "$spread_x column cells spread across the column's width"
 
 # -----------------------------------------------------------------------------
 # Port buffers

@@ -44,7 +44,8 @@ abstract-views: $(ABSTRACT_VIEWS)
 
 MJU_RESULTS = $(call RESULTS,mju)
 MJU_SHARED  = flow/scripts/stage.sh flow/flow.mk flow/common.mk \
-              flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
+              flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl \
+              flow/scripts/pin_keepout.tcl
 MJU_FILES   = $(MJU_SHARED) flow/mju/config.mk flow/mju/floorplan.tcl \
               flow/mju/pins.tcl flow/mju/channels.tcl flow/mju/pdn.tcl flow/mju/channel_buffers.tcl \
               flow/mju/global_place.tcl flow/mju/detail_place.tcl constraints/mju_func.sdc \

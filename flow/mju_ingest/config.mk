@@ -46,7 +46,7 @@ export START_UTILIZATION = 54
 export DIE_AREA  = 0 0 56.916 228.15
 export CORE_AREA = 1.08 0.81 55.836 227.34
 
-export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/pin_keepout.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/pin_keepout.tcl
 
 # The 8.36 um register files lie under one or two M5 strap pairs at the
 # platform pitch, and the static drop at the key buffer came to 1.41% of VDD
