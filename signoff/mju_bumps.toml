@@ -4,138 +4,156 @@
 
 [power]
 sources.VDD = [
-    ["M9", 10.280, 24.000],
-    ["M9", 10.280, 30.000],
-    ["M9", 10.280, 36.000],
-    ["M9", 10.280, 72.000],
-    ["M9", 10.280, 78.000],
-    ["M9", 10.280, 84.000],
-    ["M9", 10.280, 120.000],
-    ["M9", 10.280, 126.000],
-    ["M9", 10.280, 132.000],
-    ["M9", 10.280, 168.000],
-    ["M9", 10.280, 174.000],
-    ["M9", 10.280, 180.000],
-    ["M9", 58.280, 24.000],
-    ["M9", 58.280, 30.000],
-    ["M9", 58.280, 36.000],
-    ["M9", 58.280, 72.000],
-    ["M9", 58.280, 78.000],
-    ["M9", 58.280, 84.000],
-    ["M9", 58.280, 120.000],
-    ["M9", 58.280, 126.000],
-    ["M9", 58.280, 132.000],
-    ["M9", 58.280, 168.000],
-    ["M9", 58.280, 174.000],
-    ["M9", 58.280, 180.000],
-    ["M9", 106.280, 24.000],
-    ["M9", 106.280, 30.000],
-    ["M9", 106.280, 36.000],
-    ["M9", 106.280, 72.000],
-    ["M9", 106.280, 78.000],
-    ["M9", 106.280, 84.000],
-    ["M9", 106.280, 120.000],
-    ["M9", 106.280, 126.000],
-    ["M9", 106.280, 132.000],
-    ["M9", 106.280, 168.000],
-    ["M9", 106.280, 174.000],
-    ["M9", 106.280, 180.000],
-    ["M9", 154.280, 24.000],
-    ["M9", 154.280, 30.000],
-    ["M9", 154.280, 36.000],
-    ["M9", 154.280, 72.000],
-    ["M9", 154.280, 78.000],
-    ["M9", 154.280, 84.000],
-    ["M9", 154.280, 120.000],
-    ["M9", 154.280, 126.000],
-    ["M9", 154.280, 132.000],
-    ["M9", 154.280, 168.000],
-    ["M9", 154.280, 174.000],
-    ["M9", 154.280, 180.000],
-    ["M9", 202.280, 24.000],
-    ["M9", 202.280, 30.000],
-    ["M9", 202.280, 36.000],
-    ["M9", 202.280, 72.000],
-    ["M9", 202.280, 78.000],
-    ["M9", 202.280, 84.000],
-    ["M9", 202.280, 120.000],
-    ["M9", 202.280, 126.000],
-    ["M9", 202.280, 132.000],
-    ["M9", 202.280, 168.000],
-    ["M9", 202.280, 174.000],
-    ["M9", 202.280, 180.000],
-    ["M9", 250.280, 24.000],
-    ["M9", 250.280, 30.000],
-    ["M9", 250.280, 36.000],
-    ["M9", 250.280, 72.000],
-    ["M9", 250.280, 78.000],
-    ["M9", 250.280, 84.000],
-    ["M9", 250.280, 120.000],
-    ["M9", 250.280, 126.000],
-    ["M9", 250.280, 132.000],
-    ["M9", 250.280, 168.000],
-    ["M9", 250.280, 174.000],
-    ["M9", 250.280, 180.000],
-    ["M9", 298.280, 24.000],
-    ["M9", 298.280, 30.000],
-    ["M9", 298.280, 36.000],
-    ["M9", 298.280, 72.000],
-    ["M9", 298.280, 78.000],
-    ["M9", 298.280, 84.000],
-    ["M9", 298.280, 120.000],
-    ["M9", 298.280, 126.000],
-    ["M9", 298.280, 132.000],
-    ["M9", 298.280, 168.000],
-    ["M9", 298.280, 174.000],
-    ["M9", 298.280, 180.000],
-    ["M9", 346.280, 24.000],
-    ["M9", 346.280, 30.000],
-    ["M9", 346.280, 36.000],
-    ["M9", 346.280, 72.000],
-    ["M9", 346.280, 78.000],
-    ["M9", 346.280, 84.000],
-    ["M9", 346.280, 120.000],
-    ["M9", 346.280, 126.000],
-    ["M9", 346.280, 132.000],
-    ["M9", 346.280, 168.000],
-    ["M9", 346.280, 174.000],
-    ["M9", 346.280, 180.000],
-    ["M9", 394.280, 24.000],
-    ["M9", 394.280, 30.000],
-    ["M9", 394.280, 36.000],
-    ["M9", 394.280, 72.000],
-    ["M9", 394.280, 78.000],
-    ["M9", 394.280, 84.000],
-    ["M9", 394.280, 120.000],
-    ["M9", 394.280, 126.000],
-    ["M9", 394.280, 132.000],
-    ["M9", 394.280, 168.000],
-    ["M9", 394.280, 174.000],
-    ["M9", 394.280, 180.000],
-    ["M9", 442.280, 24.000],
-    ["M9", 442.280, 30.000],
-    ["M9", 442.280, 36.000],
-    ["M9", 442.280, 72.000],
-    ["M9", 442.280, 78.000],
-    ["M9", 442.280, 84.000],
-    ["M9", 442.280, 120.000],
-    ["M9", 442.280, 126.000],
-    ["M9", 442.280, 132.000],
-    ["M9", 442.280, 168.000],
-    ["M9", 442.280, 174.000],
-    ["M9", 442.280, 180.000],
-    ["M9", 490.280, 24.000],
-    ["M9", 490.280, 30.000],
-    ["M9", 490.280, 36.000],
-    ["M9", 490.280, 72.000],
-    ["M9", 490.280, 78.000],
-    ["M9", 490.280, 84.000],
-    ["M9", 490.280, 120.000],
-    ["M9", 490.280, 126.000],
-    ["M9", 490.280, 132.000],
-    ["M9", 490.280, 168.000],
-    ["M9", 490.280, 174.000],
-    ["M9", 490.280, 180.000],
+    ["M9", 10.080, 24.000],
+    ["M9", 10.080, 30.000],
+    ["M9", 10.080, 36.000],
+    ["M9", 10.080, 72.000],
+    ["M9", 10.080, 78.000],
+    ["M9", 10.080, 84.000],
+    ["M9", 10.080, 120.000],
+    ["M9", 10.080, 126.000],
+    ["M9", 10.080, 132.000],
+    ["M9", 10.080, 168.000],
+    ["M9", 10.080, 174.000],
+    ["M9", 10.080, 180.000],
+    ["M9", 10.080, 216.000],
+    ["M9", 10.080, 222.000],
+    ["M9", 10.080, 228.000],
+    ["M9", 58.080, 24.000],
+    ["M9", 58.080, 30.000],
+    ["M9", 58.080, 36.000],
+    ["M9", 58.080, 72.000],
+    ["M9", 58.080, 78.000],
+    ["M9", 58.080, 84.000],
+    ["M9", 58.080, 120.000],
+    ["M9", 58.080, 126.000],
+    ["M9", 58.080, 132.000],
+    ["M9", 58.080, 168.000],
+    ["M9", 58.080, 174.000],
+    ["M9", 58.080, 180.000],
+    ["M9", 58.080, 216.000],
+    ["M9", 58.080, 222.000],
+    ["M9", 58.080, 228.000],
+    ["M9", 106.080, 24.000],
+    ["M9", 106.080, 30.000],
+    ["M9", 106.080, 36.000],
+    ["M9", 106.080, 72.000],
+    ["M9", 106.080, 78.000],
+    ["M9", 106.080, 84.000],
+    ["M9", 106.080, 120.000],
+    ["M9", 106.080, 126.000],
+    ["M9", 106.080, 132.000],
+    ["M9", 106.080, 168.000],
+    ["M9", 106.080, 174.000],
+    ["M9", 106.080, 180.000],
+    ["M9", 106.080, 216.000],
+    ["M9", 106.080, 222.000],
+    ["M9", 106.080, 228.000],
+    ["M9", 154.080, 24.000],
+    ["M9", 154.080, 30.000],
+    ["M9", 154.080, 36.000],
+    ["M9", 154.080, 72.000],
+    ["M9", 154.080, 78.000],
+    ["M9", 154.080, 84.000],
+    ["M9", 154.080, 120.000],
+    ["M9", 154.080, 126.000],
+    ["M9", 154.080, 132.000],
+    ["M9", 154.080, 168.000],
+    ["M9", 154.080, 174.000],
+    ["M9", 154.080, 180.000],
+    ["M9", 154.080, 216.000],
+    ["M9", 154.080, 222.000],
+    ["M9", 154.080, 228.000],
+    ["M9", 202.080, 24.000],
+    ["M9", 202.080, 30.000],
+    ["M9", 202.080, 36.000],
+    ["M9", 202.080, 72.000],
+    ["M9", 202.080, 78.000],
+    ["M9", 202.080, 84.000],
+    ["M9", 202.080, 120.000],
+    ["M9", 202.080, 126.000],
+    ["M9", 202.080, 132.000],
+    ["M9", 202.080, 168.000],
+    ["M9", 202.080, 174.000],
+    ["M9", 202.080, 180.000],
+    ["M9", 202.080, 216.000],
+    ["M9", 202.080, 222.000],
+    ["M9", 202.080, 228.000],
+    ["M9", 250.080, 24.000],
+    ["M9", 250.080, 30.000],
+    ["M9", 250.080, 36.000],
+    ["M9", 250.080, 72.000],
+    ["M9", 250.080, 78.000],
+    ["M9", 250.080, 84.000],
+    ["M9", 250.080, 120.000],
+    ["M9", 250.080, 126.000],
+    ["M9", 250.080, 132.000],
+    ["M9", 250.080, 168.000],
+    ["M9", 250.080, 174.000],
+    ["M9", 250.080, 180.000],
+    ["M9", 250.080, 216.000],
+    ["M9", 250.080, 222.000],
+    ["M9", 250.080, 228.000],
+    ["M9", 298.080, 24.000],
+    ["M9", 298.080, 30.000],
+    ["M9", 298.080, 36.000],
+    ["M9", 298.080, 72.000],
+    ["M9", 298.080, 78.000],
+    ["M9", 298.080, 84.000],
+    ["M9", 298.080, 120.000],
+    ["M9", 298.080, 126.000],
+    ["M9", 298.080, 132.000],
+    ["M9", 298.080, 168.000],
+    ["M9", 298.080, 174.000],
+    ["M9", 298.080, 180.000],
+    ["M9", 298.080, 216.000],
+    ["M9", 298.080, 222.000],
+    ["M9", 298.080, 228.000],
+    ["M9", 346.080, 24.000],
+    ["M9", 346.080, 30.000],
+    ["M9", 346.080, 36.000],
+    ["M9", 346.080, 72.000],
+    ["M9", 346.080, 78.000],
+    ["M9", 346.080, 84.000],
+    ["M9", 346.080, 120.000],
+    ["M9", 346.080, 126.000],
+    ["M9", 346.080, 132.000],
+    ["M9", 346.080, 168.000],
+    ["M9", 346.080, 174.000],
+    ["M9", 346.080, 180.000],
+    ["M9", 346.080, 216.000],
+    ["M9", 346.080, 222.000],
+    ["M9", 346.080, 228.000],
+    ["M9", 394.080, 24.000],
+    ["M9", 394.080, 30.000],
+    ["M9", 394.080, 36.000],
+    ["M9", 394.080, 72.000],
+    ["M9", 394.080, 78.000],
+    ["M9", 394.080, 84.000],
+    ["M9", 394.080, 120.000],
+    ["M9", 394.080, 126.000],
+    ["M9", 394.080, 132.000],
+    ["M9", 394.080, 168.000],
+    ["M9", 394.080, 174.000],
+    ["M9", 394.080, 180.000],
+    ["M9", 394.080, 216.000],
+    ["M9", 394.080, 222.000],
+    ["M9", 394.080, 228.000],
+    ["M9", 442.080, 24.000],
+    ["M9", 442.080, 30.000],
+    ["M9", 442.080, 36.000],
+    ["M9", 442.080, 72.000],
+    ["M9", 442.080, 78.000],
+    ["M9", 442.080, 84.000],
+    ["M9", 442.080, 120.000],
+    ["M9", 442.080, 126.000],
+    ["M9", 442.080, 132.000],
+    ["M9", 442.080, 168.000],
+    ["M9", 442.080, 174.000],
+    ["M9", 442.080, 180.000],
+    ["M9", 442.080, 216.000],
+    ["M9", 442.080, 222.000],
+    ["M9", 442.080, 228.000],
 ]
 sources.VSS = [
     ["M9", 31.080, 24.000],
@@ -150,6 +168,9 @@ sources.VSS = [
     ["M9", 31.080, 168.000],
     ["M9", 31.080, 174.000],
     ["M9", 31.080, 180.000],
+    ["M9", 31.080, 216.000],
+    ["M9", 31.080, 222.000],
+    ["M9", 31.080, 228.000],
     ["M9", 79.080, 24.000],
     ["M9", 79.080, 30.000],
     ["M9", 79.080, 36.000],
@@ -162,6 +183,9 @@ sources.VSS = [
     ["M9", 79.080, 168.000],
     ["M9", 79.080, 174.000],
     ["M9", 79.080, 180.000],
+    ["M9", 79.080, 216.000],
+    ["M9", 79.080, 222.000],
+    ["M9", 79.080, 228.000],
     ["M9", 127.080, 24.000],
     ["M9", 127.080, 30.000],
     ["M9", 127.080, 36.000],
@@ -174,6 +198,9 @@ sources.VSS = [
     ["M9", 127.080, 168.000],
     ["M9", 127.080, 174.000],
     ["M9", 127.080, 180.000],
+    ["M9", 127.080, 216.000],
+    ["M9", 127.080, 222.000],
+    ["M9", 127.080, 228.000],
     ["M9", 175.080, 24.000],
     ["M9", 175.080, 30.000],
     ["M9", 175.080, 36.000],
@@ -186,6 +213,9 @@ sources.VSS = [
     ["M9", 175.080, 168.000],
     ["M9", 175.080, 174.000],
     ["M9", 175.080, 180.000],
+    ["M9", 175.080, 216.000],
+    ["M9", 175.080, 222.000],
+    ["M9", 175.080, 228.000],
     ["M9", 223.080, 24.000],
     ["M9", 223.080, 30.000],
     ["M9", 223.080, 36.000],
@@ -198,6 +228,9 @@ sources.VSS = [
     ["M9", 223.080, 168.000],
     ["M9", 223.080, 174.000],
     ["M9", 223.080, 180.000],
+    ["M9", 223.080, 216.000],
+    ["M9", 223.080, 222.000],
+    ["M9", 223.080, 228.000],
     ["M9", 271.080, 24.000],
     ["M9", 271.080, 30.000],
     ["M9", 271.080, 36.000],
@@ -210,6 +243,9 @@ sources.VSS = [
     ["M9", 271.080, 168.000],
     ["M9", 271.080, 174.000],
     ["M9", 271.080, 180.000],
+    ["M9", 271.080, 216.000],
+    ["M9", 271.080, 222.000],
+    ["M9", 271.080, 228.000],
     ["M9", 319.080, 24.000],
     ["M9", 319.080, 30.000],
     ["M9", 319.080, 36.000],
@@ -222,6 +258,9 @@ sources.VSS = [
     ["M9", 319.080, 168.000],
     ["M9", 319.080, 174.000],
     ["M9", 319.080, 180.000],
+    ["M9", 319.080, 216.000],
+    ["M9", 319.080, 222.000],
+    ["M9", 319.080, 228.000],
     ["M9", 367.080, 24.000],
     ["M9", 367.080, 30.000],
     ["M9", 367.080, 36.000],
@@ -234,6 +273,9 @@ sources.VSS = [
     ["M9", 367.080, 168.000],
     ["M9", 367.080, 174.000],
     ["M9", 367.080, 180.000],
+    ["M9", 367.080, 216.000],
+    ["M9", 367.080, 222.000],
+    ["M9", 367.080, 228.000],
     ["M9", 415.080, 24.000],
     ["M9", 415.080, 30.000],
     ["M9", 415.080, 36.000],
@@ -246,28 +288,7 @@ sources.VSS = [
     ["M9", 415.080, 168.000],
     ["M9", 415.080, 174.000],
     ["M9", 415.080, 180.000],
-    ["M9", 463.080, 24.000],
-    ["M9", 463.080, 30.000],
-    ["M9", 463.080, 36.000],
-    ["M9", 463.080, 72.000],
-    ["M9", 463.080, 78.000],
-    ["M9", 463.080, 84.000],
-    ["M9", 463.080, 120.000],
-    ["M9", 463.080, 126.000],
-    ["M9", 463.080, 132.000],
-    ["M9", 463.080, 168.000],
-    ["M9", 463.080, 174.000],
-    ["M9", 463.080, 180.000],
-    ["M9", 511.080, 24.000],
-    ["M9", 511.080, 30.000],
-    ["M9", 511.080, 36.000],
-    ["M9", 511.080, 72.000],
-    ["M9", 511.080, 78.000],
-    ["M9", 511.080, 84.000],
-    ["M9", 511.080, 120.000],
-    ["M9", 511.080, 126.000],
-    ["M9", 511.080, 132.000],
-    ["M9", 511.080, 168.000],
-    ["M9", 511.080, 174.000],
-    ["M9", 511.080, 180.000],
+    ["M9", 415.080, 216.000],
+    ["M9", 415.080, 222.000],
+    ["M9", 415.080, 228.000],
 ]
