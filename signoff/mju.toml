@@ -123,6 +123,15 @@ from   = ["u_count_xfer.request", "u_count_xfer.acknowledge"]
 stages = 2
 reason = "Request and acknowledge of the handshake. Each is a register of its own clock that enters a two-flop synchronizer without reset in the other clock."
 
+# The function-mode constraints leave the scan inputs' setup untimed, which
+# makes them asynchronous inputs there
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_ingest.scan_in", "u_slice*.scan_in"]
+modes  = ["func"]
+reason = "The scan inputs carry data in shift mode only, where they are timed at 100 MHz. In function mode scan_en is held low, so every scan flop behind a partition's scan_in takes its D input and the scan input's value is never captured; only its hold stays timed."
+
 [[crossing]]
 scheme = "qualified"
 from   = ["u_count_xfer.held_data"]

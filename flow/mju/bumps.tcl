@@ -11,14 +11,14 @@ set die   [$block getDieArea]
 # Bump array
 # -----------------------------------------------------------------------------
 
-# Each rail has a bump column every 48 um, on the M9 strap nearest to it,
-# and the VSS columns sit halfway between the VDD ones. Rows are 48 um apart
-# too. A bump's 16 um pad feeds the strap under it at three points along the
-# pad.
+# Each rail has a bump column every 48 um, and the VSS columns sit halfway
+# between the VDD ones. Rows are 48 um apart too. A bump's 16 um pad feeds
+# every strap of its rail that it covers, at three points along the pad.
 #   setting        value (um)
 set bump_pitch     48.0
 set row_pitch      48.0
 set first_row      30.0
+set pad_width      16.0
 set pad_step        6.0
 
 proc strap_centres {block net_name layer_name} {
@@ -53,10 +53,18 @@ foreach {net skip} {VDD 0.0 VSS 24.0} {
     for {set column [expr {[lindex $straps 0] + $skip * $dbu}]} {$column <= $last} \
             {set column [expr {$column + $bump_pitch * $dbu}]} {
         set nearest [lindex [lsort -real -index 0 [lmap centre $straps {list [expr {abs($centre - $column)}] $centre}]] 0 1]
+        set covered {}
+        foreach centre $straps {
+            if {abs($centre - $nearest) <= $pad_width * $dbu / 2.0} {
+                lappend covered $centre
+            }
+        }
         for {set y $first_row} {$y < $height} {set y [expr {$y + $row_pitch}]} {
-            foreach step [list -$pad_step 0.0 $pad_step] {
-                lappend points [format {["M9", %.3f, %.3f]} \
-                                    [expr {$nearest / double($dbu)}] [expr {$y + $step}]]
+            foreach centre $covered {
+                foreach step [list -$pad_step 0.0 $pad_step] {
+                    lappend points [format {["M9", %.3f, %.3f]} \
+                                        [expr {$centre / double($dbu)}] [expr {$y + $step}]]
+                }
             }
         }
     }
