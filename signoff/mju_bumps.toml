@@ -1,5 +1,5 @@
 # =============================================================================
-# mju_bumps_pad.toml - M9 feed points, written by flow/mju/bumps.tcl
+# mju_bumps.toml - M9 feed points, written by flow/mju/bumps.tcl
 # =============================================================================
 
 [power]
