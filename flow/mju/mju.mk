@@ -65,8 +65,20 @@ PARTITION_GDS = $(foreach level,mju_ingest mju_slice,$(call RESULTS,$(level))/6_
 # the repair after it runs. A trial on K19's tree stage left 1,826 units,
 # 1,340 of them M6 in the spine, most where it meets the channel between
 # the slice columns (x = 240 to 300 um). The kit's register files come
-# without a layout.
-MJU_LATE = GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose' \
+# without a layout. The top's ECO repair was left out (eco.mk) while its
+# detailed route did not converge; K25 routes to one violation, so the
+# stage repairs the top as it does the partitions. Its far loads get no
+# buffer of their own: halfway from the driver lies over a partition for
+# most nets in the channels, and K25's 381 such buffers held the stage's
+# incremental global route in maze routing for over 35 minutes.
+# repair_design takes those loads instead. The top repairs in one round:
+# each round reroutes it for about 40 minutes, and K25's second round
+# stopped in repair_timing (RSZ-0074, a net whose global route reached one
+# of its two pins). The threshold swaps follow that round.
+MJU_LATE = ECO_REPAIR_mju=1 \
+           ECO_SLEW_LIMIT=100000 \
+           ECO_ROUNDS=1 \
+           GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose' \
            FASTROUTE_TCL=$(CURDIR)/flow/mju/fastroute.tcl \
            PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/mju/global_route_pre.tcl \
            POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/mju/global_route.tcl \

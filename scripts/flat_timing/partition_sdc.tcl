@@ -81,16 +81,29 @@ proc partition_sdc::source_file {child file} {
 proc partition_sdc::ignore {args} {
 }
 
+# A filtered query only serves as a test that such objects exist, as in the
+# partitions' guard on their scan exceptions. Its result is no object list,
+# so a constraint that takes it fails.
 proc partition_sdc::query {kind args} {
     set patterns {}
-    foreach word $args {
+    set filter ""
+    for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
         if {$word in {-quiet -hierarchical -hier}} {
+            continue
+        }
+        if {$word eq "-filter"} {
+            incr index
+            set filter [lindex $args $index]
             continue
         }
         if {[string match -* $word]} {
             error "unsupported option $word in a $kind query"
         }
         lappend patterns {*}$word
+    }
+    if {$filter ne ""} {
+        return [list @filtered $kind $patterns $filter]
     }
     return [list @objects $kind $patterns]
 }
