@@ -57,7 +57,8 @@ centre, the supply straps and the placement of every macro and partition
 ``mju_slice`` and ``mju_ingest`` in doc/pins were written from the routed
 partitions of the fourth pass (``make pin-maps PIN_LEVELS="mju_slice
 mju_ingest"``), whose pins the later ECO stages do not move. The map of
-``mju`` is written once the top is routed over the new partitions. The map
+``mju`` was written from the top after its ECO stage (run K25e, ``make
+pin-maps PIN_LEVELS=mju``), which moves no pin. The map
 of ``mju`` gives the pins that the accelerator connects
 and, in its section 4, the placement of the five partitions and the two
 register files of the outer store. The partition maps are in each

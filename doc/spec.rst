@@ -671,6 +671,13 @@ macros and their halos. For the top it is the top's standard cells, less the
 repeaters in the channels, over the east column less its macros and halos.
 The start is 54% at every level.
 
+The column's rows leave out the halos beside the slices and the 4 um cell
+keep-out in front of the register files' pins, so its cells stand at about
+65% of the rows at a start of 54%. They are therefore spread evenly over
+the rows before legalization, in height by row area and across each band
+of rows in the placer's order. Left packed against the column's west edge,
+they kept the top's detailed route from converging (runs/top_route.rst).
+
 5.7 Slice floorplan
 -------------------
 

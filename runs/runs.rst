@@ -104,6 +104,11 @@ K22    mju         cts       ``5c04a09`` + changes  -10.5     -120.1      +4.8  
 K23    mju         cts       ``5c04a09`` + changes  -14.5     -82.1       +5.2       308       n/a     n/a
 K24    mju         grt       ``5c04a09`` + changes  -16.9     -573.3      -2.6       0         n/a     n/a
 K24c   mju         route     ``5c04a09`` + changes  -112.1    -16,516.5   -4.3       0         25,269  n/a
+K25    mju         route     ``0581001``            -55.8     -5,571.3    +1.6       0         1       n/a
+K25e   mju         eco       ``0581001`` + changes  -21.4     -384.0      +1.7       0         1       18,349
+F4     flat        route     ``72b9e71``            -109.2    -6,410.7    -21.5      n/a       n/a     195,781
+D15    mju_slice   eco       ``0581001``            +1.2      n/a         +5.0       0         0       n/a
+D16    mju_ingest  route     ``0581001``            +0.2      n/a         +7.0       0         0       n/a
 =====  ==========  ========  =====================  ========  ==========  =========  ========  ======  ========
 
 Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of
@@ -220,7 +225,18 @@ from a global route of its tree stage outside the stage. K24c is a detailed
 route of K24 stopped after two rounds, whose final report reads a database
 with the violations that remain, so its figures are estimates.
 
+K25 rebuilt the top from ``0581001`` over the views of D12b and D13, with
+the east column's cells spread across its rows in both directions before
+legalization, and routed it to one violation. K25e is K25 after one ECO
+repair round and the stage's swaps, made with the settings of ``72b9e71``
+on a copy of K25's results. Their figures are the final report's. Run F4
+timed K25's sign-off layout flat with the partitions' sign-off runs S10 and
+S9. D15 and D16 rebuilt the slice and the ingest from a clean clone of
+``0581001``, and their figures are the ECO stage's, D16's from its
+measurement of the routed database (runs/clean_rebuild.rst).
+
 The records of the runs that decided something are runs/top_route.rst,
+runs/clean_rebuild.rst,
 runs/fifth_pass.rst,
 runs/fourth_pass.rst,
 runs/top_outline.rst, runs/third_pass.rst,

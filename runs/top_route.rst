@@ -18,6 +18,11 @@ build still held an older ingest view of 65.34 x 198 um. Figures are the
 stages' own estimates, setup at SS and hold at FF, from a worktree of
 ``5c04a09`` with the changes below.
 
+Run K25 rebuilt the top over the views of the signed-off partitions D12b
+and D13 with the column spread of section 6 and routed it to one
+violation, K25e added one ECO round, and the sign-off runs S12 and S13 and
+the flat run F4 read them (sections 6 to 9).
+
 2. Cause of the overflow
 ========================
 
@@ -207,13 +212,184 @@ much. The partition links are not among the 60 paths of the report. The
 hold misses are the outer store's write data into its key register file
 and its flag registers (-4.3 ps at worst).
 
-6. Not run
-==========
+6. Column spread (K25)
+======================
 
-* A detailed route to its end, the ECO stage (off for the top) and the
-  GDS merge.
-* The top's sign-off, flat timing and the per-port budget table.
-* The specification's floorplan sections, the run table and the README
-  still describe the match buses of ``u_slice0`` and ``u_slice2`` in the
-  spine and the slices' scan ports between the north slices, and they do
-  not list runs K22 to K24.
+K24's capped route left its violations where the column's cells stood
+packed. Its legalized placement, binned in 4 um squares, put the strip from
+x = 432 to 444 um at 90 to 100% cell density from y = 68 to 240 um, while
+x = 444 to 455 um held 5 to 20% below the register files. The global placer
+stops at 0.3 overflow with the column's cells against its west edge, and
+flow/mju/global_place.tcl moved the 2,872 cells that it had left in the
+channels to that edge as well. The height spread that followed counted the
+column's share in height, so the rows beside the register files, which are
+half as wide, took as many cells as the full rows below them.
+
+K25 spreads the column in both directions before legalization:
+
+* heights are shared by row area, so the rows beside the register files
+  take their part of the cell area and no more,
+* each band of ten rows is spread across the width that its rows leave, in
+  the placer's order in x,
+* a 4 um cell keep-out stands in front of the register files' pins, as in
+  the ingest (flow/scripts/pin_keepout.tcl, now shared by both levels).
+
+The start utilization by the specification's count is 54.3% (2,882 um2 of
+cells over 5,307 um2 of the column less the register files' halos, 1,573
+repeaters in the channels left out). Over the column's rows alone, less the
+keep-out, the placed cells stand at 65.6%, and the 4 um bins now read 45 to
+99%, with the densest bins along the column's west edge. The table below
+compares the runs at each stage. K25 ran from ``0581001`` over the views of
+the signed-off partitions D12b and D13.
+
+=====================================  =====================  =====================
+Figure                                 K24                    K25
+=====================================  =====================  =====================
+Tree stage setup, hold (ps)            -22.4, +4.8            -0.2, +5.0
+Global route overflow                  0                      0
+Global route setup, TNS, hold (ps)     -16.9, -573.3, -2.6    +0.2, 0.0, +5.1
+Detailed route, round 0                34,169                 14,855
+Detailed route, end                    not converged          1 (64 rounds, 80 min)
+Routed setup, TNS at SS (ps)           -112.1 (capped)        -55.8, -5,571.3
+Routed hold at FF (ps)                 -4.3 (capped)          +1.6
+=====================================  =====================  =====================
+
+The route took 4,785 s on eight threads while two partition routes shared
+the machine. Its violations fell 14,855, 5,812, 4,396, 1,834 and so on to
+one, an M6 short between ``g_fifo[3].u_fifo.match_key[10]`` and the edge of
+``u_slice3`` at (429.85, 98.83) um, which the last 33 rounds did not remove.
+
+Setup lost 56 ps from the global route to the routed extraction. The 211
+endpoints that miss lie in the column's merge path, from the match
+buffers' read pointers through thirteen levels of selection logic to
+``u_output.merged`` (170 endpoints), the read pointers and occupancy of the
+match buffers and the register files' read addresses. The worst path:
+
+::
+
+   g_fifo[1].u_fifo.read_pointer[5]$_SDFFE_PN0P_/CLK   617.7   launch clock
+   u_output.merged[49]$_DFF_P_/D                       1519.2  arrival
+   required 1463.5 (capture clock 593.4, uncertainty 25.0, CRPR 28.8)
+   slack -55.8 ps
+
+7. ECO on the routed top
+========================
+
+The ECO stage was off for the top while its route did not converge. With
+K25 routed it is on (flow/mju/mju.mk). Its first run buffered 381 far loads
+halfway from their drivers, as the partitions' stage does. For most nets in
+the channels that point lies over a partition, legalization moved the
+buffers up to 56 um, and the stage's incremental global route then stayed in
+maze routing for over 35 minutes on one thread, when it was stopped. The
+top's stage therefore leaves its far loads to repair_design, and with that
+the same round rerouted 269 nets and its incremental global route took
+under a minute. repair_timing took setup from -55.8 to -5.0 ps before the
+round's route.
+
+The round left -26.8 ps of setup, +4.9 ps of hold and 14 slew misses by
+its extraction. Its second round stopped in repair_timing:
+
+::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_21198_/QN'
+   and net '_00448_' at grid (434055, 194655): found route to 1 pins, expected 2
+
+The stage was resumed after round 1 (``ECO_FROM_ROUND=2 ECO_ROUNDS=1``), so
+that only its threshold swaps ran, and the top now repairs in one round.
+The swaps gave 50 endpoints a faster flavour of their capturing flop
+(``u_output.merged`` and the match buffers' occupancy), which left K25e at
+-21.4 ps of setup (TNS -384.0 ps) and +1.7 ps of hold by the final report.
+
+8. Sign-off
+===========
+
+Run S12 read K25 before its ECO and run S13 read K25e, each with
+``signoff run signoff/mju.toml --record`` over the views of D12b and D13.
+The top is timed by those views, so its figures leave out the paths inside
+the partitions. Both fail, S12 with 22 checks passed and S13 with 23. The
+checks that did not pass are listed below.
+
+==========  ================================================  ================================================
+Check       S12 (K25)                                         S13 (K25e)
+==========  ================================================  ================================================
+slack       setup -55.8 ps at SS, 211 endpoints; hold met     setup -21.4 ps at SS, 86 endpoints; hold met
+electrical  58 slew pins at SS (worst 432.7 ps, limit 320)    14 slew pins at SS (worst 336.0 ps)
+clocks      clock slew 68.5 ps at TT on 12 pins (limit 60),   the same 12 pins, 68.5 ps at TT
+            ``u_output.spare``; port skew met
+ir          VDD 2.60%, VSS 3.03% (limit 2%)                   VDD 2.20%, VSS 2.65% with the pad model
+routing     1 M6 short at the edge of ``u_slice3``            the same short, moved to y = 102.29 um
+crossings   20 scan inputs into the partitions unlisted       passed
+levels      passed, but its pending row was still listed      failed for the same row, since removed
+drc         passed (3 of 3)                                   passed (3 of 3)
+==========  ================================================  ================================================
+
+The crossing check reads an input whose setup the constraints leave
+untimed as asynchronous. In function mode that is true of every scan input,
+so signoff/mju.toml now lists them as a static crossing with its reason.
+
+The IR figures of S12 were read with one feed point row on the M9 strap
+nearest to each bump. A 16 um pad covers two or three straps of its rail,
+and flow/mju/bumps.tcl now feeds each of them, which read 2.20% on VDD (at
+``u_slice2``'s supply pins) and 2.65% on VSS (at the key register file) on
+the same layout, still over the top's 2% share.
+
+The one routing violation is an M6 short between
+``g_fifo[3].u_fifo.match_key[10]`` and the obstruction of ``u_slice3``, within
+0.08 um of the partition's east edge. The route's last 33 rounds and the
+ECO's reroute left it there.
+
+9. Flat timing
+==============
+
+Run F4 timed S12's layout flat with the sign-off runs S10 and S9 of the
+partitions (``make flat-timing``). Its first sessions in function mode
+stopped at the ingest's scan exceptions, whose guard asks for scan flops
+with a filtered cell query that the flat reader did not take. The reader
+now takes such a query as a test that the objects exist. The sessions then
+read:
+
+=============  ==================  ==================
+Session        Setup WNS (ps)      Hold WNS (ps)
+=============  ==================  ==================
+func, slow     -109.2              -8.4
+func, fast     +139.7              -21.5
+shift, slow    +694.9              -8.4
+shift, fast    +790.6              -21.5
+=============  ==================  ==================
+
+The worst flat setup path runs from ``pair_ready`` to the clock gate of
+``u_output.spare``: the top's clock reaches that gate 427 ps after its
+source, while the input delay counts from the unit's mean clock arrival,
+749.5 ps, which the partitions' registers set. The hold misses are the
+match buffers' ``match_ready`` into ``u_slice1`` and ``u_slice3``, launched by
+the top's registers at 544.5 ps and captured inside the slices at 750 ps.
+The top's registers thus stand 130 to 320 ps earlier than the partitions'
+on the clk tree, which the top's own timing over the partitions' views does
+not show. The project's skew check at the partitions' ring_clk ports also
+fails: the ingest's ring register ``u_ring.u_node.gap_seen`` stands 80 to
+96 ps from the unit's mean and the slices' ring status registers 34 to
+35 ps, against 30 ps.
+
+Across the four sessions 48 budget rows miss, 12 of them on setup. The
+worst boundary path shows a fault that the top's own checks miss. The
+insertion bus from the ingest runs about 210 um to ``u_slice1`` and
+``u_slice3`` behind one BUFx3 (``place4540``, 71.6 fF), and the top's own
+timing reads 1,102 ps of slew at ``u_slice3/ins_payload[12]``, where the
+partition's view gives the pin no transition limit. Flat, the slice's
+first buffer behind that pin then takes 550 ps, and the path misses by
+65.3 ps, while the top alone passes it by 145.4 ps because the view's setup
+arc carries the partition's clock latency. Every partition input needs the
+kit's 320 ps limit in the top's constraints, so that the repair steps
+buffer these nets.
+
+
+10. Not run
+===========
+
+* Flat timing and the budget table on K25e (run F4 read K25 before its
+  ECO).
+* A second ECO round on the top, a fix of the M6 short, a transition limit
+  on the partitions' input pins and a clk tree balanced against the
+  partitions' registers in flat timing. Each needs the top's flow again
+  from its floorplan or its tree stage.
+* The top's hand-off views and pin map.

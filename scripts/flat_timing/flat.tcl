@@ -234,6 +234,9 @@ dict for {instance level} $instances {
 # hierarchical pin here.
 proc flat_objects {names object} {
     lassign $object tag kind patterns
+    if {$tag ne "@objects"} {
+        error "'$object' is not an object query"
+    }
     set paths {}
     foreach name $names {
         foreach pattern $patterns {

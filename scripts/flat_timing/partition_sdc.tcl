@@ -191,6 +191,11 @@ proc partition_sdc::delay {direction args} {
 
 proc partition_sdc::exception {command args} {
     variable record
+    foreach word $args {
+        if {[lindex $word 0] eq "@filtered"} {
+            error "$command: a filtered query names no objects here"
+        }
+    }
     dict lappend record exceptions [list $command $args]
 }
 

@@ -1,0 +1,78 @@
+..
+   ===========================================================================
+   clean_rebuild.rst - run record, partitions rebuilt from a clean checkout
+   ===========================================================================
+
+###################################################
+Run record: partitions rebuilt from a clean checkout
+###################################################
+
+1. Scope
+========
+
+The signed-off partitions D12b and D13 carry ECO rounds made with earlier
+versions of the ECO stage, so the committed flow had not been shown to
+reproduce them. Runs D15 (``mju_slice``) and D16 (``mju_ingest``) rebuilt
+both from a clean clone of ``0581001`` into an empty build folder, with
+``make slice-final`` and ``make ingest-final`` side by side as
+scripts/signoff.sh starts them, and the slice's whole sign-off run S14 read
+D15 with ``signoff run signoff/mju_slice.toml --record``. The commits after
+``0581001`` change no input of the partitions' stages.
+
+2. Slice
+========
+
+The stages of D15 took the times below, on a machine that a top run and
+the ingest's rebuild shared.
+
+=========  ========
+Stage      Time (s)
+=========  ========
+synth      43
+floorplan  80
+gpl        156
+place      176
+cts        207
+grt        1,112
+route      1,850
+eco        3,037
+final      134
+=========  ========
+
+Detailed routing ended with no violation. The ECO stage measured -2.7 ps of
+setup after each of its three rounds (``u_match.crd_lane[5]``), and its
+threshold swaps then took that flop to its SLVT flavour, which left +1.2 ps
+by the stage's extraction, the same endpoint and the same swap as D12b.
+
+Run S14 gave SIGNOFF PASS with 28 checks passed:
+
+::
+
+   SIGNOFF PASS mju_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup_slack_ns=0.001207 hold_slack_ns=0.005039 synth_cells=27401 die_area_um2=18522
+
+==============================  ==================  ==================
+Figure                          D12b (S10)          D15 (S14)
+==============================  ==================  ==================
+Setup at SS                     +3.6 ps             +1.2 ps
+Hold at FF, func and shift      +5.1 ps             +5.0 ps
+Static IR drop                  0.62%               0.62%
+Route violations (drc check)    0                   0
+==============================  ==================  ==================
+
+3. Ingest
+=========
+
+D16's stages took 75, 84, 193, 162, 282 and 385 s from synthesis to global
+route, and its detailed route 5,254 s. The routed database read +0.2 ps
+of setup and +7.0 ps of hold. The ECO stage's first round needed four
+attempts, three of them stopped by DRT-1231 at scan pins that it had not
+touched, and left +0.7 ps of setup, under the stage's 10 ps margin, so a
+second round followed. That round had not finished when this record was
+written, and D16 has no sign-off run.
+
+4. Not run
+==========
+
+* The top over the views of D15 and D16, so no run of ``make signoff`` has
+  reached the top from a clean checkout.
