@@ -68,11 +68,13 @@ route, and its detailed route 5,254 s. The routed database read +0.2 ps
 of setup and +7.0 ps of hold. The ECO stage's first round needed four
 attempts, three of them stopped by DRT-1231 at scan pins that it had not
 touched, and left +0.7 ps of setup, under the stage's 10 ps margin, so a
-second round followed. That round had not finished when this record was
-written, and D16 has no sign-off run.
+second round followed, which left +10.1 ps of setup and +7.1 ps of hold
+with no slew or capacitance miss, and the threshold swaps changed nothing.
+The final stage took 116 s. D16's whole sign-off run had not finished when
+this record was written.
 
 4. Not run
 ==========
 
-* The top over the views of D15 and D16, so no run of ``make signoff`` has
-  reached the top from a clean checkout.
+* D16's sign-off and the top over the views of D15 and D16, so no run of
+  ``make signoff`` has reached the top from a clean checkout.

@@ -107,8 +107,9 @@ K24c   mju         route     ``5c04a09`` + changes  -112.1    -16,516.5   -4.3  
 K25    mju         route     ``0581001``            -55.8     -5,571.3    +1.6       0         1       n/a
 K25e   mju         eco       ``0581001`` + changes  -21.4     -384.0      +1.7       0         1       18,349
 F4     flat        route     ``72b9e71``            -109.2    -6,410.7    -21.5      n/a       n/a     195,781
+F5     flat        eco       ``f836b24``            -102.3    -1,167.6    -21.4      n/a       n/a     n/a
 D15    mju_slice   eco       ``0581001``            +1.2      n/a         +5.0       0         0       n/a
-D16    mju_ingest  route     ``0581001``            +0.2      n/a         +7.0       0         0       n/a
+D16    mju_ingest  eco       ``0581001``            +10.1     n/a         +7.1       0         0       n/a
 =====  ==========  ========  =====================  ========  ==========  =========  ========  ======  ========
 
 Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of
@@ -231,9 +232,8 @@ legalization, and routed it to one violation. K25e is K25 after one ECO
 repair round and the stage's swaps, made with the settings of ``72b9e71``
 on a copy of K25's results. Their figures are the final report's. Run F4
 timed K25's sign-off layout flat with the partitions' sign-off runs S10 and
-S9. D15 and D16 rebuilt the slice and the ingest from a clean clone of
-``0581001``, and their figures are the ECO stage's, D16's from its
-measurement of the routed database (runs/clean_rebuild.rst).
+S9, and F5 that of K25e. D15 and D16 rebuilt the slice and the ingest from a clean clone of
+``0581001``, and their figures are the ECO stage's (runs/clean_rebuild.rst).
 
 The records of the runs that decided something are runs/top_route.rst,
 runs/clean_rebuild.rst,

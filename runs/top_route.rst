@@ -345,8 +345,10 @@ Run F4 timed S12's layout flat with the sign-off runs S10 and S9 of the
 partitions (``make flat-timing``). Its first sessions in function mode
 stopped at the ingest's scan exceptions, whose guard asks for scan flops
 with a filtered cell query that the flat reader did not take. The reader
-now takes such a query as a test that the objects exist. The sessions then
-read:
+now takes such a query as a test that the objects exist, and one named as
+the objects of a constraint stops the read; a two-line constraint file
+showed that by hand (``set_false_path: a filtered query names no objects
+here``). The sessions then read:
 
 =============  ==================  ==================
 Session        Setup WNS (ps)      Hold WNS (ps)
@@ -370,7 +372,21 @@ fails: the ingest's ring register ``u_ring.u_node.gap_seen`` stands 80 to
 96 ps from the unit's mean and the slices' ring status registers 34 to
 35 ps, against 30 ps.
 
-Across the four sessions 48 budget rows miss, 12 of them on setup. The
+Run F5 read S13's layout, after the ECO, the same way. The ECO left the
+flat figures almost where they were, since neither cause lies in the
+column's logic:
+
+=============  ==========================  ==========================
+Session        F4 (K25), setup, hold (ps)  F5 (K25e), setup, hold (ps)
+=============  ==========================  ==========================
+func, slow     -109.2, -8.4                -102.3, -7.7
+func, fast     +139.7, -21.5               +141.4, -21.4
+shift, slow    +694.9, -8.4                +694.9, -7.7
+shift, fast    +790.6, -21.5               +790.6, -21.4
+=============  ==========================  ==========================
+
+Across the four sessions 48 budget rows miss in F4 and 49 in F5, 12 and
+13 of them on setup. The
 worst boundary path shows a fault that the top's own checks miss. The
 insertion bus from the ingest runs about 210 um to ``u_slice1`` and
 ``u_slice3`` behind one BUFx3 (``place4540``, 71.6 fF), and the top's own
@@ -386,8 +402,7 @@ buffer these nets.
 10. Not run
 ===========
 
-* Flat timing and the budget table on K25e (run F4 read K25 before its
-  ECO).
+* The per-port budget table in doc/ from F5 (``make flat-budgets``).
 * A second ECO round on the top, a fix of the M6 short, a transition limit
   on the partitions' input pins and a clk tree balanced against the
   partitions' registers in flat timing. Each needs the top's flow again

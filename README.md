@@ -22,7 +22,7 @@ once its east column is spread evenly across its rows (K25), and after one
 ECO round (K25e) its sign-off run S13 misses setup by 21.4 ps in the
 column, with 14 slew pins, clock slew at TT on one leaf, static IR drop of
 2.2% and 2.65% against its 2% share and one M6 short at a partition's edge
-(runs/top_route.rst). Flat timing across the levels (F4) misses setup and
+(runs/top_route.rst). Flat timing across the levels (F5) misses setup and
 hold, and shows partition input pins whose slew the top's own checks do
 not limit. The picture above is K25e. The RTL is frozen at `28b5123` (see
 RTL freeze below).
@@ -46,7 +46,7 @@ on the partitions' abstract views, so both are estimates.
 | Starting utilization | 54% in every level | slice 55.4% (D12), ingest 52.2% (D13), top 54.3% (K25) | layout checks |
 | Plain channels | at most 12 um | 6.00 to 12.00 um, 13 channels | layout checks on K25e |
 | Static IR drop | 3% in all | slice 0.62%, ingest 0.58% of their 1% shares; top 2.20% (VDD) and 2.65% (VSS) of its 2% share (sign-off `ir`) | S10, S9, S13 |
-| Flat timing across levels | targets above | setup -109.2 ps at SS, hold -21.5 ps at FF; 12 setup and 36 hold budget rows over in the four sessions | F4 (K25 before its ECO) |
+| Flat timing across levels | targets above | setup -102.3 ps at SS, hold -21.4 ps at FF; 13 setup and 36 hold budget rows over in the four sessions | F5 |
 | Sign-off (`signoff run`) | SIGNOFF PASS at every level | PASS at `mju_slice` (28 passed, S10 and the clean rebuild's S14) and `mju_ingest` (28 passed); FAIL at the top | S10, S14, S9, S13 |
 
 ## Using the repository
@@ -120,12 +120,13 @@ message. Coverage and mutants run in CI from this freeze on.
   pins, clock slew over the limit at TT on the leaf of `u_output.spare`,
   one M6 short at the edge of `u_slice3`, and static IR drop over its 2%
   share (S13, runs/top_route.rst).
-- Flat timing (F4) misses setup and hold across the levels. The top's
+- Flat timing (F5) misses setup and hold across the levels. The top's
   registers stand 130 to 320 ps earlier on the clk tree than the
   partitions', the ingest's ring_clk port registers 80 to 96 ps from the
   unit's mean, and partition input pins have no transition limit in the
-  top's constraints. Flat timing has not run on K25e.
+  top's constraints.
 - No `make signoff` from a clean checkout has reached the top. The slice
   rebuilt from a clean clone passes its sign-off (S14); the ingest's
-  rebuild and the top over both have not finished.
+  rebuild (D16) has no sign-off run yet, and the top over both has not
+  finished.
 - The open rows with their figures are in signoff/pending.
