@@ -15,8 +15,9 @@ versions of the ECO stage, so the committed flow had not been shown to
 reproduce them. Runs D15 (``mju_slice``) and D16 (``mju_ingest``) rebuilt
 both from a clean clone of ``0581001`` into an empty build folder, with
 ``make slice-final`` and ``make ingest-final`` side by side as
-scripts/signoff.sh starts them, and the slice's whole sign-off run S14 read
-D15 with ``signoff run signoff/mju_slice.toml --record``. The commits after
+scripts/signoff.sh starts them, and the whole sign-off runs S14 and S15 read
+D15 and D16 with ``signoff run signoff/mju_slice.toml --record`` and its
+ingest counterpart. The commits after
 ``0581001`` change no input of the partitions' stages.
 
 2. Slice
@@ -70,11 +71,21 @@ attempts, three of them stopped by DRT-1231 at scan pins that it had not
 touched, and left +0.7 ps of setup, under the stage's 10 ps margin, so a
 second round followed, which left +10.1 ps of setup and +7.1 ps of hold
 with no slew or capacitance miss, and the threshold swaps changed nothing.
-The final stage took 116 s. D16's whole sign-off run had not finished when
-this record was written.
+The final stage took 116 s. Its whole sign-off run S15 gave SIGNOFF PASS
+with 28 checks passed.
+
+==============================  ==================  ==================
+Figure                          D13 (S9)            D16 (S15)
+==============================  ==================  ==================
+Setup at SS                     +7.8 ps             +9.2 ps
+Hold at FF                      +6.9 ps             +7.2 ps
+Static IR drop                  0.58%               0.58%
+Route violations (drc check)    0                   0
+==============================  ==================  ==================
 
 4. Not run
 ==========
 
-* D16's sign-off and the top over the views of D15 and D16, so no run of
-  ``make signoff`` has reached the top from a clean checkout.
+* The top over the views of D15 and D16, which was started in the same
+  clone and had not finished, so no run of ``make signoff`` has reached
+  the top from a clean checkout.

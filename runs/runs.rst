@@ -233,7 +233,8 @@ repair round and the stage's swaps, made with the settings of ``72b9e71``
 on a copy of K25's results. Their figures are the final report's. Run F4
 timed K25's sign-off layout flat with the partitions' sign-off runs S10 and
 S9, and F5 that of K25e. D15 and D16 rebuilt the slice and the ingest from a clean clone of
-``0581001``, and their figures are the ECO stage's (runs/clean_rebuild.rst).
+``0581001``, and their figures are the ECO stage's; their sign-off runs S14
+and S15 pass (runs/clean_rebuild.rst).
 
 The records of the runs that decided something are runs/top_route.rst,
 runs/clean_rebuild.rst,

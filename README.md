@@ -15,9 +15,9 @@ as-of reduction and sends one 256-bit joined pair a cycle.
 
 Both partitions are signed off. The slice (D12b) and the ingest (D13) each
 give SIGNOFF PASS with 28 checks passed, in the whole sign-off runs S10 and
-S9 (runs/fifth_pass.rst), and the slice rebuilt from a clean checkout (D15)
-passes again in S14 (runs/clean_rebuild.rst). The design as a whole is not
-signed off. The top now routes to one violation over the partitions' views
+S9 (runs/fifth_pass.rst), and both rebuilt from a clean checkout by the
+committed flow (D15, D16) pass again in S14 and S15
+(runs/clean_rebuild.rst). The design as a whole is not signed off. The top now routes to one violation over the partitions' views
 once its east column is spread evenly across its rows (K25), and after one
 ECO round (K25e) its sign-off run S13 misses setup by 21.4 ps in the
 column, with 14 slew pins, clock slew at TT on one leaf, static IR drop of
@@ -47,7 +47,7 @@ on the partitions' abstract views, so both are estimates.
 | Plain channels | at most 12 um | 6.00 to 12.00 um, 13 channels | layout checks on K25e |
 | Static IR drop | 3% in all | slice 0.62%, ingest 0.58% of their 1% shares; top 2.20% (VDD) and 2.65% (VSS) of its 2% share (sign-off `ir`) | S10, S9, S13 |
 | Flat timing across levels | targets above | setup -102.3 ps at SS, hold -21.4 ps at FF; 13 setup and 36 hold budget rows over in the four sessions | F5 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | PASS at `mju_slice` (28 passed, S10 and the clean rebuild's S14) and `mju_ingest` (28 passed); FAIL at the top | S10, S14, S9, S13 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | PASS at `mju_slice` and `mju_ingest` (28 passed each, also on their clean rebuilds); FAIL at the top (23 passed) | S10, S9, S14, S15, S13 |
 
 ## Using the repository
 
@@ -125,8 +125,7 @@ message. Coverage and mutants run in CI from this freeze on.
   partitions', the ingest's ring_clk port registers 80 to 96 ps from the
   unit's mean, and partition input pins have no transition limit in the
   top's constraints.
-- No `make signoff` from a clean checkout has reached the top. The slice
-  rebuilt from a clean clone passes its sign-off (S14); the ingest's
-  rebuild (D16) has no sign-off run yet, and the top over both has not
-  finished.
+- No `make signoff` from a clean checkout has reached the top. The
+  partitions rebuilt from a clean clone pass their sign-off (S14, S15),
+  and the top over them has not finished.
 - The open rows with their figures are in signoff/pending.
