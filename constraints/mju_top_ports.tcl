@@ -12,6 +12,14 @@ set ring_period [get_property [get_clocks ring_clk] period]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# The routed top kept 14 pins up to 336 ps over the kit's 320 ps slew limit
+# after its repairs (S13), so the flow's routing and ECO stages repair to a
+# lower limit of their own. Sign-off sets no FLOW_SLEW_LIMIT and checks the
+# kit's limit.
+if {[info exists ::env(FLOW_SLEW_LIMIT)]} {
+    set_max_transition $::env(FLOW_SLEW_LIMIT) [current_design]
+}
+
 # -----------------------------------------------------------------------------
 # On-chip variation
 # -----------------------------------------------------------------------------

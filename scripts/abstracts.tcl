@@ -73,7 +73,28 @@ if {$stage >= 5} {
 # -----------------------------------------------------------------------------
 
 file mkdir $folder
-write_timing_model -library_name ${level}_$corner $folder/${level}_$corner.lib
+set view $folder/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner $view
+
+# Input transition limit
+# The model's setup and hold checks at the inputs are scalars, taken at the
+# slew of the partition's own sign-off (a BUFx4 driver, about 20 ps), so the
+# top must not deliver much more. Without a limit in the view, a 210 um net
+# into u_slice3 read 1,102 ps there unflagged, and flat timing lost 550 ps
+# on it (flat run F4). The top's repair and sign-off read this limit.
+set input_slew_limit 150
+set stream [open $view]
+set text [read $stream]
+close $stream
+set limited [regsub -all {(pin\("[^"]+"\) \{\n(\s*)direction : input;)} $text \
+                 "\\1\n\\2max_transition : $input_slew_limit;" text]
+if {$limited == 0} {
+    error "abstracts: no input pin found in $view"
+}
+set stream [open $view w]
+puts -nonewline $stream $text
+close $stream
+utl::info FLW 979 "$view: $limited input pins limited to $input_slew_limit ps"
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $folder/$level.lef

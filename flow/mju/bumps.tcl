@@ -11,9 +11,12 @@ set die   [$block getDieArea]
 # Bump array
 # -----------------------------------------------------------------------------
 
-# Each rail has a bump column every 48 um, and the VSS columns sit halfway
-# between the VDD ones. Rows are 48 um apart too. A bump's 16 um pad feeds
-# every strap of its rail that it covers, at three points along the pad.
+# Each rail has a bump every 48 um along a row, and the rails alternate
+# along each row and from row to row, so that every 24 um column holds both.
+# Rows are 48 um apart. With VSS columns only between the VDD ones, the
+# die's east 42 um had no VSS bump, and the register files there read 2.65%
+# of VSS drop (S13). A bump's 16 um pad feeds every strap of its rail that
+# it covers, at three points along the pad.
 #   setting        value (um)
 set bump_pitch     48.0
 set row_pitch      48.0
@@ -42,7 +45,7 @@ puts $output "# ================================================================
 puts $output ""
 puts $output "\[power\]"
 
-#   rail  first column from the rail's first strap (um)
+#   rail  first column from the rail's first strap on even rows (um)
 foreach {net skip} {VDD 0.0 VSS 24.0} {
     set straps [strap_centres $block $net M9]
     if {[llength $straps] < 2} {
@@ -50,17 +53,17 @@ foreach {net skip} {VDD 0.0 VSS 24.0} {
     }
     set points {}
     set last [lindex $straps end]
-    for {set column [expr {[lindex $straps 0] + $skip * $dbu}]} {$column <= $last} \
-            {set column [expr {$column + $bump_pitch * $dbu}]} {
-        set nearest [lindex [lsort -real -index 0 [lmap centre $straps {list [expr {abs($centre - $column)}] $centre}]] 0 1]
-        set covered {}
-        foreach centre $straps {
-            if {abs($centre - $nearest) <= $pad_width * $dbu / 2.0} {
-                lappend covered $centre
-            }
-        }
-        for {set y $first_row} {$y < $height} {set y [expr {$y + $row_pitch}]} {
-            foreach centre $covered {
+    set row 0
+    for {set y $first_row} {$y < $height} {set y [expr {$y + $row_pitch}]} {
+        set shift [expr {fmod($skip + ($row % 2) * $bump_pitch / 2.0, $bump_pitch)}]
+        incr row
+        for {set column [expr {[lindex $straps 0] + $shift * $dbu}]} {$column <= $last} \
+                {set column [expr {$column + $bump_pitch * $dbu}]} {
+            set nearest [lindex [lsort -real -index 0 [lmap centre $straps {list [expr {abs($centre - $column)}] $centre}]] 0 1]
+            foreach centre $straps {
+                if {abs($centre - $nearest) > $pad_width * $dbu / 2.0} {
+                    continue
+                }
                 foreach step [list -$pad_step 0.0 $pad_step] {
                     lappend points [format {["M9", %.3f, %.3f]} \
                                         [expr {$centre / double($dbu)}] [expr {$y + $step}]]

@@ -46,6 +46,27 @@ global_connect
 # stage of K19 this cut the clk register pins over 60 ps at SS from 119
 # (150.6 ps) to 26 (110.9 ps), before the balance and repair.
 source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
+
+# Column leaves
+# The east column is 24 um wide and its registers spread along its height.
+# A leaf of u_output.spare split once at 50 um still spanned 49 um and read
+# 68.5 ps of clock slew at TT (S13). Two more passes split leaves down to
+# 30 um. The halves of each pass are renamed first, because a pass names
+# its copies after the buffer and net that it splits.
+set ::leaf_split_span_um 30.0
+for {set pass 1} {$pass <= 2} {incr pass} {
+    foreach inst [$block getInsts] {
+        if {[string match *_split [$inst getName]]} {
+            $inst rename [$inst getName]_$pass
+        }
+    }
+    foreach net [$block getNets] {
+        if {[string match *_split [$net getName]]} {
+            $net rename [$net getName]_$pass
+        }
+    }
+    clock_leaves_repair
+}
 detailed_placement
 global_connect
 

@@ -19,6 +19,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
     estimate_parasitics -global_routing
 }
 
+# K25 went from +0.2 ps of setup here to -55.8 ps routed and extracted, so
+# setup is repaired with a 30 ps margin.
 # The extracted routed top read hold 23 ps worse than this estimate (-17.9
 # against +5.0 ps at FF, slice match outputs into the merge buffers). A 25 ps
 # margin on every endpoint found 6,293 of them under it in K24 and was still
@@ -29,7 +31,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
 set partitions [get_cells -filter "ref_name == mju_slice || ref_name == mju_ingest" *]
 set_timing_derate -early -cell_delay 0.85 $partitions
 global_route -start_incremental
-repair_timing -verbose -setup_margin 0 -hold_margin 5 -repair_tns 100
+repair_timing -verbose -setup_margin 30 -hold_margin 5 -repair_tns 100
 detailed_placement
 global_route -end_incremental
 set_timing_derate -early -cell_delay 0.95 $partitions

@@ -74,8 +74,11 @@ PARTITION_GDS = $(foreach level,mju_ingest mju_slice,$(call RESULTS,$(level))/6_
 # repair_design takes those loads instead. The top repairs in one round:
 # each round reroutes it for about 40 minutes, and K25's second round
 # stopped in repair_timing (RSZ-0074, a net whose global route reached one
-# of its two pins). The threshold swaps follow that round.
+# of its two pins). The threshold swaps follow that round. The repairs
+# from global route on keep slew under 280 ps (constraints), 40 ps under
+# the kit's limit, because S13 found 14 routed pins over it.
 MJU_LATE = ECO_REPAIR_mju=1 \
+           FLOW_SLEW_LIMIT=280 \
            ECO_SLEW_LIMIT=100000 \
            ECO_ROUNDS=1 \
            GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose' \
