@@ -59,11 +59,16 @@ set_clock_latency -source 0 [all_clocks]
 # -----------------------------------------------------------------------------
 
 # A routed database is extracted with the kit's rules, as sign-off does. The
-# placement estimate gives the clock tree about 40 ps more latency than the
-# routed tree has, which a top balanced to it would carry as a hold miss.
+# timer sees the extraction only once it is read back as SPEF. Without that
+# the views carried no wire delay at all, and their clock tree paths read 52
+# to 121 ps under the partitions' latency in flat timing of K25e.
+file mkdir $folder
 if {$stage >= 5} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $folder/${level}_$corner.spef
+    write_spef $spef
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }
@@ -72,7 +77,6 @@ if {$stage >= 5} {
 # Views
 # -----------------------------------------------------------------------------
 
-file mkdir $folder
 set view $folder/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner $view
 
@@ -95,6 +99,22 @@ set stream [open $view w]
 puts -nonewline $stream $text
 close $stream
 utl::info FLW 979 "$view: $limited input pins limited to $input_slew_limit ps"
+
+# Register latency
+# The top balances its clock lines against the mean latency of each
+# partition's registers, which the view's earliest and latest clock tree
+# paths do not give (their midpoint read 20 ps over the slice's mean). It is
+# measured at the 30 ps slew of a top clock line.
+source /opt/signoff/sdc.tcl
+set_input_transition 30 [get_ports {clk ring_clk}]
+set stream [open $folder/${level}_$corner.latency w]
+foreach clock {clk ring_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set latency [expr {[lindex [dict values $means] 0] * 1e12}]
+    puts $stream [format "%-9s %.1f" $clock $latency]
+    utl::info FLW 989 [format "%s %s: mean register latency %.1f ps" $level $clock $latency]
+}
+close $stream
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $folder/$level.lef

@@ -2,24 +2,22 @@
 # clock_balance.tcl - top clock lines against partition insertion delay
 # =============================================================================
 
-# Earliest and latest clock tree path of a partition's clock pin in ps, read
-# from its view of one corner
-proc partition_tree_delays {master pin corner} {
+# Mean register latency of a partition's clock pin in ps, written beside its
+# view of one corner
+proc partition_latency {master pin corner} {
     foreach library $::env([string toupper $corner]_LIB_FILES) {
         if {[file tail $library] ne "${master}_$corner.lib"} {
             continue
         }
-        set stream [open $library]
-        set text [read $stream]
+        set stream [open [file rootname $library].latency]
+        set lines [split [string trim [read $stream]] \n]
         close $stream
-        set start [string first "pin(\"$pin\")" $text]
-        set delays {}
-        foreach kind {min max} {
-            set at [string first "timing_type : ${kind}_clock_tree_path" $text $start]
-            regexp -start $at {cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> value
-            lappend delays $value
+        foreach line $lines {
+            if {[lindex $line 0] eq $pin} {
+                return [lindex $line 1]
+            }
         }
-        return $delays
+        error "clock_balance: no latency of $master/$pin for corner $corner"
     }
     error "clock_balance: no view of $master for corner $corner"
 }
@@ -41,9 +39,9 @@ proc partition_arrivals {clock} {
         set pin [sta::find_pin [$inst getName]/$clock]
         set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
         dict for {corner seconds} [dict get $arrivals $name] {
-            lassign [partition_tree_delays [$master getName] $clock $corner] early late
             set at_pin [expr {$seconds * 1e12}]
-            dict set found [$inst getName] $corner [list $at_pin [expr {$at_pin + ($early + $late) / 2.0}]]
+            set latency [partition_latency [$master getName] $clock $corner]
+            dict set found [$inst getName] $corner [list $at_pin [expr {$at_pin + $latency}]]
         }
     }
     return $found

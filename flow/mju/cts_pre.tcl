@@ -212,12 +212,12 @@ build_delay_line clk_ingest $source $ingest_pins [list [list $ingest_x $south_y]
 # from there a line up to the centre channel with a branch to each slice
 # pair, and a line of its own to the ingest. The top's registers get a tree
 # of their own behind a line at the port, which the post hook sets against
-# the slices. The ingest's line has wider stages than the others, because
-# the ingest's own tree is about 45 ps slower than a slice's, and a line
-# that the post hook shortens leaves its last stage to drive the rest.
+# the slices. Every line has stages of 70 um at most. Routed, the
+# ingest's former 120 um stages ran on M4 and were 65 ps slower at SS than
+# the tree stage's M5 estimate (K25e), while the 60 um stages of the south
+# line erred by 12 ps.
 #   setting       value (um)
 set ring_stage_um     70.0
-set ring_ingest_um   120.0
 set ring_source [[$block findBTerm ring_clk] getNet]
 set ring_ingest_pins {}
 set ring_west_pins   {}
@@ -245,7 +245,7 @@ set column_point [list $column_x $south_y]
 set ring_south [build_delay_line ring_south $ring_source {} \
     [concat [list $port_point] [path_points [list $port_point $column_point] $ring_stage_um]]]
 build_delay_line ring_ingest $ring_source $ring_ingest_pins \
-    [concat [list $port_point] [path_points [list $port_point [list $ring_ingest_x $south_y]] $ring_ingest_um]]
+    [concat [list $port_point] [path_points [list $port_point [list $ring_ingest_x $south_y]] $ring_stage_um]]
 set ring_spine [build_delay_line ring_spine $ring_south {} \
     [path_points [list $column_point [list $column_x $centre_y]] $ring_stage_um]]
 build_delay_line ring_west $ring_spine $ring_west_pins [list [list [lindex $pair_x 0] $centre_y]]
