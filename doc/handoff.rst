@@ -55,8 +55,11 @@ The views, how each is made and what it rests on are listed below.
        lib/mju_ingest_typical.lib, and the same three of mju_slice
      - ``write_timing_model`` in one OpenROAD session for each corner, with
        that corner's cell libraries only (SS, FF or TT), the kit's extraction
-       of the routed database, propagated clocks, 5% OCV and no driving cell
-       on any input.
+       of the routed database read back as SPEF, propagated clocks, 5% OCV
+       and no driving cell on any input. Every input pin is limited to
+       150 ps of transition. A file beside each view
+       (``LEVEL_CORNER.latency``) gives the mean register latency of each
+       clock, which the top's clock balance reads.
      - The final database and the SRAMs' typical view in every corner
        (section 3).
    * - Netlist

@@ -10,6 +10,11 @@
 # nets that detour round a partition, and a second repair at the stock
 # margins saw three of them within it. Two more passes at a 10% margin,
 # each on the routes of the one before, left none.
+# The stages read the constraints as written at the floorplan, so the flow's
+# own slew limit is set here
+if {[info exists ::env(FLOW_SLEW_LIMIT)]} {
+    set_max_transition $::env(FLOW_SLEW_LIMIT) [current_design]
+}
 estimate_parasitics -global_routing
 for {set pass 0} {$pass < 2} {incr pass} {
     global_route -start_incremental
