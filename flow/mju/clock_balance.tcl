@@ -154,6 +154,10 @@ proc build_delay_line {line source iterms points} {
         $iterm connect $output
     }
     set ::line_points($line) [lmap point $points {dbu_point $point}]
+    # Fewer stages than built would leave one buffer to drive the rest of
+    # the line's length, which scales with the wire and not the cells from
+    # SS to FF
+    set ::line_floor($line) [llength $points]
 
     set master [[ord::get_db] findMaster $::delay_cell]
     set input  $source
@@ -184,7 +188,8 @@ proc delay_stages {line} {
     return $found
 }
 
-# Lengthen or shorten a delay line at its output end, keeping one stage
+# Lengthen or shorten a delay line at its output end, keeping the stages
+# that it was built with
 proc trim_delay_line {line change} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $::delay_cell]
@@ -214,7 +219,7 @@ proc trim_delay_line {line change} {
         }
         $inst setPlacementStatus PLACED
     }
-    for {} {$change < 0 && [llength [delay_stages $line]] > 1} {incr change} {
+    for {} {$change < 0 && [llength [delay_stages $line]] > $::line_floor($line)} {incr change} {
         set last  [lindex [delay_stages $line] end]
         set input [[$last findITerm A] getNet]
         odb::dbInst_destroy $last
@@ -231,8 +236,8 @@ proc trim_delay_line {line change} {
 
 # Each group of the top's registers, on a line of its own, is moved onto the
 # slices' register mean, and the ingest's line follows the slices, on the
-# mean of the corners. A line that would need less than one stage holds
-# the slice branches back by the stages that it lacks.
+# mean of the corners. A line that would need fewer stages than it was
+# built with holds the slice branches back by the stages that it lacks.
 proc balance_lines {clock groups ingest_line branch_lines} {
     for {set round 0} {$round < 8} {incr round} {
         set arrivals [partition_arrivals $clock]
@@ -251,9 +256,9 @@ proc balance_lines {clock groups ingest_line branch_lines} {
         lappend words [format "%s %+.1f ps at %d stages" $ingest_line $offset \
                            [llength [delay_stages $ingest_line]]]
 
-        set held [expr {max(0, 1 - [llength [delay_stages $ingest_line]] - $ingest_change)}]
+        set held [expr {max(0, $::line_floor($ingest_line) - [llength [delay_stages $ingest_line]] - $ingest_change)}]
         dict for {line change} $changes {
-            set held [expr {max($held, 1 - [llength [delay_stages $line]] - $change)}]
+            set held [expr {max($held, $::line_floor($line) - [llength [delay_stages $line]] - $change)}]
         }
         utl::info FLW 964 "$clock against the slices: [join $words {, }]; slices held back $held"
         if {$held == 0 && $ingest_change == 0 && [lsort -unique [dict values $changes]] eq "0"} {
