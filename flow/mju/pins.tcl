@@ -134,8 +134,15 @@ spread_ports {clk rst_n} M4 west [list [list 1.0 [expr {$ingest_bottom - 1.0}]]]
 # -----------------------------------------------------------------------------
 
 # The register files sit on the east edge, so the ports take the edge above
-# and below them
-set pair_ports [concat pair_valid pair_ready pair_hit pair_last [ports_matching pair_data*]]
+# and below them. The handshake and flags stand in the middle of the data.
+# At the south end, pair_ready crossed 126 um of the column to the clock
+# gate of the output stage, whose enable it drives, and missed setup there
+# by 38 ps at global route (K26a).
+set pair_data  [ports_matching pair_data*]
+set half       [expr {[llength $pair_data] / 2}]
+set pair_ports [concat [lrange $pair_data 0 [expr {$half - 1}]] \
+                    pair_valid pair_ready pair_hit pair_last \
+                    [lrange $pair_data $half end]]
 set pair_spans {}
 foreach span [list [list 1.0 [expr {$store_bottom - 1.0}]] \
                    [list [expr {$store_top + 1.0}] [expr {$die_height - 1.0}]]] {
