@@ -250,6 +250,51 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 952 "$placed port buffers put at their ports"
 
 # -----------------------------------------------------------------------------
+# Partition ties
+# -----------------------------------------------------------------------------
+
+# Every slice_id pin has a tie cell of its own, which the stray cell move
+# above takes into the east column, up to 270 um from its pin (570 ps of
+# slew at u_slice2 in K26a, against the views' 150 ps). Each tie goes 1 um
+# outside the partition edge that holds its pin.
+set gap  [ord::microns_to_dbu 1.0]
+set tied 0
+foreach instance [$block getInsts] {
+    if {![string match TIE* [[$instance getMaster] getName]]} {
+        continue
+    }
+    set load ""
+    foreach iterm [$instance getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach candidate [[$iterm getNet] getITerms] {
+            set master [[$candidate getInst] getMaster]
+            if {[$master isBlock] && ![string match fake* [$master getName]]} {
+                set load $candidate
+            }
+        }
+    }
+    if {$load eq ""} {
+        continue
+    }
+    set pin  [$load getBBox]
+    set part [[$load getInst] getBBox]
+    set cell [$instance getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set edges [list \
+        [list [expr {$y - [$part yMin]}] $x [expr {[$part yMin] - $gap - [$cell getDY]}]] \
+        [list [expr {[$part yMax] - $y}] $x [expr {[$part yMax] + $gap}]] \
+        [list [expr {$x - [$part xMin]}] [expr {[$part xMin] - $gap - [$cell getDX]}] $y] \
+        [list [expr {[$part xMax] - $x}] [expr {[$part xMax] + $gap}] $y]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+    $instance setLocation $x $y
+    incr tied
+}
+utl::info FLW 956 "$tied tie cells put beside their partition pins"
+
+# -----------------------------------------------------------------------------
 # Channel inverters
 # -----------------------------------------------------------------------------
 
