@@ -237,8 +237,11 @@ writes from the floorplan into the top's sign-off configuration. Inside the
 unit the static IR drop is at most 3% of the supply, shared as 2% for the
 top mesh and 1% for each partition. The 22 SRAMs count 5 mW each (110 mW),
 and the cell power comes from the sustained workload of the top-level bench.
-The top's sign-off run S5 reads 12.6% on VDD at the register files of the
-outer store, so the top mesh does not yet meet its share.
+The modelled bumps stand 48 um apart along each row, with the rails
+alternating along each row and from row to row, and each bump's 16 um pad
+feeds the M9 straps of its rail under it. The top's drop depends on that
+arrangement (runs/top_closure.rst, section 3), so a different bump map
+calls for the top's IR check to be run again.
 
 8. Scan
 =======

@@ -749,8 +749,14 @@ sits at the east end and an output keeps only 200 ps inside the slice
 
 Each partition has M1 rails, M5 and M6 straps with its supply pins on M6,
 and straps over its banks down to their M4 supply pins. The top has an M8
-and M9 mesh fed at modelled bump points on M9 and joined to the M6 pins of
-every partition.
+and M9 mesh of 1.96 um straps, one of each rail every 6 um, fed at modelled
+bump points on M9. M7 straps join it to the M6 pins of every partition,
+every 5.4 um over the partitions, because the analysis draws a partition's
+current along those pins to the nearest via. The register files of the
+outer store get M5 straps every 0.96 um, M6 every 1.08 um and M7 every
+2.4 um over them. The modelled bumps stand 48 um apart along each row and
+48 um from row to row, with the two rails alternating along each row and
+from one row to the next.
 
 The static IR drop is at most 3% of the supply on each rail. The drop of a
 cell in a partition is the top's drop to the partition's M6 pins plus the
@@ -794,9 +800,10 @@ Each partition builds its own tree. The top sets the length of its own line
 so that its registers' mean clock arrival meets the slices' (the arrival at
 a slice's pin plus the insertion delay of its view), and the ingest's line
 so that the ingest's registers meet the slices', each on the mean of the SS
-and FF corners. Where the top's line is down to one stage and the slices
-are still early, the two branches to the slice pairs take delay stages
-instead. The tree builder only builds the trees behind the top's
+and FF corners. The insertion delay of a partition is the mean register
+latency that is written with its views. Where a line would need fewer
+stages than it was built with and the slices are still early, the two
+branches to the slice pairs take delay stages instead. The tree builder only builds the trees behind the top's
 line and its clock gates, and the ``ring_clk`` tree. SRAM clock pins are
 sinks of the register tree in their level, with no separate macro tree.
 ``ring_clk`` has its own tree from the south port to the ring node of every

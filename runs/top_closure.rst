@@ -1,0 +1,153 @@
+..
+   ===========================================================================
+   top_closure.rst - run record, causes behind S13 and F5 and run K26
+   ===========================================================================
+
+###########################################################
+Run record: the causes behind S13 and F5, and run K26
+###########################################################
+
+1. Scope
+========
+
+Sign-off run S13 of the routed top K25e failed on setup, slew, clock slew,
+IR drop and one short, and flat run F5 of the same layout missed setup,
+hold, 49 port budgets and the ring_clk port skew of the ingest
+(runs/top_route.rst). This record gives the causes found on K25e's
+sign-off layout, the trials that sized each fix, and run K26, the top built
+with those fixes over the views of the clean rebuilds D15 and D16.
+
+2. Partition views without wires
+================================
+
+scripts/abstracts.tcl extracted each routed partition with the kit's rules
+but never read the result back, so the timer wrote every view from a
+netlist without wire parasitics. An own timing session of each partition
+alone at SS showed the difference. The table gives the mean register
+latency from the clock pin in ps.
+
+==========================  ============  ==================  ================  ==============
+Partition and clock         View midpoint  View as written      Extraction read    Flat (F5 data)
+                                          (no wires)           back
+==========================  ============  ==================  ================  ==============
+``mju_ingest`` clk          169.0         159.6                243.5             252.1
+``mju_ingest`` ring_clk     125.2         121.8                188.5             194.0
+``mju_slice`` clk           187.5         191.5                290.2             308.0
+``mju_slice`` ring_clk      72.7          72.2                 82.2              89.8
+==========================  ============  ==================  ================  ==============
+
+The top's clock balance aims its lines at the midpoint of each view's
+earliest and latest clock tree path, so by flat timing its registers sat
+105 ps (SS) and 58 ps (FF) ahead of the slices' instead of the 13 ps that
+the balance reported. That is the flat hold miss from the match buffers
+into ``u_slice1`` and ``u_slice3`` (-21.4 ps at FF, launch 343.6 ps and
+capture 465.5 ps), and most of the flat setup miss of the clock gate of
+``u_output.spare``. The views' port arcs lacked the same wire delay.
+
+The views are now written after the extraction is read back as SPEF, and
+each comes with the mean register latency of each clock at a 30 ps clock
+slew (``build/abstracts/LEVEL_CORNER.latency``), which the top's balance
+uses in place of the midpoint. The midpoint overstated the slice's mean by
+20 ps even with the wires. A first view written so from D12b reads 298.3 ps
+for the slice's clk and 91.0 ps for its ring_clk at SS.
+
+The ingest's ring_clk registers sat 113 ps after the slices' in F5. Half
+of that is the view, and the rest is the ingest's own line: its four 120
+um stages were routed on M4, and the line was 65.5 ps slower at SS than the
+tree stage's M5 estimate, while the 60 um stages of the south line erred by
+12.2 ps. The ingest's line now takes 70 um stages like the others.
+
+A first tree stage with the corrected views put the top's clk registers
+within 19 ps of every partition's at both corners. The ingest's ring_clk
+registers, whose tree is now seen to be about 100 ps slower than a
+slice's, made the balance cut the ingest's ring line from 7 stages to 1,
+which then drove the line's whole length. That one stage scaled with its
+wire and not its cell, and the ingest's ring registers came out 113.7 ps
+before the top's at SS and 99.4 ps after them at FF. The balance now keeps
+every line at the stages that it was built with and holds the slice
+branches back instead.
+
+3. IR drop
+==========
+
+S13's drop analysis was repeated on K25e's sign-off layout with single
+layers made nearly ideal, to find where the drop arises. The worst VSS
+drop in mV of the key register file and of ``u_slice3`` were:
+
+==============================================  ===============  ============
+Change to K25e's grid                            Register file    u_slice3
+==============================================  ===============  ============
+none (S13)                                      18.6             15.7
+V6 to V8 cuts at 0.5 ohm                        16.6             14.8
+M7 at 0.02 ohm a square                         16.9             14.8
+M8 and M9 at 0.02 ohm a square                  3.9              11.7
+M6 at 0.02 ohm a square                         11.4             2.7
+==============================================  ===============  ============
+
+The slices' drop lies in their own M6 supply pins, along which the
+analysis draws a partition's current to the nearest via of the top's M7
+straps, 10.8 um apart. The register files' drop lies in M8 and M9, which
+spread the current from bumps up to 37 um away, since the bump model had
+VSS columns only between the VDD ones and none in the die's east 42 um.
+Grids built into the same layout in a scratch session gave:
+
+==============================================================  ========  ========
+Grid and bump model                                             VDD       VSS
+==============================================================  ========  ========
+S13                                                             2.20%     2.65%
+M7 every 5.4 um over the partitions, M6 every 1.08 um over the  1.17%     2.26%
+register files, 1.96 um M8 and M9 straps, column bumps
+the same grid, rails alternating along rows and columns         1.39%     1.77%
+==============================================================  ========  ========
+
+The grid and the checkerboard bump model are in flow/mju/pdn.tcl and
+flow/mju/bumps.tcl. The bump count and pitch are unchanged.
+
+4. Other causes
+===============
+
+Slew. The routed top kept 14 pins over 320 ps at SS, the worst 336 ps, and
+the views set no limit at the partitions' inputs, where an insertion net
+from the ingest read 1,102 ps at ``u_slice3``. The views now limit every
+input pin to 150 ps, the slew at which the partition's scalar input checks
+hold, and the top's repairs from global route on work to a 280 ps limit of
+their own (FLOW_SLEW_LIMIT), which sign-off does not set.
+
+Clock slew. The leaf of ``u_output.spare`` was split once at the 50 um
+limit of flow/scripts/clock_leaves.tcl, and one half still spanned 49 um
+of the east column and read 68.5 ps at TT. The top's post-tree hook runs
+the leaf repair twice more at 30 um.
+
+Short. The M6 short lay 0.04 um inside ``u_slice3``'s east edge, where a
+net came down beside the edge to an M4 pin. Before global route the top
+now places M6 obstructions 0.3 um wide along every partition edge.
+
+Setup. K25 lost 56 ps of setup from global route to the routed extraction,
+so the repair after global route now keeps a 30 ps margin.
+
+5. Run K26
+==========
+
+K26 is the top from ``24b532e`` in the clean rebuild's clone, over new
+views of D15 and D16.
+
+Run K26a is the top from ``b9f5426`` with the clock fixes of ``53fc17f``,
+in the clean rebuild's clone over views written again from D15 and D16.
+Its tree stage put the top's clk registers within 19 ps of each
+partition's at SS and FF, and the ring_clk registers of every partition
+within 11 ps of the top's. Global route left no overflow. After the
+repairs of the stage, two findings remained:
+
+::
+
+   final |  27 | 141 |  48 |  2 |  38 | +0.0% | -38.344 | -38.3 | -38.3 | 1 | u_output.u_spare_gate.u_icg/ENA
+
+   u_slice2/slice_id[0]   150.00  569.96 -419.96 (VIOLATED)
+
+The clock gate of ``u_output.spare`` sits 285 ps ahead of the register
+mean, because its branch is deep, and its enable came from ``pair_ready``
+at the die's south-east corner through 126 um of the column, with 113.7
+ps of slew at the gate. The east pins now have the handshake and flags in
+the middle of the data pins (``157ad66``). The tie cells of the slices'
+``slice_id`` pins had been moved with the stray cells into the east column;
+they now stand beside their pins (``5af9a18``). K26b is K26a with both.
