@@ -47,7 +47,7 @@ scan-shift-selftest:
 # Flat timing, port budgets and port skew
 # -----------------------------------------------------------------------------
 
-.PHONY: flat-timing flat-budgets flat-placed-views flat-timing-selftest flat-budgets-selftest flat-skew-selftest
+.PHONY: flat-timing flat-budgets flat-placed-views flat-timing-selftest flat-budgets-selftest flat-skew-selftest flat-budget-doc
 
 # Each level's whole sign-off run folder. FLAT_VIEWS=placed takes the
 # netlists and estimated parasitics of the placed levels instead, with ideal
@@ -80,6 +80,13 @@ flat-timing:
 # again only when an input is newer than their logs
 flat-budgets:
 	$(FLAT_SETTINGS) scripts/flat_timing/budgets.sh
+
+# doc/budgets.rst from the budget tables of the four sessions, named after
+# the flat run that made them
+FLAT_RUN ?= F6
+
+flat-budget-doc:
+	scripts/flat_timing/budget_doc.py $(FLAT_OUT) $(FLAT_RUN) doc/budgets.rst
 
 # The placed stand-ins take the layout of a sign-off run folder.
 # VIEW_SOURCE=4_cts takes the databases after the clock tree, to be timed
