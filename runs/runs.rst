@@ -110,6 +110,8 @@ F4     flat        route     ``72b9e71``            -109.2    -6,410.7    -21.5 
 F5     flat        eco       ``f836b24``            -102.3    -1,167.6    -21.4      n/a       n/a     n/a
 D15    mju_slice   eco       ``0581001``            +1.2      n/a         +5.0       0         0       n/a
 D16    mju_ingest  eco       ``0581001``            +10.1     n/a         +7.1       0         0       n/a
+K26a   mju         grt       ``53fc17f``            -37.5     -52.9       +4.9       0         n/a     n/a
+K26b   mju         grt       ``5af9a18``            +12.9     0.0         +5.1       0         n/a     n/a
 =====  ==========  ========  =====================  ========  ==========  =========  ========  ======  ========
 
 Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of
@@ -236,7 +238,12 @@ S9, and F5 that of K25e. D15 and D16 rebuilt the slice and the ingest from a cle
 ``0581001``, and their figures are the ECO stage's; their sign-off runs S14
 and S15 pass (runs/clean_rebuild.rst).
 
-The records of the runs that decided something are runs/top_route.rst,
+K26a and K26b are the top in clones of the commits named, over views
+written again from D15 and D16 with their wires (runs/top_closure.rst).
+Their figures are the global route stage's, after its repairs.
+
+The records of the runs that decided something are runs/top_closure.rst,
+runs/top_route.rst,
 runs/clean_rebuild.rst,
 runs/fifth_pass.rst,
 runs/fourth_pass.rst,
