@@ -151,3 +151,34 @@ ps of slew at the gate. The east pins now have the handshake and flags in
 the middle of the data pins (``157ad66``). The tie cells of the slices'
 ``slice_id`` pins had been moved with the stray cells into the east column;
 they now stand beside their pins (``5af9a18``). K26b is K26a with both.
+
+K26b reached global route with no overflow, +12.9 ps of setup at SS after
+the stage's repair with its 30 ps margin, +5.1 ps of hold at FF, no slew
+or capacitance miss, and the partitions' clk registers within 8 ps of the
+top's at SS and FF. The clock gate of ``u_output.spare`` met setup.
+
+6. K26b detailed route
+======================
+
+The detailed route of K26b converged slowly. The router's reports every
+five rounds place nearly all of the remaining violations in one 10 x 20 um
+window of the east column, beside ``u_slice3``'s east edge at y = 80 to
+100 um, where the match words of ``u_slice3`` enter the column:
+
+=======  ==========  ================================
+Round    Violations  In x = 420 to 440, y = 80 to 105
+=======  ==========  ================================
+0        14,751      not reported
+5        1,549       1,393
+10       813         803
+15       224         214
+=======  ==========  ================================
+
+After round 15 the router worked on that window alone, one thread busy,
+about 7 minutes a round. The column's cells stand at 73% of the window's
+area there (932 cells, 147 of 202 um2, read from the global route
+database), against about 58% over the whole column. The handshake pins of
+``157ad66`` sit at y = 87 um on the east edge, and the output stage's logic
+that they drive was placed toward them, onto the match buffers of
+``u_slice3`` at the same height. The global route's channel report shows
+the same shift: 536 nets in the column channel against 479 in K26a.

@@ -24,7 +24,19 @@ column, with 14 slew pins, clock slew at TT on one leaf, static IR drop of
 2.2% and 2.65% against its 2% share and one M6 short at a partition's edge
 (runs/top_route.rst). Flat timing across the levels (F5) misses setup and
 hold, and shows partition input pins whose slew the top's own checks do
-not limit. The picture above is K25e. The RTL is frozen at `28b5123` (see
+not limit. The picture above is K25e.
+
+The causes behind S13 and F5 were found on K25e's layout
+(runs/top_closure.rst). The partitions' timing views had been written
+without their wire parasitics, so the top balanced its clocks against
+latencies 52 to 121 ps short. The drop lay in the partitions' own M6
+supply pins and in the M8 and M9 spreading from the bumps. The views, the
+clock balance, the grid, the bump model, the leaf split, the partition
+edges, the slew limits and the slice ties are fixed, and the top built
+with them (K26b) reached global route with +12.9 ps of setup, +5.1 ps of
+hold and no slew miss. Its detailed route had not converged when this was
+written, with its last violations in one over-dense window of the east
+column, so the top still has no sign-off run with these fixes. The RTL is frozen at `28b5123` (see
 RTL freeze below).
 
 ## Targets and measured results
