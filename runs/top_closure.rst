@@ -172,13 +172,26 @@ Round    Violations  In x = 420 to 440, y = 80 to 105
 5        1,549       1,393
 10       813         803
 15       224         214
+20       101         96
+25       61          58
+30       40          37
+35       35          32
+40       8           7
 =======  ==========  ================================
 
 After round 15 the router worked on that window alone, one thread busy,
-about 7 minutes a round. The column's cells stand at 73% of the window's
+up to 12 minutes a round. It had 5 violations after round 42, three hours
+after its start, when this record was written, and was still running. The column's cells stand at 73% of the window's
 area there (932 cells, 147 of 202 um2, read from the global route
 database), against about 58% over the whole column. The handshake pins of
 ``157ad66`` sit at y = 87 um on the east edge, and the output stage's logic
 that they drive was placed toward them, onto the match buffers of
 ``u_slice3`` at the same height. The global route's channel report shows
 the same shift: 536 nets in the column channel against 479 in K26a.
+
+The window lies between the match pins of ``u_slice3`` and those of
+``u_slice1``, which enter the column below and above the centre channel.
+Placing the handshake pins at the centre channel's height (about y = 120
+um), where neither slice's match buffers stand, is the next change to try,
+together with a density limit for the column's cells beside the slices'
+east edges. Neither has been run.
