@@ -180,8 +180,15 @@ Round    Violations  In x = 420 to 440, y = 80 to 105
 =======  ==========  ================================
 
 After round 15 the router worked on that window alone, one thread busy,
-up to 12 minutes a round. It had 5 violations after round 42, three hours
-after its start, when this record was written, and was still running. The column's cells stand at 73% of the window's
+up to 12 minutes a round. It had 5 violations after round 42 and still 5
+at round 57, three and a half hours after its start, when it was stopped
+by hand, so K26b has no routed database. The four violations that the
+round-50 report lists are M6 shorts and spacing against the new M6 strips
+along the partition edges (``u_slice3``'s east edge at x = 430.0 to 430.2
+um, ``u_slice0``'s west edge at x = 74.6 um), where nets come down to the
+partitions' M4 pins. The strips, meant to clear S13's one short, left the
+router more such places than the one it had, and they are to be taken
+out again. The column's cells stand at 73% of the window's
 area there (932 cells, 147 of 202 um2, read from the global route
 database), against about 58% over the whole column. The handshake pins of
 ``157ad66`` sit at y = 87 um on the east edge, and the output stage's logic
@@ -194,4 +201,4 @@ The window lies between the match pins of ``u_slice3`` and those of
 Placing the handshake pins at the centre channel's height (about y = 120
 um), where neither slice's match buffers stand, is the next change to try,
 together with a density limit for the column's cells beside the slices'
-east edges. Neither has been run.
+east edges and the removal of the M6 strips. None of these has been run.

@@ -34,10 +34,10 @@ supply pins and in the M8 and M9 spreading from the bumps. The views, the
 clock balance, the grid, the bump model, the leaf split, the partition
 edges, the slew limits and the slice ties are fixed, and the top built
 with them (K26b) reached global route with +12.9 ps of setup, +5.1 ps of
-hold and no slew miss. Its detailed route was down to 5 violations after 42
-rounds, but had not converged when this was written, its last violations
-lying in one over-dense window of the east column, so the top still has
-no sign-off run with these fixes. The RTL is frozen at `28b5123` (see
+hold and no slew miss. Its detailed route was stopped after 57 rounds with 5
+violations, all against the new M6 strips along the partition edges,
+after hours on one over-dense window of the east column, so the top
+still has no sign-off run with these fixes. The RTL is frozen at `28b5123` (see
 RTL freeze below).
 
 ## Targets and measured results
