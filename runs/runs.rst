@@ -112,6 +112,7 @@ D15    mju_slice   eco       ``0581001``            +1.2      n/a         +5.0  
 D16    mju_ingest  eco       ``0581001``            +10.1     n/a         +7.1       0         0       n/a
 K26a   mju         grt       ``53fc17f``            -37.5     -52.9       +4.9       0         n/a     n/a
 K26b   mju         grt       ``5af9a18``            +12.9     0.0         +5.1       0         n/a     n/a
+K26b   mju         route     ``5af9a18``            n/a       n/a         n/a        0         5       n/a
 =====  ==========  ========  =====================  ========  ==========  =========  ========  ======  ========
 
 Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of
@@ -240,7 +241,9 @@ and S15 pass (runs/clean_rebuild.rst).
 
 K26a and K26b are the top in clones of the commits named, over views
 written again from D15 and D16 with their wires (runs/top_closure.rst).
-Their figures are the global route stage's, after its repairs.
+Their figures are the global route stage's, after its repairs. K26b's
+detailed route was stopped at round 57 with 5 violations and wrote no
+database.
 
 The records of the runs that decided something are runs/top_closure.rst,
 runs/top_route.rst,
