@@ -22,34 +22,7 @@ utl::info FLW 971 "$cleared clock nets taken off their non-default rule"
 # partitions are placed, so the top's adjustments are made here
 source $::env(MJU_ROOT)/flow/mju/fastroute.tcl
 
-# -----------------------------------------------------------------------------
-# Partition edges
-# -----------------------------------------------------------------------------
-
-# K25 routed to one violation, an M6 short 0.04 um inside u_slice3's east
-# edge, where a net came down beside the edge to an M4 pin. An M6
-# obstruction 0.3 um wide outside every partition edge keeps the top's M6
-# wires and via pads off the partitions. No partition has a signal pin on M6.
-set block [ord::get_db_block]
-set m6    [[ord::get_db_tech] findLayer M6]
-set strip [ord::microns_to_dbu 0.3]
-set strips 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] || [string match fake* [$master getName]]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set x0 [$box xMin]
-    set y0 [$box yMin]
-    set x1 [$box xMax]
-    set y1 [$box yMax]
-    foreach edge [list [list [expr {$x0 - $strip}] $y0 $x0 $y1] \
-                      [list $x1 $y0 [expr {$x1 + $strip}] $y1] \
-                      [list [expr {$x0 - $strip}] [expr {$y0 - $strip}] [expr {$x1 + $strip}] $y0] \
-                      [list [expr {$x0 - $strip}] $y1 [expr {$x1 + $strip}] [expr {$y1 + $strip}]]] {
-        odb::dbObstruction_create $block $m6 {*}$edge
-        incr strips
-    }
-}
-utl::info FLW 978 "$strips M6 strips along the partition edges"
+# K26b carried 0.3 um M6 obstruction strips outside every partition edge, to
+# keep the top's M6 off the partitions after K25's one short there. Its
+# detailed route stalled at 5 violations, all against those strips where
+# nets come down to the partitions' M4 pins, so the strips are gone again.

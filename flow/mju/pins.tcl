@@ -134,23 +134,43 @@ spread_ports {clk rst_n} M4 west [list [list 1.0 [expr {$ingest_bottom - 1.0}]]]
 # -----------------------------------------------------------------------------
 
 # The register files sit on the east edge, so the ports take the edge above
-# and below them. The handshake and flags stand in the middle of the data.
-# At the south end, pair_ready crossed 126 um of the column to the clock
-# gate of the output stage, whose enable it drives, and missed setup there
-# by 38 ps at global route (K26a).
-set pair_data  [ports_matching pair_data*]
-set half       [expr {[llength $pair_data] / 2}]
-set pair_ports [concat [lrange $pair_data 0 [expr {$half - 1}]] \
-                    pair_valid pair_ready pair_hit pair_last \
-                    [lrange $pair_data $half end]]
+# and below them. At the south end, pair_ready crossed 126 um of the column
+# to the clock gate of the output stage, whose enable it drives, and missed
+# setup there by 38 ps at global route (K26a). In the middle of the data
+# pins (y = 87 um, K26b), the output stage's logic was placed toward them,
+# onto the match buffers of u_slice3 at the same height, where the column
+# then stood at 73% cell density and the detailed route stalled. The
+# handshake and flags therefore stand at the centre channel's height, where
+# no slice's match pins enter the column, and the data pins take the rest of
+# the edge below the register files.
+set slice_gap_bottom 0.0
+set slice_gap_top    $die_height
+foreach instance [$block getInsts] {
+    if {[[$instance getMaster] getName] eq "mju_slice"} {
+        lassign [instance_box $instance] left bottom right top
+        if {$top <= $die_height / 2.0} {
+            set slice_gap_bottom [expr {max($slice_gap_bottom, $top)}]
+        } else {
+            set slice_gap_top [expr {min($slice_gap_top, $bottom)}]
+        }
+    }
+}
+if {$slice_gap_top - $slice_gap_bottom < 4.0 || $slice_gap_top > $store_bottom} {
+    error "pins: no centre channel below the register files for the pair handshake"
+}
+set gap_middle [expr {($slice_gap_bottom + $slice_gap_top) / 2.0}]
+spread_ports {pair_valid pair_ready pair_hit pair_last} M4 east \
+    [list [list [expr {$gap_middle - 1.2}] [expr {$gap_middle + 1.2}]]]
+
 set pair_spans {}
-foreach span [list [list 1.0 [expr {$store_bottom - 1.0}]] \
+foreach span [list [list 1.0 [expr {$gap_middle - 2.0}]] \
+                   [list [expr {$gap_middle + 2.0}] [expr {$store_bottom - 1.0}]] \
                    [list [expr {$store_top + 1.0}] [expr {$die_height - 1.0}]]] {
     if {[lindex $span 1] - [lindex $span 0] >= 10.0} {
         lappend pair_spans $span
     }
 }
-spread_ports $pair_ports M4 east $pair_spans
+spread_ports [ports_matching pair_data*] M4 east $pair_spans
 
 # -----------------------------------------------------------------------------
 # South: ring
