@@ -95,8 +95,13 @@ utl::info FLW 951 "$moved cells moved from the channels into the east column"
 # files are half as wide as those below them, so the share is counted in
 # row area and not in height: counted in height, K24's rows beside the
 # files stood at 66 to 99% against 50 to 65% below. Order in y is kept.
+# Each cell goes the whole way to its even height: moved three quarters of
+# the way, K26b's and K27's column still stood at 75 to 97% of its 4 um bins
+# from y = 80 to 140 um against about 50% at its ends, and K26b's detailed
+# route stalled there. Moved the whole way (K27b), the bins read 63 to 69%
+# after placement and the route converged in 11 rounds.
 #   setting        value
-set spread_weight  0.75
+set spread_weight  1.00
 
 set column_cells {}
 set column_area  0.0
