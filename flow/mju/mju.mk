@@ -78,6 +78,7 @@ PARTITION_GDS = $(foreach level,mju_ingest mju_slice,$(call RESULTS,$(level))/6_
 # from global route on keep slew under 280 ps (constraints), 40 ps under
 # the kit's limit, because S13 found 14 routed pins over it.
 MJU_LATE = ECO_REPAIR_mju=1 \
+           ECO_CLOCK_TCL=$(CURDIR)/flow/mju/eco_clock.tcl \
            FLOW_SLEW_LIMIT=280 \
            ECO_SLEW_LIMIT=100000 \
            ECO_ROUNDS=1 \
@@ -127,7 +128,7 @@ mju-route: mju-grt
 	    NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 mju-eco: mju-route
-	env $(MJU_LATE) $(STAGE) mju eco route 5_route.odb "" "$(MJU_GRT) $(ECO_FILES)" \
+	env $(MJU_LATE) $(STAGE) mju eco route 5_route.odb "" "$(MJU_GRT) $(ECO_FILES) flow/mju/eco_clock.tcl" \
 	    -f Makefile -f $(CURDIR)/flow/eco.mk do-eco
 
 mju-final: mju-eco

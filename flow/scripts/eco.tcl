@@ -141,6 +141,14 @@ dict for {net pins} $slow_loads {
 }
 utl::info FLW 977 "$load_buffers buffers for loads over the slew limit"
 
+# A level's own clock changes come first (ECO_CLOCK_TCL, the top's useful
+# skew). They name the nets whose pins they move in ::eco_extra_nets, so that
+# those nets lose their wires below.
+set ::eco_extra_nets {}
+if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
+    source $::env(ECO_CLOCK_TCL)
+}
+
 # Slew and capacitance first: the routed slice's worst paths ran through
 # detoured nets driven at up to 487 ps of slew.
 repair_design -verbose
@@ -189,13 +197,42 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Every net on a new, resized or moved cell loses its wires
+# The pin shapes of a master, for telling a threshold swap from a resize
+proc pin_shapes {master} {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+}
+
+# Every net on a new, resized or moved cell loses its wires. A threshold swap
+# keeps the cell's place, size and pin shapes, so its nets keep their wires:
+# rerouted through K27's crowded east column, the nets of 41 swapped cells
+# came back up to three times as long (6.2 to 19.8 fF on one), and setup went
+# from -50.8 to -121.0 ps after the repair.
 set touched [dict create]
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} {
         continue
+    }
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] old_master old_x old_y
+        if {[list $old_x $old_y] eq [$inst getLocation]} {
+            set old [[ord::get_db] findMaster $old_master]
+            if {$old ne "NULL" && [pin_shapes $old] eq [pin_shapes [$inst getMaster]]} {
+                incr swapped
+                continue
+            }
+        }
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -203,6 +240,9 @@ foreach inst [$block getInsts] {
             dict set touched [$net getName] $net
         }
     }
+}
+foreach net $::eco_extra_nets {
+    dict set touched [$net getName] $net
 }
 # Pins that a former attempt's router found without access point: their nets
 # lose their wires too (eco_pins.sh writes the list)
@@ -239,7 +279,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-utl::info FLW 963 "[dict size $touched] nets rerouted, $extra of them for pin access"
+utl::info FLW 963 "[dict size $touched] nets rerouted, $extra of them for pin access; $swapped threshold swaps keep their wires"
 
 # The slice's global route keeps its overflow, which detailed routing
 # resolves. Without -allow_congestion the incremental route adds the nets
