@@ -133,17 +133,20 @@ with that mean. In the flat timing of run F3 the mean ``clk`` arrival is
 Each partition's own constraints give its ports the budgets of the
 Flegetonte-MJU Specification, section 5.5. ``make flat-budgets``
 (scripts/flat_timing) compares every budget with its figure in the flat
-design, as section 9.2 describes. For run F3 its tables are
-build/own_checks/flat/func_slow/budgets.txt (setup at SS) and
-build/own_checks/flat/func_fast/budgets.txt (hold at FF). Each holds 202 rows
-with a flat path, one for each instance, port group and clock. A further 87
-ports have a budget but no flat path, of which 76 are unloaded at the top, 8
-are tied off at the top (``slice_id``) and 3 are constant in the mode.
+design, as section 9.2 describes, and ``make flat-budget-doc`` writes
+every row into doc/budgets.rst. For run F6 (the top's sign-off run S16
+with the partitions' S14 and S15) its tables are
+build/own_checks/flat/func_slow/budgets.txt (setup at SS, 187 rows; the
+scan ports have no path in func at SS) and
+build/own_checks/flat/func_fast/budgets.txt (hold at FF, 202 rows), one
+row for each instance, port group and clock. The other ports have a
+budget but no flat path: they are unloaded at the top, tied off at the
+top (``slice_id``) or constant in the mode.
 
 The rows are summarized below by interface. Each worst figure is the flat
 figure of section 9.2 against its budget, with the port that gives it.
 
-.. list-table:: Partition port budgets in run F3
+.. list-table:: Partition port budgets in run F6
    :header-rows: 1
    :widths: 22 7 8 26 8 29
 
@@ -156,63 +159,66 @@ figure of section 9.2 against its budget, with the port that gives it.
    * - ``outer_*``, ``inner_*`` (``u_ingest``)
      - 10
      - 8
-     - 439.4 against 400, ``inner_key`` in
+     - 428.7 against 400, ``outer_last`` in
      - 8
-     - -7.7 against 0, ``inner_payload`` in
+     - -12.7 against 0, ``inner_payload`` in
    * - ``bcast_*``, ``ins_*``
      - 85
-     - 8
-     - 918.1 against 664, ``u_ingest`` ``bcast_upper`` out
-     - 22
-     - -86.0 against 0, ``u_ingest`` ``ins_payload`` out
+     - 0
+     - 546.7 against 664, ``u_slice3`` ``ins_payload`` in
+     - 4
+     - -4.0 against 0, ``u_ingest`` ``bcast_upper`` out
    * - ``crd*``, ``dead*``
      - 26
-     - 6
-     - 852.6 against 664, ``u_slice3`` ``dead_count`` out
      - 0
-     - 41.6 against 0
+     - 547.9 against 664, ``u_ingest`` ``dead3_count`` in
+     - 0
+     - 27.7 against 0
    * - ``match_*``
      - 28
-     - 3
-     - 827.6 against 664, ``u_slice2`` ``match_payload`` out
-     - 2
-     - -97.0 against 30, ``u_slice1`` ``match_ready`` in
+     - 1
+     - 687.2 against 664, ``u_slice2`` ``match_valid`` out
+     - 5
+     - -9.2 against 0, ``u_slice3`` ``match_last`` out
    * - ``orec_*``, ``ret_valid``
      - 8
-     - 2
-     - 845.3 against 664, ``orec_valid`` out
      - 0
-     - 173.6 against 0
+     - 612.2 against 664, ``orec_valid`` out
+     - 0
+     - 130.1 against 0
    * - ``rst_n``, ``ring_rst_n``
      - 10
      - 0
-     - 532.3 against 664
-     - 2
-     - -1.5 against 30, ``u_slice1`` ``rst_n`` in
+     - 576.9 against 664
+     - 0
+     - 94.0 against 0
    * - ring
-     - 20
+     - 25
      - 0
-     - 793.4 against 2,000
+     - 714.8 against 2,000
      - 0
-     - 57.8 against 0
+     - 8.9 against 0
    * - scan
-     - 15
-     - 15
-     - 2,417.9 against 445, ``u_slice3`` ``scan_out`` out
+     - 15 (hold only)
      - 0
-     - 33.1 against 0
+     - no path in func
+     - 0
+     - 63.7 against 0
    * - total
      - 202
-     - 42
+     - 9
      -
-     - 34
+     - 17
      -
 
-The scan rows miss because the partitions' and the top's scan budgets do
-not add up, which also gives the top's own scan setup misses in its
-sign-off run S5. The registers on partition ports lie up to 93.3 ps
-(``clk``) and 135.5 ps (``ring_clk``) from the unit's mean arrival at SS,
-and up to 87.9 ps and 101.3 ps at FF, all in the slices, against 30 ps
+The flat hold slack is met everywhere (F6: 0.0 ps or more at FF in func
+and shift), so the hold rows that miss their budgets show where the
+partitions' own hold margin is spent by the top's wires, not failing
+paths. The stream inputs of ``u_ingest`` reach it through the west
+channel with about 27 ps more delay than their 400 ps budget allows, and
+the hold budgets of 0 ps at the ingest's stream inputs and the slices'
+match outputs read up to -12.7 ps. In shift mode two slice registers stand
+31.8 ps from the unit's mean ``clk`` arrival at SS against 30 ps
 (section 9.3). These misses stand as the open item ``flat_timing`` in
 signoff/pending.
 

@@ -113,6 +113,13 @@ D16    mju_ingest  eco       ``0581001``            +10.1     n/a         +7.1  
 K26a   mju         grt       ``53fc17f``            -37.5     -52.9       +4.9       0         n/a     n/a
 K26b   mju         grt       ``5af9a18``            +12.9     0.0         +5.1       0         n/a     n/a
 K26b   mju         route     ``5af9a18``            n/a       n/a         n/a        0         5       n/a
+K27    mju         grt       ``6578dac``            +25.6     0.0         +5.0       0         n/a     n/a
+K27    mju         route     ``6578dac``            -50.8     n/a         -0.1       0         0       n/a
+K27    mju         eco       ``6578dac``            -121.0    n/a         +2.0       0         n/a     n/a
+K27b   mju         grt       ``e06238d`` (code)     +20.7     0.0         +2.5       0         n/a     n/a
+K27b   mju         route     ``e06238d`` (code)     -49.1     n/a         -16.6      0         0       n/a
+K27b   mju         eco       ``e06238d`` (code)     -57.0     -6,089.0    0.0        0         0       n/a
+F6     flat        eco       ``e06238d`` (code)     -57.0     -6,089.3    0.0        n/a       n/a     197,553
 =====  ==========  ========  =====================  ========  ==========  =========  ========  ======  ========
 
 Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of
@@ -243,7 +250,13 @@ K26a and K26b are the top in clones of the commits named, over views
 written again from D15 and D16 with their wires (runs/top_closure.rst).
 Their figures are the global route stage's, after its repairs. K26b's
 detailed route was stopped at round 57 with 5 violations and wrote no
-database.
+database. K27 and K27b are the top in clones, K27 at ``6578dac`` and K27b
+from a branch commit with the code of ``e06238d`` (the column spread) and
+without its comment; their route rows are the routed extraction before the
+ECO, their eco rows the ECO stage's result, and K27b's eco row is sign-off
+S16's (runs/top_closure.rst, section 7). Run F6 timed S16 flat with S14
+and S15 in K27b's clone; its hold figure is
+the worst of the FF sessions (doc/budgets.rst).
 
 The records of the runs that decided something are runs/top_closure.rst,
 runs/top_route.rst,

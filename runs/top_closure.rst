@@ -1,10 +1,10 @@
 ..
    ===========================================================================
-   top_closure.rst - run record, causes behind S13 and F5 and run K26
+   top_closure.rst - run record, causes behind S13 and F5, runs K26 and K27
    ===========================================================================
 
 ###########################################################
-Run record: the causes behind S13 and F5, and run K26
+Run record: the causes behind S13 and F5, runs K26 and K27
 ###########################################################
 
 1. Scope
@@ -202,3 +202,81 @@ Placing the handshake pins at the centre channel's height (about y = 120
 um), where neither slice's match buffers stand, is the next change to try,
 together with a density limit for the column's cells beside the slices'
 east edges and the removal of the M6 strips. None of these has been run.
+
+7. Runs K27 and K27b, sign-off S16
+==================================
+
+K27 is K26b with the pair handshake and flags at the centre channel's
+height (y = 119.1 to 120.9 um on the east edge) and without the M6 strips
+along the partition edges (``6578dac``). K27b is K27 with the east
+column's height spread taken the whole way to each cell's even height
+(``e06238d``; the run itself was made from a branch commit with the same
+code and without its comment). Both ran in clones over the views of D15
+and D16. Their detailed routes ran on six threads each, beside each
+other and a partition rebuild (the committed setting is eight).
+
+The column's cell density in 4 um bins, read from the global route
+databases, from the column's west edge (x = 434 to 438 um, the densest
+strip) and over y = 80 to 140 um:
+
+=====================  ===========  ===========  ===========
+Run                    K26b         K27          K27b
+=====================  ===========  ===========  ===========
+Densest bin            97%          96%          89%
+y = 80 to 140 um       82 to 97%    83 to 96%    71 to 89%
+=====================  ===========  ===========  ===========
+
+=======================================  ==============  ==============
+Figure                                   K27             K27b
+=======================================  ==============  ==============
+Global route: setup, hold (ps)           +25.6, +5.0     +20.7, +2.5
+Global route overflow                    0               0
+Detailed route: rounds, violations left  13, 0           11, 0
+Detailed route time (6 threads)          4,223 s         3,397 s
+Routed: setup, hold (ps)                 -50.8, -0.1     -49.1, -16.6
+After the ECO's repair: setup, hold      -125.0, +5.2    -61.8, +4.4
+After the threshold swaps: setup, hold   -121.0, +2.0    -57.0, 0.0
+=======================================  ==============  ==============
+
+Both routes converged without a stall, so the handshake pins and the
+removal of the strips cleared K26b's window. The column's crowding still
+costs about 75 ps between global route and the routed extraction.
+
+The ECO made both databases worse. On K27 the nets of the repaired path
+came back from its incremental route much longer: the output of
+``_14551_`` (resized) from 6.2 to 19.8 fF of wire, ``_14642_`` (not
+changed, but on a rerouted net) from 4.7 to 22.8 fF. Every net on a cell
+whose master had changed lost its wires, threshold swaps included, which
+keep place and pin shapes. flow/scripts/eco.tcl now keeps the wires of
+threshold swaps (``5bf5f75``); a rerun of K27's ECO with that change
+rerouted 199 nets instead of 293 and was stopped, unfinished, to free
+memory for the next step.
+
+Sign-off S16 of K27b gave SIGNOFF FAIL with 24 checks passed. drc, lvs,
+routing, clocks and ir found nothing; routing, clocks and ir failed only
+because their pending rows from S13 were still listed, and those rows are
+removed. IR drop read 1.11% on VDD and 1.71% on VSS, under the top's 2%
+share. Two checks stay open:
+
+* slack: setup -57.0 ps at SS on 199 endpoints, hold met (+0.05 ps at
+  FF). 189 of them are ``u_output.merged`` registers. Every failing path
+  starts at one of two registers: ``_21198_`` (141 paths, the merge's
+  selection state, through a BUFx24 to 72 loads) and
+  ``g_fifo[3].u_fifo.read_pointer[1]`` (58 paths). Both are clocked by
+  clk_free leaves at 744 to 753 ps at SS, while the gated leaves of
+  ``u_output.merged`` reach their registers at 633 ps, so the paths lose
+  about 90 ps to skew after reconvergence pessimism. The paths launched
+  by ``u_output.merged`` have 608 ps to spare, and the inputs of
+  ``_21198_`` 153 ps.
+* electrical: 5 pins over 320 ps of slew at SS, the worst 379.2 ps at
+  ``place7145/A``, on a chain of BUFx2 repeaters in the centre channel
+  whose nets the ECO rerouted after its repair, and two ``u_slice0``
+  ``ins_key`` inputs at 154 and 152 ps against the views' 150 ps.
+
+The top's ECO now moves clock pins before it repairs
+(flow/mju/eco_clock.tcl, ``ec28212``): while the worst path misses, it
+clocks the path's start register from its leaf's input when the
+register's inputs keep 10 ps, and otherwise puts up to three BUFx4 delay
+buffers after the leaf of the path's end register when that leaf's
+registers' outputs keep 10 ps.
+

@@ -11,34 +11,29 @@ window slices `u_slice0` to `u_slice3` that hold a 4,096-record window in 16
 banks and compare 16 pairs a cycle. The top merges the matches, finishes the
 as-of reduction and sends one 256-bit joined pair a cycle.
 
-![Routed top over its five partitions (K25e)](runs/images/mju_route.png)
+![Routed top over its five partitions (K27b)](runs/images/mju_route.png)
 
 Both partitions are signed off. The slice (D12b) and the ingest (D13) each
 give SIGNOFF PASS with 28 checks passed, in the whole sign-off runs S10 and
 S9 (runs/fifth_pass.rst), and both rebuilt from a clean checkout by the
 committed flow (D15, D16) pass again in S14 and S15
-(runs/clean_rebuild.rst). The design as a whole is not signed off. The top now routes to one violation over the partitions' views
-once its east column is spread evenly across its rows (K25), and after one
-ECO round (K25e) its sign-off run S13 misses setup by 21.4 ps in the
-column, with 14 slew pins, clock slew at TT on one leaf, static IR drop of
-2.2% and 2.65% against its 2% share and one M6 short at a partition's edge
-(runs/top_route.rst). Flat timing across the levels (F5) misses setup and
-hold, and shows partition input pins whose slew the top's own checks do
-not limit. The picture above is K25e.
+(runs/clean_rebuild.rst). The design as a whole is not signed off.
 
-The causes behind S13 and F5 were found on K25e's layout
-(runs/top_closure.rst). The partitions' timing views had been written
-without their wire parasitics, so the top balanced its clocks against
-latencies 52 to 121 ps short. The drop lay in the partitions' own M6
-supply pins and in the M8 and M9 spreading from the bumps. The views, the
-clock balance, the grid, the bump model, the leaf split, the partition
-edges, the slew limits and the slice ties are fixed, and the top built
-with them (K26b) reached global route with +12.9 ps of setup, +5.1 ps of
-hold and no slew miss. Its detailed route was stopped after 57 rounds with 5
-violations, all against the new M6 strips along the partition edges,
-after hours on one over-dense window of the east column, so the top
-still has no sign-off run with these fixes. The RTL is frozen at `28b5123` (see
-RTL freeze below).
+The top's latest sign-off run, S16 on K27b, fails on two items only: setup
+at SS misses by 57.0 ps on 199 endpoints, and 5 pins exceed the 320 ps slew
+limit (worst 379.2 ps) with two slice inputs 4 ps over their views' 150 ps.
+Detailed route, DRC, LVS, clocks and IR drop (1.11% VDD, 1.71% VSS of the
+top's 2% share) pass; those three checks failed in S16 only because their
+pending rows from S13 were still listed, and the rows are removed
+(runs/top_closure.rst, section 7). Every failing path starts at one of two
+registers on clk_free leaves about 120 ps later than the gated output
+registers that they feed. The top's ECO stage now moves clock pins for
+such paths before it repairs (flow/mju/eco_clock.tcl) and keeps the wires
+of threshold swaps; that stage has not yet been signed off. Flat timing
+across the levels (F6 on S16) reads the same -57.0 ps setup, meets hold at
+FF in both modes, and leaves 9 setup and 17 hold rows of the port budget
+table over their budgets (doc/budgets.rst). The picture above is K27b. The
+RTL is frozen at `28b5123` (see RTL freeze below).
 
 ## Targets and measured results
 
@@ -52,15 +47,15 @@ on the partitions' abstract views, so both are estimates.
 | First pair after acceptance | at most 20 cycles | 15 | S10, S9 |
 | Bench mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | CI function lane, `128dbc5` |
 | Bench coverage | 90% of lines and of branches | 99.68% and 99.27% | CI function lane, `128dbc5` |
-| Setup at SS, routed, extracted | 0 ps | slice +3.6 ps, ingest +7.8 ps, top -21.4 ps (sign-off) | S10, S9, S13 |
-| Hold at FF, routed, extracted | 0 ps | slice +5.1 ps in function and shift, ingest +6.9 ps, top met in both modes (sign-off) | S10, S9, S13 |
-| Detailed route | no violation | 0 at the slice and the ingest; 1 at the top, an M6 short at the edge of `u_slice3` (sign-off `routing`) | S10, S9, S13 |
-| SLVT share | at most 35% of cells | slice 9.9%, ingest 10.3%, top 7.0% | layout checks on D12b, D13, K25e |
-| Starting utilization | 54% in every level | slice 55.4% (D12), ingest 52.2% (D13), top 54.3% (K25) | layout checks |
-| Plain channels | at most 12 um | 6.00 to 12.00 um, 13 channels | layout checks on K25e |
-| Static IR drop | 3% in all | slice 0.62%, ingest 0.58% of their 1% shares; top 2.20% (VDD) and 2.65% (VSS) of its 2% share (sign-off `ir`) | S10, S9, S13 |
-| Flat timing across levels | targets above | setup -102.3 ps at SS, hold -21.4 ps at FF; 13 setup and 36 hold budget rows over in the four sessions | F5 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | PASS at `mju_slice` and `mju_ingest` (28 passed each, also on their clean rebuilds); FAIL at the top (23 passed) | S10, S9, S14, S15, S13 |
+| Setup at SS, routed, extracted | 0 ps | slice +1.2 ps, ingest +9.2 ps, top -57.0 ps (sign-off) | S14, S15, S16 |
+| Hold at FF, routed, extracted | 0 ps | slice +5.0 ps in function and shift, ingest +7.2 ps, top +0.05 ps (sign-off) | S14, S15, S16 |
+| Detailed route | no violation | 0 at every level (sign-off `routing` and `drc`) | S14, S15, S16 |
+| SLVT share | at most 35% of cells | slice 9.8%, ingest 10.3%, top 6.5% | layout checks on D15, D16, K27b |
+| Starting utilization | 54% in every level | slice 55.4%, ingest 52.2%, top 54.3% | layout checks on D15, D16, K27b |
+| Plain channels | at most 12 um | 6.00 to 12.00 um, 13 channels | layout checks on K27b |
+| Static IR drop | 3% in all | slice 0.62%, ingest 0.58% of their 1% shares; top 1.11% (VDD) and 1.71% (VSS) of its 2% share (sign-off `ir`) | S14, S15, S16 |
+| Flat timing across levels | targets above | setup -57.0 ps at SS, hold met at FF in both modes; 9 setup and 17 hold budget rows over in func | F6 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | PASS at `mju_slice` and `mju_ingest` (28 passed each, also on their clean rebuilds); FAIL at the top (24 passed; slack and electrical open) | S10, S9, S14, S15, S16 |
 
 ## Using the repository
 
@@ -129,16 +124,12 @@ message. Coverage and mutants run in CI from this freeze on.
 
 ## Open items
 
-- The top misses setup by 21.4 ps inside its east column, has 14 slew
-  pins, clock slew over the limit at TT on the leaf of `u_output.spare`,
-  one M6 short at the edge of `u_slice3`, and static IR drop over its 2%
-  share (S13, runs/top_route.rst).
-- Flat timing (F5) misses setup and hold across the levels. The top's
-  registers stand 130 to 320 ps earlier on the clk tree than the
-  partitions', the ingest's ring_clk port registers 80 to 96 ps from the
-  unit's mean, and partition input pins have no transition limit in the
-  top's constraints.
-- No `make signoff` from a clean checkout has reached the top. The
-  partitions rebuilt from a clean clone pass their sign-off (S14, S15),
-  and the top over them has not finished.
+- The top misses setup by 57.0 ps at SS on 199 endpoints of its merge
+  path and has 5 pins over the slew limit, with two slice inputs 4 ps over
+  their views' limit (S16, runs/top_closure.rst, section 7). The ECO's
+  clock moves that address the setup miss have not been signed off.
+- Flat timing (F6) misses the same setup path and 26 rows of the port
+  budget table; hold is met flat (doc/budgets.rst).
+- No `make signoff` from a clean checkout has reached the top, so release
+  1.0 is not made.
 - The open rows with their figures are in signoff/pending.
