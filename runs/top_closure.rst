@@ -280,3 +280,34 @@ register's inputs keep 10 ps, and otherwise puts up to three BUFx4 delay
 buffers after the leaf of the path's end register when that leaf's
 registers' outputs keep 10 ps.
 
+
+8. K27c: the ECO with clock moves
+=================================
+
+K27c is K27b's routed database through the ECO stage of ``ec28212`` (the
+threshold swaps keep their wires, and the clock moves of
+flow/mju/eco_clock.tcl come first). The stage was run in K27b's clone with
+the global route and route stamps rewritten for the changed mju.mk, whose
+new setting those stages do not read; the stamp method was first checked
+by reproducing the stored route stamp from the old mju.mk.
+
+Its repair round took 13 steps of useful skew on the routed extraction:
+``_21198_``, ``_21199_`` and ``_21201_`` clocked from their leaf's input
+(about 61 ps earlier each), and 10 leaves of ``u_output.merged`` given two
+or three BUFx4 delay buffers (about 56 to 84 ps later each). The estimate
+before the repair went from -49.1 ps to above 0. The round then repaired
+12 setup endpoints and inserted 74 hold buffers, and rerouted 646 nets on
+its third attempt (the first two stopped with DRT-1231 at scan pins).
+The extraction after it read:
+
+=========================================  ==============  ==============
+Figure                                     K27b (S16)      K27c round 1
+=========================================  ==============  ==============
+Setup at SS, TNS (ps)                      -57.0, -6,089   -34.5, -561.0
+Hold at FF (ps)                            0.0             -17.7
+Slew misses at the flow's 280 ps           11              23
+=========================================  ==============  ==============
+
+The new hold misses are scan shift paths between ``u_store.flags``
+registers and a few FIFO and merge registers, clocked from clk_free
+subtrees whose nets the round rerouted.

@@ -132,4 +132,9 @@ message. Coverage and mutants run in CI from this freeze on.
   budget table; hold is met flat (doc/budgets.rst).
 - No `make signoff` from a clean checkout has reached the top, so release
   1.0 is not made.
+- flow/scripts/eco.tcl changed after D15 and D16 (threshold swaps keep
+  their wires, `5bf5f75`). The partitions' ECO stage has not been rerun
+  with it, so their signed-off databases come from the script before that
+  change, and a rebuild from this checkout redoes their ECO and final
+  stages.
 - The open rows with their figures are in signoff/pending.
