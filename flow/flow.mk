@@ -75,6 +75,7 @@ $(1)-route: $(1)-grt
 	    NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(1)-eco: $(1)-route
+	$(if $(filter-out 1,$(ECO_FROM_ROUND)),rm -f build/$(2)/eco.sha256 build/$(2)/final.sha256)
 	env $(LATE_STAGE_SETTINGS) $(LATE_SETTINGS_$(2)) \
 	$(STAGE) $(2) eco route 5_route.odb "" "$(call LAYOUT_FILES,$(2)) $(LATE_FILES) $(ECO_FILES) constraints/$(2)_shift.sdc" \
 	    -f Makefile -f $(CURDIR)/flow/eco.mk do-eco

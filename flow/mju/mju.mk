@@ -128,6 +128,7 @@ mju-route: mju-grt
 	    NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 mju-eco: mju-route
+	$(if $(filter-out 1,$(ECO_FROM_ROUND)),rm -f build/mju/eco.sha256 build/mju/final.sha256)
 	env $(MJU_LATE) $(STAGE) mju eco route 5_route.odb "" "$(MJU_GRT) $(ECO_FILES) flow/mju/eco_clock.tcl" \
 	    -f Makefile -f $(CURDIR)/flow/eco.mk do-eco
 
