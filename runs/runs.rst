@@ -120,6 +120,7 @@ K27b   mju         grt       ``e06238d`` (code)     +20.7     0.0         +2.5  
 K27b   mju         route     ``e06238d`` (code)     -49.1     n/a         -16.6      0         0       n/a
 K27b   mju         eco       ``e06238d`` (code)     -57.0     -6,089.0    0.0        0         0       n/a
 F6     flat        eco       ``e06238d`` (code)     -57.0     -6,089.3    0.0        n/a       n/a     197,553
+K27c   mju         eco       ``ec28212`` + stamps   -29.7     n/a         +1.1       0         0       n/a
 =====  ==========  ========  =====================  ========  ==========  =========  ========  ======  ========
 
 Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of
@@ -256,7 +257,10 @@ without its comment; their route rows are the routed extraction before the
 ECO, their eco rows the ECO stage's result, and K27b's eco row is sign-off
 S16's (runs/top_closure.rst, section 7). Run F6 timed S16 flat with S14
 and S15 in K27b's clone; its hold figure is
-the worst of the FF sessions (doc/budgets.rst).
+the worst of the FF sessions (doc/budgets.rst). K27c is K27b's routed
+database through the ECO stage of ``ec28212`` in two rounds, in K27b's
+clone with its stage stamps rewritten (runs/top_closure.rst, section 8);
+its figures are the stage's own extraction after the threshold swaps.
 
 The records of the runs that decided something are runs/top_closure.rst,
 runs/top_route.rst,

@@ -300,14 +300,31 @@ before the repair went from -49.1 ps to above 0. The round then repaired
 its third attempt (the first two stopped with DRT-1231 at scan pins).
 The extraction after it read:
 
-=========================================  ==============  ==============
-Figure                                     K27b (S16)      K27c round 1
-=========================================  ==============  ==============
-Setup at SS, TNS (ps)                      -57.0, -6,089   -34.5, -561.0
-Hold at FF (ps)                            0.0             -17.7
-Slew misses at the flow's 280 ps           11              23
-=========================================  ==============  ==============
+=========================================  ==============  ==============  ==============
+Figure                                     K27b (S16)      K27c round 1    K27c round 2
+=========================================  ==============  ==============  ==============
+Setup at SS, TNS (ps)                      -57.0, -6,089   -34.5, -561.0   -29.7
+Hold at FF (ps)                            0.0             -17.7           +1.1
+Slew misses at the flow's 280 ps           11              23              25
+=========================================  ==============  ==============  ==============
 
-The new hold misses are scan shift paths between ``u_store.flags``
-registers and a few FIFO and merge registers, clocked from clk_free
-subtrees whose nets the round rerouted.
+Setup is sign-off's for K27b and the stage's own extraction for K27c,
+after the threshold swaps. The new hold misses of round 1 are scan shift
+paths between ``u_store.flags`` registers and a few FIFO and merge
+registers, clocked from clk_free subtrees whose nets the round rerouted.
+
+A second round was run with ``make -o abstracts mju-final
+ECO_FROM_ROUND=2 ECO_ROUNDS=2``. Its clock moves took no step: the worst
+path then started at ``_21199_``, already on the level above its leaf,
+whose inputs had 93.6 ps for the next level's 108.1 ps, and its end
+register's leaf, ``clkbuf_0_clk_top``, drives buffers as well as
+registers. Its repair found 98 setup endpoints and inserted 93 hold
+buffers; three of its four route attempts stopped with DRT-1231 at
+``u_store.flags`` scan pins before the fourth routed to no violation.
+The final stage then kept round 1's database, because its inputs' stamps
+had not changed (``ce287cf`` now clears them on a resumed ECO); it was
+rebuilt by hand, and a sign-off run of round 2 was started at the end of
+the session and is not part of this record. The remaining miss is the
+merge path from ``_21199_`` and the FIFO read pointers, whose leaves
+the clock moves can no longer take a whole level earlier; the slew
+misses are repeater chains whose nets the ECO rerouted after its repair.

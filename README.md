@@ -29,7 +29,9 @@ pending rows from S13 were still listed, and the rows are removed
 registers on clk_free leaves about 120 ps later than the gated output
 registers that they feed. The top's ECO stage now moves clock pins for
 such paths before it repairs (flow/mju/eco_clock.tcl) and keeps the wires
-of threshold swaps; that stage has not yet been signed off. Flat timing
+of threshold swaps; on K27b's database it reached -29.7 ps of setup and
++1.1 ps of hold in its own extraction after two rounds (K27c), which has
+not been signed off. Flat timing
 across the levels (F6 on S16) reads the same -57.0 ps setup, meets hold at
 FF in both modes, and leaves 9 setup and 17 hold rows of the port budget
 table over their budgets (doc/budgets.rst). The picture above is K27b. The
@@ -127,7 +129,8 @@ message. Coverage and mutants run in CI from this freeze on.
 - The top misses setup by 57.0 ps at SS on 199 endpoints of its merge
   path and has 5 pins over the slew limit, with two slice inputs 4 ps over
   their views' limit (S16, runs/top_closure.rst, section 7). The ECO's
-  clock moves that address the setup miss have not been signed off.
+  clock moves take the setup miss to -29.7 ps in the stage's extraction
+  (K27c, section 8), not signed off, with 25 pins over the flow's 280 ps.
 - Flat timing (F6) misses the same setup path and 26 rows of the port
   budget table; hold is met flat (doc/budgets.rst).
 - No `make signoff` from a clean checkout has reached the top, so release
