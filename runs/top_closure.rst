@@ -323,8 +323,13 @@ buffers; three of its four route attempts stopped with DRT-1231 at
 ``u_store.flags`` scan pins before the fourth routed to no violation.
 The final stage then kept round 1's database, because its inputs' stamps
 had not changed (``ce287cf`` now clears them on a resumed ECO); it was
-rebuilt by hand, and a sign-off run of round 2 was started at the end of
-the session and is not part of this record. The remaining miss is the
+rebuilt by hand. Sign-off run S17 of that database was started at the
+end of the session; its slack and electrical checks, the first to end,
+read setup -29.7 ps at SS on 17 endpoints (-96.4 ps in all, the worst
+from ``_21199_`` to the enable of ``u_output.u_merged_gate``), hold met,
+and 5 pins over the slew limit at SS with the worst at 538.5 ps
+(``place7163/A``). Its other checks had not ended when this record was
+written, so S17 has no verdict here. The remaining miss is the
 merge path from ``_21199_`` and the FIFO read pointers, whose leaves
 the clock moves can no longer take a whole level earlier; the slew
 misses are repeater chains whose nets the ECO rerouted after its repair.
