@@ -328,8 +328,14 @@ end of the session; its slack and electrical checks, the first to end,
 read setup -29.7 ps at SS on 17 endpoints (-96.4 ps in all, the worst
 from ``_21199_`` to the enable of ``u_output.u_merged_gate``), hold met,
 and 5 pins over the slew limit at SS with the worst at 538.5 ps
-(``place7163/A``). Its other checks had not ended when this record was
-written, so S17 has no verdict here. The remaining miss is the
+(``place7163/A``). Its clocks check failed: the three registers that the
+launch step moved onto the level above their leaf (``_21198_``,
+``_21199_``, ``_21201_``) see 182.1 ps of clock slew at TT against 60 ps,
+because that net drives 20 loads and the step checks only the data
+slack, not the clock slew that it gives. routing, ir and lvs passed;
+drc had not ended when this record was written, so S17 has no verdict
+here. The launch step needs a clock slew check, or a buffer of its own
+for the moved register, before it is used again. The remaining miss is the
 merge path from ``_21199_`` and the FIFO read pointers, whose leaves
 the clock moves can no longer take a whole level earlier; the slew
 misses are repeater chains whose nets the ECO rerouted after its repair.

@@ -32,7 +32,9 @@ such paths before it repairs (flow/mju/eco_clock.tcl) and keeps the wires
 of threshold swaps; on K27b's database it reached -29.7 ps of setup and
 +1.1 ps of hold in its own extraction after two rounds (K27c); the
 sign-off run of K27c (S17) had read the same -29.7 ps on 17 endpoints,
-hold met and 5 slew pins when this was written, and has no verdict yet. Flat timing
+hold met, 5 slew pins and 182 ps of clock slew on the three registers
+that the ECO moved onto a heavily loaded clock net, when this was
+written; it has no verdict yet. Flat timing
 across the levels (F6 on S16) reads the same -57.0 ps setup, meets hold at
 FF in both modes, and leaves 9 setup and 17 hold rows of the port budget
 table over their budgets (doc/budgets.rst). The picture above is K27b. The
