@@ -96,6 +96,25 @@ for {set pass 0} {$pass < 3} {incr pass} {
 balance_lines clk $clock_groups clk_ingest {clk_west clk_east}
 balance_lines ring_clk {ring_top {all {}}} ring_ingest {ring_west ring_east}
 
+# -----------------------------------------------------------------------------
+# Useful skew
+# -----------------------------------------------------------------------------
+
+# The gated output stage reads the merge's selection state, the FIFO heads
+# and the register files through up to 17 cells, and its gate and leaves sat
+# about 100 ps ahead of those launching clk_free leaves: K27b's worst paths
+# ran from _21198_ to u_output.merged and the gate's enable, -0.4 ps on this
+# stage's estimate and -57.0 ps routed (S16). The gates, leaves and register
+# file ports that end the worst paths are moved later here, towards 60 ps of
+# setup slack, which covers most of the loss from this estimate to the
+# routed extraction (K27 and K27b lost 50 to 75 ps). On K27b's tree stage
+# the loop took 6 steps (the merged, spare, presented and record gates and
+# both register files' read clocks) and left +31.2 ps. The constraints are
+# read after each step, because the port budgets count from the register
+# mean, which the moves shift.
+source $::env(MJU_ROOT)/flow/mju/useful_skew.tcl
+useful_skew_run 60.0 16 {estimate_parasitics -placement; source $::env(FLOW_SDC)}
+
 # Port budgets count from the mean register clock arrival once the tree
 # exists, so the constraints are read again
 source $::env(FLOW_SDC)

@@ -1,0 +1,347 @@
+# =============================================================================
+# useful_skew.tcl - clock moves on the worst setup paths of the top
+# =============================================================================
+
+# Sourced by the tree stage (flow/mju/cts_post.tcl), which aims the worst
+# setup path at a margin that covers the loss from the tree stage's estimate
+# to the routed extraction, and by the ECO (flow/mju/eco_clock.tcl), which
+# aims it at zero on the routed parasitics. useful_skew_run takes one step
+# at a time on the worst setup path while it misses its target:
+# * gate: the clock gate ahead of the path's end register (or the gate
+#   whose enable ends the path) gets delay buffers ahead of its clock pin,
+#   so that the gate's own enable check and its whole branch move later;
+# * capture: otherwise the leaf that clocks the path's end register gets
+#   delay buffers between it and its registers;
+# * macro: a register file that ends the path gets delay buffers ahead of
+#   the clock pin of that port.
+# Each step is taken only where every path launched from the moved clock
+# pins keeps the target (at least 10 ps) after the move, and the loop stops
+# at the first worst path that no step helps. Every register keeps its
+# clock net through buffers, so the logic is unchanged. The changed nets
+# are listed in ::useful_skew_nets for a routed caller. Hold paths that the
+# moves shorten are left to the repair that follows each caller.
+#
+# No step clocks a launching register earlier. K27c's ECO hung such
+# registers straight on the level above their leaf, and S17 found 182 ps
+# of clock slew at TT on them. With a buffer of its own beside the
+# register, fed from its leaf's input, _21198_ gained 9.1 ps on K27b's tree
+# stage where the arrivals ahead of the move gave 31.2 ps: the wire from
+# the level above to the register stays, and only the leaf's load goes.
+#   setting                       value
+set ::useful_skew_buffer          BUFx4_ASAP7_75t_L
+# Delay of one such buffer at SS driving a leaf, as the estimate for sizing
+# a step; the next timing update reads the true one
+set ::useful_skew_buffer_ps       28.0
+set ::useful_skew_buffers_max     3
+# Least slack that a move leaves on the paths launched from the moved
+# clock pins, for a target below it (ps)
+set ::useful_skew_margin_ps       10.0
+set ::useful_skew_nets            {}
+set ::useful_skew_count           0
+
+# A pin by its full name, brackets taken literally
+proc useful_skew_pin {name} {
+    set pin [sta::find_pin $name]
+    if {$pin ne "" && $pin ne "NULL"} {
+        return $pin
+    }
+    return [get_pins [string map {[ \\[ ] \\]} $name]]
+}
+
+proc useful_skew_arrival {pin} {
+    return [get_property [useful_skew_pin $pin] arrival_max_rise]
+}
+
+# The timer's name of an instance
+proc useful_skew_name {inst} {
+    return [string map {"\\" ""} [$inst getName]]
+}
+
+# The clocked instance (register or gate) behind a timer pin name, or NULL
+proc useful_skew_clocked {pin} {
+    set block [ord::get_db_block]
+    set cut [string last "/" $pin]
+    if {$cut <= 0} {
+        return NULL
+    }
+    set name [string range $pin 0 [expr {$cut - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"
+        || [[$inst findITerm CLK] getNet] eq "NULL"} {
+        return NULL
+    }
+    return $inst
+}
+
+proc useful_skew_is_gate {inst} {
+    return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# The buffer that drives a net, or an empty string
+proc useful_skew_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                return $inst
+            }
+        }
+    }
+    return ""
+}
+
+# Worst setup slack over an instance's pins of one direction, clock pin aside
+proc useful_skew_slack {inst input} {
+    set worst 1e9
+    set name [useful_skew_name $inst]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"
+            || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {$input ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+            set pin [useful_skew_pin $name/[[$iterm getMTerm] getName]]
+            if {$pin eq ""} {
+                error "useful skew: the timer has no pin $name/[[$iterm getMTerm] getName]"
+            }
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack] && $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+# Clock gate ahead of a register's clock pin through buffers, or ""
+proc useful_skew_gate_of {inst} {
+    if {[useful_skew_is_gate $inst]} {
+        return $inst
+    }
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[useful_skew_is_gate $driver]} {
+            return $driver
+        }
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Clocked instances behind a clock net, through buffers
+proc useful_skew_branch {net} {
+    set found {}
+    set front [list $net]
+    while {[llength $front]} {
+        set next {}
+        foreach current $front {
+            if {$current eq "NULL"} {
+                continue
+            }
+            foreach iterm [$current getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set load [$iterm getInst]
+                if {[string match BUF* [[$load getMaster] getName]]} {
+                    lappend next [[$load findITerm Y] getNet]
+                } elseif {[$load findITerm CLK] ne "NULL"} {
+                    lappend found $load
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+
+# A chain of count delay buffers from a net, placed at a point; returns the
+# chain's output net
+proc useful_skew_chain {from count x y} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::useful_skew_buffer]
+    set driven $from
+    for {set index 0} {$index < $count} {incr index} {
+        # Names stay unique over sessions: the ECO's rounds follow the tree
+        # stage's moves in the same database
+        while {[$block findInst useful_skew_[incr ::useful_skew_count]] ne "NULL"
+               || [$block findNet useful_skew_net_$::useful_skew_count] ne "NULL"} {
+        }
+        set id     $::useful_skew_count
+        set buffer [odb::dbInst_create $block $master useful_skew_$id]
+        set net    [odb::dbNet_create $block useful_skew_net_$id]
+        $net setSigType CLOCK
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $driven
+        [$buffer findITerm Y] connect $net
+        lappend ::useful_skew_nets $net
+        set driven $net
+    }
+    return $driven
+}
+
+# Gate step
+proc useful_skew_gate {inst worst_slack target} {
+    set gate [useful_skew_gate_of $inst]
+    if {$gate eq ""} {
+        return 0
+    }
+    # A step of at most the buffer limit; the loop takes another if needed
+    set count [expr {min($::useful_skew_buffers_max,
+                         max(1, int(ceil(($target - $worst_slack) / $::useful_skew_buffer_ps))))}]
+    set delay [expr {$count * $::useful_skew_buffer_ps}]
+    set outputs 1e9
+    foreach register [useful_skew_branch [[$gate findITerm GCLK] getNet]] {
+        set outputs [expr {min($outputs, [useful_skew_slack $register 0])}]
+    }
+    if {$outputs - $delay < max($target, $::useful_skew_margin_ps)} {
+        utl::info FLW 990 [format "useful skew: gate %s stays, its registers' outputs have %.1f ps for %.1f ps" \
+            [useful_skew_name $gate] $outputs $delay]
+        return 0
+    }
+    set clock_iterm [$gate findITerm CLK]
+    set clock_net [$clock_iterm getNet]
+    lassign [$gate getLocation] x y
+    set delayed [useful_skew_chain $clock_net $count $x $y]
+    $clock_iterm disconnect
+    $clock_iterm connect $delayed
+    lappend ::useful_skew_nets $clock_net
+    utl::info FLW 993 [format "useful skew: %d %s ahead of gate %s, about %.0f ps later (worst path %.1f ps, outputs %.1f ps)" \
+        $count $::useful_skew_buffer [useful_skew_name $gate] $delay $worst_slack $outputs]
+    return 1
+}
+
+# Capture step
+proc useful_skew_capture {inst worst_slack target} {
+    set leaf_net [[$inst findITerm CLK] getNet]
+    set leaf [useful_skew_driver $leaf_net]
+    if {$leaf eq ""} {
+        return 0
+    }
+    # A step of at most the buffer limit; the loop takes another if needed
+    set count [expr {min($::useful_skew_buffers_max,
+                         max(1, int(ceil(($target - $worst_slack) / $::useful_skew_buffer_ps))))}]
+    set delay [expr {$count * $::useful_skew_buffer_ps}]
+    set outputs 1e9
+    set loads {}
+    foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {[$load findITerm CLK] eq "NULL" || [useful_skew_is_gate $load]} {
+            utl::info FLW 990 "useful skew: leaf [useful_skew_name $leaf] also clocks [useful_skew_name $load]"
+            return 0
+        }
+        set outputs [expr {min($outputs, [useful_skew_slack $load 0])}]
+        lappend loads $iterm
+    }
+    if {$outputs - $delay < max($target, $::useful_skew_margin_ps)} {
+        utl::info FLW 990 [format "useful skew: leaf %s stays, its registers' outputs have %.1f ps for %.1f ps" \
+            [useful_skew_name $leaf] $outputs $delay]
+        return 0
+    }
+    lassign [$leaf getLocation] x y
+    set delayed [useful_skew_chain $leaf_net $count $x $y]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $delayed
+    }
+    lappend ::useful_skew_nets $leaf_net
+    utl::info FLW 994 [format "useful skew: %d %s after leaf %s, about %.0f ps later for %d registers (worst path %.1f ps, outputs %.1f ps)" \
+        $count $::useful_skew_buffer [useful_skew_name $leaf] $delay [llength $loads] $worst_slack $outputs]
+    return 1
+}
+
+# Macro step: delay buffers ahead of the clock pin of the macro that ends
+# the path
+proc useful_skew_macro {pin_name worst_slack target} {
+    set cut [string last "/" $pin_name]
+    set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+        return 0
+    }
+    # The register files' read port (raddr_in, ren_in) is clocked by rclk
+    # and their write port by wclk
+    set clock_iterm ""
+    set pin [string range $pin_name [expr {$cut + 1}] end]
+    foreach {pattern clock} {r* rclk w* wclk} {
+        if {[string match $pattern $pin]} {
+            set clock_iterm [$inst findITerm $clock]
+            break
+        }
+    }
+    if {$clock_iterm eq "" || $clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+        utl::info FLW 990 "useful skew: no clock pin found for $pin_name"
+        return 0
+    }
+    set count [expr {min($::useful_skew_buffers_max,
+                         max(1, int(ceil(($target - $worst_slack) / $::useful_skew_buffer_ps))))}]
+    set delay [expr {$count * $::useful_skew_buffer_ps}]
+    set outputs [useful_skew_slack $inst 0]
+    if {$outputs - $delay < max($target, $::useful_skew_margin_ps)} {
+        utl::info FLW 990 [format "useful skew: %s stays, the macro's outputs have %.1f ps for %.1f ps" \
+            [$clock_iterm getName] $outputs $delay]
+        return 0
+    }
+    set clock_net [$clock_iterm getNet]
+    set driver [useful_skew_driver $clock_net]
+    if {$driver eq ""} {
+        return 0
+    }
+    lassign [$driver getLocation] x y
+    set delayed [useful_skew_chain $clock_net $count $x $y]
+    $clock_iterm disconnect
+    $clock_iterm connect $delayed
+    lappend ::useful_skew_nets $clock_net
+    utl::info FLW 995 [format "useful skew: %d %s ahead of %s, about %.0f ps later (worst path %.1f ps, outputs %.1f ps)" \
+        $count $::useful_skew_buffer [$clock_iterm getName] $delay $worst_slack $outputs]
+    return 1
+}
+
+# Steps on the worst setup path until it meets target (ps) or no step helps.
+# update is the command that brings the parasitics up to date after a step.
+proc useful_skew_run {target steps_max update} {
+    set steps 0
+    while {$steps < $steps_max} {
+        set worst [lindex [find_timing_paths -path_delay max -sort_by_slack \
+                               -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$worst eq "" || [get_property $worst slack] >= $target} {
+            break
+        }
+        # A path object lasts only until the netlist changes
+        set worst_slack [get_property $worst slack]
+        set end_name [get_full_name [get_property $worst endpoint]]
+        set end   [useful_skew_clocked $end_name]
+        if {$end ne "NULL" && [useful_skew_gate $end $worst_slack $target]} {
+        } elseif {$end ne "NULL" && ![useful_skew_is_gate $end]
+                  && [useful_skew_capture $end $worst_slack $target]} {
+        } elseif {$end eq "NULL" && [useful_skew_macro $end_name $worst_slack $target]} {
+        } else {
+            break
+        }
+        incr steps
+        eval $update
+    }
+    set worst [lindex [find_timing_paths -path_delay max -sort_by_slack \
+                           -group_path_count 1 -endpoint_path_count 1] 0]
+    utl::info FLW 992 [format "useful skew: %d steps towards %.1f ps, worst setup path now %.1f ps" \
+        $steps $target [get_property $worst slack]]
+    return $steps
+}
