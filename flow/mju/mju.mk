@@ -68,21 +68,23 @@ PARTITION_GDS = $(foreach level,mju_ingest mju_slice,$(call RESULTS,$(level))/6_
 # the slice columns (x = 240 to 300 um). The kit's register files come
 # without a layout. The top's ECO repair was left out (eco.mk) while its
 # detailed route did not converge; K25 routes to one violation, so the
-# stage repairs the top as it does the partitions. Its far loads get no
-# buffer of their own: halfway from the driver lies over a partition for
-# most nets in the channels, and K25's 381 such buffers held the stage's
-# incremental global route in maze routing for over 35 minutes.
-# repair_design takes those loads instead. The top repairs in one round:
-# each round reroutes it for about 40 minutes, and K25's second round
-# stopped in repair_timing (RSZ-0074, a net whose global route reached one
-# of its two pins). The threshold swaps follow that round. The repairs
+# stage repairs the top as it does the partitions. The top repairs in two
+# rounds: each round reroutes it for about 40 minutes, and after the first
+# round's reroute the repeater chains in the channels came back with
+# RC-bound slews (S17: 538 ps at SS and 443 ps at FF on a BUFx2 driving
+# 113 um, place7163/A) that only the next round sees. Far loads get a
+# buffer of their own halfway from the driver only above 250 ps on the
+# routed extraction, 30 ps under the flow's limit: at the kit's 320 ps a
+# trial on K25 gave 381 such buffers, which held the stage's incremental
+# global route in maze routing for over 35 minutes, and S16 and S17 found 5
+# pins over 320 ps. The threshold swaps follow each round. The repairs
 # from global route on keep slew under 280 ps (constraints), 40 ps under
 # the kit's limit, because S13 found 14 routed pins over it.
 MJU_LATE = ECO_REPAIR_mju=1 \
            ECO_CLOCK_TCL=$(CURDIR)/flow/mju/eco_clock.tcl \
            FLOW_SLEW_LIMIT=280 \
-           ECO_SLEW_LIMIT=100000 \
-           ECO_ROUNDS=1 \
+           ECO_SLEW_LIMIT=250 \
+           ECO_ROUNDS=2 \
            GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose' \
            FASTROUTE_TCL=$(CURDIR)/flow/mju/fastroute.tcl \
            PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/mju/global_route_pre.tcl \
