@@ -96,6 +96,21 @@ for {set pass 0} {$pass < 3} {incr pass} {
 balance_lines clk $clock_groups clk_ingest {clk_west clk_east}
 balance_lines ring_clk {ring_top {all {}}} ring_ingest {ring_west ring_east}
 
+# Port budgets count from the mean register clock arrival once the tree
+# exists, so the constraints are read again
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_partition_balance clk
+report_partition_balance ring_clk
+report_register_file_clocks clk
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+repair_timing_helper
+estimate_parasitics -placement
+
 # -----------------------------------------------------------------------------
 # Useful skew
 # -----------------------------------------------------------------------------
@@ -111,22 +126,14 @@ balance_lines ring_clk {ring_top {all {}}} ring_ingest {ring_west ring_east}
 # the loop took 6 steps (the merged, spare, presented and record gates and
 # both register files' read clocks) and left +31.2 ps. The constraints are
 # read after each step, because the port budgets count from the register
-# mean, which the moves shift.
+# mean, which the moves shift. The moves follow the first repair, since
+# before it the worst path is one that no clock move helps (-514.8 ps on
+# K28's first tree stage, where the loop took no step), and a second repair
+# mends the hold paths that they shorten.
 source $::env(MJU_ROOT)/flow/mju/useful_skew.tcl
 useful_skew_run 60.0 16 {estimate_parasitics -placement; source $::env(FLOW_SDC)}
-
-# Port budgets count from the mean register clock arrival once the tree
-# exists, so the constraints are read again
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
-report_partition_balance clk
-report_partition_balance ring_clk
-report_register_file_clocks clk
-
-# -----------------------------------------------------------------------------
-# Repair
-# -----------------------------------------------------------------------------
-
 repair_timing_helper
 detailed_placement
 check_placement -verbose
