@@ -245,12 +245,6 @@ proc useful_skew_capture {inst worst_slack target} {
             continue
         }
         set load [$iterm getInst]
-        # The tree builder's dummy loads balance a leaf's capacitance and
-        # drive nothing, so they move with the registers
-        if {[string match clkload* [$load getName]]} {
-            lappend loads $iterm
-            continue
-        }
         if {[$load findITerm CLK] eq "NULL" || [useful_skew_is_gate $load]} {
             utl::info FLW 990 "useful skew: leaf [useful_skew_name $leaf] also clocks [useful_skew_name $load]"
             return 0

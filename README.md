@@ -93,7 +93,7 @@ Other entry points:
 | `make scan-shift-slice`, `make scan-shift-ingest`, `make scan-shift-top` | gate-level flush of every scan chain of a placed level |
 | `make slice-final`, `make ingest-final` | a partition through clock tree, global and detailed route, the ECO stage (extraction, repair rounds and threshold swaps, flow/eco.mk), fill, final report and GDS |
 | `make slice-eco ECO_FROM_ROUND=n` (also `mju-eco`) | the ECO stage resumed at round n from the database and extraction that round n-1 left, then its threshold swaps (flow/eco.mk); the stage and the final stage after it run again even though their inputs are unchanged |
-| `make mju-final`, `make mju-gds` | the top over the partitions' views (`ABSTRACT_SOURCE` sets the partition stage they come from), with two ECO repair rounds and useful skew at the tree stage and in the ECO (flow/mju/mju.mk, flow/mju/useful_skew.tcl), and its layout merged with theirs |
+| `make mju-final`, `make mju-gds` | the top over the partitions' views (`ABSTRACT_SOURCE` sets the partition stage they come from), with one ECO repair round and useful skew at the tree stage and in the ECO (flow/mju/mju.mk, flow/mju/useful_skew.tcl), and its layout merged with theirs |
 | `make abstract-views` | each partition's LEF and its Liberty view for each corner, one OpenROAD session a corner |
 | `make signoff` | every level to GDS, the whole `signoff run` of each and the project's own checks (scripts/signoff.sh), for hours, outside CI |
 | `make flat-timing`, `make flat-budgets`, `make layout-checks` | flat timing of the assembled unit, the per-port budget table, utilization, SLVT share and channels |
