@@ -122,9 +122,12 @@ estimate_parasitics -placement
 # stage's estimate and -57.0 ps routed (S16). The gates, leaves and register
 # file ports that end the worst paths are moved later here, towards 60 ps of
 # setup slack, which covers most of the loss from this estimate to the
-# routed extraction (K27 and K27b lost 50 to 75 ps). On K27b's tree stage
-# the loop took 6 steps (the merged, spare, presented and record gates and
-# both register files' read clocks) and left +31.2 ps. The constraints are
+# routed extraction (K27 and K27b lost 50 to 75 ps). Registers on port
+# paths stay within 30 ps of the register mean (flow/mju/useful_skew.tcl).
+# On K27b's tree stage the loop took 7 steps (the merged, spare and record
+# gates, both register files' read clocks and one free leaf) and left
+# +11.5 ps at the enable of the presented gate, whose output registers
+# drive the pair ports. The constraints are
 # read after each step, because the port budgets count from the register
 # mean, which the moves shift. The moves follow the first repair, since
 # before it the worst path is one that no clock move helps (-514.8 ps on

@@ -72,21 +72,20 @@ PARTITION_GDS = $(foreach level,mju_ingest mju_slice,$(call RESULTS,$(level))/6_
 # round. Each round reroutes about 1,700 nets of the top; K28's first round
 # took setup from -32.6 to -1.2 ps and routed to no violation, and its
 # second took it back to -32.1 ps and left 10 route violations, as K25's
-# second round had stopped in repair_timing (RSZ-0074). Far loads get a
-# buffer of their own halfway from the driver above 250 ps on the routed
-# extraction, 30 ps under the flow's limit (83 buffers in K28's round, which
-# left 29 pins over 280 ps against 104 before it); at the kit's 320 ps a
-# trial on K25 gave 381 such buffers, which held the stage's incremental
-# global route in maze routing for over 35 minutes, and without them S16
-# and S17 found 5 pins over 320 ps, RC-bound repeater nets in the channels
-# (S17: 538 ps at SS and 443 ps at FF on a BUFx2 driving 113 um,
-# place7163/A). The threshold swaps follow the round. The repairs
+# second round had stopped in repair_timing (RSZ-0074). Far loads get no
+# buffer of their own halfway from the driver: in K28's round 83 such
+# buffers at 250 ps came back from the reroute with up to 671 ps at their
+# own inputs (23 pins over 320 ps at SS in S20, against 5 in S16 without
+# them), and at the kit's 320 ps a trial on K25 gave 381 of them, which
+# held the stage's incremental global route in maze routing for over 35
+# minutes. repair_design takes those loads instead. The threshold swaps
+# follow the round. The repairs
 # from global route on keep slew under 280 ps (constraints), 40 ps under
 # the kit's limit, because S13 found 14 routed pins over it.
 MJU_LATE = ECO_REPAIR_mju=1 \
            ECO_CLOCK_TCL=$(CURDIR)/flow/mju/eco_clock.tcl \
            FLOW_SLEW_LIMIT=280 \
-           ECO_SLEW_LIMIT=250 \
+           ECO_SLEW_LIMIT=100000 \
            ECO_ROUNDS=1 \
            GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose' \
            FASTROUTE_TCL=$(CURDIR)/flow/mju/fastroute.tcl \

@@ -15,8 +15,9 @@
 # * macro: a register file that ends the path gets delay buffers ahead of
 #   the clock pin of that port.
 # Each step is taken only where every path launched from the moved clock
-# pins keeps the target (at least 10 ps) after the move, and the loop stops
-# at the first worst path that no step helps. Every register keeps its
+# pins keeps the target (at least 10 ps) after the move. Each step goes to
+# the worst of the 20 worst endpoints that a step helps, and the loop stops
+# when none of them is helped. Every register keeps its
 # clock net through buffers, so the logic is unchanged. The changed nets
 # are listed in ::useful_skew_nets for a routed caller. Hold paths that the
 # moves shorten are left to the repair that follows each caller.
@@ -36,6 +37,16 @@ set ::useful_skew_buffers_max     3
 # Least slack that a move leaves on the paths launched from the moved
 # clock pins, for a target below it (ps)
 set ::useful_skew_margin_ps       10.0
+# Registers on paths from or to the top's ports are held near the clock's
+# register mean, which sign-off's port skew check bounds at 44.45 ps (5% of
+# the period): a move may take none of them more than this far after the
+# mean at any corner. K28's tree stage delayed u_output.u_presented_gate by
+# 56 ps, and S20's first checks read its output registers 62.2 ps after the
+# mean at SS.
+set ::useful_skew_port_limit_ps   30.0
+set ::useful_skew_ports           {}
+# Worst endpoints tried for a step each time, before the loop gives up
+set ::useful_skew_candidates      20
 set ::useful_skew_nets            {}
 set ::useful_skew_count           0
 
@@ -170,6 +181,70 @@ proc useful_skew_branch {net} {
     return $found
 }
 
+# Timer names of the registers that launch to or capture from the top's
+# ports in this session's mode, from the timing paths themselves, so that
+# constant and disabled paths (scan_en in function mode) count for nothing
+proc useful_skew_port_registers {} {
+    set found {}
+    foreach {from to} [list [all_inputs -no_clocks] {} {} [all_outputs]] {
+        set arguments [list -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+        if {$from ne ""} {
+            lappend arguments -from $from
+        } else {
+            lappend arguments -to $to
+        }
+        foreach path [find_timing_paths {*}$arguments] {
+            foreach point {startpoint endpoint} {
+                set pin [get_property $path $point]
+                if {[$pin is_top_level_port]} {
+                    continue
+                }
+                dict set found [get_full_name [$pin instance]] 1
+            }
+        }
+    }
+    return $found
+}
+
+# The latest arrival of the given registers after the clock's register mean,
+# over the corners (ps); -1e9 for none of them on the list of port registers
+proc useful_skew_port_offset {registers} {
+    set names {}
+    foreach register $registers {
+        set name [useful_skew_name $register]
+        if {[dict exists $::useful_skew_ports $name]} {
+            dict set names $name 1
+        }
+    }
+    if {![dict size $names]} {
+        return -1e9
+    }
+    lassign [::clock_arrival::measure clk] clock pins means
+    set worst -1e9
+    dict for {pin corners} $pins {
+        if {![dict exists $names [get_full_name [$pin instance]]]} {
+            continue
+        }
+        dict for {corner time} $corners {
+            set worst [expr {max($worst, ($time - [dict get $means $corner]) * 1e12)}]
+        }
+    }
+    return $worst
+}
+
+# Delay buffers that a move may take before its port registers pass the
+# limit
+proc useful_skew_port_room {registers count what} {
+    set offset [useful_skew_port_offset $registers]
+    set room [expr {int(floor(($::useful_skew_port_limit_ps - $offset) / $::useful_skew_buffer_ps))}]
+    if {$room < $count} {
+        utl::info FLW 990 [format "useful skew: %s holds port registers %.1f ps after the mean, room for %d of %d buffers" \
+            $what $offset [expr {max(0, $room)}] $count]
+        return [expr {max(0, $room)}]
+    }
+    return $count
+}
+
 # A chain of count delay buffers from a net, placed at a point; returns the
 # chain's output net
 proc useful_skew_chain {from count x y} {
@@ -205,9 +280,14 @@ proc useful_skew_gate {inst worst_slack target} {
     # A step of at most the buffer limit; the loop takes another if needed
     set count [expr {min($::useful_skew_buffers_max,
                          max(1, int(ceil(($target - $worst_slack) / $::useful_skew_buffer_ps))))}]
+    set branch [useful_skew_branch [[$gate findITerm GCLK] getNet]]
+    set count [useful_skew_port_room $branch $count "gate [useful_skew_name $gate]"]
+    if {$count == 0} {
+        return 0
+    }
     set delay [expr {$count * $::useful_skew_buffer_ps}]
     set outputs 1e9
-    foreach register [useful_skew_branch [[$gate findITerm GCLK] getNet]] {
+    foreach register $branch {
         set outputs [expr {min($outputs, [useful_skew_slack $register 0])}]
     }
     if {$outputs - $delay < max($target, $::useful_skew_margin_ps)} {
@@ -252,6 +332,12 @@ proc useful_skew_capture {inst worst_slack target} {
         set outputs [expr {min($outputs, [useful_skew_slack $load 0])}]
         lappend loads $iterm
     }
+    set registers [lmap iterm $loads {$iterm getInst}]
+    set count [useful_skew_port_room $registers $count "leaf [useful_skew_name $leaf]"]
+    if {$count == 0} {
+        return 0
+    }
+    set delay [expr {$count * $::useful_skew_buffer_ps}]
     if {$outputs - $delay < max($target, $::useful_skew_margin_ps)} {
         utl::info FLW 990 [format "useful skew: leaf %s stays, its registers' outputs have %.1f ps for %.1f ps" \
             [useful_skew_name $leaf] $outputs $delay]
@@ -318,22 +404,37 @@ proc useful_skew_macro {pin_name worst_slack target} {
 # Steps on the worst setup path until it meets target (ps) or no step helps.
 # update is the command that brings the parasitics up to date after a step.
 proc useful_skew_run {target steps_max update} {
+    set ::useful_skew_ports [useful_skew_port_registers]
+    utl::info FLW 996 "useful skew: [dict size $::useful_skew_ports] port registers held near the mean"
     set steps 0
     while {$steps < $steps_max} {
-        set worst [lindex [find_timing_paths -path_delay max -sort_by_slack \
-                               -group_path_count 1 -endpoint_path_count 1] 0]
-        if {$worst eq "" || [get_property $worst slack] >= $target} {
+        # The worst endpoints in turn, until one of them takes a step; the
+        # paths are read again after each step, since a path object lasts
+        # only until the netlist changes
+        set moved 0
+        set paths [find_timing_paths -path_delay max -sort_by_slack \
+                       -group_path_count $::useful_skew_candidates -endpoint_path_count 1]
+        set cases {}
+        foreach path $paths {
+            if {[get_property $path slack] >= $target} {
+                break
+            }
+            lappend cases [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+        }
+        foreach case $cases {
+            lassign $case worst_slack end_name
+            set end [useful_skew_clocked $end_name]
+            if {$end ne "NULL" && [useful_skew_gate $end $worst_slack $target]} {
+            } elseif {$end ne "NULL" && ![useful_skew_is_gate $end]
+                      && [useful_skew_capture $end $worst_slack $target]} {
+            } elseif {$end eq "NULL" && [useful_skew_macro $end_name $worst_slack $target]} {
+            } else {
+                continue
+            }
+            set moved 1
             break
         }
-        # A path object lasts only until the netlist changes
-        set worst_slack [get_property $worst slack]
-        set end_name [get_full_name [get_property $worst endpoint]]
-        set end   [useful_skew_clocked $end_name]
-        if {$end ne "NULL" && [useful_skew_gate $end $worst_slack $target]} {
-        } elseif {$end ne "NULL" && ![useful_skew_is_gate $end]
-                  && [useful_skew_capture $end $worst_slack $target]} {
-        } elseif {$end eq "NULL" && [useful_skew_macro $end_name $worst_slack $target]} {
-        } else {
+        if {!$moved} {
             break
         }
         incr steps
