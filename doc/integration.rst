@@ -326,7 +326,17 @@ The budget table compares the budget that each partition's own SDC gives a
 port with the figure seen at that port in the flat design. Setup budgets are
 judged in the func session at SS and hold budgets in the func session at FF.
 Both figures count from the mean clock arrival at the registers of the
-partition that owns the port, as the budgets do.
+partition that owns the port, as the budgets do. Each level's port delays
+refer to one register near its mean arrival (``at_mean_arrival``), and the
+timer derates that register's clock arrival like any other: late where it
+launches (input delays at setup, output delays at hold) and early where it
+captures. The mean is therefore taken on the same side, the mean of the
+partition's late arrivals for inputs at setup and outputs at hold and of
+its early arrivals otherwise. A midway mean put the 5% derate of a clock
+latency of about 700 ps on one side of the boundary only: run F6 read the
+ingest's stream inputs about 35 ps late at SS and 21 ps early at FF against
+their budgets for that reason alone. The port skew of section 9.3 keeps the
+midway mean.
 
 ==========  ==========================================================  ============
 Port        Flat figure                                                 Met when

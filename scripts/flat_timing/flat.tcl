@@ -509,12 +509,31 @@ proc owner {name} {
     return mju
 }
 
+# The budgets themselves count from one register's arrival as this
+# session's timer derates it: at_mean_arrival gives each level's port delays
+# a reference pin near its register mean, whose late arrival launches the
+# input delays and whose early arrival captures the output delays at setup,
+# and the other way round at hold. The budget figures therefore take the
+# partition's mean of the same side (late_latency, early_latency): midway
+# means put the 5% derate of a 700 ps latency, about 35 ps at SS, on one
+# side of a boundary only (F6 read the ingest's stream inputs 35 ps late at
+# SS and 21 ps early at FF against their budgets for that reason alone).
 set latency {}
+set late_latency {}
+set early_latency {}
 if {$clocks eq "propagated"} {
     dict for {clock pins} [::clock_arrival::latencies {fakeram_256x128 fakeregfile_128x64}] {
         dict for {pin corners} $pins {
             set time [sta::time_sta_ui [lindex [dict values $corners] 0]]
-            dict set latency $clock [get_full_name [$pin instance]] $time
+            set register [get_full_name [$pin instance]]
+            dict set latency $clock $register $time
+            foreach {name property} {late_latency arrival_max_rise early_latency arrival_min_rise} {
+                set value [get_property $pin $property]
+                if {![string is double -strict $value]} {
+                    error "flat timing: no $property at [get_full_name $pin]"
+                }
+                dict set $name $clock $register $value
+            }
         }
     }
 }
@@ -526,21 +545,33 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# mean(clock,level) for every partition instance and for the whole unit
-dict for {clock registers} $latency {
-    set mean($clock,unit) [mean [dict values $registers]]
-    set grouped {}
-    dict for {register time} $registers {
-        dict lappend grouped [owner $register] $time
-    }
-    dict for {level times} $grouped {
-        set mean($clock,$level) [mean $times]
+# mean(clock,level) for every partition instance and for the whole unit,
+# midway; late_mean and early_mean likewise from the derated arrivals
+foreach {table source} {mean latency late_mean late_latency early_mean early_latency} {
+    dict for {clock registers} [set $source] {
+        set ${table}($clock,unit) [mean [dict values $registers]]
+        set grouped {}
+        dict for {register time} $registers {
+            dict lappend grouped [owner $register] $time
+        }
+        dict for {level times} $grouped {
+            set ${table}($clock,$level) [mean $times]
+        }
     }
 }
-proc mean_arrival {clock level} {
-    global mean
-    if {[info exists mean($clock,$level)]} {
-        return $mean($clock,$level)
+foreach key [lsort [array names mean]] {
+    puts [format "clock arrival mean %s: midway %.1f ps, late %.1f ps, early %.1f ps" $key \
+              $mean($key) [expr {[info exists late_mean($key)] ? $late_mean($key) : 0.0}] \
+              [expr {[info exists early_mean($key)] ? $early_mean($key) : 0.0}]]
+    if {[info exists late_mean($key)]
+        && ($late_mean($key) < $mean($key) - 1.0 || $early_mean($key) > $mean($key) + 1.0)} {
+        error "flat timing: derated means of $key do not bracket the midway mean"
+    }
+}
+proc mean_arrival {clock level {table mean}} {
+    upvar #0 $table means
+    if {[info exists means($clock,$level)]} {
+        return $means($clock,$level)
     }
     return 0.0
 }
@@ -751,7 +782,10 @@ dict for {instance level} $instances {
         }
         foreach budget $budgets {
             lassign $budget clock value
-            set latency_mean [mean_arrival $clock $instance]
+            # The reference's side: late for launches (inputs at setup,
+            # outputs at hold), early for captures
+            set launch_side [expr {($direction eq "input") == ($side eq "max")}]
+            set latency_mean [mean_arrival $clock $instance [expr {$launch_side ? "late_mean" : "early_mean"}]]
             set flat ""
             set far ""
             foreach entry $figure($instance,$direction,$port) {
