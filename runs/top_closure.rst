@@ -339,3 +339,71 @@ for the moved register, before it is used again. The remaining miss is the
 merge path from ``_21199_`` and the FIFO read pointers, whose leaves
 the clock moves can no longer take a whole level earlier; the slew
 misses are repeater chains whose nets the ECO rerouted after its repair.
+
+S17 ended without a verdict: its drc check had not finished when the
+session that started it ended, and no later run was made on K27c.
+
+
+9. Useful skew at the tree stage: K28
+=====================================
+
+K27b's failing paths were set up at the tree stage: the gated output stage
+(``u_output.merged``, its gate's enable, the register files' read
+addresses) is clocked about 100 ps before the clk_free leaves that launch
+into it, and the tree stage's estimate already read them at -0.4 ps
+(K27b's 4_cts database, ``-layer M5`` clock wires). The tree stage
+therefore now moves the clocks that end its worst paths
+(flow/mju/useful_skew.tcl, ``375ec31``, ``475e978``): delay buffers ahead
+of a clock gate's clock pin (its enable check and its branch move later
+together), after a leaf, or ahead of a register file's read clock, each
+only where every path launched from the moved pins keeps the target,
+towards +60 ps. The ECO takes the same steps towards 0 ps. A launch step
+(a buffer of its own for the launching register, fed from its leaf's
+input) was tried on K27b's tree stage and gained 9.1 ps where the arrivals
+ahead of the move promised 31.2 ps, since the wire from the level above
+stays; it is not used.
+
+K28 is the top built from synthesis in a clone of ``475e978`` over the
+views of D15 and D16, with two ECO rounds and halfway buffers for far
+loads above 250 ps (``c782256``).
+
+=========================================  ==============  ==============
+Figure                                     K27b            K28
+=========================================  ==============  ==============
+Tree stage: setup, hold (ps)               -0.4, +0.7      +31.1, +4.3
+Global route: setup, hold (ps)             +20.7, +2.5     +30.8, +5.1
+Global route overflow                      0               0
+Detailed route time (8 threads for K28)    3,397 s         1,672 s
+Routed: setup, hold (ps)                   -49.1, -16.6    -32.6, -7.7
+Routed slew misses at the flow's 280 ps    n/a             104
+ECO round 1: setup, hold, slew misses      -61.8, +4.4     -1.2, +3.1, 29
+ECO round 2: setup, hold, slew misses      n/a             -32.1, +1.3, 23
+=========================================  ==============  ==============
+
+The tree stage's loop took six steps: the gates of ``u_output.merged``
+(three buffers, about 84 ps), ``u_output.spare``, ``u_output.presented``
+and ``u_store.record`` (two each) and the read clocks of both register
+files (two each). The ECO's first round moved the merged gate by one more
+buffer, then stopped at a leaf that also drives a dummy load of the tree
+builder. Its second round rerouted 1,673 nets, lost 31 ps of setup and
+left 10 route violations after 64 router iterations, so the top ECO went
+back to one round (``1949b53``). K28r1 is K28's first round resumed with
+no further round (``ECO_FROM_ROUND=2 ECO_ROUNDS=1``, run with the stage's
+own commands in K28's clone, since a make there would have redone the
+stages over the slice views of D17 written in the meantime), then its
+threshold swaps, which took two registers to SLVT for +0.6 ps setup and
++3.1 ps hold in the stage's extraction, and the final stage.
+
+Sign-off run S20 of K28r1 ran only its slack, electrical and clocks checks
+(``--only``), so it gives no verdict:
+
+* slack passed: setup +0.58 ps at SS, hold +3.1 ps at FF;
+* electrical: 23 pins over 320 ps at SS, the worst at the inputs of the
+  ECO's own halfway buffers (``eco1_load_289284/A``, 671.4 ps at SS and
+  544.3 ps at FF), which the reroute brought back RC-bound. The top ECO
+  no longer places them (``5ad50d8``);
+* clocks: port skew 62.2 ps at SS and 46.9 ps at TT against 44.45 ps at
+  ``u_output.presented[192]``, 136 of 264 port registers over at SS. The
+  presented gate's move had put the registers that drive the pair ports
+  56 ps after the mean. The useful skew now holds every register on a port
+  path within 30 ps of the register mean (``5ad50d8``).

@@ -10,5 +10,6 @@
 # so the timer sees them without wire delay until the ECO reroutes them;
 # the repair that follows mends the hold paths that the moves shorten.
 source $::env(MJU_ROOT)/flow/mju/useful_skew.tcl
+set ::useful_skew_keep_hold 1
 useful_skew_run 0.0 16 {}
 lappend ::eco_extra_nets {*}$::useful_skew_nets

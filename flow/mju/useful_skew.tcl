@@ -47,6 +47,12 @@ set ::useful_skew_port_limit_ps   30.0
 set ::useful_skew_ports           {}
 # Worst endpoints tried for a step each time, before the loop gives up
 set ::useful_skew_candidates      20
+# A move may take hold slack from the moved registers' inputs only where
+# this is on (the ECO, whose hold repair is limited to 5% new buffers): K29's
+# ECO delayed the merged gate by two more buffers, and its hold repair
+# stopped at that limit with 1,394 buffers. The tree stage repairs hold
+# after its moves.
+set ::useful_skew_keep_hold       0
 set ::useful_skew_nets            {}
 set ::useful_skew_count           0
 
@@ -104,8 +110,9 @@ proc useful_skew_driver {net} {
     return ""
 }
 
-# Worst setup slack over an instance's pins of one direction, clock pin aside
-proc useful_skew_slack {inst input} {
+# Worst setup (or hold) slack over an instance's pins of one direction,
+# clock pin aside
+proc useful_skew_slack {inst input {property slack_max}} {
     set worst 1e9
     set name [useful_skew_name $inst]
     foreach iterm [$inst getITerms] {
@@ -118,7 +125,7 @@ proc useful_skew_slack {inst input} {
             if {$pin eq ""} {
                 error "useful skew: the timer has no pin $name/[[$iterm getMTerm] getName]"
             }
-            set slack [get_property $pin slack_max]
+            set slack [get_property $pin $property]
             if {[string is double -strict $slack] && $slack < $worst} {
                 set worst $slack
             }
@@ -232,6 +239,25 @@ proc useful_skew_port_offset {registers} {
     return $worst
 }
 
+# Delay buffers that a move may take before the moved registers' inputs
+# lose their hold slack, where that is kept
+proc useful_skew_hold_room {registers count what} {
+    if {!$::useful_skew_keep_hold} {
+        return $count
+    }
+    set hold 1e9
+    foreach register $registers {
+        set hold [expr {min($hold, [useful_skew_slack $register 1 slack_min])}]
+    }
+    set room [expr {int(floor(($hold - $::useful_skew_margin_ps) / $::useful_skew_buffer_ps))}]
+    if {$room < $count} {
+        utl::info FLW 990 [format "useful skew: %s has %.1f ps of hold slack at its registers' inputs, room for %d of %d buffers" \
+            $what $hold [expr {max(0, $room)}] $count]
+        return [expr {max(0, $room)}]
+    }
+    return $count
+}
+
 # Delay buffers that a move may take before its port registers pass the
 # limit
 proc useful_skew_port_room {registers count what} {
@@ -282,6 +308,7 @@ proc useful_skew_gate {inst worst_slack target} {
                          max(1, int(ceil(($target - $worst_slack) / $::useful_skew_buffer_ps))))}]
     set branch [useful_skew_branch [[$gate findITerm GCLK] getNet]]
     set count [useful_skew_port_room $branch $count "gate [useful_skew_name $gate]"]
+    set count [useful_skew_hold_room [concat $branch [list $gate]] $count "gate [useful_skew_name $gate]"]
     if {$count == 0} {
         return 0
     }
@@ -334,6 +361,7 @@ proc useful_skew_capture {inst worst_slack target} {
     }
     set registers [lmap iterm $loads {$iterm getInst}]
     set count [useful_skew_port_room $registers $count "leaf [useful_skew_name $leaf]"]
+    set count [useful_skew_hold_room $registers $count "leaf [useful_skew_name $leaf]"]
     if {$count == 0} {
         return 0
     }
@@ -379,6 +407,10 @@ proc useful_skew_macro {pin_name worst_slack target} {
     }
     set count [expr {min($::useful_skew_buffers_max,
                          max(1, int(ceil(($target - $worst_slack) / $::useful_skew_buffer_ps))))}]
+    set count [useful_skew_hold_room [list $inst] $count [$clock_iterm getName]]
+    if {$count == 0} {
+        return 0
+    }
     set delay [expr {$count * $::useful_skew_buffer_ps}]
     set outputs [useful_skew_slack $inst 0]
     if {$outputs - $delay < max($target, $::useful_skew_margin_ps)} {
