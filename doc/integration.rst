@@ -134,8 +134,9 @@ Each partition's own constraints give its ports the budgets of the
 Flegetonte-MJU Specification, section 5.5. ``make flat-budgets``
 (scripts/flat_timing) compares every budget with its figure in the flat
 design, as section 9.2 describes, and ``make flat-budget-doc`` writes
-every row into doc/budgets.rst. For run F6 (the top's sign-off run S16
-with the partitions' S14 and S15) its tables are
+every row into doc/budgets.rst. For run F6b (the layouts of F6, the top's
+sign-off run S16 with the partitions' S14 and S15, timed with the budget
+figures of section 9.2 as they now stand) its tables are
 build/own_checks/flat/func_slow/budgets.txt (setup at SS, 187 rows; the
 scan ports have no path in func at SS) and
 build/own_checks/flat/func_fast/budgets.txt (hold at FF, 202 rows), one
@@ -146,7 +147,7 @@ top (``slice_id``) or constant in the mode.
 The rows are summarized below by interface. Each worst figure is the flat
 figure of section 9.2 against its budget, with the port that gives it.
 
-.. list-table:: Partition port budgets in run F6
+.. list-table:: Partition port budgets in run F6b
    :header-rows: 1
    :widths: 22 7 8 26 8 29
 
@@ -158,69 +159,69 @@ figure of section 9.2 against its budget, with the port that gives it.
      - Worst hold at FF (ps)
    * - ``outer_*``, ``inner_*`` (``u_ingest``)
      - 10
-     - 8
-     - 428.7 against 400, ``outer_last`` in
-     - 8
-     - -12.7 against 0, ``inner_payload`` in
+     - 0
+     - 384.6 against 400, ``outer_last`` in
+     - 0
+     - 13.7 against 0, ``inner_payload`` in
    * - ``bcast_*``, ``ins_*``
      - 85
      - 0
-     - 546.7 against 664, ``u_slice3`` ``ins_payload`` in
-     - 4
-     - -4.0 against 0, ``u_ingest`` ``bcast_upper`` out
+     - 503.0 against 664, ``u_slice3`` ``ins_payload`` in
+     - 0
+     - 22.4 against 0, ``u_ingest`` ``bcast_upper`` out
    * - ``crd*``, ``dead*``
      - 26
      - 0
-     - 547.9 against 664, ``u_ingest`` ``dead3_count`` in
+     - 503.9 against 664, ``u_ingest`` ``dead3_count`` in
      - 0
-     - 27.7 against 0
+     - 54.0 against 0
    * - ``match_*``
      - 28
-     - 1
-     - 687.2 against 664, ``u_slice2`` ``match_valid`` out
-     - 5
-     - -9.2 against 0, ``u_slice3`` ``match_last`` out
+     - 0
+     - 643.1 against 664, ``u_slice2`` ``match_valid`` out
+     - 0
+     - 16.9 against 0, ``u_slice3`` ``match_last`` out
    * - ``orec_*``, ``ret_valid``
      - 8
      - 0
-     - 612.2 against 664, ``orec_valid`` out
+     - 568.2 against 664, ``orec_valid`` out
      - 0
-     - 130.1 against 0
+     - 156.5 against 0
    * - ``rst_n``, ``ring_rst_n``
      - 10
      - 0
-     - 576.9 against 664
+     - 532.9 against 664
      - 0
-     - 94.0 against 0
+     - 112.0 against 0
    * - ring
-     - 25
+     - 20
      - 0
-     - 714.8 against 2,000
+     - 683.0 against 2,000
      - 0
-     - 8.9 against 0
+     - 26.9 against 0
    * - scan
      - 15 (hold only)
      - 0
      - no path in func
      - 0
-     - 63.7 against 0
+     - 89.9 against 0
    * - total
      - 202
-     - 9
+     - 0
      -
-     - 17
+     - 0
      -
 
-The flat hold slack is met everywhere (F6: 0.0 ps or more at FF in func
-and shift), so the hold rows that miss their budgets show where the
-partitions' own hold margin is spent by the top's wires, not failing
-paths. The stream inputs of ``u_ingest`` reach it through the west
-channel with about 27 ps more delay than their 400 ps budget allows, and
-the hold budgets of 0 ps at the ingest's stream inputs and the slices'
-match outputs read up to -12.7 ps. In shift mode two slice registers stand
-31.8 ps from the unit's mean ``clk`` arrival at SS against 30 ps
-(section 9.3). These misses stand as the open item ``flat_timing`` in
-signoff/pending.
+Run F6 counted the same flat arrivals from the partitions' midway mean
+clock arrival, and 9 setup and 17 hold rows missed, the ingest's stream
+inputs by up to 28.7 ps (setup) and 12.7 ps (hold); those margins were
+the 5% derate of the reference register's latency that section 9.2
+describes, not the top's wires. The flat setup of F6 and F6b misses by
+57.0 ps at SS on the top's own merge path (S16), and in shift mode two
+slice registers stand 31.8 ps from the unit's mean ``clk`` arrival at SS
+against 30 ps (section 9.3). These stand as the open item ``flat_timing``
+in signoff/pending. The flat run of a top that passes sign-off is still to
+be made.
 
 6. Control ring
 ===============

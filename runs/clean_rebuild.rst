@@ -83,7 +83,28 @@ Static IR drop                  0.58%               0.58%
 Route violations (drc check)    0                   0
 ==============================  ==================  ==================
 
-4. Not run
+4. ECO and final stages again: D17, D18
+=======================================
+
+flow/scripts/eco.tcl changed after D15 and D16 (``5bf5f75``: threshold
+swaps keep their wires), so the ECO and final stages of both partitions
+were run again in their clone at ``186c722``, with every earlier stage
+kept because its inputs were unchanged. The slice (D17, 8 threads) left
+-2.3 ps after its three repair rounds, and one threshold swap of
+``u_match.crd_lane[5]`` gave +1.8 ps of setup and +5.1 ps of hold in the
+stage's extraction. The ingest (D18, 4 threads) needed four attempts in
+its first round, as D16 did, and two rounds for +10.4 ps of setup and
++7.2 ps of hold. Their whole sign-off runs both give SIGNOFF PASS with 28
+checks passed:
+
+==============================  ==================  ==================
+Figure                          D17 (S18)           D18 (S19)
+==============================  ==================  ==================
+Setup at SS                     +1.5 ps             +9.3 ps
+Hold at FF                      +5.1 ps             +7.0 ps
+==============================  ==================  ==================
+
+5. Not run
 ==========
 
 * The top over the views of D15 and D16, which was started in the same

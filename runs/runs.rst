@@ -122,11 +122,15 @@ K27b   mju         eco       ``e06238d`` (code)     -57.0     -6,089.0    0.0   
 F6     flat        eco       ``e06238d`` (code)     -57.0     -6,089.3    0.0        n/a       n/a     197,553
 K27c   mju         eco       ``ec28212`` + stamps   -29.7     n/a         +1.1       0         0       n/a
 D17    mju_slice   eco       ``186c722``            +1.8      n/a         +5.1       0         0       n/a
+D18    mju_ingest  eco       ``186c722``            +10.4     n/a         +7.2       0         0       n/a
 K28    mju         grt       ``475e978``            +30.8     0.0         +5.1       0         n/a     n/a
 K28    mju         route     ``475e978``            -32.6     n/a         -7.7       0         0       n/a
 K28    mju         eco       ``475e978``            -32.1     n/a         +1.3       0         10      n/a
 K28r1  mju         eco       ``475e978`` + resume   +0.6      n/a         +3.1       0         0       n/a
 F6b    flat        eco       ``3be4212``            -57.0     -6,089.3    0.0        n/a       n/a     197,553
+K29    mju         grt       ``5ad50d8``            +21.3     0.0         +5.0       0         n/a     n/a
+K29    mju         route     ``5ad50d8``            -29.9     n/a         -9.4       0         0       n/a
+K29b   mju         eco       ``cf0e4e0`` + K29      -66.3     n/a         -1.9       0         0       n/a
 =====  ==========  ========  =====================  ========  ==========  =========  ========  ======  ========
 
 Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of
@@ -268,8 +272,9 @@ database through the ECO stage of ``ec28212`` in two rounds, in K27b's
 clone with its stage stamps rewritten (runs/top_closure.rst, section 8);
 its figures are the stage's own extraction after the threshold swaps.
 D17 is D15's ECO and final stages run again under the ECO of ``5bf5f75``
-(threshold swaps keep their wires) in D15's clone at ``186c722``; its
-sign-off run S18 passes. K28 is the top from synthesis in a clone of
+(threshold swaps keep their wires) in D15's clone at ``186c722``, and
+D18 likewise D16's; their sign-off runs S18 and S19 pass
+(runs/clean_rebuild.rst, section 4). K28 is the top from synthesis in a clone of
 ``475e978`` over the views of D15 and D16 (the slice's views of D17 from
 its ECO stage on), with useful skew at the tree stage and two ECO rounds;
 its eco row is the second round's extraction, with the router's 10
@@ -278,7 +283,12 @@ and taken through the threshold swaps and the final stage
 (runs/top_closure.rst, section 9). F6b is F6's layouts timed flat again
 with the budget figures of ``3be4212`` (doc/integration.rst, section
 9.2); its hold figure is the worst of the FF sessions, and every
-budget row passes.
+budget row passes. K29 is the top from synthesis in a clone of
+``5ad50d8`` over the slice's views of D17 and the ingest's of D16; its
+ECO stage stopped at the hold repair's buffer limit, and K29b is that
+stage run again at ``cf0e4e0`` on K29's routed database, its figures
+the stage's extraction after the threshold swaps (runs/top_closure.rst,
+section 10).
 
 The records of the runs that decided something are runs/top_closure.rst,
 runs/top_route.rst,

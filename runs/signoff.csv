@@ -16,31 +16,31 @@ mju,timed_endpoints,25742
 mju,wire_length_um,465281
 mju_ingest,bench_compare_rate,3.9935
 mju_ingest,bench_first_pair_cycles,15
-mju_ingest,cell_area_um2,6368.51
+mju_ingest,cell_area_um2,6368.33
 mju_ingest,core_area_um2,12403.9
 mju_ingest,die_area_um2,12985.4
 mju_ingest,excepted_endpoints,942
 mju_ingest,exceptions,14
-mju_ingest,hold_slack_ns,0.006918
+mju_ingest,hold_slack_ns,0.007024
 mju_ingest,max_delays_ns,4.889
 mju_ingest,period_ns,0.889
-mju_ingest,power_mw,62.2786
-mju_ingest,setup_slack_ns,0.007774
+mju_ingest,power_mw,62.2793
+mju_ingest,setup_slack_ns,0.009264
 mju_ingest,synth_cells,34993
 mju_ingest,timed_endpoints,32878
-mju_ingest,wire_length_um,258482
+mju_ingest,wire_length_um,258519
 mju_slice,bench_compare_rate,3.9935
 mju_slice,bench_first_pair_cycles,15
-mju_slice,cell_area_um2,6623.77
+mju_slice,cell_area_um2,6623.88
 mju_slice,core_area_um2,18014.8
 mju_slice,die_area_um2,18522.4
 mju_slice,excepted_endpoints,418
 mju_slice,exceptions,18
-mju_slice,hold_slack_ns,0.005071
+mju_slice,hold_slack_ns,0.005082
 mju_slice,max_delays_ns,14.889
 mju_slice,period_ns,0.889
-mju_slice,power_mw,41.2444
-mju_slice,setup_slack_ns,0.003625
+mju_slice,power_mw,41.2455
+mju_slice,setup_slack_ns,0.00154
 mju_slice,synth_cells,27401
 mju_slice,timed_endpoints,47678
-mju_slice,wire_length_um,402141
+mju_slice,wire_length_um,402088

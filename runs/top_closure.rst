@@ -407,3 +407,52 @@ Sign-off run S20 of K28r1 ran only its slack, electrical and clocks checks
   presented gate's move had put the registers that drive the pair ports
   56 ps after the mean. The useful skew now holds every register on a port
   path within 30 ps of the register mean (``5ad50d8``).
+
+
+10. K29: port registers held, hold kept in the ECO
+==================================================
+
+K29 is the top from synthesis in a clone of ``5ad50d8`` over the slice's
+views of D17 and the ingest's of D16: the useful skew holds every register
+on a port path (289 registers, found from the timing paths to and from the
+top's ports) within 30 ps of the register mean, takes each step at the
+worst of the 20 worst endpoints that a step helps, and the ECO places no
+halfway load buffers and repairs in one round.
+
+The tree stage took five steps: the merged and spare gates and the payload
+store's read clock by three buffers each, the record gate and the key
+store's read clock by two. The presented gate, whose registers drive the
+pair ports and stood 15 to 16 ps after the mean, stayed, and its enable
+was left as the worst path (+10.4 ps before the second repair, +2.4 ps
+after it).
+
+=========================================  ==============
+Figure                                     K29
+=========================================  ==============
+Tree stage: setup, hold (ps)               +2.4, +4.8
+Global route: setup, hold (ps)             +21.3, +5.0
+Detailed route time (8 threads)            1,517 s
+Routed: setup, hold (ps)                   -29.9, -9.4
+Routed slew misses at the flow's 280 ps    137
+=========================================  ==============
+
+Its ECO moved the merged gate by two more buffers, and the hold repair
+that followed stopped at the 5% buffer limit (RSZ-0060) with 1,394 hold
+buffers, so the stage failed. The ECO's moves now keep the moved
+registers' hold slack (``cf0e4e0``). K29b is K29's ECO stage run again
+with that change, with the stage's own commands in K29's clone: no clock
+move was left (the merged registers' inputs had 3.4 ps of hold slack),
+the repair rerouted 618 nets, and the extraction read -68.2 ps setup,
+-1.9 ps hold and 11 slew misses at 280 ps; 50 threshold swaps then gave
+-66.3 ps.
+
+K29b's worst paths run from ``_21198_`` to ``u_output.merged`` again. The
+path to ``u_output.merged[9]`` carries hold buffers ahead of the
+register's D pin, about 80 ps of setup at SS, because the same pin takes
+a FIFO entry's data bit with no logic between (``g_fifo[3]``'s entry
+clock reaches its register at 378 ps at FF, the delayed merged clock at
+498 ps). Delaying the merged gate therefore buys setup on the selection
+paths only as far as the FIFO data paths into the same pins keep hold.
+No sign-off run was made of K29b. The next step is to give the FIFO data
+paths their hold delay before the selection logic joins them, or to clock
+the merged registers from a branch balanced against the FIFO entries.

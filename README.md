@@ -17,28 +17,30 @@ Both partitions are signed off. The slice (D12b) and the ingest (D13) each
 give SIGNOFF PASS with 28 checks passed, in the whole sign-off runs S10 and
 S9 (runs/fifth_pass.rst), and both rebuilt from a clean checkout by the
 committed flow (D15, D16) pass again in S14 and S15
-(runs/clean_rebuild.rst). The design as a whole is not signed off.
+(runs/clean_rebuild.rst). Their ECO and final stages run again under the
+current ECO (D17, D18) pass in S18 and S19. The design as a whole is not
+signed off.
 
-The top's latest sign-off run, S16 on K27b, fails on two items only: setup
+The top's last whole sign-off run, S16 on K27b, fails on two items: setup
 at SS misses by 57.0 ps on 199 endpoints, and 5 pins exceed the 320 ps slew
-limit (worst 379.2 ps) with two slice inputs 4 ps over their views' 150 ps.
-Detailed route, DRC, LVS, clocks and IR drop (1.11% VDD, 1.71% VSS of the
-top's 2% share) pass; those three checks failed in S16 only because their
-pending rows from S13 were still listed, and the rows are removed
-(runs/top_closure.rst, section 7). Every failing path starts at one of two
-registers on clk_free leaves about 120 ps later than the gated output
-registers that they feed. The top's ECO stage now moves clock pins for
-such paths before it repairs (flow/mju/eco_clock.tcl) and keeps the wires
-of threshold swaps; on K27b's database it reached -29.7 ps of setup and
-+1.1 ps of hold in its own extraction after two rounds (K27c); the
-sign-off run of K27c (S17) had read the same -29.7 ps on 17 endpoints,
-hold met, 5 slew pins and 182 ps of clock slew on the three registers
-that the ECO moved onto a heavily loaded clock net, when this was
-written; it has no verdict yet. Flat timing
-across the levels (F6 on S16) reads the same -57.0 ps setup, meets hold at
-FF in both modes, and leaves 9 setup and 17 hold rows of the port budget
-table over their budgets (doc/budgets.rst). The picture above is K27b. The
-RTL is frozen at `28b5123` (see RTL freeze below).
+limit (worst 379.2 ps). Detailed route, DRC, LVS, clocks and IR drop (1.11%
+VDD, 1.71% VSS of the top's 2% share) pass there. The failing paths run
+from clk_free registers into the gated output stage, whose clock leaves
+arrive about 100 ps earlier. The flow now moves clocks for such paths at
+the tree stage and in the ECO (flow/mju/useful_skew.tcl,
+runs/top_closure.rst, sections 9 and 10). K28 reached +0.58 ps setup and
++3.1 ps hold in the slack check of its sign-off run S20, which ran only
+slack, electrical and clocks. S20 failed on slew at the ECO's halfway load
+buffers and on port skew at registers whose gate the tree stage had
+delayed; the flow no longer does either. K29, built with those fixes, read
+-66.3 ps after its ECO (K29b), because hold buffers for FIFO data paths
+into the delayed output registers sit on the merge path, and it was not
+signed off. Flat timing
+(F6b, on S16) meets every port budget with the budget figures counted
+from the derated reference on both sides of each boundary (doc/budgets.rst),
+meets hold at FF in both modes, and misses setup by the same 57.0 ps. The
+picture above is K27b. The RTL is frozen at `28b5123` (see RTL freeze
+below).
 
 ## Targets and measured results
 
@@ -52,15 +54,15 @@ on the partitions' abstract views, so both are estimates.
 | First pair after acceptance | at most 20 cycles | 15 | S10, S9 |
 | Bench mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | CI function lane, `128dbc5` |
 | Bench coverage | 90% of lines and of branches | 99.68% and 99.27% | CI function lane, `128dbc5` |
-| Setup at SS, routed, extracted | 0 ps | slice +1.2 ps, ingest +9.2 ps, top -57.0 ps (sign-off) | S14, S15, S16 |
-| Hold at FF, routed, extracted | 0 ps | slice +5.0 ps in function and shift, ingest +7.2 ps, top +0.05 ps (sign-off) | S14, S15, S16 |
+| Setup at SS, routed, extracted | 0 ps | slice +1.5 ps, ingest +9.2 ps, top -57.0 ps (sign-off; +0.58 ps in S20's slack check of K28r1, a run that failed slew and port skew) | S18, S15, S16, S20 |
+| Hold at FF, routed, extracted | 0 ps | slice +5.1 ps in function and shift, ingest +7.2 ps, top +0.05 ps (sign-off) | S18, S15, S16 |
 | Detailed route | no violation | 0 at every level (sign-off `routing` and `drc`) | S14, S15, S16 |
 | SLVT share | at most 35% of cells | slice 9.8%, ingest 10.3%, top 6.5% | layout checks on D15, D16, K27b |
 | Starting utilization | 54% in every level | slice 55.4%, ingest 52.2%, top 54.3% | layout checks on D15, D16, K27b |
 | Plain channels | at most 12 um | 6.00 to 12.00 um, 13 channels | layout checks on K27b |
 | Static IR drop | 3% in all | slice 0.62%, ingest 0.58% of their 1% shares; top 1.11% (VDD) and 1.71% (VSS) of its 2% share (sign-off `ir`) | S14, S15, S16 |
-| Flat timing across levels | targets above | setup -57.0 ps at SS, hold met at FF in both modes; 9 setup and 17 hold budget rows over in func | F6 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | PASS at `mju_slice` and `mju_ingest` (28 passed each, also on their clean rebuilds); FAIL at the top (24 passed; slack and electrical open) | S10, S9, S14, S15, S16 |
+| Flat timing across levels | targets above | setup -57.0 ps at SS, hold met at FF in both modes; every port budget met (worst margins 15.4 ps setup, 13.7 ps hold); two slice registers 31.8 ps from the clk mean in shift against 30 ps | F6b |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | PASS at `mju_slice` and `mju_ingest` (28 passed each, on their clean rebuilds and again after their ECO reruns); FAIL at the top (24 passed; slack and electrical open) | S14, S15, S18, S19, S16 |
 
 ## Using the repository
 
@@ -129,18 +131,14 @@ message. Coverage and mutants run in CI from this freeze on.
 
 ## Open items
 
-- The top misses setup by 57.0 ps at SS on 199 endpoints of its merge
-  path and has 5 pins over the slew limit, with two slice inputs 4 ps over
-  their views' limit (S16, runs/top_closure.rst, section 7). The ECO's
-  clock moves take the setup miss to -29.7 ps in the stage's extraction
-  (K27c, section 8), not signed off, with 25 pins over the flow's 280 ps.
-- Flat timing (F6) misses the same setup path and 26 rows of the port
-  budget table; hold is met flat (doc/budgets.rst).
+- The top is not signed off. Its last whole sign-off run S16 (K27b) misses
+  setup by 57.0 ps at SS and has 5 pins over the slew limit. The useful
+  skew of the tree stage and the ECO reached +0.58 ps setup on K28r1 but
+  with slew and port skew misses (S20), and K29 with those fixed read
+  -66.3 ps after its ECO, with hold buffers for FIFO data paths into the
+  delayed output registers on the merge path (runs/top_closure.rst,
+  sections 9 and 10; signoff/pending).
+- Flat timing misses the same setup path and, in shift mode, two slice
+  registers stand 31.8 ps from the unit's mean clock arrival against 30 ps.
 - No `make signoff` from a clean checkout has reached the top, so release
   1.0 is not made.
-- flow/scripts/eco.tcl changed after D15 and D16 (threshold swaps keep
-  their wires, `5bf5f75`). The partitions' ECO stage has not been rerun
-  with it, so their signed-off databases come from the script before that
-  change, and a rebuild from this checkout redoes their ECO and final
-  stages.
-- The open rows with their figures are in signoff/pending.
