@@ -80,9 +80,8 @@ four-state reset check with its failing copy, `signoff run signoff/mju.toml
 --only lock,design,bench,mutants,coverage`, `mju_slice` through global placement with
 the floorplan, stage and scan shift checks, and `signoff run --early` on the
 placed slice, the ingest netlist and the top netlist. It prints `N passed,
-N failed` and took about 11 minutes on 15 cores in the dry run of a clean
-clone at `72b9e71` with an empty HOME (13 passed, 0 failed), while a top
-sign-off run and two partition rebuilds shared the machine.
+N failed` and took about 8 minutes on 15 cores in the dry run of a clean
+clone at `dc3e915` with an empty HOME (13 passed, 0 failed).
 
 Other entry points:
 
