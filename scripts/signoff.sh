@@ -45,23 +45,25 @@ ingest=$!
 wait $slice  && echo "PASS slice_flow"  >> "$results" || echo "FAIL slice_flow"  >> "$results"
 wait $ingest && echo "PASS ingest_flow" >> "$results" || echo "FAIL ingest_flow" >> "$results"
 
-step mju_flow make --no-print-directory mju-gds ABSTRACT_SOURCE=6_final
-
-# -----------------------------------------------------------------------------
-# Sign-off, partitions first since the top's check of levels reads them
-# -----------------------------------------------------------------------------
-
+# The partitions' sign-off runs read only their own final databases, so they
+# run while the top is built over their views; the top's own run comes after
+# both, since its check of levels reads theirs.
 step signoff_mju_slice  verdict mju_slice  signoff/mju_slice.toml &
 step signoff_mju_ingest verdict mju_ingest signoff/mju_ingest.toml &
+step mju_flow make --no-print-directory mju-gds ABSTRACT_SOURCE=6_final
 wait
-step signoff_mju verdict mju signoff/mju.toml
 
 # -----------------------------------------------------------------------------
-# Own checks
+# Sign-off of the top
 # -----------------------------------------------------------------------------
 
-step flat_timing   make --no-print-directory flat-timing
-step flat_budgets  make --no-print-directory flat-budgets
+step signoff_mju verdict mju signoff/mju.toml &
+signoff_top=$!
+
+# -----------------------------------------------------------------------------
+# Own checks and hand-off views, while the top's sign-off runs
+# -----------------------------------------------------------------------------
+
 step layout_checks make --no-print-directory layout-checks
 step xcheck        make --no-print-directory xcheck
 for level in slice ingest top; do
@@ -72,6 +74,12 @@ for level in slice ingest top; do
     esac
     step scan_shift_$level make --no-print-directory scan-shift-$level SCAN_DATABASE=$database
 done
+step handoff make --no-print-directory handoff ABSTRACT_SOURCE=6_final
+wait $signoff_top
+
+# Flat timing reads every level's sign-off folder (its extraction)
+step flat_timing   make --no-print-directory flat-timing
+step flat_budgets  make --no-print-directory flat-budgets
 
 echo
 echo "Steps"
