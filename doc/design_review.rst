@@ -20,10 +20,16 @@ The test column names the runs of the top-level bench tb/mju_tb.sv
 (``+test=NAME``) with what each run checks, and the directed cases of
 tests/cases that ``cases`` replays. Every bench run listed passed in
 ``signoff run signoff/mju.toml --only lock,design,bench`` and in the same
-run of signoff/mju_ingest.toml, each with 15 of its 15 bench items, at the
-change that added the directed case ``held_insertions``. The physical
-findings name the flow and sign-off runs of the run records instead. DR-16
-and DR-17 are listed misses, because no run has their fixes yet.
+run of signoff/mju_ingest.toml, each with 15 of its 15 bench items, at
+commit ``2a389ad``, which added the directed case ``held_insertions``.
+Those two runs were not given run ids. The bench has passed since in the
+whole sign-off runs S18 (``mju_slice``), S19 (``mju_ingest``) and S16
+(``mju``, which fails only its slack and electrical checks), and in the CI
+function lane of the dry run of a clean clone at ``dc3e915``. The physical
+findings name the flow and sign-off runs of the run records instead.
+DR-16 and DR-17 are covered by flat timing, although the constraint
+changes of their fixes were not made. Part of DR-25 is covered by no check
+and stands as a listed miss.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -101,12 +107,17 @@ and DR-17 are listed misses, because no run has their fixes yet.
      - serious
      - The spine is 12 um, ``orec_`` runs in a 6 um north channel, the
        ``match_`` pins sit at the spine end of the slice edges, and the die
-       is about 378 x 198 um (Flegetonte-MJU Specification, section 5.3).
-     - No bench run applies. The top's global route over the routed
-       partitions (run K15) uses 45% and 44% of the tracks in the two
-       spine halves with no overflow, and its detailed route ends with no
-       violation (Run record: second full pass, ECO repair and sign-off,
-       section 4).
+       was then about 378 x 198 um (Flegetonte-MJU Specification, section
+       5.3). The die is now 456.40 x 241.11 um with the same 12 um spine.
+     - No bench run applies. On the present floorplan the top's global
+       route of K24 uses 47% of the tracks in the west half of the spine
+       and 29% in the east half with no overflow (Run record: the top's
+       global and detailed route, section 4). K27b's global route has no
+       overflow, its detailed route ends with no violation, and S16's
+       ``routing`` and ``drc`` checks pass (Run record: the causes behind
+       S13 and F5, runs K26 and K27, section 7). The figures of K15 (45%
+       and 44%) come from the second pass, before the slice became 108 um
+       tall.
    * - DR-7
      - Outer keys 10, 20, 15 with ``last`` on 15. The dropped record took
        its end of stream with it, no end beat followed, and the next join's
@@ -167,12 +178,16 @@ and DR-17 are listed misses, because no run has their fixes yet.
        waiting, and ends with a band join whose count-only pass holds
        insertions behind full write registers. ``cases`` replays
        long_pass_inserts and held_insertions, which is that join as a
-       directed case. A probe in a private copy of the bench counted 232
-       cycles with an insertion held on a full register in each of the
-       two runs, and a copy of the RTL with the mirror's check held at 0
-       fails both with wrong beats. The ingest's unit bench
-       (tests/unit/ingest, ``stall``) holds insertions for 80 cycles and
-       fails that copy too.
+       directed case. A count made once in an uncommitted copy of the
+       bench found 232 cycles with an insertion held on a full register,
+       all in that join (Run record: code coverage of the bench, section
+       2), and it is not a kept test. The mutant run of the top at
+       ``128dbc5`` (``signoff run signoff/mju.toml --only mutants``)
+       catches the mirror's check held at 0 (mutant 101) with
+       ``positions`` (same record, section 3). ``make unit-tests`` runs
+       the ingest's unit bench, whose ``stall`` test runs this case with
+       1,600 live records and fails unless an insertion waits for a write
+       register. No result of that target is recorded yet.
    * - DR-13
      - An as-of join followed by a band join. A mode copy at the top,
        sampled at the new join, turned the last as-of words into band
@@ -194,12 +209,12 @@ and DR-17 are listed misses, because no run has their fixes yet.
      - The top's IR analysis loads each partition's M6 pins with the
        partition's full power, its cell power plus 5 mW for each SRAM
        (Flegetonte-MJU Specification, section 6).
-     - The ``ir`` check of the top's whole sign-off run S5 loads each
-       partition with the power of its own whole run, 62.35 mW for
-       mju_ingest (S4) and 41.55 mW for each mju_slice (S3), which count
-       5 mW for every SRAM. The drop fails there at 12.6% on VDD against
-       2%, at the top's own register files, and is an open item (Run
-       record: second full pass, ECO repair and sign-off, section 5).
+     - The ``ir`` check of the top's whole sign-off run S16 (K27b) reads
+       1.11% on VDD and 1.71% on VSS, within the top's 2% share, after
+       the top's grid over the partitions and register files and its bump
+       model were changed (Run record: the causes behind S13 and F5, runs
+       K26 and K27, sections 3 and 7). The same check had read 12.6% on
+       VDD in S5 (second pass) and 2.20% in S13 (K25e).
    * - DR-15
      - East outputs at SS. The slice pins see ``clk`` at least 363.7 ps
        after the port and the top's registers trail the slices' by at least
@@ -217,10 +232,16 @@ and DR-17 are listed misses, because no run has their fixes yet.
        section 5), so the accelerator must clock the scan engines and the
        result writer in phase with that mean. The specification's section 7
        did not say so, and the reading took the port edge.
-     - The ``slack`` check of the top's whole sign-off run S5 times the
-       ``pair_*`` outputs at SS with extracted parasitics. The worst has
-       +200.5 ps (``pair_data[152]``), and the seven output misses at SS
-       are all on ``scan_out``.
+     - The ``slack`` check of the top's whole sign-off run S16 (K27b)
+       times the ``pair_*`` outputs at SS with extracted parasitics. Each
+       of its 199 setup misses starts at one of two registers inside the
+       top (the merge's selection state and a match buffer's read
+       pointer), so no ``pair_*`` output is among them, and its ``clocks``
+       check, which holds the port registers to the register mean,
+       passes (Run record: the causes behind S13 and F5, runs K26 and
+       K27, section 7). The worst ``pair_*`` slack of S16 is not
+       recorded. S5 read +200.5 ps at ``pair_data[152]``, on the second
+       pass's floorplan.
    * - DR-16
      - ``bcast_`` and ``ins_`` into ``u_slice0`` at FF. The ingest's
        registers lead the top's by 2.1 ps and the slices' trail it by 3.0
@@ -238,13 +259,15 @@ and DR-17 are listed misses, because no run has their fixes yet.
      - Lower the slice's minimum input delay on the ports driven by the
        ingest and the top by the driver's lead at FF and by 5% of both
        clock paths, which needs the FF pin arrivals in the K10 table. Time
-       flat hold at FF on the routed levels.
-     - Listed miss. Flat timing F3 times hold at FF across the routed
-       levels, and its budget table fails 34 hold rows, the worst
-       ``match_ready`` into ``u_slice1`` at -97.0 ps against 30 ps (Run
-       record: second full pass, ECO repair and sign-off, section 6). The
-       slice's constraints still give the 30 ps that the fix lowers, so no
-       run has the fix.
+       flat hold at FF on the routed levels. Only the flat hold check was
+       made, and the slice's constraints still give 30 ps.
+     - Flat run F6b (S16 with S14 and S15) meets hold at FF in func and
+       shift, and every slice input with the 30 ps hold budget
+       (``bcast_``, ``ins_``, ``match_ready``, ``rst_n``) meets it, the
+       closest ``bcast_step`` into ``u_slice0`` at 55.9 ps (Port budgets
+       against flat timing, section 1). F3's 34 hold misses were on the
+       second pass's layouts. No flat run has read D17 and D18, which S18
+       and S19 signed off.
    * - DR-17
      - Ring ports, and every port in shift. A 2.0 ns ring budget lets each
        partition keep 4,000 - 25 - 2,000 = 1,975 ps, so a hop whose two
@@ -260,11 +283,16 @@ and DR-17 are listed misses, because no run has their fixes yet.
        and 9.0 ns for every port between partitions in shift, which keep
        975 ps in each partition. It is minor because every partition port
        is registered on both sides (section 3.1).
-     - Listed miss. Flat timing F3 times every ring hop and every port in
-       shift end to end, and none of them misses. The latest ring hop
-       arrives at 793.4 ps against 2.0 ns at SS, and shift setup has
-       +699.7 ps at SS. The partitions still keep the 2.0 ns and 5 ns
-       budgets, so no run has the fix.
+     - Flat run F6b times every ring hop and every port in shift from
+       the launching register to the receiving partition, and every such
+       row of its budget tables passes. The latest ring input is
+       ``ring_in_data`` of ``u_ingest`` at 683.0 ps against 2.0 ns at SS.
+       In shift the same pin is the latest input outside the scan ports,
+       against 5.0 ns, and ``scan_in`` of ``u_slice1`` the latest scan
+       input, at 5,354.0 ps against 6.0 ns (Port budgets against flat
+       timing, sections 1 and 2). Hold is met at FF in both modes. The
+       partitions still keep the 2.0 ns and 5 ns budgets, so the fix was
+       not made.
    * - DR-18
      - The plan's 8 um channel between the slice columns takes the turns of
        506 wires into the slices' side pins on each side of the spine
@@ -275,7 +303,14 @@ and DR-17 are listed misses, because no run has their fixes yet.
      - The channel is 12 um wide, as built since the first top floorplan
        (506 of 578 tracks, 88%), and section 5.2 now gives every channel's
        width. The slices' side pins stay at the spine end.
-     - Layout check ``channels`` and the top's global route (run K16).
+     - The layout check ``channels`` on K27b finds 13 plain channels of
+       6.00 to 12.00 um. On this floorplan K22's global route overflowed
+       where the spine meets this channel, and K24, with each bus led
+       along a channel of its own, has no overflow (Run record: the top's
+       global and detailed route, sections 2 to 4). K27b's global route
+       has no overflow, its detailed route ends with no violation, and
+       S16's ``routing`` and ``drc`` checks pass (Run record: the causes
+       behind S13 and F5, runs K26 and K27, section 7).
    * - DR-19
      - Section 5.7 said the step and insertion buses (about 450 bits) fit
        the 12.3 um of rows under the banks on M2 and M4 alone. Recounted,
@@ -292,7 +327,11 @@ and DR-17 are listed misses, because no run has their fixes yet.
      - minor
      - The table counts six usable M2 tracks, the router's own derates and
        M6 less its straps (bank 2 at 62%).
-     - Section 5.7 of the specification.
+     - The cut count on D10's global placement gives bank 2 1,288 nets
+       on 2,065 derated tracks (62%), and the slice's global routes G14
+       and D10 end with no overflow (Run record: the 108 um slice,
+       sections 2 and 3). The slice's ``routing`` check passes in S14
+       and S18.
    * - DR-21
      - The 3 um of rows in the west strip hold two flops a row, so the
        345 west port registers would need about 86 um of height at 54%,
@@ -301,22 +340,30 @@ and DR-17 are listed misses, because no run has their fixes yet.
      - The port registers of the west pins stand in the rows under bank 0
        as well (section 5.7), and the port skew check holds them to the
        register mean.
-     - The slice's whole sign-off run, check ``clocks`` and ``slack``.
+     - The ``clocks`` and ``slack`` checks of the slice's whole sign-off
+       runs S14 (D15) and S18 (D17), both of which pass.
    * - DR-22
      - The ingest's ``orec_`` and ``ret_`` pins face the north channel over
        0.15 um only once the ingest spans the die's height.
      - minor
      - They stand at the north end of the ingest's east edge and turn north
        in the 12 um channel (section 5.2).
-     - The top's global route (run K16).
+     - K24's global route uses 162 of the north channel's 442 tracks
+       (37%) with no overflow (Run record: the top's global and detailed
+       route, section 4). K27b's global route has no overflow, its
+       detailed route ends with no violation, and S16's ``routing`` and
+       ``drc`` checks pass (Run record: the causes behind S13 and F5,
+       runs K26 and K27, section 7). No record counts the ``orec_`` and
+       ``ret_`` wires apart.
    * - DR-23
      - The mirrored south row of slices puts its M4 side pins half a track
        (24 nm) off the top's M4 grid when the north row's are on it.
      - minor
-     - None. The detailed router reaches off-track pins with a jog, and the
-       top's detailed route of K15 ended with no violation on the same pin
-       map.
-     - The top's detailed route (run K16).
+     - None. The detailed router reaches off-track pins with a jog.
+     - K27b's detailed route, with the south row mirrored, ends with no
+       violation after 11 rounds, and S16's ``routing`` and ``drc``
+       checks pass (Run record: the causes behind S13 and F5, runs K26
+       and K27, section 7).
    * - DR-24
      - The requirements name a 256-bit outer broadcast, and the plan's
        spine count takes ``bcast_`` at 180 wires without saying why.
@@ -324,7 +371,9 @@ and DR-17 are listed misses, because no run has their fixes yet.
      - Section 5.4 says what the step bus carries: the band's bounds and
        the step's control fields. The outer payload stays in the top's
        store.
-     - ``signoff run signoff/mju.toml --only bench``.
+     - The bench of the top's whole sign-off run S16, and ``signoff run
+       signoff/mju.toml --only lock,design,bench,mutants,coverage`` in the
+       CI function lane of the dry run at ``dc3e915``, both passed.
    * - DR-25
      - Section 5.4 said every macro is placed R0 or MY, which is untrue of
        the assembled layout, where the mirrored slice row turns its banks
@@ -332,4 +381,12 @@ and DR-17 are listed misses, because no run has their fixes yet.
      - minor
      - Section 5.4 gives the orientations within each level and in the
        assembled layout.
-     - Layout check ``macros`` of each level.
+     - Within each partition the floorplan check counts the macros and
+       requires every one to be R0 or MY. ``make slice-check`` runs it in
+       CI and passed in the dry run at ``dc3e915``. ``make ingest-check``
+       is not in CI, and no run of it is recorded. The sign-off command's
+       ``macros`` check does not judge orientation. Listed miss: no check
+       reads the orientations of the assembled layout. The top has no
+       floorplan check, and its layout checks measure utilization, SLVT
+       share and channels only, so the MX placement of the south slices
+       and the MX and R180 of their banks go unchecked.

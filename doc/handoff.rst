@@ -89,16 +89,36 @@ The views, how each is made and what it rests on are listed below.
        final database.
      - The final database.
 
-The views in build/handoff were last made from the final databases of runs
-D8 (mju_slice), D9 (mju_ingest) and K15 (mju), with the extractions of their
-whole sign-off runs S3, S4 and S5, which read the same databases. That run
-of ``make handoff`` wrote 30 files (836 MB), and its LEF and Liberty views
-were identical to those that the abstract rules had written from the same
-databases before. The top's netlist, SS extraction and func constraints
-were read from the folder in OpenSTA, with the partitions' slow Liberty
-views, without an error. None of these levels passes sign-off
-(Flegetonte-MJU Run Table), so the views are those of the best routed
-databases, not of a signed-off design.
+``make handoff`` builds the views from the final databases that stand in
+build/ when it runs, so they are those of the run that built each level.
+The release run of ``make signoff`` builds them in the same way, with
+``make handoff`` after the final stage of every level. The only recorded
+run of ``make handoff`` read the second pass (D8, D9 and K15, with the
+extractions of their sign-off runs S3, S4 and S5), whose databases have
+since been replaced. No run of it on the present databases is recorded.
+
+The slice and the ingest pass sign-off, in S18 and S19 on D17 and D18. The
+top does not: its last whole sign-off run, S16 on K27b, misses setup at SS
+by 57.0 ps and has 5 pins over the slew limit, and no ``make signoff``
+from a clean checkout has reached the top. Views built now are therefore
+those of signed-off partitions and of the best routed top, not of a
+signed-off design.
+
+The views carry the caveats listed below.
+
+* Where a level's whole sign-off run did not read its final database, the
+  flow's single extraction file of that database is copied under both the
+  SS and the FF name, and no typical-corner SPEF is written.
+* The typical-corner SPEF is copied only where the sign-off run wrote one,
+  and the target says nothing when it is absent.
+* Only the partitions' LEF and Liberty views are checked against the age
+  of the final database. The GDS, the netlists and the flow's extraction
+  are copied without such a check, and a sign-off extraction is tied to
+  its database only through the hash in the sign-off report.
+* In ``make signoff`` at ``23b58f7`` the hand-off step ran while the top's
+  sign-off run was still going, and that run empties its folder first, so
+  the top's SPEF there is the flow's extraction under both names. The
+  step now follows the top's sign-off run.
 
 3. SRAM models
 ==============
@@ -127,8 +147,9 @@ estimate.
      - The SRAM clock pins are sinks of the register tree, and their
        capacitance comes from the typical view. No port of either partition
        reaches an SRAM data pin and no SRAM reaches a port (checked once
-       with OpenSTA on the final netlists of D8 and D9), so the Liberty arcs
-       rest on the models through the clock latency alone.
+       with OpenSTA on the final netlists of D8 and D9 of the second pass,
+       and not repeated since), so the Liberty arcs rest on the models
+       through the clock latency alone.
    * - Power and static IR drop
      - Each SRAM counts 5 mW (Flegetonte-MJU Specification, section 6), not
        a figure of its model.

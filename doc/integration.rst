@@ -15,7 +15,7 @@ over the partitions ``u_ingest`` and ``u_slice0`` to ``u_slice3``. The
 accelerator places eight units in its dataflow row. Each unit takes its
 streams on the west edge, sends its joined pairs from the east edge, has its
 control ring enter and leave on the south edge and its scan ports on the
-north edge. The die is 536.17 x 205.2 um (Flegetonte-MJU Specification,
+north edge. The die is 456.40 x 241.11 um (Flegetonte-MJU Specification,
 section 5.2). The signal pins are on M4 on the west and east edges and on
 M5 on the south and north edges. M8 and M9 carry only the unit's power
 mesh, so no accelerator signal may be routed over the unit.
@@ -57,9 +57,12 @@ centre, the supply straps and the placement of every macro and partition
 ``mju_slice`` and ``mju_ingest`` in doc/pins were written from the routed
 partitions of the fourth pass (``make pin-maps PIN_LEVELS="mju_slice
 mju_ingest"``), whose pins the later ECO stages do not move. The map of
-``mju`` was written from the top after its ECO stage (run K25e, ``make
-pin-maps PIN_LEVELS=mju``), which moves no pin. The map
-of ``mju`` gives the pins that the accelerator connects
+``mju`` was written from the final database of run K27c (``make pin-maps
+PIN_LEVELS=mju``), which is K27b's routed top through a later ECO stage
+that moves no pin, so it also holds for K27b and its sign-off run S16.
+Against the earlier map from K25e, it places the pair handshake and flags
+at the centre channel's height and gives the 1.96 um M8 and M9 straps. The
+map of ``mju`` gives the pins that the accelerator connects
 and, in its section 4, the placement of the five partitions and the two
 register files of the outer store. The partition maps are in each
 partition's own frame, so the south-edge pins of ``u_slice2`` and
@@ -123,9 +126,12 @@ flops and count from ``ring_clk``, and every other scan port from ``clk``.
 The top's port budgets count from the unit's mean register arrival and not
 from the clock port, so the scan engines on the west edge, the result
 writer on the east edge and the ring neighbours must be clocked in phase
-with that mean. In the flat timing of run F3 the mean ``clk`` arrival is
-785.5 ps after the ``clk`` port at SS and 484.9 ps at FF, and the mean
-``ring_clk`` arrival 734.4 ps and 524.9 ps after the ``ring_clk`` port.
+with that mean. Run F6b does not record the mean arrival itself. The last
+recorded figure is 749.5 ps after the ``clk`` port at SS, in run F4 on the
+routed top K25, whose clock balance has changed since. Run F3, on the
+second pass's layouts, had read 785.5 ps at SS and 484.9 ps at FF for
+``clk`` and 734.4 ps and 524.9 ps for ``ring_clk``. These figures are
+history and do not describe the present layout.
 
 5.1 Partition budgets in the flat design
 ----------------------------------------
@@ -267,9 +273,11 @@ mju (top)       0 to 3          ``scan_in[3:0]``
 ==============  ==============  =================
 
 ``scan_out`` uses the same numbering. The ring-domain flops of each level
-are the tail of its chain 3, behind a lockup latch. In shift mode the flat
-setup slack of run F3 is +699.7 ps at SS, and the worst hold slack is
--194.6 ps at FF, as in func mode.
+are the tail of its chain 3, behind a lockup latch. In shift mode run F6b
+meets hold at FF, and every port budget row of the mode passes (Port
+budgets against flat timing, section 2). The shift setup slack of F6b is
+not recorded. The last recorded figure is +694.9 ps at SS, in runs F4 and
+F5 on the routed tops K25 and K25e.
 
 9. Flat timing and layout checks
 ================================
@@ -463,7 +471,8 @@ with its reason.
    * - The first pair of a band join has no latency bound. The 20-cycle
        bound holds when the live window fits one step and nothing stalls
        (Flegetonte-MJU Specification, section 3.1), and the bench measures
-       it on the sustained as-of workload only (15 cycles in run S4).
+       it on the sustained as-of workload only (15 cycles in the whole
+       sign-off runs S10 and S9).
      - The pass of an outer record with key k issues only when every inner
        record with key up to k + ``AFTER`` is in the window, which the
        ingest knows when the inner head record's key exceeds k + ``AFTER``

@@ -61,7 +61,7 @@ step signoff_mju verdict mju signoff/mju.toml &
 signoff_top=$!
 
 # -----------------------------------------------------------------------------
-# Own checks and hand-off views, while the top's sign-off runs
+# Own checks, while the top's sign-off runs
 # -----------------------------------------------------------------------------
 
 step layout_checks make --no-print-directory layout-checks
@@ -74,12 +74,13 @@ for level in slice ingest top; do
     esac
     step scan_shift_$level make --no-print-directory scan-shift-$level SCAN_DATABASE=$database
 done
-step handoff make --no-print-directory handoff ABSTRACT_SOURCE=6_final
 wait $signoff_top
 
-# Flat timing reads every level's sign-off folder (its extraction)
+# Flat timing and the hand-off views read every level's sign-off folder
+# (its extraction)
 step flat_timing   make --no-print-directory flat-timing
 step flat_budgets  make --no-print-directory flat-budgets
+step handoff       make --no-print-directory handoff ABSTRACT_SOURCE=6_final
 
 echo
 echo "Steps"
