@@ -43,6 +43,7 @@ include flow/flow.mk
 include flow/mju/mju.mk
 include scripts/own_checks.mk
 include scripts/handoff.mk
+include scripts/unit.mk
 
 # -----------------------------------------------------------------------------
 # Layout pictures

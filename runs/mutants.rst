@@ -91,3 +91,57 @@ In the ingest's draw, 91 and 108 are caught by ``crossing``. Mutants 8, 10,
 18, 24 and 93 survive there and were not examined. Coverage stays at
 99.682% of lines and 99.272% of branches. The gate-level runs and the slice's
 configuration were not run with the new checks.
+
+Unit bench of the ring crossing
+===============================
+
+The unit bench of ``mju_ring_xfer`` (tests/unit/top) checked held data under
+a capture, which caught mutant 91, but no form of mutant 108 failed it. Two
+checks were added, both on the ports alone (a source count that steps every
+cycle as ``source_data``, and ``destination_data``), from the Flegetonte-MJU
+Specification, sections 4.2 and 4.3:
+
+* Transfer rate. Away from a reset, each destination value must follow the
+  previous one within six ring cycles plus one core cycle of capture.
+* Launch after a source reset. The source reset alone is applied for its
+  minimum 8 cycles at each of 28 core-cycle offsets in a handshake, in both
+  directions. Until the new transfer arrives, only a request from before the
+  reset may complete. The destination must then take exactly the count of
+  the 31st source edge after release, by its own third rising edge after
+  that edge, and the next value within the rate limit.
+
+Mutant 108 inverts bit 2 at the output of the settle register, so the hold
+path reads it inverted too. Counting from 4, the register still reaches 31
+after 31 cycles, which gives the same first launch as the RTL, but then it
+toggles bit 2 while ready, so the source is ready once in five cycles. The
+next transfer then comes 10 ring cycles after the first with a ring source
+and 7 with a core source. Two other forms of the same bit, in the reset
+value and in the ready decode, launch after 27 cycles. No form is
+equivalent to the RTL at the ports.
+
+The errors counted by ``make -f Makefile -f scripts/unit.mk unit-mutants``
+on patched copies of the RTL are listed below. The first three columns count
+the errors of each check.
+
+=================================  ============  ======  =========  ========
+Mutant                             Early launch  Rate    Held data  Bench
+=================================  ============  ======  =========  ========
+91, launch as held-data load       66            0       2,011      fails
+108, settle register output bit 2  46            1,379   0          fails
+Settle reset value bit 2           56            0       0          fails
+Settle ready decode bit 2          56            0       0          fails
+=================================  ============  ======  =========  ========
+
+The early-launch case alone therefore catches every form, mutant 108 by the
+spacing of the second transfer after the reset. The unpatched RTL passes
+with 2,622 rate intervals and 56 early launches checked. The same target
+runs the ingest's unit bench (``stall``) on a copy with the mirror's
+full-register check held at 0, and that run fails. It stops first at the
+mirror's own assertion, and with the assertion removed in a private copy the
+bench fails at cycle 3,019 on an insertion into a full write register.
+
+``make -f Makefile -f scripts/unit.mk unit-tests unit-mutants`` in a clean
+clone of ``2eb85e2`` with the changed benches passed every unit bench and
+failed each bench on its mutants in 103 s on 2 threads. Run alone as the CI
+lane, the two targets took 64 s and 39 s. The sign-off mutant draws were not
+run again, and the unit benches were not run on netlists.

@@ -49,9 +49,16 @@ lane_netlists() {
     check mju_netlist  make mju-netlist  && check mju_early    make mju-early
 }
 
+# Lane: unit benches and the mutants that they must catch
+lane_unit() {
+    check unit_tests   make unit-tests
+    check unit_mutants make unit-mutants
+}
+
 lane_function  &
 lane_slice     &
 lane_netlists  &
+lane_unit      &
 wait
 
 echo

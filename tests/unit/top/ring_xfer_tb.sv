@@ -113,6 +113,60 @@ module ring_xfer_tb;
         end
     end
 
+    // Transfer rate
+    // Both handshakes repeat every six ring cycles, so each destination takes
+    // a new value at that spacing, give or take one core cycle of capture.
+    // After a reset the first change can be a request from before it, and the
+    // next one follows the source wait, so the check starts with the interval
+    // after the second change.
+    localparam integer FAST_CYCLE = 2 * (FAST_PERIOD / 2);
+    localparam integer RATE_LIMIT = 6 * SLOW_PERIOD + FAST_CYCLE;
+
+    reg [31:0] rate_to_slow_value = 0;
+    reg [31:0] rate_to_fast_value = 0;
+    realtime   rate_to_slow_changed = 0;
+    realtime   rate_to_fast_changed = 0;
+    integer    rate_to_slow_count = 0;
+    integer    rate_to_fast_count = 0;
+    integer    rate_checked = 0;
+
+    always @(negedge fast_rst_n or negedge slow_rst_n) begin
+        rate_to_slow_count = 0;
+        rate_to_fast_count = 0;
+    end
+
+    always @(negedge slow_clk) begin
+        if (fast_rst_n && slow_rst_n && to_slow_data !== rate_to_slow_value) begin
+            if (rate_to_slow_count >= 2) begin
+                rate_checked = rate_checked + 1;
+                if ($realtime - rate_to_slow_changed > RATE_LIMIT) begin
+                    $display("BENCH FAIL to_slow transfer %0t ps after the previous one",
+                             $realtime - rate_to_slow_changed);
+                    errors = errors + 1;
+                end
+            end
+            rate_to_slow_count   = rate_to_slow_count + 1;
+            rate_to_slow_changed = $realtime;
+        end
+        rate_to_slow_value = to_slow_data;
+    end
+
+    always @(negedge fast_clk) begin
+        if (fast_rst_n && slow_rst_n && to_fast_data !== rate_to_fast_value) begin
+            if (rate_to_fast_count >= 2) begin
+                rate_checked = rate_checked + 1;
+                if ($realtime - rate_to_fast_changed > RATE_LIMIT) begin
+                    $display("BENCH FAIL to_fast transfer %0t ps after the previous one",
+                             $realtime - rate_to_fast_changed);
+                    errors = errors + 1;
+                end
+            end
+            rate_to_fast_count   = rate_to_fast_count + 1;
+            rate_to_fast_changed = $realtime;
+        end
+        rate_to_fast_value = to_fast_data;
+    end
+
     // Resets at the minimum length
     task automatic pulse_fast_reset;
         begin
@@ -144,6 +198,139 @@ module ring_xfer_tb;
             if (to_fast_data === RESET_VALUE || slow_count - to_fast_data > 64) begin
                 $display("BENCH FAIL %0s: to_fast holds %0d at count %0d", label, to_fast_data, slow_count);
                 errors = errors + 1;
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Launch after a source reset
+    // ------------------------------------------------------------------------
+
+    localparam integer TO_SLOW = 0;
+    localparam integer TO_FAST = 1;
+
+    integer early_launches = 0;
+
+    task automatic source_edge(input integer direction);
+        begin
+            if (direction == TO_SLOW)
+                @(posedge fast_clk);
+            else
+                @(posedge slow_clk);
+        end
+    endtask
+
+    task automatic destination_sample(input integer direction);
+        begin
+            if (direction == TO_SLOW)
+                @(negedge slow_clk);
+            else
+                @(negedge fast_clk);
+        end
+    endtask
+
+    function automatic [31:0] source_count(input integer direction);
+        source_count = (direction == TO_SLOW) ? fast_count : slow_count;
+    endfunction
+
+    function automatic [31:0] destination_value(input integer direction);
+        destination_value = (direction == TO_SLOW) ? to_slow_data : to_fast_data;
+    endfunction
+
+    function automatic [8*7-1:0] direction_name(input integer direction);
+        direction_name = (direction == TO_SLOW) ? "to_slow" : "to_fast";
+    endfunction
+
+    // The count is read just after a source edge, before it steps, so it is
+    // the value that held_data would load at that edge. The source launches
+    // as soon as its 31-cycle wait ends, because its cleared request has long
+    // since dropped the acknowledge. Until then only a request from before
+    // the reset may complete. The destination must take exactly the count of
+    // the 31st edge after release, by its third rising edge after that one
+    // (seen at the next falling edge), and the next value within the rate
+    // limit.
+    task automatic early_launch(input integer direction, input integer offset);
+        reg [31:0] reset_count;
+        reg [31:0] release_count;
+        reg [31:0] previous;
+        reg [31:0] arrived;
+        realtime   launch_time;
+        realtime   arrival_time;
+        realtime   next_time;
+        realtime   deadline;
+        integer    destination_period;
+        integer    waited;
+        begin
+            destination_period = (direction == TO_SLOW) ? SLOW_PERIOD : FAST_CYCLE;
+            arrived      = 0;
+            arrival_time = 0;
+            next_time    = 0;
+            repeat (offset) source_edge(direction);
+
+            fork
+                begin
+                    source_edge(direction);
+                    reset_count = source_count(direction);
+                    if (direction == TO_SLOW)
+                        fast_rst_n <= 1'b0;
+                    else
+                        slow_rst_n <= 1'b0;
+                    repeat (8) source_edge(direction);
+                    if (direction == TO_SLOW)
+                        fast_rst_n <= 1'b1;
+                    else
+                        slow_rst_n <= 1'b1;
+
+                    source_edge(direction);
+                    release_count = source_count(direction);
+                    repeat (31) source_edge(direction);
+                    launch_time = $realtime;
+                end
+
+                begin
+                    previous = destination_value(direction);
+                    deadline = $realtime + 64 * SLOW_PERIOD;
+                    while (arrival_time == 0 && $realtime < deadline) begin
+                        destination_sample(direction);
+                        if (destination_value(direction) !== previous) begin
+                            previous = destination_value(direction);
+                            if (previous > reset_count) begin
+                                arrived      = previous;
+                                arrival_time = $realtime;
+                            end
+                        end
+                    end
+
+                    while (next_time == 0 && $realtime < deadline) begin
+                        destination_sample(direction);
+                        if (destination_value(direction) !== previous)
+                            next_time = $realtime;
+                    end
+                end
+            join
+
+            early_launches = early_launches + 1;
+            waited = arrived - release_count;
+            if (arrival_time == 0) begin
+                $display("BENCH FAIL %0s early launch, offset %0d: nothing arrived after the source reset",
+                         direction_name(direction), offset);
+                errors = errors + 1;
+            end else begin
+                if (arrived != release_count + 31) begin
+                    $display("BENCH FAIL %0s early launch, offset %0d: took the count of edge %0d after release, expected 31",
+                             direction_name(direction), offset, waited);
+                    errors = errors + 1;
+                end
+                if (arrival_time > launch_time + 3 * destination_period + destination_period / 2) begin
+                    $display("BENCH FAIL %0s early launch, offset %0d: arrived %0t ps after the launch edge",
+                             direction_name(direction), offset, arrival_time - launch_time);
+                    errors = errors + 1;
+                end
+                if (next_time == 0 || next_time - arrival_time > RATE_LIMIT) begin
+                    $display("BENCH FAIL %0s early launch, offset %0d: next transfer %0t ps later",
+                             direction_name(direction), offset, next_time - arrival_time);
+                    errors = errors + 1;
+                end
             end
         end
     endtask
@@ -186,13 +373,27 @@ module ring_xfer_tb;
             last_to_fast = 0;
         end
 
+        // Source reset alone at each core cycle of a handshake, then the
+        // earliest launch
+        for (offset = 0; offset < 28; offset = offset + 1) begin
+            early_launch(TO_SLOW, offset);
+            early_launch(TO_FAST, offset);
+        end
+        check_fresh("early launch");
+
+        if (early_launches != 56 || rate_checked < 1000) begin
+            $display("BENCH FAIL %0d early launches and %0d rate checks", early_launches, rate_checked);
+            errors = errors + 1;
+        end
+
         if (captures_to_slow < 200 || captures_to_fast < 200) begin
             $display("BENCH FAIL only %0d and %0d captures", captures_to_slow, captures_to_fast);
             errors = errors + 1;
         end
 
         if (errors == 0) begin
-            $display("%0d and %0d captures", captures_to_slow, captures_to_fast);
+            $display("%0d and %0d captures, %0d spacings, %0d early launches",
+                     captures_to_slow, captures_to_fast, rate_checked, early_launches);
             $display("BENCH PASS");
         end else begin
             $display("BENCH FAIL %0d errors", errors);

@@ -1,0 +1,52 @@
+# =============================================================================
+# unit.mk - unit benches and the mutants that they must catch
+# =============================================================================
+
+.PHONY: unit-tests unit-mutants
+
+UNIT_BUILD   ?= build/unit
+UNIT_MUTANTS  = $(UNIT_BUILD)/mutants
+
+# Verilator builds take two jobs, the Icarus runs one
+unit-tests:
+	JOBS=2 UNIT_BUILD=$(UNIT_BUILD) tests/unit/run.sh
+
+# -----------------------------------------------------------------------------
+# Mutants
+# -----------------------------------------------------------------------------
+
+# Sed scripts on copies of the RTL. A quote in the RTL is matched by a dot,
+# because the scripts sit inside single quotes in the recipe.
+
+# Launch inverted as the load enable of held_data (draw 91)
+MUTANT_LAUNCH_LOAD = s/^\( *\)if (launch) begin/\1if (!launch) begin/
+
+# Bit 2 of source_settle inverted at the register output, which every reader
+# sees, the hold path included (draw 108)
+MUTANT_SETTLE_OUTPUT = s/reg \[4:0\]       source_settle;/reg [4:0]       source_settle_q;\n    wire [4:0]      source_settle = {source_settle_q[4:3], ~source_settle_q[2], source_settle_q[1:0]};/;s/source_settle <= \(5.d0\);/source_settle_q <= \1;/;s/source_settle <= source_settle + \(5.d1\);/source_settle_q <= source_settle + \1;/;s/^\( *\)if (!source_ready) begin/\1source_settle_q <= source_settle;\n\1if (!source_ready) begin/
+
+# Bit 2 of source_settle inverted in its reset value, then in the ready decode
+MUTANT_SETTLE_RESET = s/\(source_settle <= 5.\)d0;/\1d4;/
+MUTANT_SETTLE_READY = s/wire source_ready = &source_settle;/wire source_ready = \&{source_settle[4:3], ~source_settle[2], source_settle[1:0]};/
+
+# Full-register check of the write-register mirror held at 0
+MUTANT_MIRROR_FULL = s/check_full <= check_advance ? full_beyond : full_stays;/check_full <= 0;/
+
+# Name, RTL file, sed script variable, bench, then the bench's settings. The
+# copy must differ from the RTL, and the bench must fail a run on it.
+define unit_mutant
+	mkdir -p $(UNIT_MUTANTS)/$(1)
+	cp -r rtl $(UNIT_MUTANTS)/$(1)/rtl
+	sed -i -e '$($(3))' $(UNIT_MUTANTS)/$(1)/rtl/$(2)
+	! cmp -s rtl/$(2) $(UNIT_MUTANTS)/$(1)/rtl/$(2)
+	$(5) JOBS=2 RTL=$(UNIT_MUTANTS)/$(1)/rtl UNIT_BUILD=$(UNIT_MUTANTS)/$(1) \
+	    tests/unit/run.sh --mutant $(1) $(4)
+endef
+
+unit-mutants:
+	rm -rf $(UNIT_MUTANTS)
+	$(call unit_mutant,launch_load,mju_ring_xfer.v,MUTANT_LAUNCH_LOAD,ring_xfer)
+	$(call unit_mutant,settle_output,mju_ring_xfer.v,MUTANT_SETTLE_OUTPUT,ring_xfer)
+	$(call unit_mutant,settle_reset,mju_ring_xfer.v,MUTANT_SETTLE_RESET,ring_xfer)
+	$(call unit_mutant,settle_ready,mju_ring_xfer.v,MUTANT_SETTLE_READY,ring_xfer)
+	$(call unit_mutant,mirror_full,mju_ingest_mirror.v,MUTANT_MIRROR_FULL,ingest,TESTS=stall)
