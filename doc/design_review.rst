@@ -28,8 +28,7 @@ whole sign-off runs S18 (``mju_slice``), S19 (``mju_ingest``) and S16
 function lane of the dry run of a clean clone at ``dc3e915``. The physical
 findings name the flow and sign-off runs of the run records instead.
 DR-16 and DR-17 are covered by flat timing, although the constraint
-changes of their fixes were not made. Part of DR-25 is covered by no check
-and stands as a listed miss.
+changes of their fixes were not made.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -381,12 +380,12 @@ and stands as a listed miss.
      - minor
      - Section 5.4 gives the orientations within each level and in the
        assembled layout.
-     - Within each partition the floorplan check counts the macros and
-       requires every one to be R0 or MY. ``make slice-check`` runs it in
-       CI and passed in the dry run at ``dc3e915``. ``make ingest-check``
-       is not in CI, and no run of it is recorded. The sign-off command's
-       ``macros`` check does not judge orientation. Listed miss: no check
-       reads the orientations of the assembled layout. The top has no
-       floorplan check, and its layout checks measure utilization, SLVT
-       share and channels only, so the MX placement of the south slices
-       and the MX and R180 of their banks go unchecked.
+     - The layout checks (``make layout-checks``, orientation items) count
+       each level's macros and require every one to be R0 or MY, the
+       slice's west bank of a pair MY and its east bank R0, and at the top
+       ``u_ingest``, ``u_slice0`` and ``u_slice1`` R0 and ``u_slice2`` and
+       ``u_slice3`` MX. They passed on the final databases of K27b, D17 and
+       D18, and their selftest fails on a copy of the top with ``u_slice2``
+       turned to R0. The banks' MX and R180 in the assembled layout follow
+       from the two and are not read on their own, because the top holds
+       the slice as an abstract view.

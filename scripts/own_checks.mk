@@ -118,7 +118,7 @@ flat-skew-selftest:
 	$(FLAT_SETTINGS) SKEW_DATABASE=$(SKEW_DATABASE) scripts/flat_timing/selftest.sh skew
 
 # -----------------------------------------------------------------------------
-# Utilization, SLVT share and channels
+# Utilization, SLVT share, channels and orientations
 # -----------------------------------------------------------------------------
 
 .PHONY: layout-checks layout-checks-selftest
@@ -139,4 +139,5 @@ layout-checks:
 layout-checks-selftest:
 	scripts/layout_checks/selftest.sh slvt mju_slice $(call RESULTS,mju_slice)/$(LAYOUT_SOURCE).odb
 	scripts/layout_checks/selftest.sh channel mju $(call RESULTS,mju)/$(LAYOUT_SOURCE).odb
+	scripts/layout_checks/selftest.sh orientation mju $(call RESULTS,mju)/$(LAYOUT_SOURCE).odb
 	scripts/layout_checks/selftest.sh utilization mju_slice $(call RESULTS,mju_slice)/3_3_place_gp.odb

@@ -1,5 +1,5 @@
 # =============================================================================
-# layout.tcl - utilization, SLVT share and plain channels of a level
+# layout.tcl - utilization, SLVT share, channels and orientations of a level
 # =============================================================================
 
 read_db $::env(LAYOUT_DATABASE)
@@ -222,6 +222,110 @@ if {$stage ne "start" && [llength $partitions]} {
     }
 } elseif {$stage ne "start"} {
     puts "NOTE channels: [$block getName] holds no partition, so it has no channels"
+}
+
+# -----------------------------------------------------------------------------
+# Orientation
+# -----------------------------------------------------------------------------
+
+# Every macro has its pins along one edge and is placed R0 or MY within its
+# own level. The planned macros per level are those of LANES = 4.
+proc plain_name {inst} {
+    return [string map {\\ {}} [$inst getName]]
+}
+
+set planned_macros [dict create \
+    mju        {fakeregfile_128x64 2} \
+    mju_ingest {fakeregfile_128x64 4} \
+    mju_slice  {fakeram_256x128    4}]
+
+set level [$block getName]
+if {![dict exists $planned_macros $level]} {
+    result 0 macros "no macro plan for level $level"
+} else {
+    lassign [dict get $planned_macros $level] macro_master planned
+    set found 0
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] eq $macro_master} {
+            incr found
+        } else {
+            result 0 "macro [plain_name $inst]" "master [[$inst getMaster] getName], none but $macro_master is planned"
+        }
+    }
+    result [expr {$found == $planned}] macros "$found of $macro_master, $planned planned"
+}
+
+# Banks by lane. Bank i serves lane i, and lanes 2k and 2k + 1 share a lane
+# channel, so the even bank is the west bank of its pair and faces east.
+if {$level eq "mju_slice"} {
+    set banks [dict create]
+    foreach inst $macros {
+        if {[regexp {g_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane]} {
+            dict set banks $lane $inst
+        } else {
+            result 0 "orientation [plain_name $inst]" "[$inst getOrient], no lane in its name"
+        }
+    }
+    foreach lane [lsort -integer [dict keys $banks]] {
+        set inst     [dict get $banks $lane]
+        set orient   [$inst getOrient]
+        set partner  [expr {$lane ^ 1}]
+        set west     [expr {$lane % 2 == 0}]
+        set side     [expr {$west ? "west" : "east"}]
+        set expected [expr {$west ? "MY" : "R0"}]
+        set x        [[$inst getBBox] xMin]
+        set detail   [format "%s, %s bank of lanes %d and %d at x = %.2f um" \
+                          $orient $side [expr {$lane & ~1}] [expr {$lane | 1}] [um $x]]
+        if {![dict exists $banks $partner]} {
+            result 0 "orientation [plain_name $inst]" "$detail, no bank of lane $partner"
+            continue
+        }
+        set partner_x [[[dict get $banks $partner] getBBox] xMin]
+        if {$west != ($x < $partner_x)} {
+            result 0 "orientation [plain_name $inst]" "$detail, on the wrong side of lane $partner"
+            continue
+        }
+        result [expr {$orient eq $expected}] "orientation [plain_name $inst]" "$detail, $expected planned"
+    }
+} else {
+    foreach inst $macros {
+        set orient [$inst getOrient]
+        result [expr {$orient in {R0 MY}}] "orientation [plain_name $inst]" "$orient, R0 or MY"
+    }
+}
+
+# The south row is mirrored about the x axis, so that the pins of every
+# slice face the spine. The ingest keeps the pin sides of its own view.
+#   instance   master      orientation  place
+set planned_partitions {
+    u_ingest   {mju_ingest  R0           "west end"}
+    u_slice0   {mju_slice   R0           "north row"}
+    u_slice1   {mju_slice   R0           "north row"}
+    u_slice2   {mju_slice   MX           "south row"}
+    u_slice3   {mju_slice   MX           "south row"}
+}
+if {$level eq "mju"} {
+    dict for {name plan} $planned_partitions {
+        lassign $plan master expected place
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            result 0 "orientation $name" "no instance, $master in the $place planned"
+            continue
+        }
+        if {[[$inst getMaster] getName] ne $master} {
+            result 0 "orientation $name" "master [[$inst getMaster] getName], $master planned"
+            continue
+        }
+        result [expr {[$inst getOrient] eq $expected}] "orientation $name" \
+            "[$inst getOrient], $place, $expected planned"
+    }
+    foreach inst $partitions {
+        if {![dict exists $planned_partitions [$inst getName]]} {
+            result 0 "orientation [plain_name $inst]" "[$inst getOrient], no such partition instance is planned"
+        }
+    }
+} elseif {[llength $partitions]} {
+    result 0 partitions "[llength $partitions] partition instances in $level, which holds none"
 }
 
 # -----------------------------------------------------------------------------

@@ -42,6 +42,18 @@ switch -- $::env(MUTATION) {
         $inst setLocation [expr {$x + [ord::microns_to_dbu $dx]}] [expr {$y + [ord::microns_to_dbu $dy]}]
         puts "mutate: [$inst getName] moved by ($::env(MUTATE_SHIFT)) um"
     }
+    orientation {
+        # Origin restored after the turn
+        set inst [$block findInst $::env(MUTATE_INSTANCE)]
+        set status [$inst getPlacementStatus]
+        lassign [$inst getLocation] x y
+        set before [$inst getOrient]
+        $inst setPlacementStatus PLACED
+        $inst setOrient $::env(MUTATE_ORIENT)
+        $inst setLocation $x $y
+        $inst setPlacementStatus $status
+        puts "mutate: [$inst getName] turned from $before to [$inst getOrient] at ([$inst getLocation])"
+    }
     utilization {
         # Every fourth cell removed
         set removed 0

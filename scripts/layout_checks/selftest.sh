@@ -56,6 +56,12 @@ case $case_name in
         expect final "^FAIL channel u_slice0 +south +to u_slice2 +1[78]\\.[0-9]+ um"
         ;;
 
+    # u_slice2 turned from MX to R0 in place, so its pins face the south edge
+    orientation)
+        mutate MUTATION=orientation MUTATE_INSTANCE=u_slice2 MUTATE_ORIENT=R0
+        expect final "^FAIL orientation u_slice2: R0, south row, MX planned"
+        ;;
+
     # Every fourth cell removed, about 13 points below the start
     utilization)
         mutate MUTATION=utilization

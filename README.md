@@ -97,7 +97,7 @@ Other entry points:
 | `make mju-final`, `make mju-gds` | the top over the partitions' views (`ABSTRACT_SOURCE` sets the partition stage they come from), with one ECO repair round and useful skew at the tree stage and in the ECO (flow/mju/mju.mk, flow/mju/useful_skew.tcl), and its layout merged with theirs |
 | `make abstract-views` | each partition's LEF and its Liberty view for each corner, one OpenROAD session a corner |
 | `make signoff` | every level to GDS, the whole `signoff run` of each and the project's own checks (scripts/signoff.sh), for hours, outside CI |
-| `make flat-timing`, `make flat-budgets`, `make layout-checks` | flat timing of the assembled unit, the per-port budget table, utilization, SLVT share and channels |
+| `make flat-timing`, `make flat-budgets`, `make layout-checks` | flat timing of the assembled unit, the per-port budget table, utilization, SLVT share, channels and macro and partition orientations |
 | `make model-test` | unit tests of the reference model |
 | `make handoff` | the hand-off views of every level into build/handoff (doc/handoff.rst) |
 | `make pin-maps` | the pin maps of doc/pins from the final databases (`PIN_LEVELS` selects the levels) |
