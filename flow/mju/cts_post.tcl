@@ -137,13 +137,6 @@ source $::env(MJU_ROOT)/flow/mju/useful_skew.tcl
 useful_skew_run 60.0 16 {estimate_parasitics -placement; source $::env(FLOW_SDC)}
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
-
-# The hold paths that the moves shorten take their delay first on branches
-# that keep 80 ps of setup, about the loss from this estimate to the routed
-# extraction. K29's stock repair put it on the tail of the merge path.
-source $::env(MJU_ROOT)/flow/mju/hold_branches.tcl
-hold_branches_run 80.0 $::env(HOLD_SLACK_MARGIN)
-estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,5 +1,5 @@
 # =============================================================================
-# eco_clock.tcl - useful skew and hold branches ahead of the ECO's repair
+# eco_clock.tcl - useful skew on the routed top, ahead of the ECO's repair
 # =============================================================================
 
 # Sourced by the ECO's repair session (flow/scripts/eco.tcl, ECO_CLOCK_TCL)
@@ -13,9 +13,3 @@ source $::env(MJU_ROOT)/flow/mju/useful_skew.tcl
 set ::useful_skew_keep_hold 1
 useful_skew_run 0.0 16 {}
 lappend ::eco_extra_nets {*}$::useful_skew_nets
-
-# Hold delay on branches with 30 ps of setup room, before the stock repair
-# can put it on the tail of a setup path (flow/mju/hold_branches.tcl). New
-# instances are rerouted by the ECO with their nets.
-source $::env(MJU_ROOT)/flow/mju/hold_branches.tcl
-hold_branches_run 30.0 $::env(HOLD_SLACK_MARGIN) 6

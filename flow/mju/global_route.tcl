@@ -36,10 +36,6 @@ for {set pass 0} {$pass < 2} {incr pass} {
 set partitions [get_cells -filter "ref_name == mju_slice || ref_name == mju_ingest" *]
 set_timing_derate -early -cell_delay 0.85 $partitions
 global_route -start_incremental
-# Hold delay first on branches that keep 50 ps of setup, which K29 lost
-# from here to the routed extraction
-source $::env(MJU_ROOT)/flow/mju/hold_branches.tcl
-hold_branches_run 50.0 5.0 6
 repair_timing -verbose -setup_margin 30 -hold_margin 5 -repair_tns 100
 detailed_placement
 global_route -end_incremental

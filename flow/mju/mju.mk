@@ -51,7 +51,7 @@ MJU_FILES   = $(MJU_SHARED) flow/mju/config.mk flow/mju/floorplan.tcl \
               flow/mju/global_place.tcl flow/mju/detail_place.tcl constraints/mju_func.sdc \
               constraints/mju_top_ports.tcl
 MJU_CTS     = $(MJU_FILES) flow/mju/cts_pre.tcl flow/mju/cts_post.tcl flow/mju/clock_balance.tcl \
-              flow/mju/useful_skew.tcl flow/mju/hold_branches.tcl \
+              flow/mju/useful_skew.tcl \
               flow/scripts/clock_leaves.tcl
 MJU_GRT     = $(MJU_CTS) flow/mju/mju.mk flow/mju/fastroute.tcl flow/mju/global_route_pre.tcl \
               flow/mju/global_route.tcl \
