@@ -131,6 +131,9 @@ F6b    flat        eco       ``3be4212``            -57.0     -6,089.3    0.0   
 K29    mju         grt       ``5ad50d8``            +21.3     0.0         +5.0       0         n/a     n/a
 K29    mju         route     ``5ad50d8``            -29.9     n/a         -9.4       0         0       n/a
 K29b   mju         eco       ``cf0e4e0`` + K29      -66.3     n/a         -1.9       0         0       n/a
+K30    mju         grt       ``21ab0b0``            +23.8     0.0         +5.0       0         n/a     n/a
+K30    mju         route     ``21ab0b0``            -38.7     n/a         -22.8      0         0       n/a
+K30    mju         eco       ``21ab0b0``            -70.0     -6,397.6    -0.2       0         0       n/a
 =====  ==========  ========  =====================  ========  ==========  =========  ========  ======  ========
 
 Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of
@@ -288,7 +291,9 @@ budget row passes. K29 is the top from synthesis in a clone of
 ECO stage stopped at the hold repair's buffer limit, and K29b is that
 stage run again at ``cf0e4e0`` on K29's routed database, its figures
 the stage's extraction after the threshold swaps (runs/top_closure.rst,
-section 10).
+section 10). K30 is K29's clone from the tree stage on at ``21ab0b0``,
+which puts hold delay on branches with setup room ahead of the stock hold
+repair; the trial was taken back (runs/top_closure.rst, section 11).
 
 The records of the runs that decided something are runs/top_closure.rst,
 runs/top_route.rst,

@@ -456,3 +456,55 @@ paths only as far as the FIFO data paths into the same pins keep hold.
 No sign-off run was made of K29b. The next step is to give the FIFO data
 paths their hold delay before the selection logic joins them, or to clock
 the merged registers from a branch balanced against the FIFO entries.
+
+11. K30: hold delay on branches with setup room
+===============================================
+
+K29b's hold buffers sat on the tail of the merge path because the stock
+hold repair takes the first net of a hold path with setup slack for the
+buffer at the time, and the tail had 60 ps at the tree stage. K30 ran
+K29's clone from the tree stage on at ``21ab0b0``: before each stock
+repair, every hold path is walked back from its endpoint along the input
+with the least hold slack to the first net whose load keeps a setup margin
+after a buffer (80 ps at the tree stage, 50 ps after global route, 30 ps
+in the ECO), and a buffer goes ahead of that net's failing loads. The
+views are those of K29 (slice D17, ingest D16).
+
+The step took 617 buffers at the tree stage, 128 after global route and
+350 in the ECO. Its figures are listed below with K29's.
+
+=========================================  ==============  ==============
+Figure                                     K29 and K29b    K30
+=========================================  ==============  ==============
+Tree stage: setup, hold (ps)               +2.4, +4.8      +10.5, +4.4
+Global route: setup, hold (ps)             +21.3, +5.0     +23.8, +5.0
+Routed: setup, hold (ps)                   -29.9, -9.4     -38.7, -22.8
+Routed slew misses at the flow's 280 ps    137             428
+After the ECO and swaps: setup, hold (ps)  -66.3, -1.9     -70.0, -0.2
+Route violations after the ECO             0               0
+=========================================  ==============  ==============
+
+The tree stage and global route gained a few picoseconds, but the routed
+top lost more, and its slew misses tripled, because a BUFx2 halfway along
+a long branch drives the rest of it. K30's worst path after the ECO no
+longer ends at the merged registers. It runs between two clk_free leaves,
+from ``_21198_`` (a copy of ``u_store.current[0]``) to
+``g_fifo[2].u_fifo.occupancy[0]``:
+
+::
+
+   clkbuf_1_1_0_clk_free/Y  (21 loads, 48.4 fF)     74.8   649.2
+   clkbuf_leaf_5_clk_free/Y                         98.7   747.9   launch
+   wire9324/Y (BUFx16f, 55 loads, 57.6 fF)          29.9   907.5
+   clone10078/Y (BUFx4, wire to it)                181.1  1088.6
+   ...
+   clkbuf_1_0_0_clk_free/Y  (26 loads, 62.5 fF)     61.3   575.0   (next edge)
+   clkbuf_leaf_23_clk_free_split_1/Y                64.9   639.9   capture
+   slack                                                   -70.0
+
+The capturing leaf stands 108 ps ahead of the launching one inside the
+same free-running tree, and the store's pointer copy reaches its far loads
+through one 181 ps stage. The trial was taken back (``dc1eb5b``). The next
+steps are a balance of the clk_free leaves on the routed clock nets (64
+clock nets leave their non-default rule at global route) and a copy of the
+store's pointer for each group of its far loads.
