@@ -503,7 +503,8 @@ from ``_21198_`` (a copy of ``u_store.current[0]``) to
    slack                                                   -70.0
 
 The capturing leaf stands 108 ps ahead of the launching one inside the
-same free-running tree, and the store's pointer copy reaches its far loads
+same free-running tree, where K30's tree stage put them 49 ps apart by its
+placement estimate (914.9 and 865.5 ps at the two leaves' outputs), and the store's pointer copy reaches its far loads
 through one 181 ps stage. The trial was taken back (``dc1eb5b``). The next
 steps are a balance of the clk_free leaves on the routed clock nets (64
 clock nets leave their non-default rule at global route) and a copy of the
