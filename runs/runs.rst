@@ -134,6 +134,8 @@ K29b   mju         eco       ``cf0e4e0`` + K29      -66.3     n/a         -1.9  
 K30    mju         grt       ``21ab0b0``            +23.8     0.0         +5.0       0         n/a     n/a
 K30    mju         route     ``21ab0b0``            -38.7     n/a         -22.8      0         0       n/a
 K30    mju         eco       ``21ab0b0``            -70.0     -6,397.6    -0.2       0         0       n/a
+D19    mju_slice   eco       ``23b58f7``            +1.8      n/a         +5.1       0         0       n/a
+D20    mju_ingest  eco       ``23b58f7``            +10.4     n/a         +7.2       0         0       n/a
 =====  ==========  ========  =====================  ========  ==========  =========  ========  ======  ========
 
 Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of
@@ -294,8 +296,11 @@ the stage's extraction after the threshold swaps (runs/top_closure.rst,
 section 10). K30 is K29's clone from the tree stage on at ``21ab0b0``,
 which puts hold delay on branches with setup room ahead of the stock hold
 repair; the trial was taken back (runs/top_closure.rst, section 11).
+D19, D20 and K31 are the levels of the release run, one ``make signoff``
+in a clean clone of ``23b58f7`` (runs/release_1_0.rst).
 
-The records of the runs that decided something are runs/top_closure.rst,
+The records of the runs that decided something are runs/release_1_0.rst,
+runs/top_closure.rst,
 runs/top_route.rst,
 runs/clean_rebuild.rst,
 runs/fifth_pass.rst,

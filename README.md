@@ -139,5 +139,6 @@ message. Coverage and mutants run in CI from this freeze on.
   sections 9 and 10; signoff/pending).
 - Flat timing misses the same setup path and, in shift mode, two slice
   registers stand 31.8 ps from the unit's mean clock arrival against 30 ps.
-- No `make signoff` from a clean checkout has reached the top, so release
-  1.0 is not made.
+- Release 1.0 is being made from a clean checkout of `23b58f7`
+  (runs/release_1_0.rst). Its partitions pass again (S21, S22); the top's
+  part of the run had not finished at this commit.
