@@ -91,18 +91,13 @@ The views, how each is made and what it rests on are listed below.
 
 ``make handoff`` builds the views from the final databases that stand in
 build/ when it runs, so they are those of the run that built each level.
-The release run of ``make signoff`` builds them in the same way, with
-``make handoff`` after the final stage of every level. The only recorded
-run of ``make handoff`` read the second pass (D8, D9 and K15, with the
-extractions of their sign-off runs S3, S4 and S5), whose databases have
-since been replaced. No run of it on the present databases is recorded.
-
-The slice and the ingest pass sign-off, in S18 and S19 on D17 and D18. The
-top does not: its last whole sign-off run, S16 on K27b, misses setup at SS
-by 57.0 ps and has 5 pins over the slew limit, and no ``make signoff``
-from a clean checkout has reached the top. Views built now are therefore
-those of signed-off partitions and of the best routed top, not of a
-signed-off design.
+The release run of ``make signoff`` at ``23b58f7`` built them from D19
+(``mju_slice``), D20 (``mju_ingest``) and K31 (``mju``): 29 files, 822 MB,
+with the partitions' SPEF from their sign-off runs S21 and S22 and the
+top's from the flow's extraction (runs/release_1_0.rst). The slice and the
+ingest pass sign-off there. The top does not (S23 misses setup by 27.1 ps
+and has 6 pins over the slew limit), so the views are those of signed-off
+partitions and of the best routed top, not of a signed-off design.
 
 The views carry the caveats listed below.
 

@@ -71,29 +71,117 @@ ECO stage extraction            +1.8 / +5.1 ps      +10.4 / +7.2 ps
 3. Top
 ======
 
-K31 is the top built over the views of D19 and D20. Its tree stage took
-seven useful-skew steps and left +6.4 ps of setup and +4.8 ps of hold by
-its estimate. The rest of the top's part of the run, its sign-off run S23
-and flat timing F7 had not finished when this record was first written.
+K31 is the top built over the views of D19 and D20. Its stages took the
+times below, in seconds, and the whole step, the six abstract-view
+sessions and the layout merge included, 6,080 s.
+
+========  ========
+Stage     K31
+========  ========
+synth     35
+floorplan 51
+gpl       162
+place     69
+cts       868
+grt       438
+route     1,992
+eco       1,541
+========  ========
+
+The tree stage took seven useful-skew steps: three buffers each ahead of
+the merged and spare gates and the payload store's read clock, two ahead
+of the key store's read clock, and three in two steps ahead of the record
+gate. The presented gate stayed, because its registers drive the pair
+ports. The figures of each stage are listed below.
+
+=========================================  ==============
+Figure                                     K31
+=========================================  ==============
+Tree stage: setup, hold (ps)               +6.4, +4.8
+Global route: setup, hold (ps)             +29.4, +5.1
+Global route overflow                      0
+Routed: setup, hold (ps)                   -34.0, -19.1
+Routed slew misses at the flow's 280 ps    112
+ECO: nets rerouted, route violations       767, 0
+After the ECO: setup, hold (ps)            -34.6, +4.0
+After 50 threshold swaps: setup, hold      -27.1, +1.7
+Slew misses at 280 ps after the ECO        7
+=========================================  ==============
+
+The whole sign-off run S23 took about 26 minutes and gives SIGNOFF FAIL
+with 26 checks passed:
+
+::
+
+   SIGNOFF FAIL mju (not signed off): 26 passed; failed: clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   setup_slack_ns=-0.027097 hold_slack_ns=0.001653 synth_cells=13806 die_area_um2=1.1004e+05
+
+The slack check misses setup at SS by 27.1 ps on 185 of 12,577 endpoints
+(1.707 ns in all) and meets hold at FF by 1.7 ps. The worst path runs from
+``_21198_``, a copy of ``u_store.current[0]`` on a clk_free leaf, through
+a 55-load buffer net to ``g_fifo[3].u_fifo.occupancy[2]``, the path that
+K30's record describes. The electrical check finds 6 pins over the 320 ps
+slew limit at SS (worst 464.6 ps at ``place7144/A`` and 416.3 ps at
+``place7158/A``, on repeater nets that the ECO rerouted), 3 at TT and 1
+at FF. The clocks check passes all of its 16 items, port skew included,
+and fails only on its pending row, which S20's port skew had left and
+which no longer had a miss. Detailed route, DRC (230 windows), LVS and IR
+drop (1.11% on VDD, 1.71% on VSS, of the top's 2% share) pass.
+
+Against the top's last whole sign-off run before the release, the
+figures are listed below.
+
+==============================  ==================  ==================
+Figure                          K27b (S16)          K31 (S23)
+==============================  ==================  ==================
+Setup at SS                     -57.0 ps, 199 ends  -27.1 ps, 185 ends
+Hold at FF                      +0.05 ps            +1.7 ps
+Slew pins over 320 ps at SS     5 (worst 379.2)     6 (worst 464.6)
+Checks passed                   24                  26
+==============================  ==================  ==================
 
 4. Own checks
 =============
 
-The own checks follow the top's sign-off run and are not yet recorded.
+The own checks of scripts/signoff.sh gave the results below.
+
+===================  ======  ========  ==========================================
+Step                 Result  Time (s)  Note
+===================  ======  ========  ==========================================
+slice_flow           PASS    5,886     D19, sum of the stage times
+ingest_flow          PASS    14,430    D20, sum of the stage times
+signoff_mju_slice    PASS    705       S21, SIGNOFF PASS
+signoff_mju_ingest   PASS    721       S22, SIGNOFF PASS
+mju_flow             PASS    6,080     K31, views, synthesis to merged GDS
+layout_checks        PASS    38        utilization, SLVT share, 13 channels
+xcheck               PASS    2         four-state reset check
+scan_shift_slice     PASS    160       every chain of D19
+scan_shift_ingest    PASS    77        every chain of D20
+scan_shift_top       PASS    35        every chain of K31
+handoff              PASS    2         29 files, 822 MB in build/handoff
+===================  ======  ========  ==========================================
+
+The layout checks read 55.4%, 52.2% and 54.3% starting utilization and
+9.8%, 10.4% and 6.1% SLVT cells in the slice, the ingest and the top's
+east column, and 13 plain channels from 6.00 to 12.00 um. The hand-off
+step copied the partitions' SPEF from their sign-off runs and the top's
+from the flow's extraction, because at this commit it ran while S23 was
+going. ``make pin-maps`` on the release databases wrote doc/pins again
+without a change.
 
 5. Commits after the release
 ============================
 
 The commits after ``23b58f7`` change no input of a flow stage. They add
 the unit benches to CI, the orientation items of the layout checks, and
-run records and documents, and they add and take back the K30 trial
-(``21ab0b0``, ``dc1eb5b``). The release run's layout checks therefore had
-no orientation items. At ``23b58f7`` the hand-off step of
-scripts/signoff.sh ran while the top's sign-off run was going, so its top
-SPEF is the flow's extraction; the script now runs it after the top's
-sign-off.
+run records and documents, add and take back the K30 trial (``21ab0b0``,
+``dc1eb5b``), and remove the top's pending row of the clocks check, which
+S23 found without a miss. The release run's layout checks therefore had
+no orientation items, and scripts/signoff.sh now builds the hand-off views
+after the top's sign-off run.
 
 6. Not run
 ==========
 
-The release run was still going when this record was first written.
+The steps after the top's sign-off run (flat timing F7 and the budget
+table) were still going when this record was first written.

@@ -136,6 +136,9 @@ K30    mju         route     ``21ab0b0``            -38.7     n/a         -22.8 
 K30    mju         eco       ``21ab0b0``            -70.0     -6,397.6    -0.2       0         0       n/a
 D19    mju_slice   eco       ``23b58f7``            +1.8      n/a         +5.1       0         0       n/a
 D20    mju_ingest  eco       ``23b58f7``            +10.4     n/a         +7.2       0         0       n/a
+K31    mju         grt       ``23b58f7``            +29.4     0.0         +5.1       0         n/a     n/a
+K31    mju         route     ``23b58f7``            -34.0     n/a         -19.1      0         0       n/a
+K31    mju         eco       ``23b58f7``            -27.1     n/a         +1.7       0         0       n/a
 =====  ==========  ========  =====================  ========  ==========  =========  ========  ======  ========
 
 Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of

@@ -11,58 +11,54 @@ window slices `u_slice0` to `u_slice3` that hold a 4,096-record window in 16
 banks and compare 16 pairs a cycle. The top merges the matches, finishes the
 as-of reduction and sends one 256-bit joined pair a cycle.
 
-![Routed top over its five partitions (K27b)](runs/images/mju_route.png)
+![Routed top over its five partitions, release 1.0 (K31)](runs/images/mju_route.png)
 
-Both partitions are signed off. The slice (D12b) and the ingest (D13) each
-give SIGNOFF PASS with 28 checks passed, in the whole sign-off runs S10 and
-S9 (runs/fifth_pass.rst), and both rebuilt from a clean checkout by the
-committed flow (D15, D16) pass again in S14 and S15
-(runs/clean_rebuild.rst). Their ECO and final stages run again under the
-current ECO (D17, D18) pass in S18 and S19. The design as a whole is not
-signed off.
+Release 1.0 is commit `23b58f7`, made by one `make signoff` from a clean
+checkout (runs/release_1_0.rst), and the table below gives its figures. The
+machine's `signoff` command is the project's sign-off tool, and only its
+SIGNOFF PASS counts. The partitions are signed off: the slice (D19) and
+the ingest (D20) each give SIGNOFF PASS with 28 checks passed in S21 and
+S22, as their earlier clean rebuilds did (S14, S15, S18, S19). The design
+as a whole is not signed off.
 
-The top's last whole sign-off run, S16 on K27b, fails on two items: setup
-at SS misses by 57.0 ps on 199 endpoints, and 5 pins exceed the 320 ps slew
-limit (worst 379.2 ps). Detailed route, DRC, LVS, clocks and IR drop (1.11%
-VDD, 1.71% VSS of the top's 2% share) pass there. The failing paths run
-from clk_free registers into the gated output stage, whose clock leaves
-arrive about 100 ps earlier. The flow now moves clocks for such paths at
-the tree stage and in the ECO (flow/mju/useful_skew.tcl,
-runs/top_closure.rst, sections 9 and 10). K28 reached +0.58 ps setup and
-+3.1 ps hold in the slack check of its sign-off run S20, which ran only
-slack, electrical and clocks. S20 failed on slew at the ECO's halfway load
-buffers and on port skew at registers whose gate the tree stage had
-delayed; the flow no longer does either. K29, built with those fixes, read
--66.3 ps after its ECO (K29b), because hold buffers for FIFO data paths
-into the delayed output registers sit on the merge path, and it was not
-signed off. Flat timing
-(F6b, on S16) meets every port budget with the budget figures counted
-from the derated reference on both sides of each boundary (doc/budgets.rst),
-meets hold at FF in both modes, and misses setup by the same 57.0 ps. The
-picture above is K27b. The RTL is frozen at `28b5123` (see RTL freeze
-below).
+The top (K31) fails its whole sign-off run S23 on setup, slew and a
+pending row. Setup at SS misses by 27.1 ps on 185 endpoints, on paths from
+a copy of the outer store's pointer (``_21198_``) through a 55-load buffer
+net to the FIFO occupancy registers, whose clk_free leaves the routed tree
+clocks earlier. Six pins exceed the 320 ps slew limit at SS (worst
+464.6 ps). The clocks check passes every item, port skew included, and
+fails only because its pending row no longer had a miss; that row is
+removed after the release. Hold, detailed route, LVS and IR drop pass.
+
+Closure of the top stopped under the three-attempt rule: the ECO's clock
+moves (K27c), useful skew at the tree stage and in the ECO (K28, K29) and
+hold delay on branches with setup room (K30) each missed setup, for the
+causes given in runs/top_closure.rst, sections 8 to 11. The RTL is frozen
+at `28b5123` (see RTL freeze below).
 
 ## Targets and measured results
 
-Figures come from the runs named in the last column (runs/runs.rst). Paths
+Figures come from the release run at `23b58f7` and the runs named in the
+last column (runs/runs.rst, runs/release_1_0.rst). Paths
 that touch an SRAM rest on its typical-only view, and the top's figures rest
 on the partitions' abstract views, so both are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compare rate, sustained as-of | at least 3.96 a lane a cycle | 3.9935 | whole sign-off of `mju_slice` and `mju_ingest` (bench), S10, S9 |
-| First pair after acceptance | at most 20 cycles | 15 | S10, S9 |
+| Compare rate, sustained as-of | at least 3.96 a lane a cycle | 3.9935 | whole sign-off runs of the release (bench), S21, S22, S23 |
+| First pair after acceptance | at most 20 cycles | 15 | S21, S22, S23 |
 | Bench mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | CI function lane, `128dbc5` |
 | Bench coverage | 90% of lines and of branches | 99.68% and 99.27% | CI function lane, `128dbc5` |
-| Setup at SS, routed, extracted | 0 ps | slice +1.5 ps, ingest +9.2 ps, top -57.0 ps (sign-off; +0.58 ps in S20's slack check of K28r1, a run that failed slew and port skew) | S18, S15, S16, S20 |
-| Hold at FF, routed, extracted | 0 ps | slice +5.1 ps in function and shift, ingest +7.2 ps, top +0.05 ps (sign-off) | S18, S15, S16 |
-| Detailed route | no violation | 0 at every level (sign-off `routing` and `drc`) | S14, S15, S16 |
-| SLVT share | at most 35% of cells | slice 9.8%, ingest 10.3%, top 6.5% | layout checks on D15, D16, K27b |
-| Starting utilization | 54% in every level | slice 55.4%, ingest 52.2%, top 54.3% | layout checks on D15, D16, K27b |
-| Plain channels | at most 12 um | 6.00 to 12.00 um, 13 channels | layout checks on K27b |
-| Static IR drop | 3% in all | slice 0.62%, ingest 0.58% of their 1% shares; top 1.11% (VDD) and 1.71% (VSS) of its 2% share (sign-off `ir`) | S14, S15, S16 |
-| Flat timing across levels | targets above | setup -57.0 ps at SS, hold met at FF in both modes; every port budget met (worst margins 15.4 ps setup, 13.7 ps hold); two slice registers 31.8 ps from the clk mean in shift against 30 ps | F6b |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | PASS at `mju_slice` and `mju_ingest` (28 passed each, on their clean rebuilds and again after their ECO reruns); FAIL at the top (24 passed; slack and electrical open) | S14, S15, S18, S19, S16 |
+| Setup at SS, routed, extracted | 0 ps | slice +1.5 ps, ingest +9.3 ps, top -27.1 ps on 185 endpoints | S21, S22, S23 |
+| Hold at FF, routed, extracted | 0 ps | slice +5.1 ps in function and shift, ingest +7.0 ps, top +1.7 ps | S21, S22, S23 |
+| Slew at SS | at most 320 ps | met in both partitions; 6 top pins over (worst 464.6 ps) | S21, S22, S23 |
+| Detailed route | no violation | 0 at every level (sign-off `routing` and `drc`) | S21, S22, S23 |
+| SLVT share | at most 35% of cells | slice 9.8%, ingest 10.4%, top 6.1% | layout checks of the release run |
+| Starting utilization | 54% in every level | slice 55.4%, ingest 52.2%, top 54.3% | layout checks of the release run |
+| Plain channels | at most 12 um | 6.00 to 12.00 um, 13 channels | layout checks of the release run |
+| Static IR drop | 3% in all | slice 0.62%, ingest 0.58% of their 1% shares; top 1.11% (VDD) and 1.71% (VSS) of its 2% share (sign-off `ir`) | S21, S22, S23 |
+| Flat timing across levels | targets above | flat run F7 of the release was still going at this commit; F6b (on S16): setup -57.0 ps at SS, hold met at FF in both modes, every port budget met | F7, F6b |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | PASS at `mju_slice` and `mju_ingest` (28 passed each); FAIL at the top (26 passed; slack and electrical open, clocks failed only on its stale pending row) | S21, S22, S23 |
 
 ## Using the repository
 
@@ -79,9 +75,11 @@ It runs in parallel lanes: `signoff lock`, the reference model's tests, the
 four-state reset check with its failing copy, `signoff run signoff/mju.toml
 --only lock,design,bench,mutants,coverage`, `mju_slice` through global placement with
 the floorplan, stage and scan shift checks, and `signoff run --early` on the
-placed slice, the ingest netlist and the top netlist. It prints `N passed,
-N failed` and took about 8 minutes on 15 cores in the dry run of a clean
-clone at `dc3e915` with an empty HOME (13 passed, 0 failed).
+placed slice, the ingest netlist and the top netlist, and the unit benches
+with the mutants that they must catch (`make unit-tests unit-mutants`). It
+prints `N passed, N failed`; the dry run of a clean clone at `8f2f878` with
+an empty HOME gave 15 passed, 0 failed in about 14 minutes, on 15 cores that
+a release run shared at a higher priority.
 
 Other entry points:
 
@@ -99,6 +97,7 @@ Other entry points:
 | `make signoff` | every level to GDS, the whole `signoff run` of each and the project's own checks (scripts/signoff.sh), for hours, outside CI |
 | `make flat-timing`, `make flat-budgets`, `make layout-checks` | flat timing of the assembled unit, the per-port budget table, utilization, SLVT share, channels and macro and partition orientations |
 | `make model-test` | unit tests of the reference model |
+| `make unit-tests`, `make unit-mutants` | the unit benches of tests/unit, and each bench against the mutants that it must catch |
 | `make handoff` | the hand-off views of every level into build/handoff (doc/handoff.rst) |
 | `make pin-maps` | the pin maps of doc/pins from the final databases (`PIN_LEVELS` selects the levels) |
 
@@ -130,15 +129,11 @@ message. Coverage and mutants run in CI from this freeze on.
 
 ## Open items
 
-- The top is not signed off. Its last whole sign-off run S16 (K27b) misses
-  setup by 57.0 ps at SS and has 5 pins over the slew limit. The useful
-  skew of the tree stage and the ECO reached +0.58 ps setup on K28r1 but
-  with slew and port skew misses (S20), and K29 with those fixed read
-  -66.3 ps after its ECO, with hold buffers for FIFO data paths into the
-  delayed output registers on the merge path (runs/top_closure.rst,
-  sections 9 and 10; signoff/pending).
-- Flat timing misses the same setup path and, in shift mode, two slice
-  registers stand 31.8 ps from the unit's mean clock arrival against 30 ps.
-- Release 1.0 is being made from a clean checkout of `23b58f7`
-  (runs/release_1_0.rst). Its partitions pass again (S21, S22); the top's
-  part of the run had not finished at this commit.
+- The top is not signed off. In the release's sign-off run S23 (K31) it
+  misses setup at SS by 27.1 ps on 185 endpoints and has 6 pins over the
+  320 ps slew limit (signoff/pending). Closure stopped under the
+  three-attempt rule, with the causes and the next steps in
+  runs/top_closure.rst, sections 8 to 11: the clk_free leaves of the worst
+  paths stand far apart after routing, and the outer store's pointer
+  reaches its far loads through one slow buffer stage.
+- Flat timing of the release (F7) was still going at this commit.
