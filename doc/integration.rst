@@ -150,8 +150,11 @@ row for each instance, port group and clock. The other ports have a
 budget but no flat path: they are unloaded at the top, tied off at the
 top (``slice_id``) or constant in the mode.
 
-The rows are summarized below by interface. Each worst figure is the flat
-figure of section 9.2 against its budget, with the port that gives it.
+Run F7 of release 1.0 (the layouts of S21, S22 and S23) passes every row
+as well, with worst margins of 5.7 ps at setup and 5.0 ps at hold, and
+doc/budgets.rst is generated from it. The rows of F6b are summarized below
+by interface. Each worst figure is the flat figure of section 9.2 against
+its budget, with the port that gives it.
 
 .. list-table:: Partition port budgets in run F6b
    :header-rows: 1
@@ -225,8 +228,10 @@ the 5% derate of the reference register's latency that section 9.2
 describes, not the top's wires. The flat setup of F6 and F6b misses by
 57.0 ps at SS on the top's own merge path (S16), and in shift mode two
 slice registers stand 31.8 ps from the unit's mean ``clk`` arrival at SS
-against 30 ps (section 9.3). These stand as the open item ``flat_timing``
-in signoff/pending. The flat run of a top that passes sign-off is still to
+against 30 ps (section 9.3). In F7 the flat setup misses by 27.1 ps on
+the path of S23, hold is met at FF in both modes (0.8 ps), and the same
+two slice registers stand 38.3 ps from the mean in shift mode at SS.
+These stand as the open item ``flat_timing`` in signoff/pending. The flat run of a top that passes sign-off is still to
 be made.
 
 6. Control ring

@@ -159,7 +159,18 @@ scan_shift_slice     PASS    160       every chain of D19
 scan_shift_ingest    PASS    77        every chain of D20
 scan_shift_top       PASS    35        every chain of K31
 handoff              PASS    2         29 files, 822 MB in build/handoff
+signoff_mju          FAIL    1,553     S23, SIGNOFF FAIL (26 passed)
+flat_timing          FAIL    470       F7, setup and shift port skew miss
+flat_budgets         PASS    0         every budget row passes
 ===================  ======  ========  ==========================================
+
+Flat timing F7 misses setup at SS by 27.1 ps (TNS -1,707.3 ps), on the
+path of S23, and meets hold at FF in both modes (0.8 ps). Every port
+budget passes, with worst margins of 5.7 ps at setup and 5.0 ps at hold
+(doc/budgets.rst, generated from F7). In shift mode at SS two slice
+registers (``g_lane[3].u_lane.offset[9]`` in ``u_slice1`` and
+``u_slice3``) stand 38.3 ps from the unit's mean ``clk`` arrival against
+30 ps.
 
 The layout checks read 55.4%, 52.2% and 54.3% starting utilization and
 9.8%, 10.4% and 6.1% SLVT cells in the slice, the ingest and the top's
@@ -183,5 +194,10 @@ after the top's sign-off run.
 6. Not run
 ==========
 
-The steps after the top's sign-off run (flat timing F7 and the budget
-table) were still going when this record was first written.
+* The top was not signed off. Its clocks check, run again alone with the
+  stale pending row removed (S23b, ``--only clocks``), passes all 16
+  items. No other check was run again.
+* The hand-off views were not built again after S23, so the top's SPEF
+  in build/handoff is the flow's extraction.
+* The trial K30 and this run shared the machine, K30 at a lower priority,
+  so the stage times are those of a shared machine.

@@ -139,6 +139,7 @@ D20    mju_ingest  eco       ``23b58f7``            +10.4     n/a         +7.2  
 K31    mju         grt       ``23b58f7``            +29.4     0.0         +5.1       0         n/a     n/a
 K31    mju         route     ``23b58f7``            -34.0     n/a         -19.1      0         0       n/a
 K31    mju         eco       ``23b58f7``            -27.1     n/a         +1.7       0         0       n/a
+F7     flat        eco       ``23b58f7``            -27.1     -1,707.3    +0.8       n/a       n/a     197,794
 =====  ==========  ========  =====================  ========  ==========  =========  ========  ======  ========
 
 Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of
@@ -300,7 +301,8 @@ section 10). K30 is K29's clone from the tree stage on at ``21ab0b0``,
 which puts hold delay on branches with setup room ahead of the stock hold
 repair; the trial was taken back (runs/top_closure.rst, section 11).
 D19, D20 and K31 are the levels of the release run, one ``make signoff``
-in a clean clone of ``23b58f7`` (runs/release_1_0.rst).
+in a clean clone of ``23b58f7`` (runs/release_1_0.rst), and F7 its flat
+timing on their sign-off runs S21, S22 and S23.
 
 The records of the runs that decided something are runs/release_1_0.rst,
 runs/top_closure.rst,

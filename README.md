@@ -57,7 +57,7 @@ on the partitions' abstract views, so both are estimates.
 | Starting utilization | 54% in every level | slice 55.4%, ingest 52.2%, top 54.3% | layout checks of the release run |
 | Plain channels | at most 12 um | 6.00 to 12.00 um, 13 channels | layout checks of the release run |
 | Static IR drop | 3% in all | slice 0.62%, ingest 0.58% of their 1% shares; top 1.11% (VDD) and 1.71% (VSS) of its 2% share (sign-off `ir`) | S21, S22, S23 |
-| Flat timing across levels | targets above | flat run F7 of the release was still going at this commit; F6b (on S16): setup -57.0 ps at SS, hold met at FF in both modes, every port budget met | F7, F6b |
+| Flat timing across levels | targets above | setup -27.1 ps at SS (the top's own path of S23), hold met at FF in both modes (0.8 ps); every port budget met (worst margins 5.7 ps setup, 5.0 ps hold, doc/budgets.rst); two slice registers 38.3 ps from the clk mean in shift against 30 ps | F7 |
 | Sign-off (`signoff run`) | SIGNOFF PASS at every level | PASS at `mju_slice` and `mju_ingest` (28 passed each); FAIL at the top (26 passed; slack and electrical open, clocks failed only on its stale pending row) | S21, S22, S23 |
 
 ## Using the repository
@@ -77,9 +77,9 @@ four-state reset check with its failing copy, `signoff run signoff/mju.toml
 the floorplan, stage and scan shift checks, and `signoff run --early` on the
 placed slice, the ingest netlist and the top netlist, and the unit benches
 with the mutants that they must catch (`make unit-tests unit-mutants`). It
-prints `N passed, N failed`; the dry run of a clean clone at `8f2f878` with
-an empty HOME gave 15 passed, 0 failed in about 14 minutes, on 15 cores that
-a release run shared at a higher priority.
+prints `N passed, N failed`; the dry run of a clean clone at `d50386f` with
+an empty HOME gave 15 passed, 0 failed in about 11 minutes, on 15 cores that
+the release run's last steps shared at a higher priority.
 
 Other entry points:
 
@@ -136,4 +136,6 @@ message. Coverage and mutants run in CI from this freeze on.
   runs/top_closure.rst, sections 8 to 11: the clk_free leaves of the worst
   paths stand far apart after routing, and the outer store's pointer
   reaches its far loads through one slow buffer stage.
-- Flat timing of the release (F7) was still going at this commit.
+- Flat timing of the release (F7) misses the same setup path, and in shift
+  mode two slice registers stand 38.3 ps from the unit's mean clock
+  arrival against 30 ps. Every partition port meets its budget.
