@@ -68,3 +68,7 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# Clock nets are routed from M5, the layer of the tree stage's clock wire
+# estimate at every level
+export MIN_CLK_ROUTING_LAYER = M5

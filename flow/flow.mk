@@ -97,7 +97,7 @@ $(1)-check:
 	grep -E "^(PASS|FAIL|NOTE)" build/$(2)/logs/floorplan_check.log
 
 # The check must fail on a copy of the settings whose utilization target is
-# ten points off.
+# ten points off, and on one that routes clock nets from M4.
 $(1)-check-selftest:
 	mkdir -p build/flow/selftest
 	sed -E 's/^(export START_UTILIZATION *= *)54$$$$/\164/' \
@@ -108,6 +108,13 @@ $(1)-check-selftest:
 	    build/flow/selftest/$(2).log scripts/check_floorplan.tcl
 	grep -q "^FAIL utilization" build/flow/selftest/$(2).log
 	echo "$(2) floorplan check failed on the wrong utilization, as it must"
+	{ cat flow/$(2)/config.mk; echo "export MIN_CLK_ROUTING_LAYER = M4"; } \
+	    > build/flow/selftest/$(2).clock.config.mk
+	! DB_FILE=$(call RESULTS,$(2))/3_3_place_gp.odb MJU_ROOT=$(CURDIR) \
+	    $(OPENROAD) build/flow/selftest/$(2).clock.config.mk build/flow/selftest/$(2)_clock \
+	    build/flow/selftest/$(2)_clock.log scripts/check_floorplan.tcl
+	grep -q "^FAIL clock_routing" build/flow/selftest/$(2)_clock.log
+	echo "$(2) floorplan check failed on clock routing from M4, as it must"
 
 # The stage check must fail on a copy of the constraints that names a port
 # the level does not have.

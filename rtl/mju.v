@@ -118,7 +118,9 @@ module mju #(
     // Ingest
     // ========================================================================
 
-    mju_ingest u_ingest (
+    mju_ingest #(
+        .LANES (LANES)
+    ) u_ingest (
         .clk            (clk),
         .ring_clk       (ring_clk),
         .rst_n          (core_distributed_rst_n),
@@ -196,7 +198,9 @@ module mju #(
 
     genvar k;
 
-    mju_slice u_slice0 (
+    mju_slice #(
+        .LANES (LANES)
+    ) u_slice0 (
         .clk            (clk),
         .ring_clk       (ring_clk),
         .rst_n          (core_distributed_rst_n),
@@ -246,7 +250,9 @@ module mju #(
         .scan_out       (scan_out[11:8])
     );
 
-    mju_slice u_slice1 (
+    mju_slice #(
+        .LANES (LANES)
+    ) u_slice1 (
         .clk            (clk),
         .ring_clk       (ring_clk),
         .rst_n          (core_distributed_rst_n),
@@ -296,7 +302,9 @@ module mju #(
         .scan_out       (scan_out[15:12])
     );
 
-    mju_slice u_slice2 (
+    mju_slice #(
+        .LANES (LANES)
+    ) u_slice2 (
         .clk            (clk),
         .ring_clk       (ring_clk),
         .rst_n          (core_distributed_rst_n),
@@ -346,7 +354,9 @@ module mju #(
         .scan_out       (scan_out[19:16])
     );
 
-    mju_slice u_slice3 (
+    mju_slice #(
+        .LANES (LANES)
+    ) u_slice3 (
         .clk            (clk),
         .ring_clk       (ring_clk),
         .rst_n          (core_distributed_rst_n),

@@ -67,19 +67,29 @@ module mju_ring_xfer #(
     // Destination side
     // ------------------------------------------------------------------------
 
+    reg [4:0]       destination_settle;
     reg [WIDTH-1:0] destination_value;
     wire            request_seen;
 
-    // A destination reset needs no wait, because its 8 cycles outlast the old
-    // request in a slow destination, and a fast one captures an old request
-    // before the source can see the forged low acknowledge and reload
-    wire capture = request_seen & ~acknowledge;
+    // The destination also waits 31 cycles after its reset before it
+    // captures. With both resets asserted together, a fast destination leaves
+    // reset before the slow source's reset has dropped its request, and would
+    // otherwise take the request and held data from before that reset. The
+    // wait is timed, because a live request after a destination reset alone
+    // must still be taken.
+    wire destination_ready = &destination_settle;
+    wire capture           = destination_ready & request_seen & ~acknowledge;
 
     always @(posedge destination_clk) begin
         if (!destination_rst_n) begin
-            acknowledge       <= 1'b0;
-            destination_value <= RESET_VALUE;
+            destination_settle <= 5'd0;
+            acknowledge        <= 1'b0;
+            destination_value  <= RESET_VALUE;
         end else begin
+            if (!destination_ready) begin
+                destination_settle <= destination_settle + 5'd1;
+            end
+
             if (capture) begin
                 acknowledge       <= 1'b1;
                 destination_value <= held_data;

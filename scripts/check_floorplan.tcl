@@ -193,6 +193,20 @@ result [expr {$wrong == 0}] pins "$checked pins on their declared sides and laye
 # M7 belongs to the top, and M8 and M9 carry power only.
 set layers "$::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
 result [expr {$::env(MAX_ROUTING_LAYER) eq "M6"}] routing "signal routing on $layers"
+
+# Every level's tree stage estimates clock wires on the layer from which
+# global routing takes the clock nets
+set flow_dir [file dirname $::env(FLOW_SCRIPTS)]
+foreach hook [lsort [glob $flow_dir/*/cts_pre.tcl]] {
+    set file [open $hook]
+    set estimate "no layer"
+    regexp -line {^set_wire_rc -clock -layer (\S+)} [read $file] -> estimate
+    close $file
+    set name [file tail [file dirname $hook]]/[file tail $hook]
+    result [expr {$estimate eq $::env(MIN_CLK_ROUTING_LAYER)}] clock_routing \
+        "clock nets routed from $::env(MIN_CLK_ROUTING_LAYER), $name estimates them on $estimate"
+}
+
 set supply_pins 0
 foreach net {VDD VSS} {
     set bterm [$block findBTerm $net]
