@@ -91,8 +91,10 @@ the cycle after it leaves reset. A core reset abandons the join in progress
 without its end beat, so the stream sources and the result writer must
 restart their joins after it. After every core reset the ingest holds back
 outer records for a fixed time (section 10). A ring reset alone leaves
-the join in progress running, and the core takes the reset configuration at
-its next join start.
+the join in progress running. A join whose first outer record is presented
+at least 64 ``ring_clk`` cycles after ``ring_rst_n`` rises takes the reset
+configuration, or a later write, and an earlier join may take the
+configuration from before the reset.
 
 5. Port budgets
 ===============
@@ -484,7 +486,7 @@ with its reason.
        or the inner stream has ended (Flegetonte-MJU Interface Datasheet,
        section 5.4). A pass over more than 16 live positions takes one step
        for each 16, and its first hit can lie in any step. Pairs leave in
-       outer order at one a cycle, so the pairs of earlier outer records
+       outer order, at most one a cycle, so the pairs of earlier outer records
        leave first, and band steps wait for lane credits while the east port
        is busy (Flegetonte-MJU Specification, section 3.2).
      - The wait depends on the inner stream, ``AFTER`` and the window, so

@@ -29,19 +29,29 @@ and ``CAP`` (the window capacity) is 256 x ``BANKS``.
 A join is one outer stream and one inner stream. Each stream is a sequence of
 records on a valid/ready link, and the record with ``last`` = 1 ends it. A
 stream always holds at least one record. Keys within a stream must be
-non-decreasing. A record whose key is lower than the last accepted key of the
-same stream in the same join is an out-of-order record. It is dropped, its
-stream's drop counter is incremented and its stream's sticky order flag is
-set. When a dropped record carries ``last`` = 1, the end of the stream still
-takes effect. The order check restarts with the first record after every end
-of stream. Inner records that arrive after the outer stream of their
-join has ended are order-checked and counted like all others.
+non-decreasing. A record is out of order when its key is lower than the key
+of the last record of the same stream and join that was not dropped. It is
+dropped, its stream's drop counter is incremented and its stream's sticky
+order flag is set. When a dropped record carries ``last`` = 1, the end of the
+stream still takes effect. The order check restarts with the first record
+after every end of stream. Inner records that arrive after the outer stream
+of their join has ended are order-checked and counted like all others.
+
+The two streams of a join must be offered together. With the other stream
+held back, the outer port takes at most 134 records and the inner port at
+most 133, and then holds ready at 0. A source that sends one stream to its
+end before it starts the other therefore stalls every join in which that
+stream holds more records than its port takes.
 
 The configuration in force for a join (``MODE``, ``BEFORE``, ``AFTER``) is
 the one that the core holds when the first outer record of the join reaches
 the bound unit. A write on the control ring is in force for a join whose
 first outer record is presented on the west edge at least 64 ``ring_clk``
-cycles after the last byte of the write frame left ``ring_out``.
+cycles after the last byte of the write frame left ``ring_out``. A write is
+not in force for a join when the last byte of its frame appears on
+``ring_out`` after the first beat of the join (its end beat, when it has no
+pair) appears on ``pair_*``. Between these two limits either configuration
+can be in force.
 
 2.2 Bounds
 ----------
@@ -201,10 +211,11 @@ flip-flop after at most one gate level.
 
 A transfer takes place on a rising edge of ``clk`` when ``valid`` and
 ``ready`` are both 1. ``outer_ready`` and ``inner_ready`` come from
-flip-flops and do not depend on ``valid`` in the same cycle. The source must
-hold the record stable while ``valid`` = 1 and ``ready`` = 0. The result link
-``pair_*`` follows the same rule with the unit as the source. ``pair_valid``
-does not wait for ``pair_ready``.
+flip-flops and do not depend on ``valid`` in the same cycle. With no join in
+progress both are held at 1 while ``ENABLE`` = 1. Once it has raised
+``valid``, the source must keep ``valid`` at 1 and the record stable until the
+transfer. The result link ``pair_*`` follows the same rule with the unit as
+the source. ``pair_valid`` does not wait for ``pair_ready``.
 
 4. Partition interfaces
 =======================
@@ -497,9 +508,11 @@ reads position ``p`` - ``CAP``.
 **Full window.** When tail - head = ``CAP`` in band mode and an insertion is
 needed for outer record ``A``, the ingest issues a count-only pass
 (``bcast_count`` = 1) for A over the whole window. It reserves no credit and
-its slices send only dead counts. If the counts free no entry, the oldest
-entry is evicted as in section 2.3, and further insertions for A into a full
-window evict the oldest entry directly without another count-only pass.
+its slices send only dead counts. An outer record gets at most one count-only
+pass. Once it has returned, the entries that its counts free are evicted, and
+every later insertion for A into a full window evicts the oldest entry
+directly, as in section 2.3. A second pass could free nothing, because the
+first frees every entry below lower(A) and A inserts none below it.
 In as-of mode an insertion into a full window evicts the oldest entry
 without counting it, because the inserted record is newer and no greater
 than upper(A), so the oldest entry can never be nearest again.
@@ -568,7 +581,7 @@ therefore takes 7 cycles.
 A frame is 10 bytes with ``valid`` = 1 in consecutive cycles. Frames may
 follow each other directly. A node counts bytes while ``valid`` = 1 and
 restarts its count whenever ``valid`` is 0, so a frame cut short is passed on
-and ignored.
+and ignored. The data bytes of a cut frame are undefined.
 
 .. list-table:: Frame bytes
    :header-rows: 1
@@ -591,7 +604,8 @@ unused registers are ignored. Unused registers read as zero.
 
 The register map is given below. Counters are 32 bits wide, saturate, and
 read with zeros above bit 31. Counters and flags are cleared only by the core
-reset.
+reset. A ring reset clears the ring side's copy of them for a time
+(section 7).
 
 .. list-table:: Registers
    :header-rows: 1
@@ -631,7 +645,7 @@ reset.
      - CONTROL
      - RW
      - 3
-     - bit 0 ``MODE`` (1 as-of), bit 1 ``ENABLE``
+     - bit 0 ``MODE`` (1 as-of), bit 1 ``ENABLE``, bits 63:2 read as 0
    * - 1 (ingest)
      - 2
      - BEFORE
@@ -661,7 +675,7 @@ reset.
      - OVERFLOWS
      - RO
      - 0
-     - entries evicted from a full window
+     - band entries evicted from a full window (section 2.3)
    * - 1 (ingest)
      - 7
      - STATUS
@@ -724,7 +738,8 @@ reset in the same cycle. No flip-flop has an asynchronous reset.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
      - ring nodes, ring registers (to their reset values), ring side of both
-       handshakes
+       handshakes, with its copy of the counters and ``STATUS``, which read as
+       0 until the next copy from the core
      - the core, and the join in progress with its configuration
 
 The partitions and the top's own logic leave reset together. A transfer or
@@ -739,9 +754,16 @@ A join in progress at a core reset is abandoned without its end beat. From
 the first cycle in which the logic behind a port is in reset until the cycle
 after it leaves reset, ``outer_ready``, ``inner_ready`` and ``pair_valid`` are
 0 and ``ring_out_valid`` is 0 for the ring reset. A ring byte presented
-while the ring nodes are in reset is ignored. After a ring reset alone, the
-core takes the reset configuration at its next join start. Both clocks must
-run during their resets.
+while the ring nodes are in reset is ignored. Both clocks must run during
+their resets.
+
+After a ring reset alone, a join whose first outer record is presented at
+least 64 ``ring_clk`` cycles after ``ring_rst_n`` rises takes the reset
+configuration, or a later write, and an earlier join may take the
+configuration from before the reset. A read whose byte 0 is presented at the
+36th rising edge of ``ring_clk`` after ``ring_rst_n`` rises, or later,
+returns the counters and ``STATUS`` as copied from the core (section 6.3),
+and an earlier read can return 0.
 
 8. Scan
 =======

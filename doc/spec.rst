@@ -17,7 +17,7 @@ The merge join unit (MJU) joins two key-sorted streams of 128-bit records,
 outer and inner, for a time-series database accelerator that carries eight
 such units. A record is a 64-bit unsigned timestamp key and a 64-bit payload.
 Both streams enter on the west edge on valid/ready links, and the unit emits
-one 256-bit joined pair per cycle on the east edge. The core runs at
+up to one 256-bit joined pair per cycle on the east edge. The core runs at
 1.125 GHz (889 ps) in ASAP7.
 
 In band mode every outer record pairs with each inner record whose key lies
@@ -178,12 +178,14 @@ records in band mode and outer record ``n`` still waits for an insertion, the
 ingest issues a count-only pass for ``n`` with ``bcast_count`` = 1 over the
 whole window. It takes no credit, and the slices answer it with dead counts
 alone and send no match word, not even a last word. Outer record ``n`` is
-therefore not retired by it, and its real pass follows. When the counts free
-nothing, the oldest entry is evicted, ``OVERFLOWS`` counts it and the
-sticky overflow flag is set. In as-of mode an insertion
-into a full window evicts the oldest entry without a count-only pass, because
-that entry can never be nearest again. The unit keeps running on a full
-window.
+therefore not retired by it, and its real pass follows. Every outer record
+gets at most one count-only pass, because that pass frees every entry below
+lower(``n``) and ``n`` inserts none below it. Once the counts have returned
+and the entries that they free are evicted, an insertion for ``n`` into a
+full window evicts the oldest entry, ``OVERFLOWS`` counts it and the sticky
+overflow flag is set. In as-of mode an insertion into a full window evicts
+the oldest entry without a count-only pass, because that entry can never be
+nearest again. The unit keeps running on a full window.
 
 2.5 Credits and match buffers
 -----------------------------
@@ -274,6 +276,9 @@ outer store read, output flop                       1
 total                                               16
 ==================================================  ======
 
+The skid register takes the record at the edge that accepts it, so the
+output flop presents the first beat on ``pair_*`` 15 edges later.
+
 The top has no pipeline stations between partitions. Every partition port is
 registered on both sides, so a boundary path is flop to pin, top wire, and
 pin to flop.
@@ -305,6 +310,13 @@ entries yields B pairs, and the east port takes one pair a cycle, so the
 lane credits hold a band join to about one step in B cycles, or a compare
 rate near 1 / ``LANES``.
 
+In band mode every outer record also takes at least one cycle of the merge,
+because each slice sends a last word for it whether or not it has pairs. An
+outer record without pairs therefore takes a merge cycle in which no beat
+leaves. A band join with P pairs in all and Z outer records without a pair
+needs at least P + Z cycles to send them, so one whose outer records
+alternate between one pair and none carries at most one pair in two cycles.
+
 3.3 Bench figures
 -----------------
 
@@ -319,8 +331,9 @@ Figure                   Definition                                             
                          ``LANES`` x cycles, between the first and the last
                          step with at least B - 1 live positions
 ``first_pair_cycles``    largest number of cycles, over the run, from the edge   <= 20
-                         that accepts an outer record to the edge that accepts
-                         its first beat, with ``pair_ready`` held at 1
+                         that accepts an outer record to the edge at which
+                         ``pair_*`` presents its first beat (one edge before
+                         that beat is accepted), with ``pair_ready`` held at 1
 =======================  ======================================================  ========
 
 4. Clocks, modes and resets
@@ -386,16 +399,24 @@ Reset           Clears                                          Keeps working
 ==============  ==============================================  ===========================================
 
 A join in progress at a core reset is abandoned without its end beat. After a
-ring reset alone the core takes the reset configuration at its next join
-start. Both clocks must run during either reset.
+ring reset alone, a join whose first outer record is presented at least 64
+``ring_clk`` cycles after ``ring_rst_n`` rises takes the reset configuration,
+or a later write, and an earlier join may take the configuration from before
+the reset. Both clocks must run during either reset.
 
 A reset of one side of a handshake can drop a request that the far side is
-still capturing. After its own reset the sending side therefore waits 31
-cycles of its clock before it raises a new request, so that a stale
-acknowledge never pairs with a new request and the held data never changes
-under a capture. The receiving side needs no wait, because its reset
-outlasts an old request in a slower receiving clock, and a faster receiving
-clock captures the old request before the sender can react.
+still capturing, and with both resets asserted together the faster side can
+leave reset before the slower side's reset has dropped its request. After its
+own reset each side therefore waits 31 cycles of its clock. The sending side
+waits before it raises a new request, so that a stale acknowledge never pairs
+with a new request and the held data never changes under a capture. The
+receiving side waits before it captures, so that it never takes a request or
+held data from before the sending side's reset. This wait is timed rather
+than a wait for the request to fall, because a live request must still be
+taken after a reset of the receiving side alone. With both resets at their
+minimum length and asserted together, the core side of the configuration
+handshake may capture from about 38 ns after the assertion, while the ring
+side's request has fallen and passed the core's synchronizer by about 23 ns.
 
 Each reset must stay low at its port for at least 8 cycles of its own clock.
 The figure is the sum of the steps below.

@@ -9,7 +9,7 @@ The unit is the top `mju` with five hardened partitions: the ingest
 `u_ingest` (stream buffers, order check, bounds, window controller) and four
 window slices `u_slice0` to `u_slice3` that hold a 4,096-record window in 16
 banks and compare 16 pairs a cycle. The top merges the matches, finishes the
-as-of reduction and sends one 256-bit joined pair a cycle.
+as-of reduction and sends up to one 256-bit joined pair a cycle.
 
 ![Routed top over its five partitions, release 1.0 (K31)](runs/images/mju_route.png)
 
@@ -98,7 +98,7 @@ Other entry points:
 | `make flat-timing`, `make flat-budgets`, `make layout-checks` | flat timing of the assembled unit, the per-port budget table, utilization, SLVT share, channels and macro and partition orientations |
 | `make model-test` | unit tests of the reference model |
 | `make unit-tests`, `make unit-mutants` | the unit benches of tests/unit, and each bench against the mutants that it must catch |
-| `make handoff` | the hand-off views of every level into build/handoff (doc/handoff.rst) |
+| `make handoff` | the hand-off views into build/handoff: GDS, netlist, SPEF and SDC of every level, LEF and Liberty of the two partitions only, since the top has none of its own. The SDC files source the sign-off command's sdc.tcl (Flegetonte-MJU Hand-off Views, section 4) |
 | `make pin-maps` | the pin maps of doc/pins from the final databases (`PIN_LEVELS` selects the levels) |
 
 `build` may be a link to a folder outside the checkout. `designs/*.json` are
