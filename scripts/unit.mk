@@ -29,6 +29,17 @@ MUTANT_SETTLE_OUTPUT = s/reg \[4:0\]       source_settle;/reg [4:0]       source
 MUTANT_SETTLE_RESET = s/\(source_settle <= 5.\)d0;/\1d4;/
 MUTANT_SETTLE_READY = s/wire source_ready = &source_settle;/wire source_ready = \&{source_settle[4:3], ~source_settle[2], source_settle[1:0]};/
 
+# Destination capture without its settle wait, the settle count stalled, and
+# bit 2 of destination_settle inverted in its reset value, then in the ready
+# decode
+MUTANT_CAPTURE_READY = s/= destination_ready & request_seen & ~acknowledge;/= request_seen \& ~acknowledge;/
+MUTANT_DESTINATION_COUNT = s/destination_settle <= destination_settle + 5.d1;/destination_settle <= destination_settle;/
+MUTANT_DESTINATION_RESET = s/\(destination_settle <= 5.\)d0;/\1d4;/
+MUTANT_DESTINATION_READY = s/wire destination_ready = &destination_settle;/wire destination_ready = \&{destination_settle[4:3], ~destination_settle[2], destination_settle[1:0]};/
+
+# Partitions built with their default lane count under a six-lane top
+MUTANT_PARTITION_LANES = s/\.LANES (LANES)/.LANES (4)/
+
 # Full-register check of the write-register mirror held at 0
 MUTANT_MIRROR_FULL = s/check_full <= check_advance ? full_beyond : full_stays;/check_full <= 0;/
 
@@ -49,4 +60,9 @@ unit-mutants:
 	$(call unit_mutant,settle_output,mju_ring_xfer.v,MUTANT_SETTLE_OUTPUT,ring_xfer)
 	$(call unit_mutant,settle_reset,mju_ring_xfer.v,MUTANT_SETTLE_RESET,ring_xfer)
 	$(call unit_mutant,settle_ready,mju_ring_xfer.v,MUTANT_SETTLE_READY,ring_xfer)
+	$(call unit_mutant,capture_ready,mju_ring_xfer.v,MUTANT_CAPTURE_READY,ring_xfer)
+	$(call unit_mutant,destination_count,mju_ring_xfer.v,MUTANT_DESTINATION_COUNT,ring_xfer)
+	$(call unit_mutant,destination_reset,mju_ring_xfer.v,MUTANT_DESTINATION_RESET,ring_xfer)
+	$(call unit_mutant,destination_ready,mju_ring_xfer.v,MUTANT_DESTINATION_READY,ring_xfer)
+	$(call unit_mutant,partition_lanes,mju.v,MUTANT_PARTITION_LANES,lanes)
 	$(call unit_mutant,mirror_full,mju_ingest_mirror.v,MUTANT_MIRROR_FULL,ingest,TESTS=stall)

@@ -14,7 +14,7 @@ if [ "${1:-}" = --mutant ]; then
 fi
 
 out="${UNIT_BUILD:-build/unit}"
-benches="${*:-ingest slice counter ring_node ring_xfer wrappers top unit_smoke}"
+benches="${*:-ingest slice counter ring_node ring_xfer wrappers top unit_smoke lanes}"
 mkdir -p "$out"
 
 # Runner of each bench
@@ -24,7 +24,7 @@ runner() {
             echo "env BUILD=$out/ingest tests/unit/ingest/run.sh" ;;
         slice | counter)
             echo "env BUILD=$out/slice tests/unit/slice/run.sh $1" ;;
-        ring_node | ring_xfer | wrappers | top | unit_smoke)
+        ring_node | ring_xfer | wrappers | top | unit_smoke | lanes)
             echo "env BUILD=$out/top tests/unit/top/run.sh $1" ;;
         *)
             return 1 ;;

@@ -12,8 +12,8 @@ module ring_xfer_tb;
 
     reg fast_clk = 1'b0;
     reg slow_clk = 1'b0;
-    reg fast_rst_n = 1'b0;
-    reg slow_rst_n = 1'b0;
+    reg fast_direct_rst_n = 1'b0;
+    reg slow_direct_rst_n = 1'b0;
 
     always #(FAST_PERIOD / 2) fast_clk = ~fast_clk;
 
@@ -21,6 +21,26 @@ module ring_xfer_tb;
         #1234;
         forever #(SLOW_PERIOD / 2) slow_clk = ~slow_clk;
     end
+
+    // Resets at the top ports
+    // A port reset reaches the handshakes after four flops of its own clock,
+    // as in the unit (two synchronizer stages, the distribution flop and the
+    // partition input flop). The direct resets skip that path.
+    reg       fast_port_rst_n = 1'b1;
+    reg       slow_port_rst_n = 1'b1;
+    reg [3:0] fast_port_stages = 4'hf;
+    reg [3:0] slow_port_stages = 4'hf;
+
+    always @(posedge fast_clk) begin
+        fast_port_stages <= {fast_port_stages[2:0], fast_port_rst_n};
+    end
+
+    always @(posedge slow_clk) begin
+        slow_port_stages <= {slow_port_stages[2:0], slow_port_rst_n};
+    end
+
+    wire fast_rst_n = fast_direct_rst_n & fast_port_stages[3];
+    wire slow_rst_n = slow_direct_rst_n & slow_port_stages[3];
 
     // Source counters
     reg [31:0] fast_count = 32'd100;
@@ -171,18 +191,18 @@ module ring_xfer_tb;
     task automatic pulse_fast_reset;
         begin
             @(posedge fast_clk);
-            fast_rst_n <= 1'b0;
+            fast_direct_rst_n <= 1'b0;
             repeat (8) @(posedge fast_clk);
-            fast_rst_n <= 1'b1;
+            fast_direct_rst_n <= 1'b1;
         end
     endtask
 
     task automatic pulse_slow_reset;
         begin
             @(posedge slow_clk);
-            slow_rst_n <= 1'b0;
+            slow_direct_rst_n <= 1'b0;
             repeat (8) @(posedge slow_clk);
-            slow_rst_n <= 1'b1;
+            slow_direct_rst_n <= 1'b1;
         end
     endtask
 
@@ -217,6 +237,15 @@ module ring_xfer_tb;
                 @(posedge fast_clk);
             else
                 @(posedge slow_clk);
+        end
+    endtask
+
+    task automatic destination_edge(input integer direction);
+        begin
+            if (direction == TO_SLOW)
+                @(posedge slow_clk);
+            else
+                @(posedge fast_clk);
         end
     endtask
 
@@ -272,14 +301,14 @@ module ring_xfer_tb;
                     source_edge(direction);
                     reset_count = source_count(direction);
                     if (direction == TO_SLOW)
-                        fast_rst_n <= 1'b0;
+                        fast_direct_rst_n <= 1'b0;
                     else
-                        slow_rst_n <= 1'b0;
+                        slow_direct_rst_n <= 1'b0;
                     repeat (8) source_edge(direction);
                     if (direction == TO_SLOW)
-                        fast_rst_n <= 1'b1;
+                        fast_direct_rst_n <= 1'b1;
                     else
-                        slow_rst_n <= 1'b1;
+                        slow_direct_rst_n <= 1'b1;
 
                     source_edge(direction);
                     release_count = source_count(direction);
@@ -335,13 +364,200 @@ module ring_xfer_tb;
         end
     endtask
 
+    // ------------------------------------------------------------------------
+    // Both port resets together
+    // ------------------------------------------------------------------------
+
+    // Count of each source at the last edge of its own reset. Held data with
+    // a higher count was launched after that reset.
+    reg [31:0] fast_reset_count = 0;
+    reg [31:0] slow_reset_count = 0;
+
+    always @(posedge fast_clk) begin
+        if (!fast_rst_n) fast_reset_count = fast_count;
+    end
+
+    always @(posedge slow_clk) begin
+        if (!slow_rst_n) slow_reset_count = slow_count;
+    end
+
+    // Lowest value that each destination shows once its own reset has acted
+    reg        watch_to_slow = 1'b0;
+    reg        watch_to_fast = 1'b0;
+    reg [31:0] lowest_to_slow;
+    reg [31:0] lowest_to_fast;
+
+    always @(negedge slow_clk) begin
+        if (watch_to_slow && to_slow_data !== RESET_VALUE && to_slow_data < lowest_to_slow)
+            lowest_to_slow = to_slow_data;
+        if (watch_to_slow && ^to_slow_data === 1'bx) begin
+            $display("BENCH FAIL to_slow shows %h after both resets", to_slow_data);
+            errors = errors + 1;
+        end
+    end
+
+    always @(negedge fast_clk) begin
+        if (watch_to_fast && to_fast_data !== RESET_VALUE && to_fast_data < lowest_to_fast)
+            lowest_to_fast = to_fast_data;
+        if (watch_to_fast && ^to_fast_data === 1'bx) begin
+            $display("BENCH FAIL to_fast shows %h after both resets", to_fast_data);
+            errors = errors + 1;
+        end
+    end
+
+    integer both_resets = 0;
+    integer held_to_slow = 0;
+    integer held_to_fast = 0;
+
+    // Both ports fall in the same instant, a set time after a launch in one
+    // direction, and each rises after exactly 8 of its own periods. The
+    // fast side then leaves reset before the slow side has entered it.
+    task automatic both_port_resets(input integer direction, input integer delay);
+        reg [31:0] floor_to_slow;
+        reg [31:0] floor_to_fast;
+        begin
+            if (direction == TO_SLOW)
+                @(posedge u_to_slow.request);
+            else
+                @(posedge u_to_fast.request);
+            #(delay);
+
+            last_to_slow    = 0;
+            last_to_fast    = 0;
+            lowest_to_slow  = 32'hffff_ffff;
+            lowest_to_fast  = 32'hffff_ffff;
+            if (u_to_slow.request && !u_to_slow.acknowledge_seen) held_to_slow = held_to_slow + 1;
+            if (u_to_fast.request && !u_to_fast.acknowledge_seen) held_to_fast = held_to_fast + 1;
+            fast_port_rst_n = 1'b0;
+            slow_port_rst_n = 1'b0;
+
+            fork
+                begin
+                    #(8 * FAST_CYCLE);
+                    fast_port_rst_n = 1'b1;
+                end
+                begin
+                    #(8 * SLOW_PERIOD);
+                    slow_port_rst_n = 1'b1;
+                end
+                begin
+                    wait (!slow_rst_n);
+                    @(posedge slow_clk);
+                    watch_to_slow = 1'b1;
+                end
+                begin
+                    wait (!fast_rst_n);
+                    @(posedge fast_clk);
+                    watch_to_fast = 1'b1;
+                end
+            join
+
+            // Both sources have launched again well before this
+            repeat (80) @(posedge slow_clk);
+            watch_to_slow = 1'b0;
+            watch_to_fast = 1'b0;
+            both_resets   = both_resets + 1;
+
+            floor_to_slow = fast_reset_count;
+            floor_to_fast = slow_reset_count;
+            if (lowest_to_slow <= floor_to_slow) begin
+                $display("BENCH FAIL both port resets, %0s %0d ps: to_slow showed %0d, launched before the source reset ended at count %0d",
+                         direction_name(direction), delay, lowest_to_slow, floor_to_slow);
+                errors = errors + 1;
+            end
+            if (lowest_to_fast <= floor_to_fast) begin
+                $display("BENCH FAIL both port resets, %0s %0d ps: to_fast showed %0d, launched before the source reset ended at count %0d",
+                         direction_name(direction), delay, lowest_to_fast, floor_to_fast);
+                errors = errors + 1;
+            end
+            last_to_slow = 0;
+            last_to_fast = 0;
+            check_fresh("both port resets");
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Destination reset with a live request
+    // ------------------------------------------------------------------------
+
+    integer live_requests = 0;
+
+    // The reset is set at the first or second destination edge after the
+    // launch and sampled from the next one, before the request can be
+    // captured. The source holds the request through the reset and
+    // request_seen stays high, so the capture must come at exactly the 31st
+    // destination edge after the first one that samples the reset high, with
+    // the held data of that request.
+    task automatic live_request_reset(input integer direction, input integer lag);
+        reg [31:0] held;
+        integer    edge_count;
+        integer    taken;
+        begin
+            if (direction == TO_SLOW)
+                @(posedge u_to_slow.request);
+            else
+                @(posedge u_to_fast.request);
+            #1;
+            held = (direction == TO_SLOW) ? u_to_slow.held_data : u_to_fast.held_data;
+
+            repeat (lag + 1) destination_edge(direction);
+            if (direction == TO_SLOW)
+                slow_direct_rst_n <= 1'b0;
+            else
+                fast_direct_rst_n <= 1'b0;
+            repeat (8) destination_edge(direction);
+            if (direction == TO_SLOW)
+                slow_direct_rst_n <= 1'b1;
+            else
+                fast_direct_rst_n <= 1'b1;
+
+            taken = -1;
+            for (edge_count = 0; edge_count < 64 && taken < 0; edge_count = edge_count + 1) begin
+                destination_edge(direction);
+                destination_sample(direction);
+                if (destination_value(direction) !== RESET_VALUE)
+                    taken = edge_count;
+            end
+
+            live_requests = live_requests + 1;
+            if (taken < 0) begin
+                $display("BENCH FAIL %0s destination reset, lag %0d: live request not taken within 64 cycles",
+                         direction_name(direction), lag);
+                errors = errors + 1;
+            end else begin
+                if (taken != 31) begin
+                    $display("BENCH FAIL %0s destination reset, lag %0d: live request taken at edge %0d after release, expected 31",
+                             direction_name(direction), lag, taken);
+                    errors = errors + 1;
+                end
+                if (destination_value(direction) !== held) begin
+                    $display("BENCH FAIL %0s destination reset, lag %0d: took %0d, the live request holds %0d",
+                             direction_name(direction), lag, destination_value(direction), held);
+                    errors = errors + 1;
+                end
+            end
+            last_to_slow = 0;
+            last_to_fast = 0;
+            check_fresh("live request reset");
+        end
+    endtask
+
+    // Watchdog
+    // A stopped handshake leaves the tasks above waiting for a request that
+    // never comes. The limit is a little over twice the normal run.
+    initial begin
+        #300_000_000;
+        $display("BENCH FAIL watchdog: run still going at %0t ps", $realtime);
+        $finish;
+    end
+
     integer offset;
     integer first_slow;
 
     initial begin
         repeat (10) @(posedge slow_clk);
-        fast_rst_n <= 1'b1;
-        slow_rst_n <= 1'b1;
+        fast_direct_rst_n <= 1'b1;
+        slow_direct_rst_n <= 1'b1;
 
         // Reset values until the first handshake
         @(posedge slow_clk);
@@ -381,8 +597,26 @@ module ring_xfer_tb;
         end
         check_fresh("early launch");
 
+        // Both port resets at each half nanosecond of a handshake
+        for (offset = 0; offset < 48; offset = offset + 1) begin
+            both_port_resets(TO_SLOW, 500 * offset);
+            both_port_resets(TO_FAST, 500 * offset);
+        end
+
+        // Destination reset alone while a request waits
+        for (offset = 0; offset < 16; offset = offset + 1) begin
+            live_request_reset(TO_SLOW, offset % 2);
+            live_request_reset(TO_FAST, offset % 2);
+        end
+
         if (early_launches != 56 || rate_checked < 1000) begin
             $display("BENCH FAIL %0d early launches and %0d rate checks", early_launches, rate_checked);
+            errors = errors + 1;
+        end
+
+        if (both_resets != 96 || held_to_slow < 24 || held_to_fast < 24 || live_requests != 32) begin
+            $display("BENCH FAIL %0d port resets with %0d and %0d held requests, %0d live request resets",
+                     both_resets, held_to_slow, held_to_fast, live_requests);
             errors = errors + 1;
         end
 
@@ -394,6 +628,8 @@ module ring_xfer_tb;
         if (errors == 0) begin
             $display("%0d and %0d captures, %0d spacings, %0d early launches",
                      captures_to_slow, captures_to_fast, rate_checked, early_launches);
+            $display("%0d port resets with %0d and %0d held requests, %0d live request resets",
+                     both_resets, held_to_slow, held_to_fast, live_requests);
             $display("BENCH PASS");
         end else begin
             $display("BENCH FAIL %0d errors", errors);

@@ -9,7 +9,7 @@ rtl="${RTL:-rtl}"
 build="${BUILD:-build/unit/top}"
 seeds="${SEEDS:-1 2}"
 top_tests="${TESTS:-mixed asof band markers reset ringreset}"
-benches="${*:-ring_node ring_xfer wrappers top unit_smoke}"
+benches="${*:-ring_node ring_xfer wrappers top unit_smoke lanes}"
 bench_dir=tests/unit/top
 
 mkdir -p "$build"
@@ -30,7 +30,7 @@ sources() {
                  "$rtl/mju_store.v $rtl/mju_output.v $rtl/mju_ring_xfer.v $rtl/mju_ring_node.v" \
                  "$rtl/mju_sync.v $rtl/mju_clock_gate.v $rtl/mju_sram_2p.v" \
                  "tb/macros/fakeregfile_128x64.v $bench_dir/icg_model.v" ;;
-        unit_smoke)
+        unit_smoke | lanes)
             echo "$rtl/*.v tb/macros/fakeregfile_128x64.v tb/macros/fakeram_256x128.v" \
                  "$bench_dir/icg_model.v" ;;
         *)
