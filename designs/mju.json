@@ -76,7 +76,8 @@
       "+test=cases",
       "+test=resets",
       "+test=crossing",
-      "+test=ring"
+      "+test=ring",
+      "+test=together +verilator+rand+reset+2 +verilator+seed+71"
     ]
   },
   "spec": "doc/spec.rst",

@@ -482,9 +482,11 @@ module mju_tb;
   bit     outer_hold        = 1'b0;
   bit     inner_hold        = 1'b0;
   bit     inner_flush       = 1'b0;
-  longint accept_edge[SERIALS];
-  longint first_accept_edge = -1;
-  longint last_accept_edge  = -1;
+  longint accept_edge[SERIALS] = '{default: 0};
+  longint first_accept_edge    = -1;
+  longint last_accept_edge     = -1;
+  longint first_inner_edge     = -1;
+  longint last_inner_edge      = -1;
 
   // Records change only at the falling edge, and a record offered is held
   // until it is taken. The transfer decided here happens at the next rising
@@ -519,8 +521,12 @@ module mju_tb;
   end
 
   always @(negedge clk) begin : inner_driver
-    if (inner_fire && inner_queue.size() > 0)
+    if (inner_fire && inner_queue.size() > 0) begin
+      if (first_inner_edge < 0)
+        first_inner_edge = cycle;
+      last_inner_edge = cycle;
       void'(inner_queue.pop_front());
+    end
     if (inner_flush) begin
       inner_valid = 1'b0;
       inner_flush = 1'b0;
@@ -561,11 +567,13 @@ module mju_tb;
   bit           measure_latency = 1'b0;
   longint       worst_latency   = 0;
   longint       beats_checked   = 0;
+  longint       first_pair_edge = -1;
+  longint       last_pair_edge  = -1;
   bit           held_valid      = 1'b0;
   bit           monitor_on      = 1'b0;
-  bit           held_hit;
-  bit           held_last;
-  logic [255:0] held_data;
+  bit           held_hit        = 1'b0;
+  bit           held_last       = 1'b0;
+  logic [255:0] held_data       = '0;
 
   function automatic string beat_text(input bit last, input bit hit, input logic [255:0] data);
     return $sformatf("last=%0b hit=%0b outer key %0d payload %h, inner key %0d payload %h",
@@ -576,8 +584,12 @@ module mju_tb;
     beat_t want;
 
     seen_beats++;
-    if (pair_hit)
+    if (pair_hit) begin
       seen_hits++;
+      if (first_pair_edge < 0)
+        first_pair_edge = cycle + 1;
+      last_pair_edge = cycle + 1;
+    end
     if (pair_last)
       seen_joins++;
     if (expected.size() == 0) begin
@@ -693,11 +705,11 @@ module mju_tb;
   bit          ring_check_on  = 1'b0;
   longint      ring_ready_cycle = 0;
   longint      ring_last_out  = 0;
-  bit          ring_sent_valid  [RING_HISTORY];
-  bit          ring_sent_expect [RING_HISTORY];
-  logic [7:0]  ring_sent_data   [RING_HISTORY];
-  bit          ring_seen_valid  [RING_HISTORY];
-  logic [7:0]  ring_seen_data   [RING_HISTORY];
+  bit          ring_sent_valid  [RING_HISTORY] = '{default: 1'b0};
+  bit          ring_sent_expect [RING_HISTORY] = '{default: 1'b0};
+  logic [7:0]  ring_sent_data   [RING_HISTORY] = '{default: 8'd0};
+  bit          ring_seen_valid  [RING_HISTORY] = '{default: 1'b0};
+  logic [7:0]  ring_seen_data   [RING_HISTORY] = '{default: 8'd0};
 
   // batched register accesses
   bit          batch_write[$];
@@ -1040,22 +1052,22 @@ module mju_tb;
   // Resets
   // ===========================================================================
 
-  bit          history_outer_ready [HISTORY];
-  bit          history_inner_ready [HISTORY];
-  bit          history_pair_valid  [HISTORY];
-  bit          history_ring_valid  [RING_HISTORY];
-  bit          window_pending  = 1'b0;
-  longint      window_fall;
-  longint      window_rise;
-  int          window_length;
-  bit          staged          = 1'b0;
-  bit          staged_mode;
-  logic [63:0] staged_before;
-  logic [63:0] staged_after;
-  int          ring_reset_delay = -1;
-  longint      ring_reset_release;
+  bit          history_outer_ready [HISTORY]      = '{default: 1'b0};
+  bit          history_inner_ready [HISTORY]      = '{default: 1'b0};
+  bit          history_pair_valid  [HISTORY]      = '{default: 1'b0};
+  bit          history_ring_valid  [RING_HISTORY] = '{default: 1'b0};
+  bit          window_pending       = 1'b0;
+  longint      window_fall          = 0;
+  longint      window_rise          = 0;
+  int          window_length        = 0;
+  bit          staged               = 1'b0;
+  bit          staged_mode          = 1'b0;
+  logic [63:0] staged_before        = '0;
+  logic [63:0] staged_after         = '0;
+  int          ring_reset_delay     = -1;
+  longint      ring_reset_release   = 0;
   bit          ring_recheck_pending = 1'b0;
-  longint      ring_recheck_at;
+  longint      ring_recheck_at      = 0;
 
   always @(negedge clk) begin : reset_history
     history_outer_ready[cycle % HISTORY] = outer_ready;
@@ -1176,13 +1188,18 @@ module mju_tb;
       end
     end
     repeat (length) @(negedge ring_clk);
+    ring_release();
+  endtask
+
+  // Called at a falling ring edge
+  function automatic void ring_release();
     ring_rst_n = 1'b1;
     ring_reset_release = ring_cycle;
     ring_ready_cycle = ring_cycle + (ring_reset_delay < 0 ? 16 : ring_reset_delay);
-    ring_recheck_at = ring_cycle + (ring_reset_delay < 0 ? 16 : ring_reset_delay) + RING_LATENCY + 2;
+    ring_recheck_at = ring_ready_cycle + RING_LATENCY + 2;
     ring_recheck_pending = 1'b1;
     reset_config_state();
-  endtask
+  endfunction
 
   // The design's assertions are guarded by its synchronized resets, which
   // hold arbitrary values after a random start. They stay off until the first
@@ -1190,8 +1207,6 @@ module mju_tb;
   initial $assertoff;
 
   task automatic power_up();
-    logic [63:0] value;
-
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     wait_ring(12);
@@ -1203,6 +1218,12 @@ module mju_tb;
     wait_ring(20);
     ring_check_on = 1'b1;
     monitor_on = 1'b1;
+    read_lanes();
+  endtask
+
+  task automatic read_lanes();
+    logic [63:0] value;
+
     ring_read(NODE_TOP, REG_ID, value);
     if (value[63:16] != 0 || value[7:0] != 0 || value[15:8] < 3 || value[15:8] > 6) begin
       fail($sformatf("ID of the top node reads %h, expected LANES 3 to 6 in bits 15:8 and address 0", value));
@@ -1227,16 +1248,16 @@ module mju_tb;
   localparam int SERVICE_STREAM    = 7;
   localparam int SERVICE_JOIN      = 8;
 
-  int          service = 0;
-  bit          service_mode;
-  bit          service_flag;
-  logic [63:0] service_lookback;
-  logic [63:0] service_lookahead;
-  longint      service_limit;
-  int          service_node;
-  int          service_register;
-  int          service_count;
-  string       service_name;
+  int          service           = 0;
+  bit          service_mode      = 1'b0;
+  bit          service_flag      = 1'b0;
+  logic [63:0] service_lookback  = '0;
+  logic [63:0] service_lookahead = '0;
+  longint      service_limit     = 0;
+  int          service_node      = 0;
+  int          service_register  = 0;
+  int          service_count     = 0;
+  string       service_name      = "";
 
   initial forever begin : service_process
     wait (service != 0);
@@ -1464,6 +1485,8 @@ module mju_tb;
 
   task automatic test_stalls();
     longint span;
+    longint hits;
+    real    rate;
 
     cycle_limit = 60000;
 
@@ -1543,6 +1566,25 @@ module mju_tb;
     $display("after the stalls: 400 as-of records entered in %0d cycles", span);
     if (span > 440)
       fail($sformatf("400 as-of records after the stalls took %0d cycles to enter", span));
+
+    // Every outer record pairs with two inner records, one of them new, so
+    // the east port must carry one pair a cycle.
+    configure(BAND, 1'b1, 10, 0);
+    for (int i = 0; i < 3000; i++)
+      add_record(1'b1, 64'(10 * i + 10), random64(), i == 2999);
+    for (int i = 0; i <= 3000; i++)
+      add_record(1'b0, 64'(10 * i), random64(), i == 3000);
+    hits = seen_hits;
+    first_pair_edge = -1;
+    join_now();
+    hits = seen_hits - hits;
+    span = last_pair_edge - first_pair_edge + 1;
+    rate = real'(hits) / real'(span);
+    $display("band of two pairs an outer record: %0d pairs over %0d cycles, %.4f pairs a cycle", hits, span, rate);
+    if (hits != 6000)
+      fail($sformatf("bench error: %0d pairs counted, expected 6000", hits));
+    if (rate < 0.97)
+      fail($sformatf("band join with two pairs an outer record gave %.4f pairs a cycle, below 0.97", rate));
     check_counters();
   endtask
 
@@ -2278,15 +2320,15 @@ module mju_tb;
 
   // Edge times of ring_clk by ring cycle, and the edges that took records
   // out of order
-  real         ring_rise_ns [RING_HISTORY];
+  real         ring_rise_ns [RING_HISTORY] = '{default: 0.0};
   longint      ring_rises = 0;
   bit          drop_watch = 1'b0;
   real         outer_drop_ns[$];
   real         inner_drop_ns[$];
   bit          outer_open = 1'b0;
   bit          inner_open = 1'b0;
-  logic [63:0] outer_top_key;
-  logic [63:0] inner_top_key;
+  logic [63:0] outer_top_key = '0;
+  logic [63:0] inner_top_key = '0;
 
   always @(posedge ring_clk) begin : ring_edge_times
     ring_rises++;
@@ -2534,6 +2576,200 @@ module mju_tb;
 
     // configuration writes in force within one handshake loop
     config_loop();
+    check_counters();
+  endtask
+
+  // ===========================================================================
+  // Test: both resets asserted together
+  // ===========================================================================
+
+  real ring_low_ns = 0.0;
+
+  // ring_rst_n falls with rst_n, in the same instant, and rises at the first
+  // falling ring edge at least low_ns later. The test process goes on when
+  // rst_n rises and waits for ring_rst_n itself.
+  task automatic resets_together(input real low_ns);
+    ring_low_ns = low_ns;
+    fork
+      begin
+        @(negedge rst_n);
+        ring_rst_n = 1'b0;
+        ring_check_on = 1'b0;
+        ring_recheck_pending = 1'b0;
+        reset_config_state();
+        #(ring_low_ns);
+        @(negedge ring_clk);
+        ring_release();
+      end
+    join_none
+    core_reset(8);
+  endtask
+
+  // The join offered through the reset fits both stream buffers, so each
+  // port must take its records one a cycle from the fifth rising edge after
+  // rst_n rose.
+  function automatic void check_intake(input int outer_count, input int inner_count);
+    longint fifth;
+
+    fifth = window_rise + RESET_STAGES;
+    if (first_accept_edge != fifth || last_accept_edge - first_accept_edge + 1 != outer_count)
+      fail($sformatf("%0d outer records were taken from rising edge %0d to %0d after rst_n rose, expected 5 to %0d",
+                     outer_count, first_accept_edge - window_rise + 1, last_accept_edge - window_rise + 1,
+                     outer_count + RESET_STAGES));
+    if (first_inner_edge != fifth || last_inner_edge - first_inner_edge + 1 != inner_count)
+      fail($sformatf("%0d inner records were taken from rising edge %0d to %0d after rst_n rose, expected 5 to %0d",
+                     inner_count, first_inner_edge - window_rise + 1, last_inner_edge - window_rise + 1,
+                     inner_count + RESET_STAGES));
+  endfunction
+
+  function automatic void clear_intake();
+    first_accept_edge = -1;
+    first_inner_edge = -1;
+  endfunction
+
+  task automatic intake_streams(input int outer_count, input int inner_count);
+    make_stream(1'b1, outer_count, 1000, 3, 0);
+    make_stream(1'b0, inner_count, 995, 5, 0);
+    clear_intake();
+  endtask
+
+  // Power-up with both resets low from time 0 and each released at its
+  // minimum length. The core leaves reset while the ring side still holds
+  // the state that the power-up left, and a join is offered from the first
+  // cycle after rst_n rises.
+  task automatic power_up_together();
+    intake_streams(100, 60);
+    fork
+      begin
+        #(8.0 * RING_NS);
+        @(negedge ring_clk);
+        ring_release();
+      end
+    join_none
+    repeat (7) @(negedge clk);
+    clear_join_figures();
+    submit_join(ASOF, KEY_MAX, 0);
+    @(negedge clk);
+    $asserton;
+    core_in_reset = 1'b1;
+    monitor_on = 1'b1;
+    rst_n = 1'b1;
+    window_fall = 1;
+    window_rise = cycle + 1;
+    window_length = 8;
+    window_pending = 1'b1;
+    wait (ring_rst_n);
+    read_lanes();
+  endtask
+
+  // With ENABLE = 0 in force, the ring side of the configuration handshake
+  // holds it when both resets fall. The ring registers return to ENABLE = 1,
+  // so the join offered through the resets must not stall.
+  task automatic together_disabled(input int offset);
+    configure(BAND, 1'b0, between(5, 40), between(1, 9));
+    @(negedge ring_clk);
+    repeat (offset) @(negedge clk);
+    intake_streams(100, 60);
+    stage_join(ASOF, KEY_MAX, 0);
+    resets_together(8.0 * RING_NS);
+    wait_idle(5000);
+    check_intake(100, 60);
+    wait (ring_rst_n);
+  endtask
+
+  // A band configuration in force, or just written and still in the
+  // handshake, is lost with the ring registers. The join reaches the bound
+  // unit after the hold and before the ring reset ends, so it must run with
+  // the core's reset copy.
+  task automatic together_long(input int index);
+    logic [63:0] lookback;
+    logic [63:0] lookahead;
+
+    lookback = between(5, 40);
+    lookahead = between(1, 9);
+    if (index % 2 == 0) begin
+      configure(BAND, 1'b1, lookback, lookahead);
+      @(negedge ring_clk);
+      repeat ((9 * index) % 28) @(negedge clk);
+    end
+    else begin
+      write_config_raw(BAND, lookback, lookahead);
+      repeat (index) @(negedge ring_clk);
+      repeat ((5 * index) % 9) @(negedge clk);
+    end
+    intake_streams(100, 60);
+    stage_join(ASOF, KEY_MAX, 0);
+    resets_together(1000.0 + 500.0 * index);
+    wait_idle(5000);
+    check_intake(100, 60);
+    if (ring_rst_n)
+      fail("bench setup: the join offered through both resets ended after the ring reset");
+    wait (ring_rst_n);
+    if (index % 2 == 1) begin
+      wait_ring(RING_LATENCY + 2);
+      ring_busy = 1'b0;
+    end
+  endtask
+
+  // Band mode with BEFORE = 16 and AFTER = 5 in force, then a ring reset of
+  // 1 us. Joins offered during it and in the 40 ring cycles after it must
+  // all run as plain as-of joins.
+  task automatic together_band(input int index);
+    longint release_cycle;
+    int     joins;
+
+    configure(BAND, 1'b1, 16, 5);
+    @(negedge ring_clk);
+    repeat (7 * index) @(negedge clk);
+    intake_streams(30, 50);
+    stage_join(ASOF, KEY_MAX, 0);
+    resets_together(1000.0);
+    wait_idle(5000);
+    check_intake(30, 50);
+    if (ring_rst_n)
+      fail("bench setup: the join offered through both resets ended after the ring reset");
+
+    wait (ring_rst_n);
+    release_cycle = ring_reset_release;
+    joins = 0;
+    while (ring_cycle <= release_cycle + 40) begin
+      make_stream(1'b1, 8, 200, 3, 0);
+      make_stream(1'b0, 12, 195, 2, 0);
+      run_join(ASOF, KEY_MAX, 0);
+      joins++;
+    end
+    if (joins < 4)
+      fail($sformatf("bench setup: only %0d joins in the 40 ring cycles after the ring reset", joins));
+    check_reset_config();
+  endtask
+
+  task automatic test_together();
+    cycle_limit = 150000;
+    set_gaps(0, 0);
+    set_ready(100);
+
+    // power-up join
+    wait_idle(5000);
+    check_intake(100, 60);
+
+    // ENABLE = 0 held, resets stepped over 28 core cycles
+    for (int i = 0; i < 14; i++) begin
+      /*verilator unroll_disable*/
+      together_disabled(2 * i);
+    end
+    check_counters();
+
+    // ring reset of 1 to 2.5 us
+    for (int i = 0; i < 4; i++) begin
+      /*verilator unroll_disable*/
+      together_long(i);
+    end
+
+    // joins after the ring reset
+    for (int i = 0; i < 4; i++) begin
+      /*verilator unroll_disable*/
+      together_band(i);
+    end
     check_counters();
   endtask
 
@@ -2800,6 +3036,7 @@ module mju_tb;
   localparam int TEST_RESETS    = 8;
   localparam int TEST_CROSSING  = 9;
   localparam int TEST_RING      = 10;
+  localparam int TEST_TOGETHER  = 11;
 
   int test_code = TEST_NONE;
   bit test_done = 1'b0;
@@ -2812,7 +3049,10 @@ module mju_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
 
-    power_up();
+    if (test_name == "together")
+      power_up_together();
+    else
+      power_up();
 
     case (test_name)
       "workload":  test_code = TEST_WORKLOAD;
@@ -2825,6 +3065,7 @@ module mju_tb;
       "resets":    test_code = TEST_RESETS;
       "crossing":  test_code = TEST_CROSSING;
       "ring":      test_code = TEST_RING;
+      "together":  test_code = TEST_TOGETHER;
       default: begin
         fail({"unknown test ", test_name});
         finish_run();
@@ -2896,6 +3137,12 @@ module mju_tb;
   initial begin : run_ring
     wait (test_code == TEST_RING);
     test_ring();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_together
+    wait (test_code == TEST_TOGETHER);
+    test_together();
     test_done = 1'b1;
   end
 
