@@ -97,7 +97,8 @@ $(1)-check:
 	grep -E "^(PASS|FAIL|NOTE)" build/$(2)/logs/floorplan_check.log
 
 # The check must fail on a copy of the settings whose utilization target is
-# ten points off, and on one that routes clock nets from M4.
+# ten points off, and on one whose tree stage estimates clock wires on M5
+# while global routing starts them from M4.
 $(1)-check-selftest:
 	mkdir -p build/flow/selftest
 	sed -E 's/^(export START_UTILIZATION *= *)54$$$$/\164/' \
@@ -108,13 +109,15 @@ $(1)-check-selftest:
 	    build/flow/selftest/$(2).log scripts/check_floorplan.tcl
 	grep -q "^FAIL utilization" build/flow/selftest/$(2).log
 	echo "$(2) floorplan check failed on the wrong utilization, as it must"
-	{ cat flow/$(2)/config.mk; echo "export MIN_CLK_ROUTING_LAYER = M4"; } \
+	grep -q "^set_wire_rc -clock -layer M5$$$$" flow/scripts/cts_pre.tcl
+	{ cat flow/$(2)/config.mk; echo "export MIN_CLK_ROUTING_LAYER = M4"; \
+	  echo "export PRE_CTS_TCL = $(CURDIR)/flow/scripts/cts_pre.tcl"; } \
 	    > build/flow/selftest/$(2).clock.config.mk
 	! DB_FILE=$(call RESULTS,$(2))/3_3_place_gp.odb MJU_ROOT=$(CURDIR) \
 	    $(OPENROAD) build/flow/selftest/$(2).clock.config.mk build/flow/selftest/$(2)_clock \
 	    build/flow/selftest/$(2)_clock.log scripts/check_floorplan.tcl
 	grep -q "^FAIL clock_routing" build/flow/selftest/$(2)_clock.log
-	echo "$(2) floorplan check failed on clock routing from M4, as it must"
+	echo "$(2) floorplan check failed on a clock estimate off the routing layer, as it must"
 
 # The stage check must fail on a copy of the constraints that names a port
 # the level does not have.

@@ -194,17 +194,42 @@ result [expr {$wrong == 0}] pins "$checked pins on their declared sides and laye
 set layers "$::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
 result [expr {$::env(MAX_ROUTING_LAYER) eq "M6"}] routing "signal routing on $layers"
 
-# Every level's tree stage estimates clock wires on the layer from which
-# global routing takes the clock nets
-set flow_dir [file dirname $::env(FLOW_SCRIPTS)]
-foreach hook [lsort [glob $flow_dir/*/cts_pre.tcl]] {
-    set file [open $hook]
+# Every level's tree stage estimates clock wires on the layer from which its
+# global route starts the clock nets. A hook takes the estimate of a hook that
+# it sources, unless a later line sets its own.
+proc clock_estimate {hook} {
     set estimate "no layer"
-    regexp -line {^set_wire_rc -clock -layer (\S+)} [read $file] -> estimate
+    set file [open $hook]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^source (\S+/cts_pre\.tcl)$} $line -> sourced]} {
+            set estimate [clock_estimate [subst -nocommands -nobackslashes $sourced]]
+        }
+        regexp {^set_wire_rc -clock -layer (\S+)$} $line -> estimate
+    }
     close $file
-    set name [file tail [file dirname $hook]]/[file tail $hook]
-    result [expr {$estimate eq $::env(MIN_CLK_ROUTING_LAYER)}] clock_routing \
-        "clock nets routed from $::env(MIN_CLK_ROUTING_LAYER), $name estimates them on $estimate"
+    return $estimate
+}
+
+set flow_dir [file dirname $::env(FLOW_SCRIPTS)]
+set platform_file [open $::env(PLATFORM_DIR)/config.mk]
+regexp -line {^export MIN_CLK_ROUTING_LAYER *\?= *(\S+)} [read $platform_file] -> platform_layer
+close $platform_file
+foreach level {mju_slice mju_ingest mju} {
+    if {$level eq $::env(DESIGN_NAME)} {
+        set layer $::env(MIN_CLK_ROUTING_LAYER)
+        set hook  $::env(PRE_CTS_TCL)
+    } else {
+        set print {print-clock: ; @echo "$(MIN_CLK_ROUTING_LAYER)|$(PRE_CTS_TCL)"}
+        set settings [exec make -s -f $flow_dir/$level/config.mk PLATFORM_DIR=$::env(PLATFORM_DIR) \
+            --eval $print print-clock]
+        lassign [split $settings |] layer hook
+        if {$layer eq ""} {
+            set layer $platform_layer
+        }
+    }
+    set estimate [clock_estimate $hook]
+    result [expr {$estimate eq $layer}] clock_routing \
+        "$level routes clock nets from $layer and estimates them on $estimate ([file tail [file dirname $hook]]/[file tail $hook])"
 }
 
 set supply_pins 0

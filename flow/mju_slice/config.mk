@@ -62,6 +62,9 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/lane_release.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
                   -apply_ndr none
 
+# Clock wire estimate on the slice's clock routing layer
+export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
+
 # -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
@@ -72,3 +75,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 # goes on with what remains, and detailed routing resolves it on real tracks.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
+
+# Above the banks M5 and M6 carry the bank crossings. With the clock nets
+# held to those two layers, the incremental route after timing repair did not
+# converge in 30 minutes, so the slice's clock nets start from M4, where its
+# tree stage also estimates them.
+export MIN_CLK_ROUTING_LAYER = M4
