@@ -554,7 +554,10 @@ the top lowers ``match_ready``, at most two more words arrive.
 The top merges the four slices by sequence number. For each outer entry it
 emits band hits in ascending offset across the slices, or in as-of mode the
 hit of largest offset, and retires the entry when all four slices have sent
-their last word. An entry with ``orec_present`` = 0 expects no match word.
+their last word. A band entry retires in the cycle of its last beat when the
+last word of that beat's slice already waits behind it in the top, and
+otherwise in the cycle that takes that last word, which carries no beat. An
+entry with ``orec_present`` = 0 expects no match word.
 
 5.7 Outer entries and retirement
 --------------------------------

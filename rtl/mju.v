@@ -419,7 +419,9 @@ module mju #(
     wire [51:0]  head_offset;
     wire [255:0] head_key;
     wire [255:0] head_payload;
+    wire [3:0]   next_last;
     wire [3:0]   pop;
+    wire [3:0]   pop_next;
 
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_fifo
@@ -436,12 +438,14 @@ module mju #(
                 .match_payload (match_payload[k]),
                 .match_ready   (match_ready[k]),
                 .pop           (pop[k]),
+                .pop_next      (pop_next[k]),
                 .head_valid    (head_valid[k]),
                 .head_hit      (head_hit[k]),
                 .head_last     (head_last[k]),
                 .head_offset   (head_offset[13*k +: 13]),
                 .head_key      (head_key[64*k +: 64]),
-                .head_payload  (head_payload[64*k +: 64])
+                .head_payload  (head_payload[64*k +: 64]),
+                .next_last     (next_last[k])
             );
         end
     endgenerate
@@ -489,7 +493,9 @@ module mju #(
         .head_offset     (head_offset),
         .head_key        (head_key),
         .head_payload    (head_payload),
+        .next_last       (next_last),
         .pop             (pop),
+        .pop_next        (pop_next),
         .entry_available (entry_available),
         .entry_mode      (entry_mode),
         .entry_last      (entry_last),

@@ -13,7 +13,9 @@ module mju_merge (
     input      [51:0]  head_offset,
     input      [255:0] head_key,
     input      [255:0] head_payload,
+    input      [3:0]   next_last,
     output     [3:0]   pop,
+    output     [3:0]   pop_next,
 
     input              entry_available,
     input              entry_mode,
@@ -88,6 +90,12 @@ module mju_merge (
         end
     endgenerate
 
+    // A sole candidate with its last word behind it is the entry's last
+    // beat, because a firing beat finds every other slice done or at its
+    // last word. This path needs no offset compare.
+    wire       band_single    = ~|(band_candidate & (band_candidate - 4'd1));
+    wire [3:0] band_final_pop = band_candidate & next_last & {4{band_single}};
+
     // ------------------------------------------------------------------------
     // Entry control
     // ------------------------------------------------------------------------
@@ -100,13 +108,20 @@ module mju_merge (
     wire end_fire     = finish & issue_ok;
     wire asof_fire    = asof_entry & (&head_valid) & record_loaded & issue_ok;
     wire band_waiting = |(~done & ~head_valid);
-    wire band_fire    = band_entry & ~band_waiting & (|band_candidate) & record_loaded & issue_ok;
-    wire band_done    = band_entry & (&(done | band_last_pop));
+    wire band_ready   = ~band_waiting & (|band_candidate) & record_loaded & issue_ok;
+    wire band_fire    = band_entry & band_ready;
+
+    // A band entry's words are done when every slice has given its last
+    // word, or in the beat that also takes the last words. band_entry is
+    // applied last because the entry flags arrive late from the store.
+    wire band_done    = band_entry & ((&(done | band_last_pop)) | (band_ready & (|band_final_pop)));
     wire words_done   = asof_fire | band_done;
 
     assign pop = ({4{asof_fire}})
                | ({4{band_entry}} & band_last_pop)
                | ({4{band_fire}} & band_winner);
+
+    assign pop_next = {4{band_fire}} & band_final_pop;
 
     assign retire = end_fire | (words_done & ~entry_last);
 

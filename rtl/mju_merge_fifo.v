@@ -17,12 +17,14 @@ module mju_merge_fifo (
     output reg        match_ready,
 
     input             pop,
+    input             pop_next,
     output            head_valid,
     output            head_hit,
     output            head_last,
     output     [12:0] head_offset,
     output     [63:0] head_key,
-    output     [63:0] head_payload
+    output     [63:0] head_payload,
+    output            next_last
 );
 
     localparam WIDTH = 143;
@@ -66,6 +68,12 @@ module mju_merge_fifo (
     // Pointers and ready
     // ------------------------------------------------------------------------
 
+    // pop takes the head and pop_next the word behind it as well. Both
+    // arrive late, so they only select among values formed from flops.
+    wire [2:0]       occupancy_kept = occupancy + {2'd0, match_valid};
+    wire [DEPTH-1:0] read_following = {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
+    wire [DEPTH-1:0] read_beyond    = {read_pointer[DEPTH-3:0], read_pointer[DEPTH-1:DEPTH-2]};
+
     always @(posedge clk) begin
         if (!rst_n) begin
             write_pointer <= {{(DEPTH-1){1'b0}}, 1'b1};
@@ -76,32 +84,43 @@ module mju_merge_fifo (
                 write_pointer <= {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
             end
 
-            if (pop) begin
-                read_pointer <= {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
+            if (pop_next) begin
+                read_pointer <= read_beyond;
+                occupancy    <= occupancy_kept - 3'd2;
+            end else if (pop) begin
+                read_pointer <= read_following;
+                occupancy    <= occupancy_kept - 3'd1;
+            end else begin
+                occupancy    <= occupancy_kept;
             end
-
-            occupancy <= occupancy + {2'd0, match_valid} - {2'd0, pop};
         end
     end
 
-    // Overflow and underflow
+    // Overflow, underflow and the two-word pop
     always @(posedge clk) begin
         if (rst_n) begin
             assert (!(match_valid & (occupancy == DEPTH) & ~pop));
             assert (!(pop & (occupancy == 3'd0)));
+            assert (!(pop_next & ~pop));
+            assert (!(pop_next & (occupancy < 3'd2)));
+            assert (!(pop_next & (head_last | ~next_last)));
         end
     end
 
     // A word reaches an entry three edges after the ready that allowed it.
     // Ready therefore stays high while at most two words remain after this
-    // edge's pop, so the word now on the port and the next three still fit.
+    // edge's pops, so the word now on the port and the next three still fit.
     // Two spare entries ride out a cycle without a pop. Ready falls with the
     // early reset and rises one cycle after the FIFO leaves reset.
+    wire room_now       = occupancy <= 3'd2;
+    wire room_after_one = occupancy <= 3'd3;
+    wire room_after_two = occupancy <= 3'd4;
+
     always @(posedge clk) begin
         if (!ready_rst_n) begin
             match_ready <= 1'b0;
         end else begin
-            match_ready <= rst_n & ((occupancy - {2'd0, pop}) <= 3'd2);
+            match_ready <= rst_n & (pop_next ? room_after_two : pop ? room_after_one : room_now);
         end
     end
 
@@ -110,12 +129,15 @@ module mju_merge_fifo (
     // ------------------------------------------------------------------------
 
     reg [WIDTH-1:0] head;
+    reg             following_last;
     integer i;
 
     always @(*) begin
-        head = {WIDTH{1'b0}};
+        head           = {WIDTH{1'b0}};
+        following_last = 1'b0;
         for (i = 0; i < DEPTH; i = i + 1) begin
-            head = head | (entries[i*WIDTH +: WIDTH] & {WIDTH{read_pointer[i]}});
+            head           = head | (entries[i*WIDTH +: WIDTH] & {WIDTH{read_pointer[i]}});
+            following_last = following_last | (entries[i*WIDTH + 141] & read_following[i]);
         end
     end
 
@@ -125,5 +147,6 @@ module mju_merge_fifo (
     assign head_offset  = head[140:128];
     assign head_key     = head[127:64];
     assign head_payload = head[63:0];
+    assign next_last    = (occupancy >= 3'd2) & following_last;
 
 endmodule

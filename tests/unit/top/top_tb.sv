@@ -7,8 +7,8 @@
 module top_tb;
 
     localparam integer MAX_ENTRIES = 4096;
-    localparam integer MAX_WORDS   = 16384;
-    localparam integer MAX_BEATS   = 16384;
+    localparam integer MAX_WORDS   = 24576;
+    localparam integer MAX_BEATS   = 24576;
 
     reg clk = 1'b0;
     reg ring_clk = 1'b0;
@@ -50,6 +50,7 @@ module top_tb;
     reg [257:0] expected [0:MAX_BEATS-1];
     integer     expected_hits = 0;
     integer     expected_joins = 0;
+    integer     merge_cycles = 0;
 
     task automatic add_word(input integer slice, input integer seq, input hit, input last,
                             input [12:0] offset, input [63:0] key, input [63:0] payload);
@@ -77,7 +78,8 @@ module top_tb;
 
     // One outer entry with its match words and expected beats
     task automatic add_entry(input mode, input last, input present, input integer hits);
-        integer n, base, offset, s, best_slice;
+        integer n, base, offset, s, best_slice, busiest;
+        integer slice_words [0:3];
         reg [63:0] key, payload, inner_key, inner_payload;
         reg [12:0] best_offset;
         reg [127:0] best_inner;
@@ -93,18 +95,27 @@ module top_tb;
             entry_count      = n + 1;
             base = $urandom % 4;
 
+            // A band entry takes a cycle for each hit, but at least as many
+            // as its busiest slice needs to send its words
             if (present && !mode) begin
+                for (s = 0; s < 4; s = s + 1) slice_words[s] = 1;
                 offset = $urandom % 5;
                 for (s = 0; s < hits; s = s + 1) begin
                     inner_key     = {$urandom, $urandom};
                     inner_payload = {$urandom, $urandom};
                     add_word((base + offset) % 4, n, 1'b1, 1'b0, offset[12:0], inner_key, inner_payload);
                     add_beat(1'b1, 1'b0, {entry_key[n], entry_payload[n], inner_key, inner_payload});
+                    slice_words[(base + offset) % 4] = slice_words[(base + offset) % 4] + 1;
                     offset = offset + 1 + ($urandom % 4);
                 end
                 for (s = 0; s < 4; s = s + 1) begin
                     add_word(s, n, 1'b0, 1'b1, 13'd0, 64'd0, 64'd0);
                 end
+                busiest = hits;
+                for (s = 0; s < 4; s = s + 1) begin
+                    if (slice_words[s] > busiest) busiest = slice_words[s];
+                end
+                merge_cycles = merge_cycles + busiest;
             end
 
             if (present && mode) begin
@@ -127,11 +138,64 @@ module top_tb;
                     end
                 end
                 add_beat(found, 1'b0, {entry_key[n], entry_payload[n], best_inner});
+                merge_cycles = merge_cycles + 1;
             end
 
             if (last) begin
                 add_beat(1'b0, 1'b1, 256'd0);
+                merge_cycles = merge_cycles + 1;
             end
+        end
+    endtask
+
+    // Band joins whose outer records pair with two inner records in
+    // adjacent window positions, so no slice sends more than two words a
+    // record. The positions start at first and move on by shift a record,
+    // and from the 17th record on, empty_percent of the records have no
+    // pair. Records without a pair lie at least eight apart, because a run
+    // of them drains every FIFO faster than the slices refill it.
+    localparam integer ADJACENT_JOINS = 5;
+
+    integer adjacent_first [0:ADJACENT_JOINS-1];
+    integer adjacent_beats [0:ADJACENT_JOINS-1];
+    integer adjacent_empty [0:ADJACENT_JOINS-1];
+
+    task automatic add_adjacent_join(input integer number, input integer entries, input integer first,
+                                     input integer shift, input integer empty_percent);
+        integer i, n, h, hits, position, s, empty_at;
+        reg [63:0] inner_key, inner_payload;
+        begin
+            adjacent_first[number] = expected_count;
+            adjacent_empty[number] = 0;
+            position = first;
+            empty_at = 8;
+            for (i = 0; i < entries; i = i + 1) begin
+                n = entry_count;
+                entry_mode[n]    = 1'b0;
+                entry_last[n]    = i == entries - 1;
+                entry_present[n] = 1'b1;
+                entry_key[n]     = {$urandom, $urandom};
+                entry_payload[n] = {$urandom, $urandom};
+                entry_sent[n]    = -1;
+                entry_count      = n + 1;
+                hits = (i >= empty_at + 8 && ($urandom % 100) < empty_percent) ? 0 : 2;
+                if (hits == 0) empty_at = i;
+                for (h = 0; h < hits; h = h + 1) begin
+                    inner_key     = {$urandom, $urandom};
+                    inner_payload = {$urandom, $urandom};
+                    add_word((position + h) % 4, n, 1'b1, 1'b0, position[12:0] + h[12:0], inner_key, inner_payload);
+                    add_beat(1'b1, 1'b0, {entry_key[n], entry_payload[n], inner_key, inner_payload});
+                end
+                for (s = 0; s < 4; s = s + 1) begin
+                    add_word(s, n, 1'b0, 1'b1, 13'd0, 64'd0, 64'd0);
+                end
+                if (hits == 0) adjacent_empty[number] = adjacent_empty[number] + 1;
+                merge_cycles = merge_cycles + (hits == 0 ? 1 : hits);
+                position = (position + shift) % 4096;
+            end
+            add_beat(1'b0, 1'b1, 256'd0);
+            merge_cycles = merge_cycles + 1;
+            adjacent_beats[number] = expected_count - adjacent_first[number];
         end
     endtask
 
@@ -187,6 +251,9 @@ module top_tb;
 
     integer received = 0;
     integer errors = 0;
+    integer adjacent_start [0:ADJACENT_JOINS-1];
+    integer adjacent_stop [0:ADJACENT_JOINS-1];
+    integer b;
 
     always @(negedge clk) begin
         pair_ready <= ($urandom % 100) < ready_rate;
@@ -202,6 +269,10 @@ module top_tb;
                 $display("               expected hit %b last %b data %h", expected[received][257],
                          expected[received][256], expected[received][255:0]);
                 errors = errors + 1;
+            end
+            for (b = 0; b < ADJACENT_JOINS; b = b + 1) begin
+                if (adjacent_beats[b] > 0 && received == adjacent_first[b] + 16) adjacent_start[b] = cycle;
+                if (adjacent_beats[b] > 0 && received == adjacent_first[b] + adjacent_beats[b] - 1) adjacent_stop[b] = cycle;
             end
             received = received + 1;
         end
@@ -319,6 +390,19 @@ module top_tb;
                 add_entry(mode[0], 1'b1, 1'b1, mode ? ($urandom % 101) : ($urandom % 13));
             end
         end
+        for (j = 0; j < ADJACENT_JOINS; j = j + 1) begin
+            adjacent_beats[j] = 0;
+            adjacent_start[j] = -1;
+            adjacent_stop[j] = -1;
+        end
+        // One join moves through the slices, the others keep to one pair of
+        // neighbouring slices, which then send a word every cycle
+        if (test_name == "band") begin
+            add_adjacent_join(0, 600, $urandom % 4, 1, 2);
+            for (j = 1; j < ADJACENT_JOINS; j = j + 1) begin
+                add_adjacent_join(j, 150, j - 1, 0, 0);
+            end
+        end
 
         repeat (10) @(posedge ring_clk);
         rst_n = 1'b1;
@@ -386,16 +470,31 @@ module top_tb;
         $display("%0d entries, %0d beats, %0d hits, %0d joins, %0d cycles",
                  entry_count, expected_count, expected_hits, expected_joins, timeout);
 
-        // Full-rate runs keep the east port busy, apart from one cycle for
-        // each band entry that ends behind its last hit, one for each join
-        // end, whose beats pop no match word, and 3% for band FIFOs that
-        // drain while their slice is still in the pass
+        // Full-rate runs keep the east port busy for the cycles that the
+        // entries need, apart from one cycle for each join end and, in band
+        // runs, 5% for FIFOs that drain while their slice is still in the
+        // pass. Once their first 16 beats are out, the adjacent band joins
+        // carry a beat in every cycle but those of their records without a
+        // pair.
         if (test_name == "asof" || test_name == "band") begin
             $display("%0d beats in %0d cycles, %0d entries, %0d joins", expected_count, last_beat_cycle - first_beat_cycle + 1, entry_count, expected_joins);
-            if (last_beat_cycle - first_beat_cycle + 1 > expected_count + expected_joins +
-                (test_name == "band" ? entry_count + 3 * expected_count / 100 : 0)) begin
-                $display("BENCH FAIL %0s run slower than the merge allows", test_name);
+            if (last_beat_cycle - first_beat_cycle + 1 > merge_cycles + expected_joins +
+                (test_name == "band" ? 5 * expected_count / 100 : 0)) begin
+                $display("BENCH FAIL %0s run slower than the merge allows (%0d cycles)", test_name,
+                         merge_cycles + expected_joins + (test_name == "band" ? 5 * expected_count / 100 : 0));
                 errors = errors + 1;
+            end
+        end
+
+        if (test_name == "band") begin
+            for (j = 0; j < ADJACENT_JOINS; j = j + 1) begin
+                $display("adjacent band join %0d: %0d beats and %0d records without a pair in %0d cycles", j,
+                         adjacent_beats[j] - 16, adjacent_empty[j], adjacent_stop[j] - adjacent_start[j] + 1);
+                if (adjacent_start[j] < 0 || adjacent_stop[j] < 0 ||
+                    adjacent_stop[j] - adjacent_start[j] + 1 != adjacent_beats[j] - 16 + adjacent_empty[j]) begin
+                    $display("BENCH FAIL adjacent band join %0d below one beat a cycle", j);
+                    errors = errors + 1;
+                end
             end
         end
 
