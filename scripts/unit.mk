@@ -43,6 +43,11 @@ MUTANT_PARTITION_LANES = s/\.LANES (LANES)/.LANES (4)/
 # Full-register check of the write-register mirror held at 0
 MUTANT_MIRROR_FULL = s/check_full <= check_advance ? full_beyond : full_stays;/check_full <= 0;/
 
+# The last word behind the head of FIFO 1 never seen, and the ready rule after
+# a double pop inverted
+MUTANT_FOLLOWING_LAST = s/following_last | (entries\[i\*WIDTH + 141\] & read_following\[i\])/following_last | ((i != 1) \& entries[i*WIDTH + 141] \& read_following[i])/
+MUTANT_DOUBLE_POP_ROOM = s/(pop_next ? room_after_two : pop/(pop_next ? ~room_after_two : pop/
+
 # Name, RTL file, sed script variable, bench, then the bench's settings. The
 # copy must differ from the RTL, and the bench must fail a run on it.
 define unit_mutant
@@ -65,4 +70,6 @@ unit-mutants:
 	$(call unit_mutant,destination_reset,mju_ring_xfer.v,MUTANT_DESTINATION_RESET,ring_xfer)
 	$(call unit_mutant,destination_ready,mju_ring_xfer.v,MUTANT_DESTINATION_READY,ring_xfer)
 	$(call unit_mutant,partition_lanes,mju.v,MUTANT_PARTITION_LANES,lanes)
+	$(call unit_mutant,following_last,mju_merge_fifo.v,MUTANT_FOLLOWING_LAST,top,TESTS=band)
+	$(call unit_mutant,double_pop_room,mju_merge_fifo.v,MUTANT_DOUBLE_POP_ROOM,top,TESTS=band)
 	$(call unit_mutant,mirror_full,mju_ingest_mirror.v,MUTANT_MIRROR_FULL,ingest,TESTS=stall)
