@@ -62,9 +62,6 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/lane_release.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
                   -apply_ndr none
 
-# Clock wire estimate on the slice's clock routing layer
-export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
-
 # -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
@@ -76,8 +73,8 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
 
-# Above the banks M5 and M6 carry the bank crossings. With the clock nets
-# held to those two layers, the incremental route after timing repair did not
-# converge in 30 minutes, so the slice's clock nets start from M4, where its
-# tree stage also estimates them.
-export MIN_CLK_ROUTING_LAYER = M4
+# The stage's incremental routes after its repairs take none of these flags.
+# With the clock nets on M5 and M6, which carry the bank crossings, the one
+# after timing repair ran for 30 minutes without converging, so the slice's
+# hook lets them end with overflow as the first route does.
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_pre.tcl

@@ -1,8 +1,0 @@
-# =============================================================================
-# cts_pre.tcl - slice clock wire model on M4
-# =============================================================================
-
-source $::env(FLOW_SCRIPTS)/cts_pre.tcl
-
-# The slice's clock nets start from M4, so their wires are estimated there
-set_wire_rc -clock -layer M4
