@@ -1,6 +1,7 @@
 {
   "top": "mju",
   "files": [
+    "rtl/mju_pkg.v",
     "rtl/mju.v",
     "rtl/mju_merge.v",
     "rtl/mju_merge_fifo.v",

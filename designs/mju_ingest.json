@@ -1,6 +1,7 @@
 {
   "top": "mju_ingest",
   "files": [
+    "rtl/mju_pkg.v",
     "rtl/mju_ingest.v",
     "rtl/mju_ingest_bounds.v",
     "rtl/mju_ingest_credit.v",
@@ -77,7 +78,8 @@
       "+test=cases",
       "+test=resets",
       "+test=crossing",
-      "+test=ring"
+      "+test=ring",
+      "+test=together +verilator+rand+reset+2 +verilator+seed+71"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,6 +1,7 @@
 {
   "top": "mju_slice",
   "files": [
+    "rtl/mju_pkg.v",
     "rtl/mju_slice.v",
     "rtl/mju_slice_counter.v",
     "rtl/mju_slice_fifo.v",
@@ -77,7 +78,8 @@
       "+test=cases",
       "+test=resets",
       "+test=crossing",
-      "+test=ring"
+      "+test=ring",
+      "+test=together +verilator+rand+reset+2 +verilator+seed+71"
     ]
   },
   "spec": "doc/spec.rst",

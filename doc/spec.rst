@@ -79,8 +79,10 @@ in this document that depends on them is an estimate.
 
 ``LANES`` sets the compare lanes of each slice, and each lane has its own
 bank. It defaults to 4 and may be set from 3 to 6 by the first synthesis, to
-bring the slice nearest its estimate of 19,000 cells. The sizes that follow
-from it are given below.
+bring the slice nearest its estimate of 19,000 cells. It is set once for the
+whole unit in the package ``mju_pkg``, from which the top and both partitions
+take it, so that the hardened partitions are instantiated without a parameter
+override. The sizes that follow from it are given below.
 
 =========================  =====================  =========  =========  =========  =========
 Size                       Formula                LANES = 3  LANES = 4  LANES = 5  LANES = 6

@@ -2,9 +2,7 @@
 // mju.v - merge join unit top level
 // ============================================================================
 
-module mju #(
-    parameter LANES = 4
-) (
+module mju (
     input          clk,
     input          rst_n,
 
@@ -37,6 +35,8 @@ module mju #(
     input  [23:0]  scan_in,
     output [23:0]  scan_out
 );
+
+    localparam LANES = mju_pkg::LANES;
 
     // ========================================================================
     // Resets
@@ -118,9 +118,7 @@ module mju #(
     // Ingest
     // ========================================================================
 
-    mju_ingest #(
-        .LANES (LANES)
-    ) u_ingest (
+    mju_ingest u_ingest (
         .clk            (clk),
         .ring_clk       (ring_clk),
         .rst_n          (core_distributed_rst_n),
@@ -198,9 +196,7 @@ module mju #(
 
     genvar k;
 
-    mju_slice #(
-        .LANES (LANES)
-    ) u_slice0 (
+    mju_slice u_slice0 (
         .clk            (clk),
         .ring_clk       (ring_clk),
         .rst_n          (core_distributed_rst_n),
@@ -250,9 +246,7 @@ module mju #(
         .scan_out       (scan_out[11:8])
     );
 
-    mju_slice #(
-        .LANES (LANES)
-    ) u_slice1 (
+    mju_slice u_slice1 (
         .clk            (clk),
         .ring_clk       (ring_clk),
         .rst_n          (core_distributed_rst_n),
@@ -302,9 +296,7 @@ module mju #(
         .scan_out       (scan_out[15:12])
     );
 
-    mju_slice #(
-        .LANES (LANES)
-    ) u_slice2 (
+    mju_slice u_slice2 (
         .clk            (clk),
         .ring_clk       (ring_clk),
         .rst_n          (core_distributed_rst_n),
@@ -354,9 +346,7 @@ module mju #(
         .scan_out       (scan_out[19:16])
     );
 
-    mju_slice #(
-        .LANES (LANES)
-    ) u_slice3 (
+    mju_slice u_slice3 (
         .clk            (clk),
         .ring_clk       (ring_clk),
         .rst_n          (core_distributed_rst_n),

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module mju_ingest #(
-    parameter LANES = 4
+    parameter LANES = mju_pkg::LANES
 ) (
     input                  clk,
     input                  ring_clk,

@@ -37,8 +37,8 @@ MUTANT_DESTINATION_COUNT = s/destination_settle <= destination_settle + 5.d1;/de
 MUTANT_DESTINATION_RESET = s/\(destination_settle <= 5.\)d0;/\1d4;/
 MUTANT_DESTINATION_READY = s/wire destination_ready = &destination_settle;/wire destination_ready = \&{destination_settle[4:3], ~destination_settle[2], destination_settle[1:0]};/
 
-# Partitions built with their default lane count under a six-lane top
-MUTANT_PARTITION_LANES = s/\.LANES (LANES)/.LANES (4)/
+# Slices built with four lanes of their own under a six-lane unit
+MUTANT_PARTITION_LANES = s/parameter LANES = mju_pkg::LANES/parameter LANES = 4/
 
 # Full-register check of the write-register mirror held at 0
 MUTANT_MIRROR_FULL = s/check_full <= check_advance ? full_beyond : full_stays;/check_full <= 0;/
@@ -69,7 +69,7 @@ unit-mutants:
 	$(call unit_mutant,destination_count,mju_ring_xfer.v,MUTANT_DESTINATION_COUNT,ring_xfer)
 	$(call unit_mutant,destination_reset,mju_ring_xfer.v,MUTANT_DESTINATION_RESET,ring_xfer)
 	$(call unit_mutant,destination_ready,mju_ring_xfer.v,MUTANT_DESTINATION_READY,ring_xfer)
-	$(call unit_mutant,partition_lanes,mju.v,MUTANT_PARTITION_LANES,lanes)
+	$(call unit_mutant,partition_lanes,mju_slice.v,MUTANT_PARTITION_LANES,lanes)
 	$(call unit_mutant,following_last,mju_merge_fifo.v,MUTANT_FOLLOWING_LAST,top,TESTS=band)
 	$(call unit_mutant,double_pop_room,mju_merge_fifo.v,MUTANT_DOUBLE_POP_ROOM,top,TESTS=band)
 	$(call unit_mutant,mirror_full,mju_ingest_mirror.v,MUTANT_MIRROR_FULL,ingest,TESTS=stall)

@@ -27,11 +27,6 @@ PARTITION_RTL = $(wildcard $(MJU_ROOT)/rtl/mju_slice*.v $(MJU_ROOT)/rtl/mju_inge
 
 export VERILOG_FILES      = $(filter-out $(PARTITION_RTL),$(sort $(wildcard $(MJU_ROOT)/rtl/*.v)))
 export SYNTH_HDL_FRONTEND = slang
-
-# The partitions' Liberty cells declare no parameters, so the LANES that the
-# top passes them is accepted without a definition. Every level is built at
-# the RTL's default LANES.
-export SYNTH_SLANG_ARGS   = -Wno-undefined-param-override
 export SDC_FILE           = $(MJU_ROOT)/constraints/mju_func.sdc
 export FLOW_SDC           = $(SDC_FILE)
 

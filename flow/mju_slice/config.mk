@@ -16,7 +16,7 @@ include $(MJU_ROOT)/flow/common.mk
 # Sources
 # -----------------------------------------------------------------------------
 
-export VERILOG_FILES = $(sort $(wildcard $(MJU_ROOT)/rtl/mju_slice*.v)) \
+export VERILOG_FILES = $(MJU_ROOT)/rtl/mju_pkg.v $(sort $(wildcard $(MJU_ROOT)/rtl/mju_slice*.v)) \
                        $(addprefix $(MJU_ROOT)/rtl/, \
                            mju_sync.v mju_clock_gate.v mju_sram_bank.v \
                            mju_ring_node.v mju_ring_xfer.v)

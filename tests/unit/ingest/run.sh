@@ -11,7 +11,7 @@ mkdir -p "$out"
 verilator --binary --timing -j "${JOBS:-2}" -Wno-fatal -Wno-lint -Wno-style \
     --top-module ingest_tb -Mdir "$out" -o ingest_tb \
     tests/unit/ingest/ingest_tb.sv \
-    "$rtl"/mju_ingest.v "$rtl"/mju_ingest_stream.v "$rtl"/mju_ingest_bounds.v \
+    "$rtl"/mju_pkg.v "$rtl"/mju_ingest.v "$rtl"/mju_ingest_stream.v "$rtl"/mju_ingest_bounds.v \
     "$rtl"/mju_ingest_queue.v "$rtl"/mju_ingest_window.v "$rtl"/mju_ingest_keys.v \
     "$rtl"/mju_ingest_credit.v "$rtl"/mju_ingest_mirror.v "$rtl"/mju_ingest_ring.v \
     "$rtl"/mju_sram_2p.v "$rtl"/mju_clock_gate.v "$rtl"/mju_ring_node.v \

@@ -22,7 +22,7 @@ slice_bench() {
         -GLANES="$lanes" --top-module slice_tb -Mdir "$build" -o slice_tb \
         tests/unit/slice/slice_tb.sv tests/unit/slice/icg_model.v \
         tb/macros/fakeram_256x128.v \
-        "$rtl"/mju_slice.v "$rtl"/mju_slice_lane.v "$rtl"/mju_slice_fifo.v \
+        "$rtl"/mju_pkg.v "$rtl"/mju_slice.v "$rtl"/mju_slice_lane.v "$rtl"/mju_slice_fifo.v \
         "$rtl"/mju_slice_match.v "$rtl"/mju_slice_status.v "$rtl"/mju_slice_words.v "$rtl"/mju_slice_counter.v \
         "$rtl"/mju_clock_gate.v "$rtl"/mju_sram_bank.v "$rtl"/mju_sync.v \
         "$rtl"/mju_ring_node.v "$rtl"/mju_ring_xfer.v > "$build/build.log" 2>&1 \

@@ -47,9 +47,8 @@ module lanes_tb;
     wire [7:0]   ring_out_data;
     wire [23:0]  scan_out;
 
-    mju #(
-        .LANES (LANES)
-    ) dut (
+    // The unit takes its six lanes from the bench's copy of mju_pkg
+    mju dut (
         .clk            (clk),
         .rst_n          (rst_n),
         .outer_valid    (outer_valid),

@@ -25,14 +25,17 @@ sources() {
             echo "$rtl/mju_sram_2p.v $rtl/mju_sram_bank.v $rtl/mju_sync.v $rtl/mju_clock_gate.v" \
                  "tb/macros/fakeregfile_128x64.v tb/macros/fakeram_256x128.v $bench_dir/icg_model.v" ;;
         top)
-            echo "$bench_dir/stub_ingest.v $bench_dir/stub_slice.v" \
+            echo "$bench_dir/stub_ingest.v $bench_dir/stub_slice.v $rtl/mju_pkg.v" \
                  "$rtl/mju.v $rtl/mju_reset.v $rtl/mju_merge.v $rtl/mju_merge_fifo.v" \
                  "$rtl/mju_store.v $rtl/mju_output.v $rtl/mju_ring_xfer.v $rtl/mju_ring_node.v" \
                  "$rtl/mju_sync.v $rtl/mju_clock_gate.v $rtl/mju_sram_2p.v" \
                  "tb/macros/fakeregfile_128x64.v $bench_dir/icg_model.v" ;;
-        unit_smoke | lanes)
-            echo "$rtl/*.v tb/macros/fakeregfile_128x64.v tb/macros/fakeram_256x128.v" \
-                 "$bench_dir/icg_model.v" ;;
+        unit_smoke)
+            echo "$rtl/mju_pkg.v $(ls "$rtl"/*.v | grep -v '/mju_pkg\.v$')" \
+                 "tb/macros/fakeregfile_128x64.v tb/macros/fakeram_256x128.v $bench_dir/icg_model.v" ;;
+        lanes)
+            echo "$build/lanes/mju_pkg.v $(ls "$rtl"/*.v | grep -v '/mju_pkg\.v$')" \
+                 "tb/macros/fakeregfile_128x64.v tb/macros/fakeram_256x128.v $bench_dir/icg_model.v" ;;
         *)
             return 1 ;;
     esac
@@ -52,6 +55,11 @@ run() {
     echo "FAIL  $bench${label:+ $label} ($log)"
     return 1
 }
+
+# The lanes bench builds the whole unit with six lanes a slice
+mkdir -p "$build/lanes"
+sed 's/localparam LANES = 4;/localparam LANES = 6;/' "$rtl/mju_pkg.v" > "$build/lanes/mju_pkg.v"
+grep -q "localparam LANES = 6;" "$build/lanes/mju_pkg.v" || { echo "FAIL  lanes build (no LANES in $rtl/mju_pkg.v)"; exit 1; }
 
 failed=0
 for bench in $benches; do
