@@ -372,9 +372,10 @@ is signed off at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), in
 both modes, with 5% OCV on cells and nets. The SRAM macros have only a
 typical view and take 10%.
 
-Clock nets are routed from M5 up at every level, and the clock tree stage
-estimates their wires on M5, so that the tree and its useful-skew steps are
-built on the wire model of the layers that routing uses.
+Clock nets are routed from M5 up in the top and the slice and from M4 up in
+the ingest, and each level's clock tree stage estimates their wires on that
+layer, so that the tree and its useful-skew steps are built on the wire
+model of the layers that routing uses.
 
 4.2 Crossings
 -------------

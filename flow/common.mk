@@ -69,6 +69,6 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
-# Clock nets are routed from M5, the layer of the tree stage's clock wire
-# estimate at every level
+# Clock nets are routed from M5 unless a level says otherwise, and every
+# level's tree stage estimates their wires on the layer they start from
 export MIN_CLK_ROUTING_LAYER = M5

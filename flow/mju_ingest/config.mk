@@ -60,3 +60,13 @@ export PDN_M5_PITCH = 2.7
 # The routed hold at FF came up to 18 ps below the global-route estimate on
 # the ring input ports, so hold is repaired with a 20 ps margin.
 export HOLD_SLACK_MARGIN = 20
+
+# -----------------------------------------------------------------------------
+# Clock tree and global route
+# -----------------------------------------------------------------------------
+
+# With its clock nets on M5 and M6, the ingest's global route stood at
+# -34.5 ps after repair (D23), against +0.3 ps with them on M4 (T15), so its
+# clock nets start from M4, where its tree stage also estimates them.
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_CTS_TCL           = $(LEVEL_DIR)/cts_pre.tcl
