@@ -140,6 +140,13 @@ K31    mju         grt       ``23b58f7``            +29.4     0.0         +5.1  
 K31    mju         route     ``23b58f7``            -34.0     n/a         -19.1      0         0       n/a
 K31    mju         eco       ``23b58f7``            -27.1     n/a         +1.7       0         0       n/a
 F7     flat        eco       ``23b58f7``            -27.1     -1,707.3    +0.8       n/a       n/a     197,794
+D21    mju_slice   grt       ``089b287``            n/a       n/a         n/a        0         n/a     n/a
+D22    mju_slice   grt       ``7ffdd90``            n/a       n/a         n/a        300       n/a     n/a
+D23    mju_ingest  grt       ``089b287``            -34.5     n/a         -3.4       0         n/a     n/a
+D23    mju_ingest  route     ``089b287``            -34.9     n/a         +3.2       0         0       n/a
+D23    mju_ingest  eco       ``089b287``            -80.6     n/a         +3.8       0         n/a     n/a
+D24    mju_slice   grt       ``14e2b84``            n/a       n/a         n/a        n/a       n/a     n/a
+T15    mju_ingest  grt       ``14e2b84`` + changes  +0.3      n/a         +3.8       0         n/a     n/a
 =====  ==========  ========  =====================  ========  ==========  =========  ========  ======  ========
 
 Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of
@@ -303,8 +310,16 @@ repair; the trial was taken back (runs/top_closure.rst, section 11).
 D19, D20 and K31 are the levels of the release run, one ``make signoff``
 in a clean clone of ``23b58f7`` (runs/release_1_0.rst), and F7 its flat
 timing on their sign-off runs S21, S22 and S23.
+D21 to D24 and T15 are the layout pass of the four defects of release 1.0
+(runs/defect_pass.rst). D21 and D22 were stopped in the incremental route
+of their global route stage, D22 with its first route's overflow; D24 stopped
+with EST-0005. D23's grt row is the estimate after the stage's repair, and
+its eco row the extraction after the first repair round, whose second round
+stopped with RSZ-0074. T15 is D23's tree stage and global route again with
+the clock nets and their estimate on M4, given on the command line.
 
-The records of the runs that decided something are runs/release_1_0.rst,
+The records of the runs that decided something are runs/defect_pass.rst,
+runs/release_1_0.rst,
 runs/top_closure.rst,
 runs/top_route.rst,
 runs/clean_rebuild.rst,

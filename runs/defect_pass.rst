@@ -1,0 +1,131 @@
+..
+   ===========================================================================
+   defect_pass.rst - run record, layout pass of four defects of release 1.0
+   ===========================================================================
+
+######################################################
+Run record: layout pass of four defects of release 1.0
+######################################################
+
+1. Scope
+========
+
+Four defects of release 1.0 changed the RTL and the flow: the destination
+of every handshake now waits 31 of its own cycles after its reset
+(``089b287``), LANES comes from the package ``mju_pkg`` at every level
+(``1d6f20e``), a band beat that ends its entry retires it in the same cycle
+(``f3a7f49``), and clock nets are routed from M5, where the tree stage
+estimates them (``089b287``). The RTL changes move no partition netlist:
+synthesis of the slice and the ingest at ``1d6f20e`` gives the netlists of
+``089b287`` apart from source paths. The clock layer moves every level, so
+the partitions were built again in a clean clone of ``089b287`` (build
+folder empty, four threads a stage, eight for detailed routing and the ECO).
+Neither partition reached a final database, so the top was not built and
+no level was signed off again. Release 1.0's layouts (D19, D20, K31) remain
+the last signed-off partitions and the last top.
+
+2. Slice
+========
+
+D21 is the slice at ``089b287`` with its clock nets on M5 and M6, the only
+layers above M4 that it routes. The tree stage stood at -32.0 ps setup and
++4.6 ps hold, and the first global route ended without overflow. The timing
+repair after it (40 ps setup margin, 1,275 s) resized 3,964 cells and
+inserted 93 buffers, and the incremental route that follows it ran for 30
+minutes on one thread without converging, so the run was stopped.
+
+D22 moved the slice's clock nets and their estimate to M4 (``7ffdd90``).
+Its tree stage stood at -43.9 ps, and its first global route kept 300 units
+of overflow (193 of them on M5), against none with M5. The incremental
+route after the design repair ran 17 minutes without converging and the run
+was stopped. The slice went back to M5 (``14e2b84``).
+
+D24 is D21 with a global route hook that gives the incremental routes
+``-allow_congestion`` at their end. The stage ran as D21 up to the timing
+repair and through the incremental route after it (229 s, ending with
+congestion), but the incremental route around power recovery left no
+routes, and the parasitics estimate stopped the stage with EST-0005 after
+46 minutes::
+
+   global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   estimate_parasitics -global_routing
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+A public report of the same behaviour gives the flag to the start of the
+incremental route as well, which the hook does from ``304242b`` on (D25).
+
+3. Ingest
+=========
+
+D23 is the ingest at ``089b287``. Its stages took 89 s (synthesis), 100 s,
+272 s, 205 s, 420 s (tree stage), 593 s (global route) and 4,136 s
+(detailed route), and its ECO stage failed after 3,748 s.
+
+========================================  ==================
+Figure                                    D23
+========================================  ==================
+Tree stage: setup, hold (ps)              -21.2, +5.7
+Global route overflow                     0
+Global route after repair: setup (ps)     -34.5 (``ins_idx[3]``)
+Routed, extracted: setup, hold (ps)       -34.9, +3.2
+ECO round 1: setup, hold (ps)             -80.6, +3.8
+ECO round 2                               RSZ-0074, stage failed
+========================================  ==================
+
+At SS on the routed extraction, the worst setup paths are output budget
+paths and the window's head pointer::
+
+   ins_idx[3] (output)                   512.6  549.6  -37.0 (VIOLATED)
+   u_window.head_row[3]$_SDFFE_PN0P_/D   1127.2 1162.1  -34.9 (VIOLATED)
+   ins_row[6] (output)                   512.6  538.9  -26.3 (VIOLATED)
+
+``ins_idx[3]`` is launched at 312.9 ps of clock latency, and its last
+buffer takes 122.4 ps across the wire to the port. The head pointer path
+starts at ``u_window.over_b``, whose SDFHx1 drives 20.8 fF at 270 ps of
+slew, and its capture clock arrives 37.7 ps before its launch clock.
+
+The ECO's first round repaired setup to -30.1 ps in its estimate and then
+met its 20 ps hold margin with 195 hold buffers. Two of them went on the
+``rst_n`` input net, which also feeds the stream ports' ready registers,
+and after the reroute that path missed setup by 75.3 ps::
+
+   rst_n (in)                            978.3
+   hold14607/Y (BUFx2_ASAP7_75t_R)       1082.7
+   hold14731/Y (BUFx2_ASAP7_75t_R)       1139.3
+   u_outer.port_ready$_SDFF_PN0_/D       1190.5   slack -75.3
+
+Before the ECO that path had 17.2 ps of setup slack and 11.7 ps of hold
+slack at SS. The second round stopped in ``repair_timing`` with RSZ-0074 at
+``u_window.ins_row[6]``, the error that keeps the top's ECO to one round.
+
+T15 is the ingest's tree stage and global route with its clock nets and
+their estimate on M4, at ``14e2b84`` with both settings given on the make
+command line, to compare with D23 at the same stages.
+
+========================================  ==================  ==================
+Figure                                    D23 (M5)            T15 (M4)
+========================================  ==================  ==================
+Tree stage: setup, hold (ps)              -21.2, +5.7         -18.0, +6.2
+Register clock mean at the tree stage     326.4 ps            353.2 ps
+Global route overflow                     0                   0
+Global route after repair: setup (ps)     -34.5               +0.3
+Global route after repair: hold (ps)      -3.4                +3.8
+========================================  ==================  ==================
+
+With the clock nets on M4 the ingest's tree is 27 ps later on average, and
+its global route meets setup and hold after the stage's repair, where D23
+missed setup by 34.5 ps on the same output budget path. The ingest's flow
+therefore routes its clock nets from M4 and estimates them there from
+``6c15812`` on. T15 was not taken through detailed routing in this record.
+
+4. Not run
+==========
+
+* The top was not built over the new partitions, and no level was signed
+  off again. Flat timing, the own checks on new layouts and the hand-off
+  views were not run.
+* The ingest's ECO was not run again with another hold margin, and no
+  closure step was tried on its output budget paths.
+* D21 and D22 were stopped in their global route, so whether their
+  incremental routes converge is not known.

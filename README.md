@@ -33,8 +33,23 @@ removed after the release. Hold, detailed route, LVS and IR drop pass.
 Closure of the top stopped under the three-attempt rule: the ECO's clock
 moves (K27c), useful skew at the tree stage and in the ECO (K28, K29) and
 hold delay on branches with setup room (K30) each missed setup, for the
-causes given in runs/top_closure.rst, sections 8 to 11. The RTL is frozen
-at `28b5123` (see RTL freeze below).
+causes given in runs/top_closure.rst, sections 8 to 11.
+
+Four defects of release 1.0 are mended since in the RTL and the flow, each
+with a test that failed before its mend. Every handshake's receiving side
+waits 31 of its own cycles after its reset, so that both resets asserted
+together leave the reset configuration (`089b287`). LANES is set once for
+the unit in the package `mju_pkg` and reaches every partition (`1d6f20e`).
+A band beat that ends its outer record retires it in the same cycle, so
+that the east port carries one pair a cycle where each record has two
+pairs or more in neighbouring window positions (`f3a7f49`). Each level's
+clock tree stage estimates clock wires on the layer from which its global
+route starts the clock nets, M5 for the top and the slice and M4 for the
+ingest (`089b287`, `6c15812`). The partition netlists do not change with
+the RTL, but the clock layers change every layout, and the layout pass of
+these changes (runs/defect_pass.rst) has not yet given a final database
+of either partition. No level is signed off at the current commit. The
+figures below are release 1.0's, whose layouts predate the four changes.
 
 ## Targets and measured results
 
@@ -122,10 +137,11 @@ written by `scripts/designs.py`, and `tests/cases/directed.mem` by
 
 ## RTL freeze
 
-The RTL is frozen at `28b5123`, the last commit that changed rtl/, for the
-first full pass recorded in runs/full_pass.rst. A later change to rtl/ needs
-a reason from a report, a review or a failing test, given in its commit
-message. Coverage and mutants run in CI from this freeze on.
+The RTL was frozen at `28b5123` for the first full pass recorded in
+runs/full_pass.rst. A later change to rtl/ needs a reason from a report, a
+review or a failing test, given in its commit message, as the changes of
+`089b287`, `f3a7f49` and `1d6f20e` have. Coverage and mutants run in CI
+from the freeze on.
 
 ## Open items
 
