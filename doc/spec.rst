@@ -323,8 +323,8 @@ An outer record with pairs takes one merge cycle for each of them. The beat
 of its last pair also takes the last word that waits behind it in the same
 slice, and the record retires in that cycle. This holds while every slice
 has its words in the top ahead of the merge, so a band join in which every
-outer record pairs with two inner records in neighbouring window positions
-carries one pair a cycle. The top holds six words for each slice and raises
+outer record pairs with the last inner record of the record before it and
+one new one carries one pair a cycle. The top holds six words for each slice and raises
 ``match_ready`` while at most two remain, so a slice that starts to send a
 word every cycle after its buffer has filled leaves the merge without a word
 for a cycle. Band joins whose pairs move unevenly across the slices

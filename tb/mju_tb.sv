@@ -1483,10 +1483,45 @@ module mju_tb;
   // Test: stalls and back-pressure
   // ===========================================================================
 
+  // Outer record i pairs with the inner records at window positions q and
+  // q + 1 of its join, and q moves on by one or, at double_percent, by two.
+  // Only uniform joins (0% or 100%) are held to one pair a cycle.
+  task automatic band_neighbours(input int count, input int double_percent);
+    longint hits;
+    longint span;
+    longint idle;
+    real    rate;
+    int     position;
+
+    position = 0;
+    for (int i = 0; i < count; i++) begin
+      if (i > 0)
+        position += chance(double_percent) ? 2 : 1;
+      add_record(1'b1, 64'(10 * position + 10), random64(), i == count - 1);
+    end
+    for (int p = 0; p <= position + 1; p++)
+      add_record(1'b0, 64'(10 * p), random64(), p == position + 1);
+
+    hits = seen_hits;
+    first_pair_edge = -1;
+    join_now();
+    hits = seen_hits - hits;
+    span = last_pair_edge - first_pair_edge + 1;
+    idle = span - hits;
+    rate = real'(hits) / real'(span);
+    $display("band of neighbouring pairs, %0d%% double steps: %0d pairs over %0d cycles, %0d idle, %.4f pairs a cycle",
+             double_percent, hits, span, idle, rate);
+    if (hits != 2 * count)
+      fail($sformatf("bench error: %0d pairs counted, expected %0d", hits, 2 * count));
+    if (rate < 0.97)
+      fail($sformatf("band join of neighbouring pairs gave %.4f pairs a cycle, below 0.97", rate));
+    if (idle != 0)
+      fail($sformatf("band join of neighbouring pairs left the east port idle for %0d cycles between its first and last pair",
+                     idle));
+  endtask
+
   task automatic test_stalls();
     longint span;
-    longint hits;
-    real    rate;
 
     cycle_limit = 60000;
 
@@ -1567,24 +1602,15 @@ module mju_tb;
     if (span > 440)
       fail($sformatf("400 as-of records after the stalls took %0d cycles to enter", span));
 
-    // Every outer record pairs with two inner records, one of them new, so
-    // the east port must carry one pair a cycle.
+    // Every outer record pairs with two inner records in neighbouring window
+    // positions, so the east port must carry one pair a cycle
     configure(BAND, 1'b1, 10, 0);
-    for (int i = 0; i < 3000; i++)
-      add_record(1'b1, 64'(10 * i + 10), random64(), i == 2999);
-    for (int i = 0; i <= 3000; i++)
-      add_record(1'b0, 64'(10 * i), random64(), i == 3000);
-    hits = seen_hits;
-    first_pair_edge = -1;
-    join_now();
-    hits = seen_hits - hits;
-    span = last_pair_edge - first_pair_edge + 1;
-    rate = real'(hits) / real'(span);
-    $display("band of two pairs an outer record: %0d pairs over %0d cycles, %.4f pairs a cycle", hits, span, rate);
-    if (hits != 6000)
-      fail($sformatf("bench error: %0d pairs counted, expected 6000", hits));
-    if (rate < 0.97)
-      fail($sformatf("band join with two pairs an outer record gave %.4f pairs a cycle, below 0.97", rate));
+    band_neighbours(3000, 0);
+
+    // Joins of different lengths, some stepping by two positions, move the
+    // last hits across the slices and across every entry of each top FIFO
+    for (int k = 0; k < 24; k++)
+      band_neighbours(100 + 5 * k, (k % 3 == 1) ? 100 : 0);
     check_counters();
   endtask
 
