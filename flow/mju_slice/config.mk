@@ -72,9 +72,3 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 # goes on with what remains, and detailed routing resolves it on real tracks.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
-
-# The stage's incremental routes after its repairs take none of these flags.
-# With the clock nets on M5 and M6, which carry the bank crossings, the one
-# after timing repair ran for 30 minutes without converging, so the slice's
-# hook lets them end with overflow as the first route does.
-export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_pre.tcl
