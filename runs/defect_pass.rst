@@ -18,8 +18,9 @@ of every handshake now waits 31 of its own cycles after its reset
 estimates them (``089b287``). The RTL changes move no partition netlist:
 synthesis of the slice and the ingest at ``1d6f20e`` gives the netlists of
 ``089b287`` apart from source paths. The clock layer moves every level, so
-the partitions were built again in a clean clone of ``089b287`` (build
-folder empty, four threads a stage, eight for detailed routing and the ECO).
+the partitions were built again in a clean clone of ``089b287`` with an
+empty build folder, the slice's later attempts after pulls of the commits
+named below (four threads a stage, eight for detailed routing and the ECO).
 Neither partition reached a final database, so the top was not built and
 no level was signed off again. Release 1.0's layouts (D19, D20, K31) remain
 the last signed-off partitions and the last top.
@@ -52,8 +53,13 @@ routes, and the parasitics estimate stopped the stage with EST-0005 after
    estimate_parasitics -global_routing
    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
 
-A public report of the same behaviour gives the flag to the start of the
-incremental route as well, which the hook does from ``304242b`` on (D25).
+D25 gives the flag to both ends of every incremental route (``304242b``).
+Its global route stage stopped the same way after 3,313 s: the timing
+repair took 2,057 s, the incremental route after it 243 s with congestion,
+and the parasitics estimate found no routes. The hook was taken back
+(``6d5c4d9``), so the slice's flow is again D21's, and no slice
+configuration with matching clock estimate and routing has yet finished its
+global route stage.
 
 3. Ingest
 =========
@@ -128,4 +134,6 @@ therefore routes its clock nets from M4 and estimates them there from
 * The ingest's ECO was not run again with another hold margin, and no
   closure step was tried on its output budget paths.
 * D21 and D22 were stopped in their global route, so whether their
-  incremental routes converge is not known.
+  incremental routes converge is not known. No slice trial with a smaller
+  setup margin in the global route stage's repair, or without that repair,
+  was run.

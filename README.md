@@ -41,8 +41,8 @@ waits 31 of its own cycles after its reset, so that both resets asserted
 together leave the reset configuration (`089b287`). LANES is set once for
 the unit in the package `mju_pkg` and reaches every partition (`1d6f20e`).
 A band beat that ends its outer record retires it in the same cycle, so
-that the east port carries one pair a cycle where each record has two
-pairs or more in neighbouring window positions (`f3a7f49`). Each level's
+that the east port carries one pair a cycle where each outer record pairs
+with the last inner record of the one before and one new one (`f3a7f49`). Each level's
 clock tree stage estimates clock wires on the layer from which its global
 route starts the clock nets, M5 for the top and the slice and M4 for the
 ingest (`089b287`, `6c15812`). The partition netlists do not change with
@@ -54,7 +54,9 @@ figures below are release 1.0's, whose layouts predate the four changes.
 ## Targets and measured results
 
 Figures come from the release run at `23b58f7` and the runs named in the
-last column (runs/runs.rst, runs/release_1_0.rst). Paths
+last column (runs/runs.rst, runs/release_1_0.rst). The bench rows are also
+those of the current RTL, whose CI run at `9539176` gives the same compare
+rate and first-pair figure. Paths
 that touch an SRAM rest on its typical-only view, and the top's figures rest
 on the partitions' abstract views, so both are estimates.
 
@@ -62,8 +64,8 @@ on the partitions' abstract views, so both are estimates.
 |---|---|---|---|
 | Compare rate, sustained as-of | at least 3.96 a lane a cycle | 3.9935 | whole sign-off runs of the release (bench), S21, S22, S23 |
 | First pair after acceptance | at most 20 cycles | 15 | S21, S22, S23 |
-| Bench mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | CI function lane, `128dbc5` |
-| Bench coverage | 90% of lines and of branches | 99.68% and 99.27% | CI function lane, `128dbc5` |
+| Bench mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | `signoff run --only design,bench,mutants` at `bfbeb6e` |
+| Bench coverage | 90% of lines and of branches | 99.69% and 99.28% | CI function lane, `9539176` |
 | Setup at SS, routed, extracted | 0 ps | slice +1.5 ps, ingest +9.3 ps, top -27.1 ps on 185 endpoints | S21, S22, S23 |
 | Hold at FF, routed, extracted | 0 ps | slice +5.1 ps in function and shift, ingest +7.0 ps, top +1.7 ps | S21, S22, S23 |
 | Slew at SS | at most 320 ps | met in both partitions; 6 top pins over (worst 464.6 ps) | S21, S22, S23 |
@@ -144,6 +146,16 @@ review or a failing test, given in its commit message, as the changes of
 from the freeze on.
 
 ## Open items
+
+- The layout pass of the four mends (runs/defect_pass.rst) has no final
+  database yet. The slice's global route did not finish with its clock
+  nets on M4 (D22), nor on M5 with the stock incremental routes (D21) or
+  with `-allow_congestion` on them (D24, D25, which stopped with EST-0005).
+  The ingest missed setup with its clock nets on M5 (D23: -34.5 ps
+  at global route, -34.9 ps routed) and met it at global route with them
+  on M4 (T15), which its flow now takes. Every level must then be built,
+  signed off and timed flat again; `make signoff` has not run at the
+  current commit.
 
 - The top is not signed off. In the release's sign-off run S23 (K31) it
   misses setup at SS by 27.1 ps on 185 endpoints and has 6 pins over the
