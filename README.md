@@ -94,9 +94,9 @@ four-state reset check with its failing copy, `signoff run signoff/mju.toml
 the floorplan, stage and scan shift checks, and `signoff run --early` on the
 placed slice, the ingest netlist and the top netlist, and the unit benches
 with the mutants that they must catch (`make unit-tests unit-mutants`). It
-prints `N passed, N failed`; the dry run of a clean clone at `d50386f` with
-an empty HOME gave 15 passed, 0 failed in about 11 minutes, on 15 cores that
-the release run's last steps shared at a higher priority.
+prints `N passed, N failed`; the dry run of a clean clone at `06175ab` with
+an empty HOME gave 15 passed, 0 failed in about 17 minutes, on 15 cores
+that two layout runs shared.
 
 Other entry points:
 
