@@ -16,10 +16,10 @@ as-of reduction and sends up to one 256-bit joined pair a cycle.
 Release 1.0 is commit `23b58f7`, made by one `make signoff` from a clean
 checkout (runs/release_1_0.rst), and the table below gives its figures. The
 machine's `signoff` command is the project's sign-off tool, and only its
-SIGNOFF PASS counts. The partitions are signed off: the slice (D19) and
-the ingest (D20) each give SIGNOFF PASS with 28 checks passed in S21 and
-S22, as their earlier clean rebuilds did (S14, S15, S18, S19). The design
-as a whole is not signed off.
+SIGNOFF PASS counts. The release's partitions were signed off: the slice
+(D19) and the ingest (D20) each gave SIGNOFF PASS with 28 checks passed in
+S21 and S22, as their earlier clean rebuilds did (S14, S15, S18, S19). The
+release's top was not.
 
 The top (K31) fails its whole sign-off run S23 on setup, slew and a
 pending row. Setup at SS misses by 27.1 ps on 185 endpoints, on paths from
@@ -42,10 +42,10 @@ together leave the reset configuration (`089b287`). LANES is set once for
 the unit in the package `mju_pkg` and reaches every partition (`1d6f20e`).
 A band beat that ends its outer record retires it in the same cycle, so
 that the east port carries one pair a cycle where each outer record pairs
-with the last inner record of the one before and one new one (`f3a7f49`). Each level's
-clock tree stage estimates clock wires on the layer from which its global
-route starts the clock nets, M5 for the top and the slice and M4 for the
-ingest (`089b287`, `6c15812`). The partition netlists do not change with
+with the last inner record of the one before and one new one (`f3a7f49`).
+Each level's clock tree stage estimates clock wires on the layer from which
+its global route starts the clock nets, M5 for the top and the slice and M4
+for the ingest (`089b287`, `6c15812`). The partition netlists do not change with
 the RTL, but the clock layers change every layout, and the layout pass of
 these changes (runs/defect_pass.rst) has not yet given a final database
 of either partition. No level is signed off at the current commit. The
