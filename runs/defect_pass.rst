@@ -123,7 +123,21 @@ With the clock nets on M4 the ingest's tree is 27 ps later on average, and
 its global route meets setup and hold after the stage's repair, where D23
 missed setup by 34.5 ps on the same output budget path. The ingest's flow
 therefore routes its clock nets from M4 and estimates them there from
-``6c15812`` on. T15 was not taken through detailed routing in this record.
+``6c15812`` on. T15 was routed on in the same clone: its extraction before
+the ECO gives -23.7 ps setup and +5.1 ps hold, with 135 slew misses at the
+flow's 280 ps, against -34.9 ps and +3.2 ps for D23. Its ECO stage was
+running when this record was written and ended with the session.
+
+T16 is D21's global route stage again with a 20 ps setup margin in its
+timing repair instead of 40 ps, given on the make command line at
+``06175ab``, on the reasoning that the 40 ps margin covered a gap between
+the global route estimate and the routed extraction that came from clock
+wires estimated on another layer than they were routed on. Its setup repair
+ended at -9.1 ps with 2,787 cells resized and 74 buffers inserted, against
+-9.0 ps, 3,964 and 93 in D21, and its hold repair left -22.9 ps in the
+estimate. The incremental route after that repair had not converged
+after 17 minutes when this record was written, as in D21, and the run
+ended with the session.
 
 4. Not run
 ==========

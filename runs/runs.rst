@@ -148,6 +148,8 @@ D23    mju_ingest  eco       ``089b287``            -80.6     n/a         +3.8  
 D24    mju_slice   grt       ``14e2b84``            n/a       n/a         n/a        n/a       n/a     n/a
 T15    mju_ingest  grt       ``14e2b84`` + changes  +0.3      n/a         +3.8       0         n/a     n/a
 D25    mju_slice   grt       ``304242b``            n/a       n/a         n/a        n/a       n/a     n/a
+T15    mju_ingest  route     ``14e2b84`` + changes  -23.7     n/a         +5.1       0         n/a     n/a
+T16    mju_slice   grt       ``06175ab`` + changes  n/a       n/a         n/a        n/a       n/a     n/a
 =====  ==========  ========  =====================  ========  ==========  =========  ========  ======  ========
 
 Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of
@@ -317,7 +319,10 @@ of their global route stage, D22 with its first route's overflow; D24 and
 D25 stopped with EST-0005. D23's grt row is the estimate after the stage's repair, and
 its eco row the extraction after the first repair round, whose second round
 stopped with RSZ-0074. T15 is D23's tree stage and global route again with
-the clock nets and their estimate on M4, given on the command line.
+the clock nets and their estimate on M4, given on the command line, and
+its route row the ECO stage's extraction before repair. T16 is D21's global
+route stage with a 20 ps setup margin in its repair, stopped at the end of
+the session in the incremental route after that repair.
 
 The records of the runs that decided something are runs/defect_pass.rst,
 runs/release_1_0.rst,
