@@ -105,12 +105,12 @@ Before the ECO that path had 17.2 ps of setup slack and 11.7 ps of hold
 slack at SS. The second round stopped in ``repair_timing`` with RSZ-0074 at
 ``u_window.ins_row[6]``, the error that keeps the top's ECO to one round.
 
-T15 is the ingest's tree stage and global route with its clock nets and
+T17 is the ingest's tree stage and global route with its clock nets and
 their estimate on M4, at ``14e2b84`` with both settings given on the make
 command line, to compare with D23 at the same stages.
 
 ========================================  ==================  ==================
-Figure                                    D23 (M5)            T15 (M4)
+Figure                                    D23 (M5)            T17 (M4)
 ========================================  ==================  ==================
 Tree stage: setup, hold (ps)              -21.2, +5.7         -18.0, +6.2
 Register clock mean at the tree stage     326.4 ps            353.2 ps
@@ -123,12 +123,12 @@ With the clock nets on M4 the ingest's tree is 27 ps later on average, and
 its global route meets setup and hold after the stage's repair, where D23
 missed setup by 34.5 ps on the same output budget path. The ingest's flow
 therefore routes its clock nets from M4 and estimates them there from
-``6c15812`` on. T15 was routed on in the same clone: its extraction before
+``6c15812`` on. T17 was routed on in the same clone: its extraction before
 the ECO gives -23.7 ps setup and +5.1 ps hold, with 135 slew misses at the
 flow's 280 ps, against -34.9 ps and +3.2 ps for D23. Its ECO stage was
 running when this record was written and ended with the session.
 
-T16 is D21's global route stage again with a 20 ps setup margin in its
+T18 is D21's global route stage again with a 20 ps setup margin in its
 timing repair instead of 40 ps, given on the make command line at
 ``06175ab``, on the reasoning that the 40 ps margin covered a gap between
 the global route estimate and the routed extraction that came from clock

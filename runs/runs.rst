@@ -146,10 +146,10 @@ D23    mju_ingest  grt       ``089b287``            -34.5     n/a         -3.4  
 D23    mju_ingest  route     ``089b287``            -34.9     n/a         +3.2       0         0       n/a
 D23    mju_ingest  eco       ``089b287``            -80.6     n/a         +3.8       0         n/a     n/a
 D24    mju_slice   grt       ``14e2b84``            n/a       n/a         n/a        n/a       n/a     n/a
-T15    mju_ingest  grt       ``14e2b84`` + changes  +0.3      n/a         +3.8       0         n/a     n/a
+T17    mju_ingest  grt       ``14e2b84`` + changes  +0.3      n/a         +3.8       0         n/a     n/a
 D25    mju_slice   grt       ``304242b``            n/a       n/a         n/a        n/a       n/a     n/a
-T15    mju_ingest  route     ``14e2b84`` + changes  -23.7     n/a         +5.1       0         n/a     n/a
-T16    mju_slice   grt       ``06175ab`` + changes  n/a       n/a         n/a        n/a       n/a     n/a
+T17    mju_ingest  route     ``14e2b84`` + changes  -23.7     n/a         +5.1       0         n/a     n/a
+T18    mju_slice   grt       ``06175ab`` + changes  n/a       n/a         n/a        n/a       n/a     n/a
 =====  ==========  ========  =====================  ========  ==========  =========  ========  ======  ========
 
 Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of
@@ -313,14 +313,14 @@ repair; the trial was taken back (runs/top_closure.rst, section 11).
 D19, D20 and K31 are the levels of the release run, one ``make signoff``
 in a clean clone of ``23b58f7`` (runs/release_1_0.rst), and F7 its flat
 timing on their sign-off runs S21, S22 and S23.
-D21 to D25 and T15 are the layout pass of the four defects of release 1.0
+D21 to D25, T17 and T18 are the layout pass of the four defects of release 1.0
 (runs/defect_pass.rst). D21 and D22 were stopped in the incremental route
 of their global route stage, D22 with its first route's overflow; D24 and
 D25 stopped with EST-0005. D23's grt row is the estimate after the stage's repair, and
 its eco row the extraction after the first repair round, whose second round
-stopped with RSZ-0074. T15 is D23's tree stage and global route again with
+stopped with RSZ-0074. T17 is D23's tree stage and global route again with
 the clock nets and their estimate on M4, given on the command line, and
-its route row the ECO stage's extraction before repair. T16 is D21's global
+its route row the ECO stage's extraction before repair. T18 is D21's global
 route stage with a 20 ps setup margin in its repair, stopped at the end of
 the session in the incremental route after that repair.
 

@@ -66,7 +66,7 @@ export HOLD_SLACK_MARGIN = 20
 # -----------------------------------------------------------------------------
 
 # With its clock nets on M5 and M6, the ingest's global route stood at
-# -34.5 ps after repair (D23), against +0.3 ps with them on M4 (T15), so its
+# -34.5 ps after repair (D23), against +0.3 ps with them on M4 (T17), so its
 # clock nets start from M4, where its tree stage also estimates them.
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_CTS_TCL           = $(LEVEL_DIR)/cts_pre.tcl

@@ -153,7 +153,7 @@ from the freeze on.
   with `-allow_congestion` on them (D24, D25, which stopped with EST-0005).
   The ingest missed setup with its clock nets on M5 (D23: -34.5 ps
   at global route, -34.9 ps routed) and met it at global route with them
-  on M4 (T15), which its flow now takes. Every level must then be built,
+  on M4 (T17), which its flow now takes. Every level must then be built,
   signed off and timed flat again; `make signoff` has not run at the
   current commit.
 
