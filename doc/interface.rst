@@ -764,9 +764,11 @@ After a ring reset alone, a join whose first outer record is presented at
 least 64 ``ring_clk`` cycles after ``ring_rst_n`` rises takes the reset
 configuration, or a later write, and an earlier join may take the
 configuration from before the reset. A read whose byte 0 is presented at the
-36th rising edge of ``ring_clk`` after ``ring_rst_n`` rises, or later,
-returns the counters and ``STATUS`` as copied from the core (section 6.3),
-and an earlier read can return 0.
+42nd rising edge of ``ring_clk`` after ``ring_rst_n`` rises, or later,
+returns the counters and ``STATUS`` as copied from the core (section 6.3).
+An earlier read can return 0, or the values that the core held just after
+``ring_rst_n`` fell, which the handshake's first transfer, 31 cycles after
+the ring reset, still carries.
 
 8. Scan
 =======

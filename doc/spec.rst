@@ -929,8 +929,7 @@ each budget with its arrival in the flat run of the assembled design.
 10. RTL freeze
 ==============
 
-The RTL is frozen at commit ``28b5123``, the last commit that changed the
-RTL, and the first full pass of every level to GDS was built from it
-(runs/full_pass.rst). A later change to the RTL must give its reason in its
-commit message, from a report, a review or a failing test. Coverage and
-mutants run in continuous integration from the freeze on.
+The RTL was frozen at commit ``28b5123`` for the first full pass of every
+level to GDS (runs/full_pass.rst). A later change to the RTL gives its
+reason in its commit message, from a report, a review or a failing test.
+Coverage and mutants run in continuous integration from the freeze on.

@@ -143,10 +143,9 @@ written by `scripts/designs.py`, and `tests/cases/directed.mem` by
 ## RTL freeze
 
 The RTL was frozen at `28b5123` for the first full pass recorded in
-runs/full_pass.rst. A later change to rtl/ needs a reason from a report, a
-review or a failing test, given in its commit message, as the changes of
-`089b287`, `f3a7f49` and `1d6f20e` have. Coverage and mutants run in CI
-from the freeze on.
+runs/full_pass.rst. A later change to rtl/ gives its reason, from a
+report, a review or a failing test, in its commit message. Coverage and
+mutants run in CI from the freeze on.
 
 ## Open items
 
