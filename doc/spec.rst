@@ -324,11 +324,14 @@ of its last pair also takes the last word that waits behind it in the same
 slice, and the record retires in that cycle. This holds while every slice
 has its words in the top ahead of the merge, so a band join in which every
 outer record pairs with the last inner record of the record before it and
-one new one carries one pair a cycle. The top holds six words for each slice and raises
-``match_ready`` while at most two remain, so a slice that starts to send a
-word every cycle after its buffer has filled leaves the merge without a word
-for a cycle. Band joins whose pairs move unevenly across the slices
-therefore stay below one pair a cycle.
+one new one carries one pair a cycle. The top holds six words for each
+slice. It raises ``match_ready`` while the words left after the cycle's
+pops, the words that its last three readies may still bring and one more
+fit, so a buffer whose ready was low asks for words again as soon as it has
+room, and a slice that sends a word every cycle keeps the merge supplied.
+Band joins whose outer records pair with 2 to 200 inner records in
+consecutive window positions, and move on by one to four positions a record,
+carry one pair a cycle.
 
 3.3 Bench figures
 -----------------

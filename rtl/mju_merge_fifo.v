@@ -107,20 +107,30 @@ module mju_merge_fifo (
         end
     end
 
-    // A word reaches an entry three edges after the ready that allowed it.
-    // Ready therefore stays high while at most two words remain after this
-    // edge's pops, so the word now on the port and the next three still fit.
-    // Two spare entries ride out a cycle without a pop. Ready falls with the
-    // early reset and rises one cycle after the FIFO leaves reset.
-    wire room_now       = occupancy <= 3'd2;
-    wire room_after_one = occupancy <= 3'd3;
-    wire room_after_two = occupancy <= 3'd4;
+    // A word reaches an entry three edges after the ready that allowed it, so
+    // after an edge up to three words may still arrive: one for each ready of
+    // that edge and the two before it. Ready stays high while the words that
+    // remain after this edge's pops, the words that the last three readies
+    // may still bring (the oldest of them may be the word on the port now),
+    // and one more word fit. A FIFO whose ready was low keeps room for those
+    // words only, so it asks for words as soon as it has room and does not
+    // run dry while its slice still sends. Ready falls with the early reset
+    // and rises one cycle after the FIFO leaves reset.
+    reg  [1:0] ready_history;
+    wire [2:0] granted = {2'd0, match_ready} + {2'd0, ready_history[0]} + {2'd0, ready_history[1]};
+    wire [3:0] claimed = {1'b0, occupancy} + {1'b0, granted};
+
+    wire room_now       = claimed <= 4'd5;
+    wire room_after_one = claimed <= 4'd6;
+    wire room_after_two = claimed <= 4'd7;
 
     always @(posedge clk) begin
         if (!ready_rst_n) begin
-            match_ready <= 1'b0;
+            match_ready   <= 1'b0;
+            ready_history <= 2'b00;
         end else begin
-            match_ready <= rst_n & (pop_next ? room_after_two : pop ? room_after_one : room_now);
+            match_ready   <= rst_n & (pop_next ? room_after_two : pop ? room_after_one : room_now);
+            ready_history <= {ready_history[0], match_ready};
         end
     end
 

@@ -48,6 +48,9 @@ MUTANT_MIRROR_FULL = s/check_full <= check_advance ? full_beyond : full_stays;/c
 MUTANT_FOLLOWING_LAST = s/following_last | (entries\[i\*WIDTH + 141\] & read_following\[i\])/following_last | ((i != 1) \& entries[i*WIDTH + 141] \& read_following[i])/
 MUTANT_DOUBLE_POP_ROOM = s/(pop_next ? room_after_two : pop/(pop_next ? ~room_after_two : pop/
 
+# Ready that forgets the words that its two earlier readies may still bring
+MUTANT_READY_HISTORY = s/ready_history <= {ready_history\[0\], match_ready};/ready_history <= 0;/
+
 # Name, RTL file, sed script variable, bench, then the bench's settings. The
 # copy must differ from the RTL, and the bench must fail a run on it.
 define unit_mutant
@@ -72,4 +75,5 @@ unit-mutants:
 	$(call unit_mutant,partition_lanes,mju_slice.v,MUTANT_PARTITION_LANES,lanes)
 	$(call unit_mutant,following_last,mju_merge_fifo.v,MUTANT_FOLLOWING_LAST,top,TESTS=band)
 	$(call unit_mutant,double_pop_room,mju_merge_fifo.v,MUTANT_DOUBLE_POP_ROOM,top,TESTS=band)
+	$(call unit_mutant,ready_history,mju_merge_fifo.v,MUTANT_READY_HISTORY,top,TESTS=band)
 	$(call unit_mutant,mirror_full,mju_ingest_mirror.v,MUTANT_MIRROR_FULL,ingest,TESTS=stall)

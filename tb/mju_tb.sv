@@ -1520,6 +1520,40 @@ module mju_tb;
                      idle));
   endtask
 
+  // Outer record i pairs with the width inner records at window positions
+  // step * i to step * i + width - 1 (BEFORE = 10 * (width - 1), AFTER = 0),
+  // so every outer record needs step new inner records and its pairs move
+  // evenly through the slices. Each such join is held to one pair a cycle.
+  task automatic band_steps(input int count, input int width, input int step);
+    longint hits;
+    longint span;
+    longint idle;
+    real    rate;
+
+    configure(BAND, 1'b1, 64'(10 * (width - 1)), 0);
+    for (int i = 0; i < count; i++)
+      add_record(1'b1, 64'(10 * (step * i + width - 1)), random64(), i == count - 1);
+    for (int p = 0; p < step * (count - 1) + width; p++)
+      add_record(1'b0, 64'(10 * p), random64(), p == step * (count - 1) + width - 1);
+
+    hits = seen_hits;
+    first_pair_edge = -1;
+    join_now();
+    hits = seen_hits - hits;
+    span = last_pair_edge - first_pair_edge + 1;
+    idle = span - hits;
+    rate = real'(hits) / real'(span);
+    $display("band of %0d pairs an outer record, %0d new inner records each: %0d pairs over %0d cycles, %0d idle, %.4f pairs a cycle",
+             width, step, hits, span, idle, rate);
+    if (hits != longint'(width) * count)
+      fail($sformatf("bench error: %0d pairs counted, expected %0d", hits, width * count));
+    if (idle != 0)
+      fail($sformatf("band join of %0d pairs an outer record stepping by %0d left the east port idle for %0d cycles between its first and last pair",
+                     width, step, idle));
+  endtask
+
+  int step_widths[] = '{2, 3, 5, 9, 16, 33, 200};
+
   task automatic test_stalls();
     longint span;
 
@@ -1611,6 +1645,19 @@ module mju_tb;
     // last hits across the slices and across every entry of each top FIFO
     for (int k = 0; k < 24; k++)
       band_neighbours(100 + 5 * k, (k % 3 == 1) ? 100 : 0);
+
+    // Steady steps of two and three positions with 7 to 16 pairs an outer
+    // record keep the match word FIFOs of the top emptied every cycle, and
+    // so do steps of one to four positions with 2 to 200 pairs
+    cycle_limit = cycle + 120000;
+    band_steps(750, 7, 2);
+    band_steps(750, 8, 2);
+    band_steps(750, 8, 3);
+    band_steps(400, 16, 2);
+    band_steps(400, 16, 3);
+    foreach (step_widths[w])
+      for (int step = 1; step <= 4 && step <= step_widths[w]; step++)
+        band_steps(step_widths[w] > 40 ? 12 : 60, step_widths[w], step);
     check_counters();
   endtask
 
