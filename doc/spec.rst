@@ -729,9 +729,11 @@ The rows along the spine edge are 12.3 um tall and carry the step and
 insertion buses from the west pins east to every lane. The rows along the
 far edge are 6.1 um tall and carry match words east to the merge. Every
 other net that crosses a bank runs over it on M6, the only horizontal layer
-that a bank leaves free. The match stage sits at the east end beside the
-``match_`` pins, and the pins of every edge keep their places at the spine
-end (section 5.4).
+that a bank leaves free. Bank 3 stands at the east edge, so that lane
+channel B holds the pass FIFO and the match stage beside the data registers
+of lanes 2 and 3, and the match stage's output registers stand in the rows
+under bank 3 beside the ``match_`` pins. The pins of every edge keep their
+places at the spine end (section 5.4).
 
 The banks and the regions between them are listed below, from west to east.
 Each bank has a 2 um halo, which the widths of its neighbours include.
@@ -745,9 +747,9 @@ bank 0 (MY)            6.10-22.82      lane 0
 lane channel A         22.82-58.81     data registers and word FIFOs of lanes 0, 1
 bank 1 (R0)            58.81-75.53     lane 1
 bank 2 (MY)            79.54-96.26     lane 2
-lane channel B         96.26-132.25    data registers and word FIFOs of lanes 2, 3
-bank 3 (R0)            132.25-148.97   lane 3
-east end               148.97-170.42   pass FIFO, merge, as-of selection
+lane channel B         96.26-151.69    data registers and word FIFOs of lanes 2, 3,
+                                       pass FIFO, merge, as-of selection
+bank 3 (R0)            151.69-168.41   lane 3, its halo on the core edge
 =====================  ==============  ==========================================
 
 The horizontal tracks at a cut through a bank are those of M6 over its
@@ -765,15 +767,17 @@ Cut                        Nets    M2      M4      M6       Total   Use
 bank 0 (x = 14 um)         360     373     350     1,342    2,065   17%
 bank 1 (x = 67 um)         1,274   373     350     1,342    2,065   62%
 bank 2 (x = 88 um)         1,288   373     350     1,342    2,065   62%
-bank 3 (x = 140 um)        802     373     350     1,342    2,065   39%
 =========================  ======  ======  ======  =======  ======  =====
+
+Bank 3 stands east of the pass FIFO and the match stage, which reach the
+``match_`` pins through the rows under it, so no bus crosses it.
 
 At 90 um tall, with 2.3 um of rows under the banks and none above them, the
 same count over bank 1 of run D8 was 1,222 nets on 1,254 tracks (97%), and
 its global route kept overflow over the banks. The step and insertion buses
 (about 450 bits) take M2, M4 and M6 in the 12.3 um of rows under the banks
 (about 580 tracks, 78%), and the match words of lanes 0 and 1 (290 bits),
-which cross banks 1 to 3, share the far rows (about 290 tracks) with M6
+which cross banks 1 and 2, share the far rows (about 290 tracks) with M6
 over the banks. The per-lane-pair as-of selection and head merge in the
 lane channels, which would cut the match crossing to one word a pair, is
 therefore not needed. It stays the fallback if the global route of the
@@ -783,7 +787,7 @@ The west strip leaves 3 um of rows beside bank 0, so the port registers of
 the west pins stand in the rows under bank 0 as well, within 30 um of their
 pins. The registers that drive the west outputs (``crd_`` and ``dead_``)
 are held beside their pins through global placement, because their logic
-sits at the east end and an output keeps only 200 ps inside the slice
+sits in lane channel B and an output keeps only 200 ps inside the slice
 (section 5.5).
 
 6. Power plan
@@ -856,8 +860,7 @@ each partition's tree is corrected after it is built. A register hung on a
 net one level above the leaves moves to the nearest leaf net of that net.
 A leaf whose registers span more than 50 um (width plus height) is split in
 two behind a copy of its buffer, and a leaf buffer more than 12 um from the
-centre of its registers moves there. The gated trees of the slice's pass
-FIFO, whose registers spread over the east end, needed all three.
+centre of its registers moves there.
 
 The partitions' register arrivals at the top stand as follows (run K15,
 the top's clock tree stage over the views of the routed partitions D8 and

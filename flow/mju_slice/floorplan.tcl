@@ -27,18 +27,22 @@ set pin_groups {
 # -----------------------------------------------------------------------------
 
 # One bank per lane, in lane order. The west bank of each pair is mirrored so
-# that both face the lane channel between them, and the two pairs stand back
-# to back. Each lane channel is 36 um wide and holds its two lanes' data
-# registers and word FIFOs (lane_placement.tcl). The banks stand on 12 um of
-# full-width rows along the spine edge, which carry the step and insertion
-# buses from the west pins to every lane, and leave 6.3 um of rows along the
-# far edge for the match words on their way to the east end, where the pass
-# FIFO and the merge sit beside the match ports.
+# that both face the lane channel between them. The west pair's channel is
+# 36 um wide and holds the data registers and word FIFOs of lanes 0 and 1
+# (lane_placement.tcl). Bank 3 stands at the east edge, its halo on the core
+# boundary, so that the east channel, 55 um wide, holds those of lanes 2
+# and 3 together with the pass FIFO and the merge: with bank 3 36 um from
+# bank 2 and the merge in a 21 um strip beyond it, the pass FIFO spilled
+# into that lane channel, whose 10 um bins stood at 90 to 100% cell density
+# beside the banks, and its detailed routes detoured there. The banks stand
+# on 12 um of full-width rows along the spine edge, which carry the step and
+# insertion buses from the west pins to every lane and the match words to
+# the match ports, and leave 6.3 um of rows along the far edge.
 #   x (um)   y (um)  orientation
 set macro_master fakeram_256x128
 set macro_slots {
     {6.08    15.2    MY}
     {58.80   15.2    R0}
     {79.52   15.2    MY}
-    {132.24  15.2    R0}
+    {151.70  15.2    R0}
 }

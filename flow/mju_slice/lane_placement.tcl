@@ -67,15 +67,15 @@ proc free_in_row {y x0 x1} {
     return 1
 }
 
-# Nearest free site to (x, y) on the side of x given by direction, in the
-# rows closest to y
-proc place_register {inst x y direction} {
+# Nearest free site to (x, y) on the side of x given by direction, within
+# steps sites of x, in the rows within reach of y (dbu), closest first
+proc place_register {inst x y direction {reach 2000} {steps 48}} {
     set width [[$inst getMaster] getWidth]
     set candidates {}
     foreach row $::lane_rows {
         lassign $row rx0 ry0 rx1 ry1 site orient
         set distance [expr {abs(($ry0 + $ry1) / 2 - $y)}]
-        if {$distance < 2000} {
+        if {$distance < $reach} {
             lappend candidates [list $distance $row]
         }
     }
@@ -86,7 +86,7 @@ proc place_register {inst x y direction} {
         } else {
             set start [expr {$rx0 + int(floor(double($x - $width - $rx0) / $site)) * $site}]
         }
-        for {set step 0} {$step < 48} {incr step} {
+        for {set step 0} {$step < $steps} {incr step} {
             set x0 [expr {$start + $direction * $step * $site}]
             set x1 [expr {$x0 + $width}]
             if {$x0 >= $rx0 && $x1 <= $rx1 && [free_in_row $ry0 $x0 $x1]} {
@@ -175,16 +175,20 @@ foreach bank [$block getInsts] {
 utl::info FLW 933 "$placed lane and word FIFO registers placed beside their bank pins"
 
 # -----------------------------------------------------------------------------
-# Output registers at their pins
+# Port registers at their pins
 # -----------------------------------------------------------------------------
 
 # An output keeps 200 ps inside the slice after its budget, and crd_pass and
-# dead_count, whose registers the placer left between their logic at the
-# east end and their pins on the west edge, missed it by up to 31.5 ps in
-# the whole sign-off run S6. Each register that drives a west output,
-# directly or through an inverter or a buffer, is held beside its pin, and
-# the internal path takes the distance instead. The match outputs on the
-# east edge leave the merge beside their pins already.
+# dead_count, whose registers the placer left between their logic in the
+# lane channel and their pins on the west edge, missed it by up to 31.5 ps
+# in the whole sign-off run S6. The match ports keep 225 ps inside the slice,
+# and with bank 3 at the east edge the placer left match_last's register in
+# the lane channel, 30.7 ps short after the global route stage's repair
+# (run D29). Each register that drives an output of the west or east edge,
+# directly or through an inverter or a buffer, and the register that
+# samples match_ready, are held beside their pins, and the internal paths take
+# the distance instead. The east pins at the spine end lie beside bank 3 and
+# under it, so their registers take the rows under the bank.
 proc port_register {net} {
     for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
         set driver ""
@@ -211,19 +215,35 @@ proc port_register {net} {
 set core [$block getCoreArea]
 set held 0
 foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || [regexp {^(scan_out|ring_out)} [$bterm getName]]} {
-        continue
-    }
-    set port_flop [port_register [$bterm getNet]]
-    if {$port_flop eq "" || [$port_flop getPlacementStatus] eq "FIRM"} {
+    set name [$bterm getName]
+    if {[regexp {^(scan_|ring_)} $name]} {
         continue
     }
     set box [$bterm getBBox]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {[$box xMax] > [$core xMin]} {
+    if {[$box xMax] <= [$core xMin]} {
+        set edge_x [$core xMin]
+        set direction 1
+    } elseif {[$box xMin] >= [$core xMax]} {
+        set edge_x [$core xMax]
+        set direction -1
+    } else {
         continue
     }
-    place_register $port_flop [$core xMin] $pin_y 1
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        set port_flop [port_register [$bterm getNet]]
+    } elseif {$name eq "match_ready"} {
+        set port_flop [$block findInst {u_match.ready$_SDFF_PN0_}]
+        if {$port_flop eq "NULL"} {
+            utl::error FLW 936 "no register u_match.ready for match_ready"
+        }
+    } else {
+        continue
+    }
+    if {$port_flop eq "" || [$port_flop getPlacementStatus] eq "FIRM"} {
+        continue
+    }
+    place_register $port_flop $edge_x $pin_y $direction 8000 400
     incr held
 }
-utl::info FLW 935 "$held output registers held beside their pins"
+utl::info FLW 935 "$held port registers held beside their pins"
