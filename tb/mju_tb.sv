@@ -1929,6 +1929,27 @@ module mju_tb;
     if (last_overflows != 0)
       fail("bench error: the held insertions were modeled with an overflow");
     check_counters();
+
+    // Short windows of keys whose high bits alternate, or are all set, so
+    // that every key bit is 1 in some join and 0 in another. Every inner
+    // record is in turn the oldest one in range of an outer record, with
+    // the window's lower bound just below it.
+    wide_keys(64'hAAAA_AAAA_AAAA_0000);
+    wide_keys(64'h5555_5555_5555_0000);
+    wide_keys(KEY_MAX - 64'd6000);
+    check_counters();
+  endtask
+
+  task automatic wide_keys(input logic [63:0] base);
+    for (int m = 0; m < 2; m++) begin
+      /*verilator unroll_disable*/
+      configure(m == 0 ? ASOF : BAND, 1'b1, 25, m == 0 ? 0 : 5);
+      for (int i = 0; i < 150; i++)
+        add_record(1'b1, base + 64'(10 * i + 7), random64(), i == 149);
+      for (int i = 0; i < 300; i++)
+        add_record(1'b0, base + 64'(10 * i), random64(), i == 299);
+      join_now();
+    end
   endtask
 
   // ===========================================================================
