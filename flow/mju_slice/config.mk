@@ -70,5 +70,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 # middle banks after 15 rounds, and its later rounds, each after dropping the
 # wide rule of one clock net, ran for hours without converging. The route
 # goes on with what remains, and detailed routing resolves it on real tracks.
+# Nets between the two lane channels that find M6 over banks 1 and 2 taken
+# run around the banks on M2 to M4; with D30's routes the critical ones
+# among them left the routed slice at -109.9 ps. The worst 10% of nets by
+# slack get preference in the congestion rounds, and the layer assignment
+# weighs resistance (D31: -46.9 ps routed).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
-                           -allow_congestion -verbose
+                           -allow_congestion -verbose \
+                           -critical_nets_percentage 10 -resistance_aware
