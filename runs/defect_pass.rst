@@ -32,6 +32,13 @@ in place of its incremental ones. D26 to D28, D28b and K32 ran in the
 repository's own checkout with a build folder that started empty, T19 and
 T20 in clones.
 
+A third set (D28c, D29 to D31, T21, K33 and the sign-off runs S24 to S26,
+sections 9 to 11) followed the merge buffer's new ready (``7a7ba6b``), a
+floorplan of the slice with bank 3 at the east edge (``8e8dd7c``) and
+critical-net preference in the slice's global routes (``bf63781``), with
+the same thread counts. It signed off the ingest again (S25); the slice
+and the top were not signed off.
+
 2. Slice
 ========
 
@@ -371,16 +378,208 @@ the tree built on the M5 estimate, no longer finishes the slice's global
 route stage either once its timing repair has run.
 
 
-9. Not run
-==========
+9. Ingest: the end of D28b and its sign-off
+===========================================
 
-* No partition reached a final database in either set of runs, so the top
-  was not built over final views, and no level was signed off again. Flat
-  timing, the own checks on new layouts and the hand-off views were not
-  run.
-* D26's ECO stage was stopped in its first round, and D27 stopped in its
-  global route stage, so neither was taken further.
-* No slice trial changed the placement of the channel between banks 2 and
-  3, where D26's detoured nets lie.
+D28c is D28b's ECO stage resumed at its second round (``make ingest-final
+ECO_FROM_ROUND=2`` in the repository's checkout at ``be7c5d5``, whose
+ingest flow is that of ``91eb6ce``), after the session that ran D28b had
+ended in that round's detailed route:
+
+::
+
+   [INFO FLW-0964] after repair round 2: setup 6.5 ps, hold 5.1 ps, 0 slew and 0 capacitance misses
+   [INFO FLW-0964] after repair round 3: setup 6.5 ps, hold 5.2 ps, 0 slew and 0 capacitance misses
+   [INFO FLW-0981] shift mode: hold 4.1 ps before the swaps
+
+Round 2 resized two cells, inserted one hold buffer and rerouted two nets;
+round 3 changed nothing and still ran a detailed route over the whole
+design, since the stage reroutes after every round. The threshold swaps
+found nothing to do, and the final stage took 205 s.
+
+The whole sign-off run S24 of that database (at ``7a7ba6b``) passed every
+check but one: the mutants check caught 25 of the 30 mutants drawn over
+all modules, against 26. Survivor 2 held bit 47 of key store entry 9's
+read at 0, which only shows where that entry holds the oldest live key of
+a short window, is in range of an outer record, and has bit 47 set. Bench
+test ``positions`` now runs such windows with wide keys (``32fd1b7``), and
+the mutants check of the ingest caught 26 of 30 and 18 of 20 in control
+logic. The whole sign-off run S25 at ``32fd1b7`` gives:
+
+::
+
+   SIGNOFF PASS mju_ingest: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup_slack_ns=0.006588 hold_slack_ns=0.005165 cell_area_um2=6420 power_mw=62.584
+
+The scan shift check of its final database passed on every chain
+(``make scan-shift-ingest``). The other survivors of the draw (mirror
+distance of bank 0 off by one, one key entry's clock gate on the inverted
+clock, the lag flag's lost reset, one bit of the pending span) change
+insertion stalls or nothing that the bench observes, and are left as
+survivors within the check's allowance. runs/images/mju_ingest_route.png is
+the routing view of D28c's final report.
+
+
+10. Slice: bank 3 at the east edge
+==================================
+
+D26's detours lay in the channel between banks 2 and 3, which held the
+data registers and word FIFOs of lanes 2 and 3 and, beside them, the part
+of the pass FIFO that did not fit the 21 um strip east of bank 3. Bank 3
+now stands at the east edge with its halo on the core boundary, so that
+one 55 um channel holds lanes 2 and 3, the pass FIFO and the merge
+(``8e8dd7c``). The density of that channel in 10 um bins after detailed
+placement fell to 85 to 88% beside bank 2 and 54 to 66% in its middle
+(D29, against 96 and 71% in D26).
+
+D29 is the slice with that floorplan (``be7c5d5`` with the floorplan of
+``8e8dd7c``) in the repository's checkout, from the floorplan stage, with
+its clock nets on M5 as D26:
+
+========================================  ==================  ==================
+Figure                                    D26                 D29
+========================================  ==================  ==================
+Tree stage: setup, hold (ps)              -32.0, +4.6         -27.1, +4.6
+Global route stage (s)                    3,107               1,836
+Overflow of each route                    0                   0
+Setup after the timing repair (ps)        -7.7                -30.7 (match_last)
+Hold after the timing repair (ps)         -56.2               +5.0
+Detailed route (s), violations            1,883, 0            1,854, 0
+Routed setup, hold (ps)                   -186.9, -120.4      -74.7, -9.4
+Routed slew misses                        162                 12
+========================================  ==================  ==================
+
+The global route's use after the stage was 36.6% on M2, 44.1% on M3,
+40.8% on M4, 27.0% on M5 and 34.5% on M6. The setup miss at global route
+was the output ``match_last``, whose register the placer had left in the
+lane channel: the east outputs lost the strip beside their pins in which
+they had stood. D29's detailed route and ECO stage ran in a clone, on a copy
+of its build folder after the global route stage.
+The ECO's first round took setup from -74.7 to -83.4 ps, and the stage was
+stopped there.
+
+T21 is D29 in a clone with its clock nets and their estimate on M4 (the
+ingest's setting): -25.2 and +4.9 ps at the tree stage, no overflow in any
+route of the global route stage, and -37.2 ps setup (the enable of
+``u_match.g_lane[1].u_words.u_head_gate``) and -10.1 ps hold after its
+repair. Its detailed route was stopped in its second iteration, to free
+the machine, so the clock layers were not compared routed.
+
+D30 holds the registers of the east outputs and the register that samples
+``match_ready`` beside their pins, in the rows under bank 3, through global
+placement, as the west outputs' registers already were (``8e8dd7c``). It
+is D29 again from the floorplan stage:
+
+========================================  ==================
+Figure                                    D30
+========================================  ==================
+Tree stage: setup, hold (ps)              -7.7, +4.9
+Global route stage (s)                    1,516, no overflow
+Setup after the timing repair (ps)        -5.3 (match_last)
+Hold after the timing repair (ps)         -13.4 (west input registers)
+Detailed route (s), violations            1,786, 0
+Routed setup, hold (ps)                   -109.9, -5.3
+Routed slew misses                        180
+ECO round 1: setup, hold (ps)             -33.4, +4.9, 4 slew misses
+ECO round 2: setup, hold (ps)             -26.8, +5.0
+ECO round 3: setup, hold (ps)             -33.0, +5.0
+After threshold swaps (ps)                -25.1, +2.6
+========================================  ==================
+
+Its hold repair at global route left the input registers of ``input_upper``
+and ``ins_input_record`` short (RSZ-0064). The worst routed paths start at
+a lane's ``hit`` and end at the pass FIFO's data: the as-of selection,
+which ORs the records of all four lanes, stands in the channel of lanes 0
+and 1, so the path crosses banks 1 and 2 twice, and both crossings are
+driven by BUFx2 repeaters left from placement:
+
+::
+
+   g_lane[2].u_lane.hit$_SDFF_PN0_/QN      392.9
+   place6287/Y (BUFx2_ASAP7_75t_SL)        440.2   30.3 fF, 131.3 ps slew
+   _39833_/Y (OA22x2_ASAP7_75t_R)          602.6
+   ...
+   place4430/Y (BUFx2_ASAP7_75t_L)         915.3   36.9 fF, 184.8 ps slew
+   _40117_/Y (OA211x2_ASAP7_75t_SL)       1116.4
+   u_match.u_passes.g_entry[9].data[59]$_DFF_P_/D   slack -109.9
+
+Read from the routed database, 114 signal nets are longer than twice their
+bounding box plus 10 um, most with their centres between x = 60 and 140
+um, and those read here (``net5703``, ``net4782``, ``net5711``) run from
+mid-height in one channel down to the rows under the banks, across, and up
+again on M2 to M4, instead of over the banks on M6. Their global route
+guides take the same way, so the detours are decided at global route, where
+the router gives no preference to timing-critical nets in its congestion
+iterations and assigns layers without regard to resistance.
+
+D31 is D30's tree in a clone, with the slice's global routes given
+``-critical_nets_percentage 10 -resistance_aware`` (flow/mju_slice/config.mk):
+
+========================================  ==================  ==================
+Figure                                    D30                 D31
+========================================  ==================  ==================
+Global route stage (s)                    1,516               2,511
+Overflow of each route                    0                   0
+Setup after the timing repair (ps)        -5.3                +5.2
+Hold after the timing repair (ps)         -13.4               +5.1
+Detailed route (s), violations            1,786, 0            2,028, 0
+Routed setup, hold (ps)                   -109.9, -5.3        -46.9, -0.5
+Routed slew misses                        180                 53
+ECO round 1: setup, hold (ps)             -33.4, +4.9         -44.0, +5.0
+After threshold swaps (ps)                -25.1, +2.6         -36.5, +4.6
+========================================  ==================  ==================
+
+D31's stage times are those of a machine that three other runs shared.
+Its worst routed paths are no longer the as-of selection's: they run from
+lane 0's word head through the merge's winner select, a BUFx10 with 66
+loads and a BUFx3 with 16 (194.7 ps), to ``u_match.match_payload[46]``
+beside the east pins (-46.9 ps), from ``compare_bounds[156]`` to the enable
+of lane 3's record gate (-38.8 ps), and from lane 2's ``hit`` to the pass
+FIFO (-33.2 ps). Its ECO's first round repaired to +10.6 ps in its own
+estimate, in which the 200 nets that it reroutes have no extracted wire,
+and its extraction after the reroute read -44.0 ps: the ECO's incremental
+global route gives those nets neither preference nor a resistance weight.
+Rounds 2 and 3 were skipped (``ECO_FROM_ROUND=2 ECO_ROUNDS=1``) for the
+threshold swaps and the final stage, which took 201 s.
+
+D30's final database went through a whole sign-off run without recording
+its figures (S26). It passed 27 checks, the mutants check of the new bench
+among them, and failed ``slack`` and ``record``: setup at SS missed by
+25.1 ps on 16 of 23,653 endpoints (301.6 ps in all), from lane 2's ``hit``
+to the pass FIFO, and the output ``match_last`` by 14.6 ps. Synthesis
+merges the registers of ``match_last`` and ``crd_pass``, which hold the
+same function, and the placement hook holds that register beside the west
+pin of ``crd_pass``, so ``match_last`` crosses the slice. Hold, slew,
+detailed route, LVS, IR drop and the floorplan's placement and macro
+checks passed with bank 3 at the east edge. runs/images/mju_slice_route.png
+is the routing view of D31's final report.
+
+
+
+11. Top over tree-stage views: K33
+==================================
+
+K33 is the top at ``32fd1b7``, with the merge buffers' new ready, over
+the tree-stage views of D30 and D28 (``make mju-grt ABSTRACT_SOURCE=4_cts``),
+to see the top's own paths with the new RTL. Its tree stage stood at
++1.7 ps setup and +3.1 ps hold, and its global route stage at +31.2 ps and
++2.4 ps with no overflow (K32: +24.8 and +3.0 at the tree stage, +30.9 and
++5.0 at global route). Its detailed route was not run. As for K32, its
+views carry no partition wires, so its figures at the partition ports do
+not stand for a top over final views.
+
+
+12. Not run
+===========
+
+* The slice and the top are not signed off at the current commit, the top
+  was built only over tree-stage views (K32, K33), and flat timing, the
+  budgets table and the hand-off views were not run on the new layouts.
+* The slice's clock nets were not compared routed on M4 and on M5 under the
+  new floorplan: T21 was stopped in its detailed route.
 * The routed clock wire's layer mix was read on D26 only. No trial gave
   the tree stage an estimate measured from routed clock nets.
+* The as-of selection of the slice ORs the records of all four lanes in one
+  place, so its inputs or its output cross banks 1 and 2. Selecting within
+  each lane pair in its own channel would halve those crossings, but it is
+  a change to the RTL and was not made.

@@ -161,6 +161,21 @@ K32    mju         cts       ``57248eb``            +24.8     0.0         +3.0  
 K32    mju         grt       ``57248eb``            +30.9     0.0         +5.0       0         n/a     n/a
 T20    mju_slice   grt       ``233332a`` + changes  -15.8     n/a         -5.2       2,424     n/a     n/a
 D28b   mju_ingest  eco       ``91eb6ce``            +4.4      n/a         +3.0       0         0       n/a
+D28c   mju_ingest  eco       ``be7c5d5`` + resume   +6.5      n/a         +5.2       0         0       n/a
+D29    mju_slice   cts       ``be7c5d5`` + changes  -27.1     n/a         +4.6       n/a       n/a     n/a
+D29    mju_slice   grt       ``be7c5d5`` + changes  -30.7     n/a         +5.0       0         n/a     n/a
+D29    mju_slice   route     ``be7c5d5`` + changes  -74.7     n/a         -9.4       0         0       n/a
+D29    mju_slice   eco       ``be7c5d5`` + changes  -83.4     n/a         +4.6       0         0       n/a
+T21    mju_slice   grt       ``be7c5d5`` + changes  -37.2     n/a         -10.1      0         n/a     n/a
+D30    mju_slice   cts       ``7a7ba6b`` + changes  -7.7      n/a         +4.9       n/a       n/a     n/a
+D30    mju_slice   grt       ``7a7ba6b`` + changes  -5.3      n/a         -13.4      0         n/a     n/a
+D30    mju_slice   route     ``7a7ba6b`` + changes  -109.9    n/a         -5.3       0         0       n/a
+D30    mju_slice   eco       ``7a7ba6b`` + changes  -25.1     n/a         +2.6       0         0       n/a
+D31    mju_slice   grt       ``8e8dd7c`` + changes  +5.2      n/a         +5.1       0         n/a     n/a
+D31    mju_slice   route     ``8e8dd7c`` + changes  -46.9     n/a         -0.5       0         0       n/a
+D31    mju_slice   eco       ``8e8dd7c`` + changes  -36.5     n/a         +4.6       0         0       n/a
+K33    mju         cts       ``32fd1b7``            +1.7      0.0         +3.1       n/a       n/a     n/a
+K33    mju         grt       ``32fd1b7``            +31.2     0.0         +2.4       0         n/a     n/a
 =====  ==========  ========  =====================  ========  ==========  =========  ========  ======  ========
 
 Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of
@@ -350,6 +365,20 @@ the estimate after the timing repair, with the overflow of the route after
 it, and the stage stopped with EST-0005. D28b is D28's routed database
 through the ECO stage of ``91eb6ce``; its row is the extraction after its
 first round.
+
+D28c, D29 to D31, T21 and K33 are the third set of runs of that pass
+(runs/defect_pass.rst, sections 9 and 10). D28c is D28b's ECO stage
+resumed at its second round; its row is the extraction after its last
+round, and its final database passed the whole sign-off run S25. D29 and
+D30 ran in the repository's checkout with the floorplan of ``8e8dd7c``
+(D29 without the port registers held at the east edge), D29's detailed
+route and ECO stage, T21 and D31 in clones. The grt rows are the estimate
+after the stage's timing repair, the route rows the ECO stage's extraction
+before repair, and the eco rows its extraction after the last round that
+ran. D29's ECO was stopped after its first round, and T21 in its detailed
+route. D31 is D30's tree with the slice's global routes given
+``-critical_nets_percentage 10 -resistance_aware``. K33 is the top at
+``32fd1b7`` over the tree-stage views of D30 and D28.
 
 The records of the runs that decided something are runs/defect_pass.rst,
 runs/release_1_0.rst,

@@ -16,19 +16,19 @@ mju,timed_endpoints,25742
 mju,wire_length_um,472154
 mju_ingest,bench_compare_rate,3.9935
 mju_ingest,bench_first_pair_cycles,15
-mju_ingest,cell_area_um2,6368.33
+mju_ingest,cell_area_um2,6420.03
 mju_ingest,core_area_um2,12403.9
 mju_ingest,die_area_um2,12985.4
 mju_ingest,excepted_endpoints,942
 mju_ingest,exceptions,14
-mju_ingest,hold_slack_ns,0.007024
+mju_ingest,hold_slack_ns,0.005165
 mju_ingest,max_delays_ns,4.889
 mju_ingest,period_ns,0.889
-mju_ingest,power_mw,62.2793
-mju_ingest,setup_slack_ns,0.009264
-mju_ingest,synth_cells,34993
-mju_ingest,timed_endpoints,32878
-mju_ingest,wire_length_um,258519
+mju_ingest,power_mw,62.5844
+mju_ingest,setup_slack_ns,0.006588
+mju_ingest,synth_cells,35117
+mju_ingest,timed_endpoints,32918
+mju_ingest,wire_length_um,264484
 mju_slice,bench_compare_rate,3.9935
 mju_slice,bench_first_pair_cycles,15
 mju_slice,cell_area_um2,6623.88

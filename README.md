@@ -48,11 +48,15 @@ its global route starts the clock nets, M5 for the top and the slice and M4
 for the ingest (`089b287`, `6c15812`). That holds the settings only: the
 detailed routes of the slice's clock nets (D26) put 53% of their wire on
 M2 to M4, 26.0 ohm/um by the kit's layer table against 19.3 on M5. The
-partition netlists do not change with the RTL, but the clock layers
-change every layout, and the layout pass of these changes
-(runs/defect_pass.rst) has not yet given a final database of the slice
-or the top. No level is signed off at the current commit. The
-figures below are release 1.0's, whose layouts predate the four changes.
+top's match word buffers raise `match_ready` while the words left, the
+words that their last three readies may still bring and one more fit, so
+band joins with a steady step of one to four positions carry one pair a
+cycle (`7a7ba6b`). The partition netlists do not change with the RTL, but
+the clock layers change every layout. In the layout pass of these
+changes (runs/defect_pass.rst) the ingest is signed off again (S25 at
+`32fd1b7`, SIGNOFF PASS with 28 checks passed); the slice and the top are
+not signed off at the current commit. The figures below are release 1.0's
+unless their last column names a later run.
 
 ## Targets and measured results
 
@@ -67,10 +71,10 @@ on the partitions' abstract views, so both are estimates.
 |---|---|---|---|
 | Compare rate, sustained as-of | at least 3.96 a lane a cycle | 3.9935 | whole sign-off runs of the release (bench), S21, S22, S23 |
 | First pair after acceptance | at most 20 cycles | 15 | S21, S22, S23 |
-| Bench mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | `signoff run --only design,bench,mutants` at `bfbeb6e` |
+| Bench mutants | 26 of 30, 14 of 20 control | top 27 of 30 and 19 of 20, slice 27 of 30 and 18 of 20 (`signoff run --only mutants` at `7a7ba6b`); ingest 26 of 30 and 18 of 20 | S25 for the ingest |
 | Bench coverage | 90% of lines and of branches | 99.69% and 99.28% | CI function lane, `9539176` |
-| Setup at SS, routed, extracted | 0 ps | slice +1.5 ps, ingest +9.3 ps, top -27.1 ps on 185 endpoints | S21, S22, S23 |
-| Hold at FF, routed, extracted | 0 ps | slice +5.1 ps in function and shift, ingest +7.0 ps, top +1.7 ps | S21, S22, S23 |
+| Setup at SS, routed, extracted | 0 ps | ingest +6.6 ps (S25); release: slice +1.5 ps, top -27.1 ps on 185 endpoints | S25; S21, S23 |
+| Hold at FF, routed, extracted | 0 ps | ingest +5.2 ps (S25); release: slice +5.1 ps in function and shift, top +1.7 ps | S25; S21, S23 |
 | Slew at SS | at most 320 ps | met in both partitions; 6 top pins over (worst 464.6 ps) | S21, S22, S23 |
 | Detailed route | no violation | 0 at every level (sign-off `routing` and `drc`) | S21, S22, S23 |
 | SLVT share | at most 35% of cells | slice 9.8%, ingest 10.4%, top 6.1% | layout checks of the release run |
@@ -78,7 +82,7 @@ on the partitions' abstract views, so both are estimates.
 | Plain channels | at most 12 um | 6.00 to 12.00 um, 13 channels | layout checks of the release run |
 | Static IR drop | 3% in all | slice 0.62%, ingest 0.58% of their 1% shares; top 1.11% (VDD) and 1.71% (VSS) of its 2% share (sign-off `ir`) | S21, S22, S23 |
 | Flat timing across levels | targets above | setup -27.1 ps at SS (the top's own path of S23), hold met at FF in both modes (0.8 ps); every port budget met (worst margins 5.7 ps setup, 5.0 ps hold, doc/budgets.rst); two slice registers 38.3 ps from the clk mean in shift against 30 ps | F7 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | PASS at `mju_slice` and `mju_ingest` (28 passed each); FAIL at the top (26 passed; slack and electrical open, clocks failed only on its stale pending row) | S21, S22, S23 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | PASS at `mju_ingest` at `32fd1b7` (28 passed); the slice and the top not signed off at the current commit; release: PASS at `mju_slice` (28 passed), FAIL at the top (26 passed; slack and electrical open) | S25; S21, S23 |
 
 ## Using the repository
 
@@ -149,31 +153,32 @@ mutants run in CI from the freeze on.
 
 ## Open items
 
-- The layout pass of the four mends (runs/defect_pass.rst) has no final
-  database of the slice or the top. The slice's global route stage now
-  finishes with its clock nets on M5: it routes in full where it would
-  close an incremental route (`57248eb`), and the incremental routes had
-  not converged (D21). That slice (D26) routes with no violation but reads
-  -186.9 ps setup and -120.4 ps hold routed, because detailed routing
-  detours 112 signal and 11 clock nets, the clock nets all in the channel
-  between banks 2 and 3 at 90 to 100% cell density; half of the slice's
-  clock wire lies on M2 to M4 although the route starts its clock nets
-  on M5. With its clock nets and their estimate on M4 (D27), the slice
-  missed setup by 228.3 ps at global route and the stage stopped with
-  EST-0005 over 441 units of overflow. Under D26's tree with its clock
-  nets routed from M4, as in release 1.0 (T20), the timing repair reached
-  -15.8 ps setup and -5.2 ps hold, but the route after it kept 2,424
-  units of overflow and the stage stopped with EST-0005 as well. The next
-  step is to relieve that channel, not the clock layer alone. The ingest
-  meets setup at global route with its clock nets on M4 (T17, D28); its
-  ECO stage failed in D28, where a hold buffer of its first round on
-  `rst_n` took setup to -35.6 ps and its second round stopped with
-  RSZ-0074, and it now repairs to a 5 ps hold margin without buffering
-  after the first round (`91eb6ce`). On D28's routed database that first
-  round reads +4.4 ps setup and +3.0 ps hold with no slew miss (D28b). Every level must then be built,
-  signed off and timed flat again; `make signoff` has not run at the
-  current commit.
-
+- The layout pass of the four mends and of the merge buffer's ready
+  (runs/defect_pass.rst) has signed off the ingest (D28c, S25) but not the
+  slice or the top. The slice's bank 3 now stands at the east edge, so
+  that one 55 um channel holds lanes 2 and 3, the pass FIFO and the merge,
+  and the east port registers are held beside their pins (`8e8dd7c`).
+  With it the global route stage of the slice takes about 25 minutes with
+  no overflow in any route, and its repair ends at -5.3 ps setup and
+  -13.4 ps hold (D30, against -7.7 and -56.2 ps in D26). Routed, D30 reads
+  -109.9 ps: nets from the as-of selection in the lanes 0 and 1 channel to
+  the pass FIFO run around banks 1 and 2 through the rows under them on
+  M2 to M4, driven by BUFx2 repeaters, and its ECO stage and threshold
+  swaps end at -25.1 ps setup and +2.6 ps hold. D31 gives the slice's
+  global routes critical-net preference and resistance-aware layer
+  assignment (`-critical_nets_percentage 10 -resistance_aware`): +5.2 ps
+  setup and +5.1 ps hold after the global route stage's repair, and
+  -46.9 ps setup and -0.5 ps hold routed, -36.5 ps and +4.6 ps after its
+  ECO round and threshold swaps (the slice's flow at `bf63781`). Its worst
+  paths run through the merge's winner select and the lane 3 record gate,
+  and its ECO's incremental reroute gives the repaired nets no preference,
+  so they detour again. Synthesis merges the registers of `match_last` and
+  `crd_pass`, and the placement hook holds that register at the west pin,
+  so `match_last` crosses the slice (-14.6 ps in the sign-off run S26 of
+  D30, which passed every other check but `slack` and `record`).
+  The top was built only over tree-stage views (K32, K33). Every level
+  must then be built, signed off and timed flat again; `make signoff` has
+  not run at the current commit.
 - The top is not signed off. In the release's sign-off run S23 (K31) it
   misses setup at SS by 27.1 ps on 185 endpoints and has 6 pins over the
   320 ps slew limit (signoff/pending). Closure stopped under the
