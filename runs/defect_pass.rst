@@ -542,6 +542,19 @@ global route gives those nets neither preference nor a resistance weight.
 Rounds 2 and 3 were skipped (``ECO_FROM_ROUND=2 ECO_ROUNDS=1``) for the
 threshold swaps and the final stage, which took 201 s.
 
+T22 is a second round of D31's ECO stage in its clone, after the final
+stage, with the ECO's incremental global route given the same
+``-critical_nets_percentage 10 -resistance_aware`` (a working-tree change
+to flow/scripts/eco.tcl, not committed). The round resized cells only, as
+rounds after the first do, and rerouted 27 nets:
+
+::
+
+   [INFO FLW-0967] repair round 2 from: setup -36.5 ps, hold 4.6 ps
+   [INFO FLW-0964] after repair round 2: setup -23.2 ps, hold 5.1 ps, 0 slew and 0 capacitance misses
+
+Its threshold swaps had not ended when this record was written.
+
 D30's final database went through a whole sign-off run without recording
 its figures (S26). It passed 27 checks, the mutants check of the new bench
 among them, and failed ``slack`` and ``record``: setup at SS missed by

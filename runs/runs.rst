@@ -174,6 +174,7 @@ D30    mju_slice   eco       ``7a7ba6b`` + changes  -25.1     n/a         +2.6  
 D31    mju_slice   grt       ``8e8dd7c`` + changes  +5.2      n/a         +5.1       0         n/a     n/a
 D31    mju_slice   route     ``8e8dd7c`` + changes  -46.9     n/a         -0.5       0         0       n/a
 D31    mju_slice   eco       ``8e8dd7c`` + changes  -36.5     n/a         +4.6       0         0       n/a
+T22    mju_slice   eco       ``bf63781`` + changes  -23.2     n/a         +5.1       0         0       n/a
 K33    mju         cts       ``32fd1b7``            +1.7      0.0         +3.1       n/a       n/a     n/a
 K33    mju         grt       ``32fd1b7``            +31.2     0.0         +2.4       0         n/a     n/a
 =====  ==========  ========  =====================  ========  ==========  =========  ========  ======  ========
@@ -366,7 +367,7 @@ it, and the stage stopped with EST-0005. D28b is D28's routed database
 through the ECO stage of ``91eb6ce``; its row is the extraction after its
 first round.
 
-D28c, D29 to D31, T21 and K33 are the third set of runs of that pass
+D28c, D29 to D31, T21, T22 and K33 are the third set of runs of that pass
 (runs/defect_pass.rst, sections 9 and 10). D28c is D28b's ECO stage
 resumed at its second round; its row is the extraction after its last
 round, and its final database passed the whole sign-off run S25. D29 and
@@ -377,7 +378,9 @@ after the stage's timing repair, the route rows the ECO stage's extraction
 before repair, and the eco rows its extraction after the last round that
 ran. D29's ECO was stopped after its first round, and T21 in its detailed
 route. D31 is D30's tree with the slice's global routes given
-``-critical_nets_percentage 10 -resistance_aware``. K33 is the top at
+``-critical_nets_percentage 10 -resistance_aware``. T22 is a second
+round of D31's ECO stage with its incremental global route given the same
+arguments; its row is the extraction after that round. K33 is the top at
 ``32fd1b7`` over the tree-stage views of D30 and D28.
 
 The records of the runs that decided something are runs/defect_pass.rst,

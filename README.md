@@ -101,9 +101,9 @@ four-state reset check with its failing copy, `signoff run signoff/mju.toml
 the floorplan, stage and scan shift checks, and `signoff run --early` on the
 placed slice, the ingest netlist and the top netlist, and the unit benches
 with the mutants that they must catch (`make unit-tests unit-mutants`). It
-prints `N passed, N failed`; the dry run of a clean clone at `91eb6ce` with
-an empty HOME gave 15 passed, 0 failed in about 14 minutes, on 15 cores
-that three layout runs shared.
+prints `N passed, N failed`; the dry run of a clean clone at `22c3e13` with
+an empty HOME gave 15 passed, 0 failed in about 15 minutes, on 15 cores
+that two layout runs shared.
 
 Other entry points:
 
@@ -172,7 +172,8 @@ mutants run in CI from the freeze on.
   ECO round and threshold swaps (the slice's flow at `bf63781`). Its worst
   paths run through the merge's winner select and the lane 3 record gate,
   and its ECO's incremental reroute gives the repaired nets no preference,
-  so they detour again. Synthesis merges the registers of `match_last` and
+  so they detour again; a second round whose reroute had that preference
+  (T22, a trial not committed) reached -23.2 ps. Synthesis merges the registers of `match_last` and
   `crd_pass`, and the placement hook holds that register at the west pin,
   so `match_last` crosses the slice (-14.6 ps in the sign-off run S26 of
   D30, which passed every other check but `slack` and `record`).
