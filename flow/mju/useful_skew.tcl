@@ -1,11 +1,12 @@
 # =============================================================================
-# useful_skew.tcl - clock moves on the worst setup paths of the top
+# useful_skew.tcl - clock moves on the worst setup paths
 # =============================================================================
 
-# Sourced by the tree stage (flow/mju/cts_post.tcl), which aims the worst
-# setup path at a margin that covers the loss from the tree stage's estimate
-# to the routed extraction, and by the ECO (flow/mju/eco_clock.tcl), which
-# aims it at zero on the routed parasitics. useful_skew_run takes one step
+# Sourced by the top's tree stage (flow/mju/cts_post.tcl), which aims the
+# worst setup path at a margin that covers the loss from the tree stage's
+# estimate to the routed extraction, by the top's ECO (flow/mju/eco_clock.tcl),
+# which aims it at zero on the routed parasitics, and by the slice's ECO
+# (flow/mju_slice/eco_clock.tcl). useful_skew_run takes one step
 # at a time on the worst setup path while it misses its target:
 # * gate: the clock gate ahead of the path's end register (or the gate
 #   whose enable ends the path) gets delay buffers ahead of its clock pin,

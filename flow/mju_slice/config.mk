@@ -78,3 +78,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose \
                            -critical_nets_percentage 10 -resistance_aware
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+
+# The routed slice's worst paths are moved by useful skew ahead of each
+# repair round (eco_clock.tcl, with the top's steps), and the repair's
+# incremental global route gives the critical nets preference as the global
+# route stage does.
+export USEFUL_SKEW_TCL = $(MJU_ROOT)/flow/mju/useful_skew.tcl
+export ECO_CLOCK_TCL   = $(LEVEL_DIR)/eco_clock.tcl
+export ECO_GRT_ARGS    = -critical_nets_percentage 10 -resistance_aware

@@ -291,8 +291,12 @@ utl::info FLW 963 "[dict size $touched] nets rerouted, $extra of them for pin ac
 # on one thread on the slice), and it stopped the ingest's repair with
 # GRT-0116. The route flags are set anew by each global_route call, so they
 # stand here. Its maze rounds are cut to five: the ECO's nets only need
-# guides that detailed routing can follow.
-global_route -end_incremental -allow_congestion -congestion_iterations 5
+# guides that detailed routing can follow. A level may add arguments of its
+# own (ECO_GRT_ARGS): the slice gives its critical nets preference here as
+# in its global route stage, since the nets that the repair touches are the
+# critical ones.
+set eco_grt_args [expr {[info exists ::env(ECO_GRT_ARGS)] ? $::env(ECO_GRT_ARGS) : ""}]
+global_route -end_incremental -allow_congestion -congestion_iterations 5 {*}$eco_grt_args
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # In a session that reads routed wires, the router stopped with DRT-1231 at
