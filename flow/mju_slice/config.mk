@@ -83,10 +83,18 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # ECO
 # -----------------------------------------------------------------------------
 
-# The routed slice's worst paths are moved by useful skew ahead of each
-# repair round (eco_clock.tcl, with the top's steps), and the repair's
-# incremental global route gives the critical nets preference as the global
-# route stage does.
-export USEFUL_SKEW_TCL = $(MJU_ROOT)/flow/mju/useful_skew.tcl
-export ECO_CLOCK_TCL   = $(LEVEL_DIR)/eco_clock.tcl
-export ECO_GRT_ARGS    = -critical_nets_percentage 10 -resistance_aware
+# Ahead of each repair round the ECO's hook for a level's own changes
+# (ECO_CLOCK_TCL, eco_clock.tcl) moves the routed slice's worst paths by
+# useful skew, with the top's steps, and gives the long nets of the paths
+# below the ECO's setup margin strong drivers and repeaters
+# (eco_long_nets.tcl): each net with more than ECO_LONG_NET_PS of wire delay
+# on such a path, the worst ECO_LONG_NET_MAX first, with a repeater halfway
+# where its critical loads stand more than ECO_LONG_NET_UM from the driver.
+# The repair's incremental global route gives the critical nets preference
+# as the global route stage does.
+export USEFUL_SKEW_TCL  = $(MJU_ROOT)/flow/mju/useful_skew.tcl
+export ECO_CLOCK_TCL    = $(LEVEL_DIR)/eco_clock.tcl
+export ECO_GRT_ARGS     = -critical_nets_percentage 10 -resistance_aware
+export ECO_LONG_NET_PS  = 25
+export ECO_LONG_NET_UM  = 90
+export ECO_LONG_NET_MAX = 24

@@ -1,5 +1,5 @@
 # =============================================================================
-# eco_clock.tcl - useful skew on the routed slice, ahead of the ECO's repair
+# eco_clock.tcl - the slice's own changes, ahead of the ECO's repair
 # =============================================================================
 
 # Sourced by the ECO's repair session (flow/scripts/eco.tcl, ECO_CLOCK_TCL)
@@ -19,3 +19,8 @@ source $::env(USEFUL_SKEW_TCL)
 set ::useful_skew_keep_hold 1
 useful_skew_run 20.0 16 {}
 lappend ::eco_extra_nets {*}$::useful_skew_nets
+
+# Long nets of the worst paths get strong drivers and repeaters
+# (eco_long_nets.tcl). The new cells are found by the ECO's comparison with
+# the routed cells, so their nets lose their wires there.
+source [file join [file dirname [info script]] eco_long_nets.tcl]
