@@ -596,3 +596,77 @@ not stand for a top over final views.
   place, so its inputs or its output cross banks 1 and 2. Selecting within
   each lane pair in its own channel would halve those crossings, but it is
   a change to the RTL and was not made.
+
+13. Slice: the ECO stage on D31's routed database
+==================================================
+
+The fourth set (D31e, D32, D31f) took D31's routed database, whose
+global route stage had repaired to +5.2 ps and whose routed extraction
+read -46.9 ps, as the base of the slice's ECO stage. D31e and D31f ran in
+clones on a copy of D31's build folder, with the stages up to the
+detailed route skipped (``make -o slice-synth ... -o slice-route
+slice-final``); the ECO stage starts from the routed database
+(``5_3_fillcell.odb``) at its first round, so each is the ECO stage that
+the commit named gives on D31's route. The commits after ``bf63781`` change
+only the slice's ECO, so the stages up to the detailed route are those of
+D31 at every commit of this set. Eight threads ran the ECO, four the
+other stages.
+
+D31e (``c65da6d``) gave the repair's incremental global route the
+slice's critical-net arguments (``ECO_GRT_ARGS``) and ran the top's useful
+skew ahead of each round, towards 20 ps (flow/mju_slice/eco_clock.tcl).
+The useful skew took no step: the clock gates and leaves of the pass
+FIFO's entries, which ended the worst paths, had 2.1 to 13.1 ps of hold
+slack at their registers' inputs, and a move of one 28 ps buffer keeps
+10 ps of it. On D31's final database the least of it stood on scan
+inputs (6.3 to 6.7 ps at FF) and on the data inputs of bit 156 (11.3 to
+13.6 ps). The rounds read -34.5, -29.7 and -35.0 ps, and
+after the threshold swaps -29.2 ps setup and +2.0 ps hold (D31's first
+round without the route arguments: -44.0 ps). Every endpoint under 0 ps
+(31 of them, and one at -0.4 ps) was bit 54 or bit 42 of a pass FIFO
+entry. Their paths ran from lane 2's ``hit`` west over banks 1 and 2 to
+the as-of selection at x = 41 um, and back east to the pass FIFO behind
+place4427, a BUFx2 of the placement stage's repair that drove one load
+68.6 um away over 140.9 um of wire: the load saw 164.6 ps of slew and took
+103.8 ps itself, and the same cells stood on the path after every round.
+The repair had met its margin in its own estimate by resizing elsewhere
+on the path, and the reroute of the resized cells' nets gave the gain back.
+
+D31f (``b2c3e7b``) adds a step to the same hook
+(flow/mju_slice/eco_long_nets.tcl): on the paths below the ECO's setup
+margin, each net with more than 25 ps of wire delay to a load gets a
+BUFx12f driver in place of a buffer (an x8 inverter, or the x2 variant of
+a logic cell), and a repeater where its critical loads stand more than
+90 um away at a point that no bank covers. Applied to D31e's final
+database, its four resizes read +5.5 ps on the same wires before any
+reroute.
+
+::
+
+   [INFO FLW-0967] repair round 1 from: setup -46.9 ps, hold -0.5 ps
+   [INFO FLW-0902] long nets: 10 drivers resized, 0 repeaters, from 11 nets over 25 ps on paths below 10 ps
+   [INFO FLW-0964] after repair round 1: setup 2.4 ps, hold 5.1 ps, 0 slew and 0 capacitance misses
+   [INFO FLW-0902] long nets: 0 drivers resized, 0 repeaters, from 0 nets over 25 ps on paths below 10 ps
+   [INFO FLW-0964] after repair round 2: setup 15.3 ps, hold 5.1 ps, 0 slew and 0 capacitance misses
+   [INFO FLW-0981] shift mode: hold -3.8 ps before the swaps
+   [INFO FLW-0982] shift mode pass 1: 25 paths under 3.0 ps, 25 buffers swapped, hold now 2.3 ps
+   [INFO FLW-0988] function mode: 0 swaps for setup misses; setup 15.3 ps, hold 5.1 ps
+
+Eight BUFx2 drivers and one BUFx5 of nets 58 to 84 um long across the
+banks, and one BUFx6f of a 39 um net, became BUFx12f; the one net driven
+by an AO221x2 kept its driver.
+No net needed a repeater. The first round's detailed route stopped once
+with DRT-1231 on a scan enable pin of the pass FIFO, as D31e's had, and
+the retry rerouted that pin's net too. Round 2 met the margin, so the
+stage ended there (3,777 s, final stage 223 s).
+
+D32 was a trial of useful skew in the slice's tree stage towards 50 ps
+(a hook of its own after the common one, in a clone at ``c65da6d``, not
+committed), from the floorplan. The tree stage read -7.7 ps before the
+moves, as D30's; the moves took 12 steps (the SRAM data gates of lanes 0
+to 3, the record gates of lanes 0 and 1, and eight pass FIFO entries) to
++0.4 ps, and the repair after them inserted 1,245 hold buffers, to -3.9 ps
+after legalization. The lane word heads' gates stayed, their registers'
+outputs having 13.9 and 22.0 ps. Its global route stage repaired to
+-6.9 ps at ``u_match.match_hit`` with no overflow, below D31's +5.2 ps, and
+it was stopped there.

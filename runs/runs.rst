@@ -177,6 +177,10 @@ D31    mju_slice   eco       ``8e8dd7c`` + changes  -36.5     n/a         +4.6  
 T22    mju_slice   eco       ``bf63781`` + changes  -23.2     n/a         +5.1       0         0       n/a
 K33    mju         cts       ``32fd1b7``            +1.7      0.0         +3.1       n/a       n/a     n/a
 K33    mju         grt       ``32fd1b7``            +31.2     0.0         +2.4       0         n/a     n/a
+D31e   mju_slice   eco       ``c65da6d``            -29.2     n/a         +2.0       0         0       n/a
+D32    mju_slice   cts       ``c65da6d`` + changes  -3.9      n/a         +4.4       n/a       n/a     n/a
+D32    mju_slice   grt       ``c65da6d`` + changes  -6.9      n/a         +5.1       0         n/a     n/a
+D31f   mju_slice   eco       ``b2c3e7b``            +15.3     n/a         +5.1       0         0       n/a
 =====  ==========  ========  =====================  ========  ==========  =========  ========  ======  ========
 
 Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of
@@ -382,6 +386,14 @@ route. D31 is D30's tree with the slice's global routes given
 round of D31's ECO stage with its incremental global route given the same
 arguments; its row is the extraction after that round. K33 is the top at
 ``32fd1b7`` over the tree-stage views of D30 and D28.
+
+D31e, D32 and D31f are the fourth set of that pass (runs/defect_pass.rst,
+section 13). D31e and D31f are the ECO stage of the commit named on D31's
+routed database, in clones; their rows are the extraction after the
+threshold swaps (D31e) and after the last round (D31f, whose swaps changed
+no function-mode figure). D32 is a trial of useful skew in the slice's tree
+stage, from the floorplan in a clone, stopped after its global route
+stage; its rows are the stages' estimates after their repairs.
 
 The records of the runs that decided something are runs/defect_pass.rst,
 runs/release_1_0.rst,

@@ -31,16 +31,16 @@ mju_ingest,timed_endpoints,32918
 mju_ingest,wire_length_um,264484
 mju_slice,bench_compare_rate,3.9935
 mju_slice,bench_first_pair_cycles,15
-mju_slice,cell_area_um2,6623.88
+mju_slice,cell_area_um2,6515.98
 mju_slice,core_area_um2,18014.8
 mju_slice,die_area_um2,18522.4
 mju_slice,excepted_endpoints,418
 mju_slice,exceptions,18
-mju_slice,hold_slack_ns,0.005082
+mju_slice,hold_slack_ns,0.005084
 mju_slice,max_delays_ns,14.889
 mju_slice,period_ns,0.889
-mju_slice,power_mw,41.2455
-mju_slice,setup_slack_ns,0.00154
-mju_slice,synth_cells,27401
-mju_slice,timed_endpoints,47678
-mju_slice,wire_length_um,402088
+mju_slice,power_mw,41.192
+mju_slice,setup_slack_ns,0.015266
+mju_slice,synth_cells,27711
+mju_slice,timed_endpoints,47698
+mju_slice,wire_length_um,388713
