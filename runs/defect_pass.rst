@@ -670,3 +670,34 @@ after legalization. The lane word heads' gates stayed, their registers'
 outputs having 13.9 and 22.0 ps. Its global route stage repaired to
 -6.9 ps at ``u_match.match_hit`` with no overflow, below D31's +5.2 ps, and
 it was stopped there.
+
+14. Sign-off of the slice and the ingest at ``b2c3e7b``
+=======================================================
+
+S27 is the whole sign-off run of D31f's final database (``signoff run
+signoff/mju_slice.toml --record`` in the clone at ``b2c3e7b``), and S28
+that of the ingest's D28c database, the same as S25's, at the same
+commit:
+
+::
+
+   SIGNOFF PASS mju_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup_slack_ns=0.015266 hold_slack_ns=0.005084 cell_area_um2=6516 power_mw=41.192
+   SIGNOFF PASS mju_ingest: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup_slack_ns=0.006588 hold_slack_ns=0.005165 cell_area_um2=6420 power_mw=62.584
+
+The slice's worst setup path runs from ``compare_bounds[239]`` to the
+enable of lane 0's record gate (+15.3 ps); ``match_last`` leaves with
++23.0 ps against its budget, and the slowest pin's slew at SS is 318.4 ps
+against the 320 ps limit (``_26690_/A``). Static IR drop is 0.42% on VDD
+and 0.55% on VSS of the slice's 1% share. The slice's mutants check
+caught 27 of 30 and 18 of 20 in control logic; its survivors are an
+entry gate's clock inverted, bit 2 of ``dead_count`` held at 0, one
+lane's ``~above`` held at 1, the ring node's ``gap_seen`` held at 1 and
+the pass FIFO's ``head_valid`` held at 1. The ingest's check caught 26
+of 30 and 18 of 20, as in S25. runs/signoff.csv holds S27's and S28's
+figures (written by ``--record``; the ingest's are unchanged).
+
+The scan shift check of D31f's final database passed on all four
+chains (2,879 flops each, ``make scan-shift-slice``), and the four-state
+reset check of the RTL passed (``make xcheck``).
