@@ -114,7 +114,7 @@ Other entry points:
 | `make slice-report`, `make ingest-report` | worst paths, utilization and SLVT share of a placed level |
 | `make xcheck` | four-state Icarus simulation of the RTL after reset |
 | `make scan-shift-slice`, `make scan-shift-ingest`, `make scan-shift-top` | gate-level flush of every scan chain of a placed level |
-| `make slice-final`, `make ingest-final` | a partition through clock tree, global and detailed route, the ECO stage (extraction, repair rounds and threshold swaps, flow/eco.mk), fill, final report and GDS |
+| `make slice-final`, `make ingest-final` | a partition through clock tree, global and detailed route, the ECO stage (extraction, repair rounds and threshold swaps, flow/eco.mk; the slice's rounds start with strong drivers on the long nets of its worst paths, flow/mju_slice/eco_long_nets.tcl), fill, final report and GDS |
 | `make slice-eco ECO_FROM_ROUND=n` (also `mju-eco`) | the ECO stage resumed at round n from the database and extraction that round n-1 left, then its threshold swaps (flow/eco.mk); the stage and the final stage after it run again even though their inputs are unchanged |
 | `make mju-final`, `make mju-gds` | the top over the partitions' views (`ABSTRACT_SOURCE` sets the partition stage they come from), with one ECO repair round and useful skew at the tree stage and in the ECO (flow/mju/mju.mk, flow/mju/useful_skew.tcl), and its layout merged with theirs |
 | `make abstract-views` | each partition's LEF and its Liberty view for each corner, one OpenROAD session a corner |
