@@ -698,6 +698,14 @@ the pass FIFO's ``head_valid`` held at 1. The ingest's check caught 26
 of 30 and 18 of 20, as in S25. runs/signoff.csv holds S27's and S28's
 figures (written by ``--record``; the ingest's are unchanged).
 
+The ECO stage of ``c65da6d`` changed ``flow/scripts/eco.tcl``, which the
+ingest's ECO stage reads, although the ingest passes no route arguments.
+That stage ran again in a clone from D28's routed database (``make
+ingest-final`` with the earlier stages skipped, eight threads) and wrote a
+final database byte for byte equal to D28c's (MD5
+``cfbb69f81a47c5339a443d7a2cbfd2d1``); its rounds read +4.4, +6.5 and
++6.5 ps, as D28b's first and D28c's rounds had.
+
 The scan shift check of D31f's final database passed on all four
 chains (2,879 flops each, ``make scan-shift-slice``), and the four-state
 reset check of the RTL passed (``make xcheck``).
