@@ -709,3 +709,56 @@ final database byte for byte equal to D28c's (MD5
 The scan shift check of D31f's final database passed on all four
 chains (2,879 flops each, ``make scan-shift-slice``), and the four-state
 reset check of the RTL passed (``make xcheck``).
+
+15. Top over the final views: K34 and K35
+=========================================
+
+K34 is the top at ``c65da6d`` over the final views of D31e and D28c
+(``make -o slice-final -o ingest-final mju-gds ABSTRACT_SOURCE=6_final``
+in a clone), to see the top's route and ECO with the new RTL while the
+slice's ECO was still open. Its tree stage read +2.4 ps setup and +4.3 ps
+hold, its global route stage +26.9 ps and +5.0 ps, and its detailed route
+ended with no violation; the routed extraction read -6.9 ps and -4.0 ps.
+Its ECO's first attempt stopped with DRT-1231 at a data pin of the top's
+match word FIFO of slice 1, and the retry was stopped, to free the
+machine for K35.
+
+K35 is the same over the final views of D31f and D28c (the top's flow is
+that of ``c65da6d`` at ``b2c3e7b``), in the clone of D31f. It ran from
+synthesis, four threads a stage and eight for detailed routing and the
+ECO. The outer make of K35 was ended by mistake during its detailed
+route, together with K34's; the stage's own ORFS make went on and wrote
+the routed database, its fill and its constraints. Its stamp was then
+written by the stage script with a step that does nothing, and the ECO,
+final and GDS stages ran with the route stage taken as done (``make -o
+mju-route``).
+
+========================================  ==================
+Figure                                    K35
+========================================  ==================
+Tree stage: setup, hold (ps)              +2.4, +4.3
+Useful skew steps at the tree stage       9 (-4.5 ps after them)
+Global route stage, after repair (ps)     +28.9, +5.0
+Overflow                                  0
+Detailed route, violations                0 (13 iterations)
+Routed setup, hold (ps)                   -3.4, -2.5
+ECO round: setup, hold (ps)               +4.1, +2.0
+ECO round: nets rerouted                  549
+Final report, SS (ps)                     setup +4.1, hold +13.0
+Final report, FF (ps)                     hold +2.0
+========================================  ==================
+
+The ECO's first attempt stopped with DRT-1231 at pins of two scan flops
+of the top's match word FIFO of slice 1 (entry 4), and the retry, with
+those nets unrouted too, routed to no violation. The threshold swaps found nothing
+to do (shift-mode hold +5.1 ps). The global route's use was 43.8% on M2,
+24.8% on M3, 35.2% on M4, 13.0% on M5, 9.5% on M6 and 4.2% on M7, with
+the column channel at 68% of its tracks.
+
+The extraction after the ECO, read by the project's own STA session at
+SS, has four pins over the 320 ps slew limit: 378.8 ps at place7110/A,
+368.0 ps at place7100/A, 362.4 ps at place7104/A and 338.4 ps at
+place7106/A, inputs of repeaters on nets that the ECO rerouted. The
+flow's own repairs keep 280 ps, and the top repairs in one round
+(flow/mju/mju.mk), so they stand in the pending row of the top's
+electrical check.

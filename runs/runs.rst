@@ -181,6 +181,13 @@ D31e   mju_slice   eco       ``c65da6d``            -29.2     n/a         +2.0  
 D32    mju_slice   cts       ``c65da6d`` + changes  -3.9      n/a         +4.4       n/a       n/a     n/a
 D32    mju_slice   grt       ``c65da6d`` + changes  -6.9      n/a         +5.1       0         n/a     n/a
 D31f   mju_slice   eco       ``b2c3e7b``            +15.3     n/a         +5.1       0         0       n/a
+K34    mju         cts       ``c65da6d``            +2.4      0.0         +4.3       n/a       n/a     n/a
+K34    mju         grt       ``c65da6d``            +26.9     0.0         +5.0       0         n/a     n/a
+K34    mju         route     ``c65da6d``            -6.9      n/a         -4.0       0         0       n/a
+K35    mju         cts       ``b2c3e7b``            +2.4      0.0         +4.3       n/a       n/a     n/a
+K35    mju         grt       ``b2c3e7b``            +28.9     0.0         +5.0       0         n/a     n/a
+K35    mju         route     ``b2c3e7b``            -3.4      n/a         -2.5       0         0       n/a
+K35    mju         eco       ``b2c3e7b``            +4.1      n/a         +2.0       0         0       n/a
 =====  ==========  ========  =====================  ========  ==========  =========  ========  ======  ========
 
 Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of
@@ -393,7 +400,9 @@ routed database, in clones; their rows are the extraction after the
 threshold swaps (D31e) and after the last round (D31f, whose swaps changed
 no function-mode figure). D32 is a trial of useful skew in the slice's tree
 stage, from the floorplan in a clone, stopped after its global route
-stage; its rows are the stages' estimates after their repairs.
+stage; its rows are the stages' estimates after their repairs. K34 and K35
+are the top over the final views of D31e and D31f, in clones
+(runs/defect_pass.rst, section 15); K34's ECO was stopped.
 
 The records of the runs that decided something are runs/defect_pass.rst,
 runs/release_1_0.rst,
