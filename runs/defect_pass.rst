@@ -39,6 +39,15 @@ critical-net preference in the slice's global routes (``bf63781``), with
 the same thread counts. It signed off the ingest again (S25); the slice
 and the top were not signed off.
 
+A fourth set (D31e, D32, D31f, K34, K35 and the sign-off runs S27 to S29,
+sections 13 to 16) took D31's routed database through the slice's ECO
+with critical-net preference in its reroute (``c65da6d``) and strong
+drivers on the long nets of its worst paths (``b2c3e7b``), and built the
+top over the final views. It signed off the slice (S27) and the ingest
+(S28) at ``b2c3e7b``; the top fails S29 on port skew, with its slew row
+open, and flat timing F8 fails its own port skew check on one ingest
+register.
+
 2. Slice
 ========
 
@@ -762,3 +771,70 @@ place7106/A, inputs of repeaters on nets that the ECO rerouted. The
 flow's own repairs keep 280 ps, and the top repairs in one round
 (flow/mju/mju.mk), so they stand in the pending row of the top's
 electrical check.
+
+16. Sign-off of the top and flat timing
+=======================================
+
+S29 is the whole sign-off run of K35's final database (``signoff run
+signoff/mju.toml --record`` in the clone at ``624b8f7``, whose flow files
+are those of ``b2c3e7b``), with the pending row of the top's setup
+removed and its slew row naming K35's pins:
+
+::
+
+   SIGNOFF FAIL mju (not signed off): 27 passed; failed: clocks; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   setup_slack_ns=0.004097 hold_slack_ns=0.001967 cell_area_um2=3783.4 power_mw=258.64
+
+Setup passes at every corner (+4.1 ps at SS, from a read pointer of the
+match word FIFO of slice 2 to its own bit 5) and hold too (+2.0 ps at FF).
+The clocks check fails one item, port skew in function mode at SS:
+``u_output.pair_last`` is clocked at 628.1 ps against the clk register
+mean of 677.6 ps, 49.5 ps early against 44.45 ps, and two more of the 264
+port registers are over. The tree stage's useful skew moved nine gated
+branches later, and it bounds port registers only after the mean. The
+electrical check fails on the pending row's pins: 4 over 320 ps at SS
+(worst 378.8 ps at place7110/A), 2 at TT, none at FF. Detailed route,
+DRC, LVS and IR drop (1.11% on VDD and 1.71% on VSS of the top's 2%
+share) pass. The mutants check caught 27 of 30 (3 others proved
+equivalent) and 19 of 20 in control logic; line and branch coverage are
+99.69% and 99.28%. runs/signoff.csv holds S29's figures as
+``--record`` wrote them.
+
+The scan shift checks of K35's and D28c's final databases passed on
+every chain (1,342 and 1,951 flops a chain), and ``make layout-checks``
+passed on all three levels: starting utilization 55.3% (slice), 52.7%
+(ingest) and 55.5% (the top's east column), SLVT shares 10.6%, 13.7% and
+5.6%, and 14 plain channels of 6.00 to 12.00 um.
+
+F8 is ``make flat-timing`` and ``make flat-budgets`` over S27, S28 and
+S29 (195,424 leaf cells, propagated clocks):
+
+=====================  ==============  ==============
+Session                Setup WNS (ps)  Hold WNS (ps)
+=====================  ==============  ==============
+func, SS               +4.1            +1.8
+func, FF               +223.0          +1.2
+shift, SS              +675.5          +1.8
+shift, FF              +782.5          +1.2
+=====================  ==============  ==============
+
+Every port group meets its budget (worst margins 13.8 ps setup and
+11.2 ps hold; doc/budgets.rst, regenerated from F8 by ``make
+flat-budget-doc FLAT_RUN=F8``). The port skew check fails at SS in both
+modes: the ingest's ``u_ring.u_node.byte_data[5]`` (``ring_clk``) stands
+31.9 ps before the unit's mean against 30 ps; at FF every port register
+lies within 17.1 ps. ``make handoff ABSTRACT_SOURCE=6_final`` wrote its
+30 files. The pin maps of doc/pins were written again from the final
+databases (``make pin-maps``); only the slice's bank 3 moved. The layout
+pictures of runs/images are those of D31f, D28c and K35.
+
+17. Not run in the fourth set
+=============================
+
+* ``make signoff`` from a clean checkout at the current commit: the
+  levels were built in clones on copies of build folders (sections 13
+  and 15), and the sign-off runs read those folders.
+* A top ECO or tree stage for the port skew of S29 and for the four slew
+  pins.
+* The routed slice with D32's tree-stage useful skew.
+

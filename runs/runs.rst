@@ -394,8 +394,8 @@ round of D31's ECO stage with its incremental global route given the same
 arguments; its row is the extraction after that round. K33 is the top at
 ``32fd1b7`` over the tree-stage views of D30 and D28.
 
-D31e, D32 and D31f are the fourth set of that pass (runs/defect_pass.rst,
-section 13). D31e and D31f are the ECO stage of the commit named on D31's
+D31e, D32, D31f, K34 and K35 are the fourth set of that pass (runs/defect_pass.rst,
+sections 13 to 16). D31e and D31f are the ECO stage of the commit named on D31's
 routed database, in clones; their rows are the extraction after the
 threshold swaps (D31e) and after the last round (D31f, whose swaps changed
 no function-mode figure). D32 is a trial of useful skew in the slice's tree

@@ -11,29 +11,14 @@ window slices `u_slice0` to `u_slice3` that hold a 4,096-record window in 16
 banks and compare 16 pairs a cycle. The top merges the matches, finishes the
 as-of reduction and sends up to one 256-bit joined pair a cycle.
 
-![Routed top over its five partitions, release 1.0 (K31)](runs/images/mju_route.png)
+![Routed top over its five partitions, layout pass of the defects of release 1.0 (K35)](runs/images/mju_route.png)
 
 Release 1.0 is commit `23b58f7`, made by one `make signoff` from a clean
-checkout (runs/release_1_0.rst), and the table below gives its figures. The
-machine's `signoff` command is the project's sign-off tool, and only its
-SIGNOFF PASS counts. The release's partitions were signed off: the slice
-(D19) and the ingest (D20) each gave SIGNOFF PASS with 28 checks passed in
-S21 and S22, as their earlier clean rebuilds did (S14, S15, S18, S19). The
-release's top was not.
-
-The top (K31) fails its whole sign-off run S23 on setup, slew and a
-pending row. Setup at SS misses by 27.1 ps on 185 endpoints, on paths from
-a copy of the outer store's pointer (``_21198_``) through a 55-load buffer
-net to the FIFO occupancy registers, whose clk_free leaves the routed tree
-clocks earlier. Six pins exceed the 320 ps slew limit at SS (worst
-464.6 ps). The clocks check passes every item, port skew included, and
-fails only because its pending row no longer had a miss; that row is
-removed after the release. Hold, detailed route, LVS and IR drop pass.
-
-Closure of the top stopped under the three-attempt rule: the ECO's clock
-moves (K27c), useful skew at the tree stage and in the ECO (K28, K29) and
-hold delay on branches with setup room (K30) each missed setup, for the
-causes given in runs/top_closure.rst, sections 8 to 11.
+checkout (runs/release_1_0.rst). The machine's `signoff` command is the
+project's sign-off tool, and only its SIGNOFF PASS counts. The release's
+partitions were signed off (the slice D19 and the ingest D20, S21 and
+S22); its top K31 was not (S23: setup -27.1 ps at SS on 185 endpoints and
+6 pins over the 320 ps slew limit; runs/top_closure.rst, sections 8 to 11).
 
 Four defects of release 1.0 are mended since in the RTL and the flow, each
 with a test that failed before its mend. Every handshake's receiving side
@@ -51,38 +36,43 @@ M2 to M4, 26.0 ohm/um by the kit's layer table against 19.3 on M5. The
 top's match word buffers raise `match_ready` while the words left, the
 words that their last three readies may still bring and one more fit, so
 band joins with a steady step of one to four positions carry one pair a
-cycle (`7a7ba6b`). The partition netlists do not change with the RTL, but
-the clock layers change every layout. In the layout pass of these
-changes (runs/defect_pass.rst) the ingest is signed off again (S25 at
-`32fd1b7`, SIGNOFF PASS with 28 checks passed); the slice and the top are
-not signed off at the current commit. The figures below are release 1.0's
-unless their last column names a later run.
+cycle (`7a7ba6b`).
+
+The layout pass of these changes (runs/defect_pass.rst) built every level
+again. The slice (D31f: bank 3 at the east edge, critical-net preference
+in its global routes, and strong drivers on the long nets of its worst
+paths in its ECO) gives SIGNOFF PASS at `b2c3e7b` with 28 checks passed,
++15.3 ps setup and +5.1 ps hold (S27). The ingest (D28c) gives SIGNOFF
+PASS at `32fd1b7` and again at `b2c3e7b` with 28 checks passed, +6.6 ps
+setup and +5.2 ps hold (S25, S28). The top K35 over their final views routes to no violation and meets setup (+4.1 ps) and hold (+2.0 ps) at every corner, but S29 (at `624b8f7`) fails its clocks check on port skew, 49.5 ps against 44.45 ps at three port registers, and has four pins over the slew limit (a pending row), so the top is not signed off. Flat timing across the levels (F8) meets setup and hold and every port budget, and fails its own port skew check on one `ring_clk` register of the ingest (31.9 ps against 30 ps). The figures below are those of
+this pass unless their last column names release 1.0.
 
 ## Targets and measured results
 
-Figures come from the release run at `23b58f7` and the runs named in the
-last column (runs/runs.rst, runs/release_1_0.rst). The bench rows are also
-those of the current RTL, whose CI run at `9539176` gives the same compare
-rate and first-pair figure. Paths
-that touch an SRAM rest on its typical-only view, and the top's figures rest
-on the partitions' abstract views, so both are estimates.
+Figures come from the runs named in the last column (runs/runs.rst,
+runs/defect_pass.rst): the whole sign-off runs S27 (slice, D31f) and S28
+(ingest, D28c) at `b2c3e7b` and S29 (top, K35) at `624b8f7`, whose flow
+files are those of `b2c3e7b`, and the project's own checks on the same
+databases. Paths that touch an SRAM rest on its typical-only view, and the
+top's figures rest on the partitions' abstract views, so both are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compare rate, sustained as-of | at least 3.96 a lane a cycle | 3.9935 | whole sign-off runs of the release (bench), S21, S22, S23 |
-| First pair after acceptance | at most 20 cycles | 15 | S21, S22, S23 |
-| Bench mutants | 26 of 30, 14 of 20 control | top 27 of 30 and 19 of 20, slice 27 of 30 and 18 of 20 (`signoff run --only mutants` at `7a7ba6b`); ingest 26 of 30 and 18 of 20 | S25 for the ingest |
-| Bench coverage | 90% of lines and of branches | 99.69% and 99.28% | CI function lane, `9539176` |
-| Setup at SS, routed, extracted | 0 ps | ingest +6.6 ps (S25); release: slice +1.5 ps, top -27.1 ps on 185 endpoints | S25; S21, S23 |
-| Hold at FF, routed, extracted | 0 ps | ingest +5.2 ps (S25); release: slice +5.1 ps in function and shift, top +1.7 ps | S25; S21, S23 |
-| Slew at SS | at most 320 ps | met in both partitions; 6 top pins over (worst 464.6 ps) | S21, S22, S23 |
-| Detailed route | no violation | 0 at every level (sign-off `routing` and `drc`) | S21, S22, S23 |
-| SLVT share | at most 35% of cells | slice 9.8%, ingest 10.4%, top 6.1% | layout checks of the release run |
-| Starting utilization | 54% in every level | slice 55.4%, ingest 52.2%, top 54.3% | layout checks of the release run |
-| Plain channels | at most 12 um | 6.00 to 12.00 um, 13 channels | layout checks of the release run |
-| Static IR drop | 3% in all | slice 0.62%, ingest 0.58% of their 1% shares; top 1.11% (VDD) and 1.71% (VSS) of its 2% share (sign-off `ir`) | S21, S22, S23 |
-| Flat timing across levels | targets above | setup -27.1 ps at SS (the top's own path of S23), hold met at FF in both modes (0.8 ps); every port budget met (worst margins 5.7 ps setup, 5.0 ps hold, doc/budgets.rst); two slice registers 38.3 ps from the clk mean in shift against 30 ps | F7 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | PASS at `mju_ingest` at `32fd1b7` (28 passed); the slice and the top not signed off at the current commit; release: PASS at `mju_slice` (28 passed), FAIL at the top (26 passed; slack and electrical open) | S25; S21, S23 |
+| Compare rate, sustained as-of | at least 3.96 a lane a cycle | 3.9935 | bench of S27, S28, S29 |
+| First pair after acceptance | at most 20 cycles | 15 | S27, S28, S29 |
+| Bench mutants | 26 of 30, 14 of 20 control | slice 27 of 30 and 18 of 20, ingest 26 of 30 and 18 of 20, top 27 of 30 and 19 of 20 | S27, S28, S29 |
+| Bench coverage | 90% of lines and of branches | 99.69% and 99.28% | S29 |
+| Setup at SS, routed, extracted | 0 ps | slice +15.3 ps, ingest +6.6 ps, top +4.1 ps | S27, S28, S29 |
+| Hold at FF, routed, extracted | 0 ps | slice +5.1 ps, ingest +5.2 ps, top +2.0 ps | S27, S28, S29 |
+| Slew at SS | at most 320 ps | slice 318.4 ps, ingest 315.2 ps; 4 top pins over (worst 378.8 ps at place7110/A, a pending row) | S27, S28, S29 |
+| Detailed route | no violation | 0 at every level (sign-off `routing` and `drc`) | S27, S28, S29 |
+| SLVT share | at most 35% of cells | slice 10.6%, ingest 13.7%, top 5.6% | `make layout-checks` on D31f, D28c, K35 |
+| Starting utilization | 54% in every level | slice 55.3%, ingest 52.7%, top 55.5% (east column) | `make layout-checks` |
+| Plain channels | at most 12 um | 6.00 to 12.00 um, 14 channels | `make layout-checks` |
+| Static IR drop | 3% in all | slice 0.42% (VDD) and 0.55% (VSS), ingest 0.58% and 0.57% of their 1% shares; top 1.11% (VDD) and 1.71% (VSS) of its 2% share | S27, S28, S29 |
+| Flat timing across levels | targets above | setup +4.1 ps at SS (the top's own path), hold +1.2 ps at FF in function and shift; every port budget met (worst margins 13.8 ps setup, 11.2 ps hold, doc/budgets.rst); one ingest `ring_clk` register 31.9 ps before the unit's mean at SS against 30 ps (own port skew check, a miss) | F8 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | PASS at `mju_slice` (28 passed) and `mju_ingest` (28 passed); FAIL at the top (27 passed; clocks failed on port skew, electrical open) | S27, S28, S29 |
 
 ## Using the repository
 
@@ -101,8 +91,8 @@ four-state reset check with its failing copy, `signoff run signoff/mju.toml
 the floorplan, stage and scan shift checks, and `signoff run --early` on the
 placed slice, the ingest netlist and the top netlist, and the unit benches
 with the mutants that they must catch (`make unit-tests unit-mutants`). It
-prints `N passed, N failed`; the dry run of a clean clone at `22c3e13` with
-an empty HOME gave 15 passed, 0 failed in about 15 minutes, on 15 cores
+prints `N passed, N failed`; the dry run of a clean clone at `716aa67` with
+an empty HOME gave 15 passed, 0 failed in about 17 minutes, on 15 cores
 that two layout runs shared.
 
 Other entry points:
@@ -153,40 +143,29 @@ mutants run in CI from the freeze on.
 
 ## Open items
 
-- The layout pass of the four mends and of the merge buffer's ready
-  (runs/defect_pass.rst) has signed off the ingest (D28c, S25) but not the
-  slice or the top. The slice's bank 3 now stands at the east edge, so
-  that one 55 um channel holds lanes 2 and 3, the pass FIFO and the merge,
-  and the east port registers are held beside their pins (`8e8dd7c`).
-  With it the global route stage of the slice takes about 25 minutes with
-  no overflow in any route, and its repair ends at -5.3 ps setup and
-  -13.4 ps hold (D30, against -7.7 and -56.2 ps in D26). Routed, D30 reads
-  -109.9 ps: nets from the as-of selection in the lanes 0 and 1 channel to
-  the pass FIFO run around banks 1 and 2 through the rows under them on
-  M2 to M4, driven by BUFx2 repeaters, and its ECO stage and threshold
-  swaps end at -25.1 ps setup and +2.6 ps hold. D31 gives the slice's
-  global routes critical-net preference and resistance-aware layer
-  assignment (`-critical_nets_percentage 10 -resistance_aware`): +5.2 ps
-  setup and +5.1 ps hold after the global route stage's repair, and
-  -46.9 ps setup and -0.5 ps hold routed, -36.5 ps and +4.6 ps after its
-  ECO round and threshold swaps (the slice's flow at `bf63781`). Its worst
-  paths run through the merge's winner select and the lane 3 record gate,
-  and its ECO's incremental reroute gives the repaired nets no preference,
-  so they detour again; a second round whose reroute had that preference
-  (T22, a trial not committed) reached -23.2 ps. Synthesis merges the registers of `match_last` and
-  `crd_pass`, and the placement hook holds that register at the west pin,
-  so `match_last` crosses the slice (-14.6 ps in the sign-off run S26 of
-  D30, which passed every other check but `slack` and `record`).
-  The top was built only over tree-stage views (K32, K33). Every level
-  must then be built, signed off and timed flat again; `make signoff` has
-  not run at the current commit.
-- The top is not signed off. In the release's sign-off run S23 (K31) it
-  misses setup at SS by 27.1 ps on 185 endpoints and has 6 pins over the
-  320 ps slew limit (signoff/pending). Closure stopped under the
-  three-attempt rule, with the causes and the next steps in
-  runs/top_closure.rst, sections 8 to 11: the clk_free leaves of the worst
-  paths stand far apart after routing, and the outer store's pointer
-  reaches its far loads through one slow buffer stage.
-- Flat timing of the release (F7) misses the same setup path, and in shift
-  mode two slice registers stand 38.3 ps from the unit's mean clock
-  arrival against 30 ps. Every partition port meets its budget.
+- The top is not signed off. S29 (K35 at `624b8f7`) fails its clocks
+  check on port skew in function mode at SS: `u_output.pair_last` and two
+  more of the 264 port registers stand up to 49.5 ps before the clk
+  register mean, against 44.45 ps. The tree stage's useful skew (9 steps
+  in K35) moves gated branches later and keeps port registers within
+  30 ps after the mean, but not before it, so the mean moved away from
+  the output stage's registers. Four repeater inputs exceed the 320 ps
+  slew limit at SS after the top's single ECO round (worst 378.8 ps), a
+  pending row (signoff/pending). Both need a new top ECO or tree stage;
+  neither was run.
+- Flat timing F8 (S27, S28, S29) fails its own port skew check: the
+  ingest's `u_ring.u_node.byte_data[5]` stands 31.9 ps before the unit's
+  mean at SS in both modes, against 30 ps. Setup, hold and every port
+  budget pass.
+- The slice's routed timing rests on its ECO: its worst routed paths run
+  from the lanes of one channel over banks 1 and 2 to the as-of selection
+  and back (runs/defect_pass.rst, section 13), and the ECO gives their
+  long nets BUFx12f drivers. The slice's slowest pin reads 318.4 ps
+  against the 320 ps slew limit. Selecting within each lane pair would
+  halve those crossings; it is a change to the RTL and was not made.
+- The levels of this pass were built in clones on copies of build
+  folders (runs/defect_pass.rst, sections 13 to 15), and K35's route
+  stage stamp was written after its stage's own steps had finished.
+  `make signoff` has not run from a clean checkout at the current commit.
+- Each ECO detailed route of the slice and the top stopped once with
+  DRT-1231 at a scan flop pin and routed on the retry (a pending row).
