@@ -39,13 +39,19 @@ band joins with a steady step of one to four positions carry one pair a
 cycle (`7a7ba6b`).
 
 The layout pass of these changes (runs/defect_pass.rst) built every level
-again. The slice (D31f: bank 3 at the east edge, critical-net preference
-in its global routes, and strong drivers on the long nets of its worst
-paths in its ECO) gives SIGNOFF PASS at `b2c3e7b` with 28 checks passed,
-+15.3 ps setup and +5.1 ps hold (S27). The ingest (D28c) gives SIGNOFF
-PASS at `32fd1b7` and again at `b2c3e7b` with 28 checks passed, +6.6 ps
-setup and +5.2 ps hold (S25, S28). The top K35 over their final views routes to no violation and meets setup (+4.1 ps) and hold (+2.0 ps) at every corner, but S29 (at `624b8f7`) fails its clocks check on port skew, 49.5 ps against 44.45 ps at three port registers, and has four pins over the slew limit (a pending row), so the top is not signed off. Flat timing across the levels (F8) meets setup and hold and every port budget, and fails its own port skew check on one `ring_clk` register of the ingest (31.9 ps against 30 ps). The figures below are those of
-this pass unless their last column names release 1.0.
+again. The slice (D31f: bank 3 at the east edge, critical-net preference in
+its global routes, and strong drivers on the long nets of its worst paths
+in its ECO) gives SIGNOFF PASS at `b2c3e7b` with 28 checks passed, +15.3 ps
+setup and +5.1 ps hold (S27). The ingest (D28c) gives SIGNOFF PASS at
+`32fd1b7` and again at `b2c3e7b` with 28 checks passed, +6.6 ps setup and
++5.2 ps hold (S25, S28). The top K35 over their final views routes to no
+violation and meets setup (+4.1 ps) and hold (+2.0 ps) at every corner, but
+S29 (at `624b8f7`) fails its clocks check on port skew, at three port
+registers, up to 49.5 ps before the register mean against 44.45 ps, and has
+four pins over the slew limit (a pending row), so the top is not signed
+off. Flat timing across the levels (F8) meets setup and hold and every port
+budget, and fails its own port skew check on one `ring_clk` register of the
+ingest (31.9 ps against 30 ps). The figures below are those of this pass.
 
 ## Targets and measured results
 
