@@ -785,8 +785,9 @@ removed and its slew row naming K35's pins:
    SIGNOFF FAIL mju (not signed off): 27 passed; failed: clocks; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
    setup_slack_ns=0.004097 hold_slack_ns=0.001967 cell_area_um2=3783.4 power_mw=258.64
 
-Setup passes at every corner (+4.1 ps at SS, from a read pointer of the
-match word FIFO of slice 2 to its own bit 5) and hold too (+2.0 ps at FF).
+Setup passes at every corner (+4.1 ps at SS, from bit 0 to bit 5 of the
+read pointer of the top's match word FIFO of slice 2) and hold too
+(+2.0 ps at FF).
 The clocks check fails one item, port skew in function mode at SS:
 ``u_output.pair_last`` is clocked at 628.1 ps against the clk register
 mean of 677.6 ps, 49.5 ps early against 44.45 ps, and two more of the 264
