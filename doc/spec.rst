@@ -855,6 +855,15 @@ sinks of the register tree in their level, with no separate macro tree.
 ``ring_clk`` has its own tree from the south port to the ring node of every
 level.
 
+The lines are set in stages of about 30 ps on the placement estimate, so
+the top's ECO sets them again on the routed wires. Where the ingest's
+registers of a clock stand more than 15 ps before the slices' on the mean
+of the two corners, the ingest's clock pin gets BUFx4 delay buffers of its
+own. Port registers of the top more than 40 ps before the ``clk`` register
+mean at either corner get a BUFx4 between their leaf and their clock pins,
+because the tree stage's useful skew moves gated branches later and takes
+the mean with them.
+
 The tree builder leaves two kinds of long leaf wire in the partitions, and
 each partition's tree is corrected after it is built. A register hung on a
 net one level above the leaves moves to the nearest leaf net of that net.

@@ -188,6 +188,8 @@ K35    mju         cts       ``b2c3e7b``            +2.4      0.0         +4.3  
 K35    mju         grt       ``b2c3e7b``            +28.9     0.0         +5.0       0         n/a     n/a
 K35    mju         route     ``b2c3e7b``            -3.4      n/a         -2.5       0         0       n/a
 K35    mju         eco       ``b2c3e7b``            +4.1      n/a         +2.0       0         0       n/a
+K36    mju         eco       ``16fe10e`` + changes  +0.5      n/a         -1.3       0         0       n/a
+K36b   mju         eco       ``16fe10e`` + changes  +0.7      n/a         +2.0       0         0       n/a
 =====  ==========  ========  =====================  ========  ==========  =========  ========  ======  ========
 
 Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of
@@ -403,6 +405,12 @@ stage, from the floorplan in a clone, stopped after its global route
 stage; its rows are the stages' estimates after their repairs. K34 and K35
 are the top over the final views of D31e and D31f, in clones
 (runs/defect_pass.rst, section 15); K34's ECO was stopped.
+
+K36 and K36b are the fifth set (runs/defect_pass.rst, section 18): the
+top's ECO stage on K35's routed database in K35's clone, with the top's
+ECO hook of ``86c4543`` (K36b) and of a working copy that moved port
+registers from 30 ps before the mean (K36). Their rows are the extraction
+after the round and the threshold swaps.
 
 The records of the runs that decided something are runs/defect_pass.rst,
 runs/release_1_0.rst,

@@ -1,19 +1,19 @@
 name,figure,value
 mju,bench_compare_rate,3.9935
 mju,bench_first_pair_cycles,15
-mju,cell_area_um2,3783.36
+mju,cell_area_um2,3784.02
 mju,core_area_um2,108530
 mju,die_area_um2,110043
 mju,excepted_endpoints,450
 mju,exceptions,14
-mju,hold_slack_ns,0.001967
+mju,hold_slack_ns,0.001961
 mju,max_delays_ns,14.889
 mju,period_ns,0.889
-mju,power_mw,258.641
-mju,setup_slack_ns,0.004097
+mju,power_mw,258.648
+mju,setup_slack_ns,0.00072
 mju,synth_cells,14205
 mju,timed_endpoints,25794
-mju,wire_length_um,470304
+mju,wire_length_um,470218
 mju_ingest,bench_compare_rate,3.9935
 mju_ingest,bench_first_pair_cycles,15
 mju_ingest,cell_area_um2,6420.03

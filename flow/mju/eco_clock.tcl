@@ -150,13 +150,13 @@ foreach clock {clk ring_clk} {
 
 # The placement stage's repeaters along the channels between the partition
 # columns drive 113 um of wire each. On K35's routed top four of them
-# (BUFx3, place7101 to place7111) left their loads at 327 to 377 ps, and
-# repair_design added a BUFx2 beside each driver, which its estimate of the
-# new net without wires passed and the extraction did not (S29: 338.4 to
-# 378.8 ps against 320). Each buffer whose load stands over the flow's slew
-# limit in the routed extraction gets the repeater footprint, which took
-# those four loads to 222 to 269 ps on the same wires. Stronger buffers are
-# left to repair_design.
+# (BUFx3, place7101 to place7111) left their loads at 327 to 377 ps. On
+# one of them, repair_design added a BUFx2 beside the driver, which its
+# estimate of the new net without wires passed and the extraction did not
+# (S29: 338.4 to 378.8 ps against 320 on the four). Each buffer whose load
+# stands over the flow's slew limit in the routed extraction gets the
+# repeater footprint, which took those four loads to 222 to 269 ps on the
+# same wires. Stronger buffers are left to repair_design.
 #   setting                      value
 set slew_repeater                BUFx12f_ASAP7_75t_L
 set slew_limit_ps                $::env(FLOW_SLEW_LIMIT)

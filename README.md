@@ -11,7 +11,7 @@ window slices `u_slice0` to `u_slice3` that hold a 4,096-record window in 16
 banks and compare 16 pairs a cycle. The top merges the matches, finishes the
 as-of reduction and sends up to one 256-bit joined pair a cycle.
 
-![Routed top over its five partitions, layout pass of the defects of release 1.0 (K35)](runs/images/mju_route.png)
+![Routed top over its five partitions, layout pass of the defects of release 1.0 (K36b)](runs/images/mju_route.png)
 
 Release 1.0 is commit `23b58f7`, made by one `make signoff` from a clean
 checkout (runs/release_1_0.rst). The machine's `signoff` command is the
@@ -44,41 +44,42 @@ its global routes, and strong drivers on the long nets of its worst paths
 in its ECO) gives SIGNOFF PASS at `b2c3e7b` with 28 checks passed, +15.3 ps
 setup and +5.1 ps hold (S27). The ingest (D28c) gives SIGNOFF PASS at
 `32fd1b7` and again at `b2c3e7b` with 28 checks passed, +6.6 ps setup and
-+5.2 ps hold (S25, S28). The top K35 over their final views routes to no
-violation and meets setup (+4.1 ps) and hold (+2.0 ps) at every corner, but
-S29 (at `624b8f7`) fails its clocks check on port skew, at three port
-registers, up to 49.5 ps before the register mean against 44.45 ps, and has
-four pins over the slew limit (a pending row), so the top is not signed
-off. Flat timing across the levels (F8) meets setup and hold and every port
-budget, and fails its own port skew check on one `ring_clk` register of the
-ingest (31.9 ps against 30 ps). The figures below are those of this pass.
++5.2 ps hold (S25, S28). The top K36b is K35's route over their final
+views with the ECO hook of `86c4543`, which delays the output stage's early
+port registers and the ingest's `ring_clk` pin and gives strong drivers to
+the channel repeaters over the slew limit. It gives SIGNOFF PASS with 29
+checks passed, +0.7 ps setup and +2.0 ps hold (S30). Flat timing across the
+levels (F9, over S27, S28 and S30) meets setup, hold, every port budget and
+its own port skew check in both modes. These levels were built in clones
+on copies of build folders, and `make signoff` has not run from a clean
+checkout at the current commit, so the release step that signs the design
+off is still to come. The figures below are those of this pass.
 
 ## Targets and measured results
 
 Figures come from the runs named in the last column (runs/runs.rst,
 runs/defect_pass.rst): the whole sign-off runs S27 (slice, D31f) and S28
-(ingest, D28c) at `b2c3e7b` and S29 (top, K35) at `624b8f7`, whose flow
-files are those of `b2c3e7b`, and the project's own checks on the same
-databases. Paths that touch an SRAM rest on its typical-only view, and the
+(ingest, D28c) at `b2c3e7b` and S30 (top, K36b) with the top's flow of
+`86c4543`, and the project's own checks on the same databases. Paths that touch an SRAM rest on its typical-only view, and the
 top's figures rest on the partitions' abstract views, so both are
 estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compare rate, sustained as-of | at least 3.96 a lane a cycle | 3.9935 | bench of S27, S28, S29 |
-| First pair after acceptance | at most 20 cycles | 15 | S27, S28, S29 |
-| Bench mutants | 26 of 30, 14 of 20 control | slice 27 of 30 and 18 of 20, ingest 26 of 30 and 18 of 20, top 27 of 30 and 19 of 20 | S27, S28, S29 |
-| Bench coverage | 90% of lines and of branches | 99.69% and 99.28% | S29 |
-| Setup at SS, routed, extracted | 0 ps | slice +15.3 ps, ingest +6.6 ps, top +4.1 ps | S27, S28, S29 |
-| Hold at FF, routed, extracted | 0 ps | slice +5.1 ps, ingest +5.2 ps, top +2.0 ps | S27, S28, S29 |
-| Slew at SS | at most 320 ps | slice 318.4 ps, ingest 315.2 ps; 4 top pins over (worst 378.8 ps at place7110/A, a pending row) | S27, S28, S29 |
-| Detailed route | no violation | 0 at every level (sign-off `routing` and `drc`) | S27, S28, S29 |
-| SLVT share | at most 35% of cells | slice 10.6%, ingest 13.7%, top 5.6% | `make layout-checks` on D31f, D28c, K35 |
+| Compare rate, sustained as-of | at least 3.96 a lane a cycle | 3.9935 | bench of S27, S28, S30 |
+| First pair after acceptance | at most 20 cycles | 15 | S27, S28, S30 |
+| Bench mutants | 26 of 30, 14 of 20 control | slice 27 of 30 and 18 of 20, ingest 26 of 30 and 18 of 20, top 27 of 30 and 19 of 20 | S27, S28, S30 |
+| Bench coverage | 90% of lines and of branches | 99.69% and 99.28% | S30 |
+| Setup at SS, routed, extracted | 0 ps | slice +15.3 ps, ingest +6.6 ps, top +0.7 ps | S27, S28, S30 |
+| Hold at FF, routed, extracted | 0 ps | slice +5.1 ps, ingest +5.2 ps, top +2.0 ps | S27, S28, S30 |
+| Slew at SS | at most 320 ps | slice 318.4 ps, ingest 315.2 ps; top no pin over a limit, closest the partition input `u_slice2/bcast_upper[28]` at 149.3 ps against its 150 ps | S27, S28, S30 |
+| Detailed route | no violation | 0 at every level (sign-off `routing` and `drc`) | S27, S28, S30 |
+| SLVT share | at most 35% of cells | slice 10.6%, ingest 13.7%, top 5.7% | `make layout-checks` on D31f, D28c, K36b |
 | Starting utilization | 54% in every level | slice 55.3%, ingest 52.7%, top 55.5% (east column) | `make layout-checks` |
-| Plain channels | at most 12 um | 6.00 to 12.00 um, 14 channels | `make layout-checks` |
-| Static IR drop | 3% in all | slice 0.42% (VDD) and 0.55% (VSS), ingest 0.58% and 0.57% of their 1% shares; top 1.11% (VDD) and 1.71% (VSS) of its 2% share | S27, S28, S29 |
-| Flat timing across levels | targets above | setup +4.1 ps at SS (the top's own path), hold +1.2 ps at FF in function and shift; every port budget met (worst margins 13.8 ps setup, 11.2 ps hold, doc/budgets.rst); one ingest `ring_clk` register 31.9 ps before the unit's mean at SS against 30 ps (own port skew check, a miss) | F8 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | PASS at `mju_slice` (28 passed) and `mju_ingest` (28 passed); FAIL at the top (27 passed; clocks failed on port skew, electrical open) | S27, S28, S29 |
+| Plain channels | at most 12 um | 6.00 to 12.00 um, 13 channels | `make layout-checks` |
+| Static IR drop | 3% in all | slice 0.42% (VDD) and 0.55% (VSS), ingest 0.58% and 0.57% of their 1% shares; top 1.11% (VDD) and 1.71% (VSS) of its 2% share | S27, S28, S30 |
+| Flat timing across levels | targets above | setup +0.7 ps at SS (the top's own path), hold +0.4 ps at SS and +0.5 ps at FF in function and shift; every port budget met (worst margins 12.2 ps setup, 11.4 ps hold, doc/budgets.rst); port registers within 25.0 ps of the unit's mean against 30 ps | F9 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | PASS at `mju_slice` (28 passed), `mju_ingest` (28 passed) and `mju` (29 passed), each on a database built in a clone; `make signoff` from a clean checkout not run | S27, S28, S30 |
 
 ## Using the repository
 
@@ -112,7 +113,7 @@ Other entry points:
 | `make scan-shift-slice`, `make scan-shift-ingest`, `make scan-shift-top` | gate-level flush of every scan chain of a placed level |
 | `make slice-final`, `make ingest-final` | a partition through clock tree, global and detailed route, the ECO stage (extraction, repair rounds and threshold swaps, flow/eco.mk; the slice's rounds start with strong drivers on the long nets of its worst paths, flow/mju_slice/eco_long_nets.tcl), fill, final report and GDS |
 | `make slice-eco ECO_FROM_ROUND=n` (also `mju-eco`) | the ECO stage resumed at round n from the database and extraction that round n-1 left, then its threshold swaps (flow/eco.mk); the stage and the final stage after it run again even though their inputs are unchanged |
-| `make mju-final`, `make mju-gds` | the top over the partitions' views (`ABSTRACT_SOURCE` sets the partition stage they come from), with one ECO repair round and useful skew at the tree stage and in the ECO (flow/mju/mju.mk, flow/mju/useful_skew.tcl), and its layout merged with theirs |
+| `make mju-final`, `make mju-gds` | the top over the partitions' views (`ABSTRACT_SOURCE` sets the partition stage they come from), with one ECO repair round, useful skew at the tree stage and in the ECO, and ECO steps for early port registers, the ingest's clock lines and slow repeaters (flow/mju/mju.mk, flow/mju/useful_skew.tcl, flow/mju/eco_clock.tcl), and its layout merged with theirs |
 | `make abstract-views` | each partition's LEF and its Liberty view for each corner, one OpenROAD session a corner |
 | `make signoff` | every level to GDS, the whole `signoff run` of each and the project's own checks (scripts/signoff.sh), for hours, outside CI |
 | `make flat-timing`, `make flat-budgets`, `make layout-checks` | flat timing of the assembled unit, the per-port budget table, utilization, SLVT share, channels and macro and partition orientations |
@@ -149,29 +150,21 @@ mutants run in CI from the freeze on.
 
 ## Open items
 
-- The top is not signed off. S29 (K35 at `624b8f7`) fails its clocks
-  check on port skew in function mode at SS: `u_output.pair_last` and two
-  more of the 264 port registers stand up to 49.5 ps before the clk
-  register mean, against 44.45 ps. The tree stage's useful skew (9 steps
-  in K35) moves gated branches later and keeps port registers within
-  30 ps after the mean, but not before it, so the mean moved away from
-  the output stage's registers. Four repeater inputs exceed the 320 ps
-  slew limit at SS after the top's single ECO round (worst 378.8 ps), a
-  pending row (signoff/pending). Both need a new top ECO or tree stage;
-  neither was run.
-- Flat timing F8 (S27, S28, S29) fails its own port skew check: the
-  ingest's `u_ring.u_node.byte_data[5]` stands 31.9 ps before the unit's
-  mean at SS in both modes, against 30 ps. Setup, hold and every port
-  budget pass.
+- `make signoff` has not run from a clean checkout at the current commit,
+  so the design is not yet signed off by the project's own rule. The
+  levels of this pass were built in clones on copies of build folders
+  (runs/defect_pass.rst, sections 13 to 15 and 18), K35's route stage
+  stamp was written after its stage's own steps had finished, and K36b
+  is K35's route with a new ECO stage.
+- The top's margins are thin: +0.7 ps setup at SS in S30, and +0.4 ps of
+  flat hold at SS and +0.5 ps at FF in F9, all on the top's own paths.
+  One partition input pin, `u_slice2/bcast_upper[28]`, reads 149.3 ps of
+  slew against its 150 ps limit.
 - The slice's routed timing rests on its ECO: its worst routed paths run
   from the lanes of one channel over banks 1 and 2 to the as-of selection
   and back (runs/defect_pass.rst, section 13), and the ECO gives their
   long nets BUFx12f drivers. The slice's slowest pin reads 318.4 ps
   against the 320 ps slew limit. Selecting within each lane pair would
   halve those crossings; it is a change to the RTL and was not made.
-- The levels of this pass were built in clones on copies of build
-  folders (runs/defect_pass.rst, sections 13 to 15), and K35's route
-  stage stamp was written after its stage's own steps had finished.
-  `make signoff` has not run from a clean checkout at the current commit.
 - Each ECO detailed route of the slice and the top stopped once with
   DRT-1231 at a scan flop pin and routed on the retry (a pending row).
