@@ -98,9 +98,9 @@ four-state reset check with its failing copy, `signoff run signoff/mju.toml
 the floorplan, stage and scan shift checks, and `signoff run --early` on the
 placed slice, the ingest netlist and the top netlist, and the unit benches
 with the mutants that they must catch (`make unit-tests unit-mutants`). It
-prints `N passed, N failed`; the dry run of a clean clone at `716aa67` with
-an empty HOME gave 15 passed, 0 failed in about 17 minutes, on 15 cores
-that two layout runs shared.
+prints `N passed, N failed`; the dry run of a clean clone at `b4200d8` with
+an empty HOME gave 15 passed, 0 failed in about 9 minutes, on 15 cores
+that one layout run shared.
 
 Other entry points:
 
