@@ -190,6 +190,8 @@ K35    mju         route     ``b2c3e7b``            -3.4      n/a         -2.5  
 K35    mju         eco       ``b2c3e7b``            +4.1      n/a         +2.0       0         0       n/a
 K36    mju         eco       ``16fe10e`` + changes  +0.5      n/a         -1.3       0         0       n/a
 K36b   mju         eco       ``16fe10e`` + changes  +0.7      n/a         +2.0       0         0       n/a
+K37    mju         route     ``b4200d8``            -3.4      n/a         -2.5       0         0       n/a
+K37    mju         eco       ``b4200d8``            +0.7      n/a         +2.0       0         0       n/a
 =====  ==========  ========  =====================  ========  ==========  =========  ========  ======  ========
 
 Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of
@@ -410,7 +412,9 @@ K36 and K36b are the fifth set (runs/defect_pass.rst, section 18): the
 top's ECO stage on K35's routed database in K35's clone, with the top's
 ECO hook of ``86c4543`` (K36b) and of a working copy that moved port
 registers from 30 ps before the mean (K36). Their rows are the extraction
-after the round and the threshold swaps.
+after the round and the threshold swaps. K37 is the top built from
+synthesis in a clean clone over copies of D31f's and D28c's folders; its
+route and final databases equal K35's and K36b's byte for byte.
 
 The records of the runs that decided something are runs/defect_pass.rst,
 runs/release_1_0.rst,

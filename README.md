@@ -50,10 +50,13 @@ port registers and the ingest's `ring_clk` pin and gives strong drivers to
 the channel repeaters over the slew limit. It gives SIGNOFF PASS with 29
 checks passed, +0.7 ps setup and +2.0 ps hold (S30). Flat timing across the
 levels (F9, over S27, S28 and S30) meets setup, hold, every port budget and
-its own port skew check in both modes. These levels were built in clones
-on copies of build folders, and `make signoff` has not run from a clean
-checkout at the current commit, so the release step that signs the design
-off is still to come. The figures below are those of this pass.
+its own port skew check in both modes. The top built again from
+synthesis in a clean clone over the partitions' final databases (K37, at
+`b4200d8`) gives K36b's final database byte for byte. The partitions were
+built in clones on copies of build folders, and `make signoff` has not run
+from a clean checkout at the current commit, so the release step that
+signs the design off is still to come. The figures below are those of
+this pass.
 
 ## Targets and measured results
 
@@ -152,10 +155,9 @@ mutants run in CI from the freeze on.
 
 - `make signoff` has not run from a clean checkout at the current commit,
   so the design is not yet signed off by the project's own rule. The
-  levels of this pass were built in clones on copies of build folders
-  (runs/defect_pass.rst, sections 13 to 15 and 18), K35's route stage
-  stamp was written after its stage's own steps had finished, and K36b
-  is K35's route with a new ECO stage.
+  partitions of this pass (D31f, D28c) were built in clones on copies of
+  build folders (runs/defect_pass.rst, sections 13 and 14). The top was
+  rebuilt from synthesis in a clean clone over them (K37, section 18).
 - The top's margins are thin: +0.7 ps setup at SS in S30, and +0.4 ps of
   flat hold at SS and +0.5 ps at FF in F9, all on the top's own paths.
   One partition input pin, `u_slice2/bcast_upper[28]`, reads 149.3 ps of
