@@ -331,7 +331,9 @@ fit, so a buffer whose ready was low asks for words again as soon as it has
 room, and a slice that sends a word every cycle keeps the merge supplied.
 Band joins whose outer records pair with 2 to 200 inner records in
 consecutive window positions, and move on by one to four positions a record,
-carry one pair a cycle.
+but by no more than their pairs, carry one pair a cycle. The inner link
+brings at most one record a cycle, so records with W pairs that move on by
+s > W positions carry W / s pairs a cycle.
 
 3.3 Bench figures
 -----------------

@@ -1648,7 +1648,8 @@ module mju_tb;
 
     // Steady steps of two and three positions with 7 to 16 pairs an outer
     // record keep the match word FIFOs of the top emptied every cycle, and
-    // so do steps of one to four positions with 2 to 200 pairs
+    // so do steps of one to four positions, no more than the pairs, with 2 to
+    // 200 pairs
     cycle_limit = cycle + 120000;
     band_steps(750, 7, 2);
     band_steps(750, 8, 2);

@@ -35,8 +35,8 @@ detailed routes of the slice's clock nets (D26) put 53% of their wire on
 M2 to M4, 26.0 ohm/um by the kit's layer table against 19.3 on M5. The
 top's match word buffers raise `match_ready` while the words left, the
 words that their last three readies may still bring and one more fit, so
-band joins with a steady step of one to four positions carry one pair a
-cycle (`7a7ba6b`).
+band joins with a steady step of one to four positions, but no more than
+each record's pairs, carry one pair a cycle (`7a7ba6b`).
 
 The layout pass of these changes (runs/defect_pass.rst) built every level
 again. The slice (D31f: bank 3 at the east edge, critical-net preference in
