@@ -10,7 +10,7 @@
 Port budgets against flat timing
 #############################################
 
-Each row is one port group of a partition instance in flat run F9, with
+Each row is one port group of a partition instance in flat run F10, with
 the figures of its worst bit. The budget is the partition's own SDC delay
 for the group and the flat figure is the one that the Flegetonte-MJU
 Integration Notes define in section 9.2, so a negative margin is a miss.

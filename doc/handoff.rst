@@ -91,13 +91,11 @@ The views, how each is made and what it rests on are listed below.
 
 ``make handoff`` builds the views from the final databases that stand in
 build/ when it runs, so they are those of the run that built each level.
-The release run of ``make signoff`` at ``23b58f7`` built them from D19
-(``mju_slice``), D20 (``mju_ingest``) and K31 (``mju``): 29 files, 822 MB,
-with the partitions' SPEF from their sign-off runs S21 and S22 and the
-top's from the flow's extraction (runs/release_1_0.rst). The slice and the
-ingest pass sign-off there. The top does not (S23 misses setup by 27.1 ps
-and has 6 pins over the slew limit), so the views are those of signed-off
-partitions and of the best routed top, not of a signed-off design.
+The release 1.1 run of ``make signoff`` at ``f065eb6`` built them from D33
+(``mju_slice``), D34 (``mju_ingest``) and K38 (``mju``): 30 files, 877 MB,
+with every level's SPEF from its sign-off run (S31, S32 and S33), after
+all three gave SIGNOFF PASS (runs/release_1_1.rst). They are the views of
+a signed-off design.
 
 The views carry the caveats listed below.
 

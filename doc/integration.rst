@@ -152,8 +152,8 @@ row for each instance, port group and clock. The other ports have a
 budget but no flat path: they are unloaded at the top, tied off at the
 top (``slice_id``) or constant in the mode.
 
-Run F7 of release 1.0 (the layouts of S21, S22 and S23) passes every row
-as well, with worst margins of 5.7 ps at setup and 5.0 ps at hold, and
+Run F10 of release 1.1 (the layouts of S31, S32 and S33) passes every row
+as well, with worst margins of 12.2 ps at setup and 11.4 ps at hold, and
 doc/budgets.rst is generated from it. The rows of F6b are summarized below
 by interface. Each worst figure is the flat figure of section 9.2 against
 its budget, with the port that gives it.
@@ -233,8 +233,9 @@ slice registers stand 31.8 ps from the unit's mean ``clk`` arrival at SS
 against 30 ps (section 9.3). In F7 the flat setup misses by 27.1 ps on
 the path of S23, hold is met at FF in both modes (0.8 ps), and the same
 two slice registers stand 38.3 ps from the mean in shift mode at SS.
-These stand as the open item ``flat_timing`` in signoff/pending. The flat run of a top that passes sign-off is still to
-be made.
+F10, over the layouts of release 1.1, meets setup by 0.7 ps at SS and
+hold by 0.4 ps at SS and 0.5 ps at FF in both modes, and every port
+register stands within 25.0 ps of the unit's mean against 30 ps.
 
 6. Control ring
 ===============

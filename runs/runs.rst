@@ -192,6 +192,12 @@ K36    mju         eco       ``16fe10e`` + changes  +0.5      n/a         -1.3  
 K36b   mju         eco       ``16fe10e`` + changes  +0.7      n/a         +2.0       0         0       n/a
 K37    mju         route     ``b4200d8``            -3.4      n/a         -2.5       0         0       n/a
 K37    mju         eco       ``b4200d8``            +0.7      n/a         +2.0       0         0       n/a
+D33    mju_slice   route     ``f065eb6``            -46.9     n/a         -0.5       0         0       n/a
+D33    mju_slice   eco       ``f065eb6``            +15.3     n/a         +5.1       0         0       n/a
+D34    mju_ingest  route     ``f065eb6``            -23.7     n/a         +5.1       0         0       n/a
+D34    mju_ingest  eco       ``f065eb6``            +6.5      n/a         +5.2       0         0       n/a
+K38    mju         route     ``f065eb6``            -3.4      n/a         -2.5       0         0       n/a
+K38    mju         eco       ``f065eb6``            +0.7      n/a         +2.0       0         0       n/a
 =====  ==========  ========  =====================  ========  ==========  =========  ========  ======  ========
 
 Cell area at placement was 5,916 um2 (P4), 5,522 um2 (P5) and 2,987 um2 of
@@ -416,7 +422,16 @@ after the round and the threshold swaps. K37 is the top built from
 synthesis in a clean clone over copies of D31f's and D28c's folders; its
 route and final databases equal K35's and K36b's byte for byte.
 
-The records of the runs that decided something are runs/defect_pass.rst,
+D33, D34 and K38 are the levels of the release 1.1 run, one ``make signoff``
+in a clean clone of ``f065eb6`` (runs/release_1_1.rst), with S31, S32 and
+S33 their sign-off runs and F10 their flat timing. The route rows are the
+ECO stage's extraction before repair, the eco rows its extraction after
+the last round and the threshold swaps. D33's and D34's netlists, DEF and
+SPEF equal D31f's and D28c's, and K38's databases equal K37's byte for
+byte.
+
+The records of the runs that decided something are runs/release_1_1.rst,
+runs/defect_pass.rst,
 runs/release_1_0.rst,
 runs/top_closure.rst,
 runs/top_route.rst,

@@ -11,14 +11,19 @@ window slices `u_slice0` to `u_slice3` that hold a 4,096-record window in 16
 banks and compare 16 pairs a cycle. The top merges the matches, finishes the
 as-of reduction and sends up to one 256-bit joined pair a cycle.
 
-![Routed top over its five partitions, layout pass of the defects of release 1.0 (K36b)](runs/images/mju_route.png)
+![Routed top over its five partitions, release 1.1 (K38, whose database is K36b's byte for byte)](runs/images/mju_route.png)
 
-Release 1.0 is commit `23b58f7`, made by one `make signoff` from a clean
-checkout (runs/release_1_0.rst). The machine's `signoff` command is the
-project's sign-off tool, and only its SIGNOFF PASS counts. The release's
-partitions were signed off (the slice D19 and the ingest D20, S21 and
-S22); its top K31 was not (S23: setup -27.1 ps at SS on 185 endpoints and
-6 pins over the 320 ps slew limit; runs/top_closure.rst, sections 8 to 11).
+Release 1.1 is commit `f065eb6`, made by one `make signoff` from a clean
+checkout (runs/release_1_1.rst). The machine's `signoff` command is the
+project's sign-off tool, and only its SIGNOFF PASS counts. Release 1.1
+gives SIGNOFF PASS at every level: the slice D33 (S31, 28 checks passed),
+the ingest D34 (S32, 28 passed) and the top K38 (S33, 29 passed), and the
+project's own checks and flat timing across the levels (F10) pass, so the
+design is signed off by the project's rule: one such run from a clean
+checkout with SIGNOFF PASS at every level and every own check passing.
+Release 1.0
+(`23b58f7`, runs/release_1_0.rst) signed off its partitions but not its
+top.
 
 Four defects of release 1.0 are mended since in the RTL and the flow, each
 with a test that failed before its mend. Every handshake's receiving side
@@ -52,37 +57,38 @@ checks passed, +0.7 ps setup and +2.0 ps hold (S30). Flat timing across the
 levels (F9, over S27, S28 and S30) meets setup, hold, every port budget and
 its own port skew check in both modes. The top built again from
 synthesis in a clean clone over the partitions' final databases (K37, at
-`b4200d8`) gives K36b's final database byte for byte. The partitions were
-built in clones on copies of build folders, and `make signoff` has not run
-from a clean checkout at the current commit, so the release step that
-signs the design off is still to come. The figures below are those of
-this pass.
+`b4200d8`) gives K36b's final database byte for byte. The release 1.1 run
+then built every level from a clean checkout: D33's and D34's netlists,
+DEF and SPEF equal D31f's and D28c's, and K38's final database equals
+K36b's, so the figures below are those of this pass and of the release.
 
 ## Targets and measured results
 
 Figures come from the runs named in the last column (runs/runs.rst,
-runs/defect_pass.rst): the whole sign-off runs S27 (slice, D31f) and S28
-(ingest, D28c) at `b2c3e7b` and S30 (top, K36b) with the top's flow of
-`86c4543`, and the project's own checks on the same databases. Paths that touch an SRAM rest on its typical-only view, and the
+runs/release_1_1.rst): the whole sign-off runs S31 (slice, D33), S32
+(ingest, D34) and S33 (top, K38) of the release 1.1 run at `f065eb6`,
+and the project's own checks and flat timing (F10) of the same run. Each
+reads the figures of S27, S28 and S30 (runs/defect_pass.rst), whose
+databases the run built again. Paths that touch an SRAM rest on its typical-only view, and the
 top's figures rest on the partitions' abstract views, so both are
 estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compare rate, sustained as-of | at least 3.96 a lane a cycle | 3.9935 | bench of S27, S28, S30 |
-| First pair after acceptance | at most 20 cycles | 15 | S27, S28, S30 |
-| Bench mutants | 26 of 30, 14 of 20 control | slice 27 of 30 and 18 of 20, ingest 26 of 30 and 18 of 20, top 27 of 30 and 19 of 20 | S27, S28, S30 |
-| Bench coverage | 90% of lines and of branches | 99.69% and 99.28% | S30 |
-| Setup at SS, routed, extracted | 0 ps | slice +15.3 ps, ingest +6.6 ps, top +0.7 ps | S27, S28, S30 |
-| Hold at FF, routed, extracted | 0 ps | slice +5.1 ps, ingest +5.2 ps, top +2.0 ps | S27, S28, S30 |
-| Slew at SS | at most 320 ps | slice 318.4 ps, ingest 315.2 ps; top no pin over a limit, closest the partition input `u_slice2/bcast_upper[28]` at 149.3 ps against its 150 ps | S27, S28, S30 |
-| Detailed route | no violation | 0 at every level (sign-off `routing` and `drc`) | S27, S28, S30 |
-| SLVT share | at most 35% of cells | slice 10.6%, ingest 13.7%, top 5.7% | `make layout-checks` on D31f, D28c, K36b |
+| Compare rate, sustained as-of | at least 3.96 a lane a cycle | 3.9935 | bench of S31, S32, S33 |
+| First pair after acceptance | at most 20 cycles | 15 | S31, S32, S33 |
+| Bench mutants | 26 of 30, 14 of 20 control | slice 27 of 30 and 18 of 20, ingest 26 of 30 and 18 of 20, top 27 of 30 and 19 of 20 | S31, S32, S33 |
+| Bench coverage | 90% of lines and of branches | 99.69% and 99.28% | S33 |
+| Setup at SS, routed, extracted | 0 ps | slice +15.3 ps, ingest +6.6 ps, top +0.7 ps | S31, S32, S33 |
+| Hold at FF, routed, extracted | 0 ps | slice +5.1 ps, ingest +5.2 ps, top +2.0 ps | S31, S32, S33 |
+| Slew at SS | at most 320 ps | slice 318.4 ps, ingest 315.2 ps; top no pin over a limit, closest the partition input `u_slice2/bcast_upper[28]` at 149.3 ps against its 150 ps | S31, S32, S33 |
+| Detailed route | no violation | 0 at every level (sign-off `routing` and `drc`) | S31, S32, S33 |
+| SLVT share | at most 35% of cells | slice 10.6%, ingest 13.7%, top 5.7% | `make layout-checks` on D33, D34, K38 |
 | Starting utilization | 54% in every level | slice 55.3%, ingest 52.7%, top 55.5% (east column) | `make layout-checks` |
 | Plain channels | at most 12 um | 6.00 to 12.00 um, 13 channels | `make layout-checks` |
-| Static IR drop | 3% in all | slice 0.42% (VDD) and 0.55% (VSS), ingest 0.58% and 0.57% of their 1% shares; top 1.11% (VDD) and 1.71% (VSS) of its 2% share | S27, S28, S30 |
-| Flat timing across levels | targets above | setup +0.7 ps at SS (the top's own path), hold +0.4 ps at SS and +0.5 ps at FF in function and shift; every port budget met (worst margins 12.2 ps setup, 11.4 ps hold, doc/budgets.rst); port registers within 25.0 ps of the unit's mean against 30 ps | F9 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | PASS at `mju_slice` (28 passed), `mju_ingest` (28 passed) and `mju` (29 passed), each on a database built in a clone; `make signoff` from a clean checkout not run | S27, S28, S30 |
+| Static IR drop | 3% in all | slice 0.42% (VDD) and 0.55% (VSS), ingest 0.58% and 0.57% of their 1% shares; top 1.11% (VDD) and 1.71% (VSS) of its 2% share | S31, S32, S33 |
+| Flat timing across levels | targets above | setup +0.7 ps at SS (the top's own path), hold +0.4 ps at SS and +0.5 ps at FF in function and shift; every port budget met (worst margins 12.2 ps setup, 11.4 ps hold, doc/budgets.rst); port registers within 25.0 ps of the unit's mean against 30 ps | F10 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | PASS at `mju_slice` (28 passed), `mju_ingest` (28 passed) and `mju` (29 passed), in one `make signoff` from a clean checkout | S31, S32, S33 |
 
 ## Using the repository
 
@@ -101,9 +107,9 @@ four-state reset check with its failing copy, `signoff run signoff/mju.toml
 the floorplan, stage and scan shift checks, and `signoff run --early` on the
 placed slice, the ingest netlist and the top netlist, and the unit benches
 with the mutants that they must catch (`make unit-tests unit-mutants`). It
-prints `N passed, N failed`; the dry run of a clean clone at `b4200d8` with
-an empty HOME gave 15 passed, 0 failed in about 9 minutes, on 15 cores
-that one layout run shared.
+prints `N passed, N failed`; the dry run of a clean clone at `f065eb6` with
+an empty HOME gave 15 passed, 0 failed in under 10 minutes, on 15 cores
+that the release 1.1 run shared.
 
 Other entry points:
 
@@ -153,13 +159,8 @@ mutants run in CI from the freeze on.
 
 ## Open items
 
-- `make signoff` has not run from a clean checkout at the current commit,
-  so the design is not yet signed off by the project's own rule. The
-  partitions of this pass (D31f, D28c) were built in clones on copies of
-  build folders (runs/defect_pass.rst, sections 13 and 14). The top was
-  rebuilt from synthesis in a clean clone over them (K37, section 18).
-- The top's margins are thin: +0.7 ps setup at SS in S30, and +0.4 ps of
-  flat hold at SS and +0.5 ps at FF in F9, all on the top's own paths.
+- The top's margins are thin: +0.7 ps setup at SS in S33, and +0.4 ps of
+  flat hold at SS and +0.5 ps at FF in F10, all on the top's own paths.
   One partition input pin, `u_slice2/bcast_upper[28]`, reads 149.3 ps of
   slew against its 150 ps limit.
 - The slice's routed timing rests on its ECO: its worst routed paths run
